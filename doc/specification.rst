@@ -1,0 +1,359 @@
+=========================
+TIZNIT-NLC specification
+=========================
+
+TIZNIT-NLC is the nonlinear background calibrator of one slice of a 64-way
+time-interleaved receive ADC. Each lane of the 8-lane PAM4 optical DSP samples
+at 68 GS/s, and one slice serves eight sub-ADCs of one lane, so a chip carries
+64 instances. The block sits between the ADC's retiming flops and the lane
+equalizer. It corrects each sub-ADC's raw stage codes with a memory polynomial
+and adapts the polynomial by sign-error LMS from the slicer error that the
+equalizer returns.
+
+The block is one ASAP7 hard macro, ``tiznit_nlc``, closed at 1.0625 GHz
+(941.176 ps) at the SS corner (0.63 V, 100 C). It is implemented flat, as a
+single level. Ports, registers and the AXI4-Lite protocol are specified in the
+interface document (doc/interface.rst); this document gives the function, the
+timing of the data paths, the clocks and resets, and the physical plan.
+
+Throughput is eight samples per cycle (8.5 GS/s). Position ``i`` (0 to 7) of
+every bus is sub-ADC ``i``.
+
+Conventions
+===========
+
+Time is counted in rising edges of ``clk``. A signal that is at the pins in
+cycle ``n`` is sampled by the block at edge ``n``. A register loaded at edge
+``n`` drives its new value in cycle ``n + 1``. ``axi_clk`` is ``clk`` divided by
+two with rising edges aligned, so every second edge of ``clk`` is also an edge
+of ``axi_clk``.
+
+Numbers are two's complement unless they are called unsigned. ``>>`` is a
+logical shift of an unsigned value and ``>>>`` an arithmetic shift, which
+rounds towards minus infinity.
+
+Correction
+==========
+
+Regressors
+----------
+
+For position ``i`` and a sample sampled at edge ``k``:
+
+================ ======= ====================================================
+Regressor        Format  Value
+================ ======= ====================================================
+``s1``           s5      stage-1 code, ``raw_s1[5i+4:5i]``
+``s2``           s7      stage-2 code, ``raw_s2[7i+6:7i]``
+``p``            s5      previous stage-1 code (below)
+``r2``           u8      ``(s2 * s2) >> 5``, 0 to 128
+``r3``           s8      ``(s2 * s2 * s2) >>> 11``, -128 to 122
+================ ======= ====================================================
+
+``p`` is the stage-1 code of the most recent earlier valid sample of the same
+position since the last core reset, or 0 if there is none. While
+``raw_valid[i]`` is low, the codes of position ``i`` are ignored and ``p`` is
+held.
+
+Memory polynomial
+-----------------
+
+Each sub-ADC has six 12-bit signed coefficients ``c0`` to ``c5``, the top 12
+bits of its six accumulators (see `Adaptation`_). The exact sum is
+
+.. code-block:: text
+
+   y = c0 * 2^6 + c1 * s1 * 2^6 + c2 * s2 + c3 * p * 2^2 + c4 * r2 + c5 * r3
+
+Its magnitude stays below 2^22, and the datapath carries it in 26 bits without
+loss. The corrected sample is
+
+.. code-block:: text
+
+   q      = (|y| + 2^12) >> 13            round half away from zero
+   sample = sign(y) * q, saturated to -128 .. 127
+
+With the nominal coefficients ``c1 = c2 = 1024`` and ``c0 = c3 = c4 = c5 = 0``
+a sample weighs ``s1`` by 8 LSB and ``s2`` by 1/8 LSB. For example,
+``s1 = 3, s2 = 4`` gives ``y = 200704 = 24.5 * 2^13`` and a sample of 25, and
+``s1 = -3, s2 = -4`` gives -25. ``s1 = -16, s2 = -64`` saturates at -128.
+
+Sample output
+-------------
+
+A valid sample sampled at edge ``k`` appears on ``smp_data[8i+7:8i]`` with
+``smp_valid[i]`` high in cycle ``k + 6``. The sample latency is therefore 6
+cycles, fixed, against a bound of 8. While ``smp_valid[i]`` is low,
+``smp_data[8i+7:8i]`` holds the last valid sample of position ``i``, or 0 after
+a core reset.
+
+The coefficients that correct a sample sampled at edge ``k`` are those held by
+the accumulators in cycle ``k + 2``, which is the cycle in which the lane's
+partial products are formed.
+
+Delay line
+==========
+
+Every cycle the block writes the 104 bits of the west port register (eight
+valids, eight ``s2`` codes, eight ``s1`` codes) into a 256-entry delay line, so
+that each error can be paired with the raw codes of its sample. Codes of a
+position that is not valid are written as held, so the word of cycle ``k - 1``
+gives ``p`` for every position of cycle ``k``. The delay line is built from four
+1R1W 128x64 SRAMs: two side by side make a 128-bit word, and address bit 7
+selects one of the two pairs.
+
+The programmed decision latency ``D`` (register DELAY) is the number of cycles
+from a sample at ``smp_data`` to its error at ``err_data``. An error sampled at
+edge ``n`` belongs to the sample sampled at edge ``k = n - 6 - D``, with ``D``
+as DELAY holds it in cycle ``n - 1``. ``D`` ranges from 0 to 252. The upper
+bound keeps the read of word ``k`` ahead of its overwrite by word ``k + 256``,
+so that a read and a write never meet on one SRAM address.
+
+Clear events
+------------
+
+A clear event occurs at every core edge at which the core is in reset, and at
+each of the two core edges that follow an ``axi_clk`` edge at which a write to
+DELAY is accepted or the AXI domain is in reset (DELAY then returns to 0). An
+error sampled at edge ``n`` is usable only if its sample satisfies
+``k >= c + 2``, where ``c`` is the most recent clear event before edge ``n``.
+The rule makes sure that the words of both cycle ``k`` and cycle ``k - 1`` were
+written after the event, so that no update uses a word written before a reset,
+a word that was never written, or a word read at another latency. In a steady
+state an error is usable once ``n >= c + 8 + D``.
+
+Adaptation
+==========
+
+Accumulators
+------------
+
+Each of the 48 terms (six per sub-ADC) has a 32-bit signed saturating
+accumulator ``acc[k][j]``. The coefficient ``cj`` of sub-ADC ``k`` is
+``acc[k][j][31:20]``. A core reset sets ``acc[k][1] = acc[k][2] =
+0x4000_0000`` (coefficient 1024) and the others to 0.
+
+An update of sub-ADC ``k`` from error ``e`` of sample ``k`` (regressors
+``x0 = 1``, ``x1 = s1``, ``x2 = s2``, ``x3 = p``, ``x4 = r2``, ``x5 = r3``)
+changes every term at once:
+
+.. code-block:: text
+
+   acc[k][j] = sat32(acc[k][j] + sign(e) * (xj << step[j]))
+
+where ``sat32`` limits to -2^31 .. 2^31 - 1 and ``step[j]`` (0 to 23) is the
+step of term ``j`` for the current mode. The slicer error is defined as the
+decision minus the equalizer's input (``e = d - y``), so a positive error means
+that the corrected sample was too small and the loop moves the coefficients
+towards the decision.
+
+Candidates and grants
+---------------------
+
+An error sampled at edge ``n`` for position ``i`` is a candidate if
+``err_valid[i]`` is high, the error is not zero, its sample ``k = n - 6 - D``
+was valid at position ``i``, the error is usable (`Clear events`_), and the mode
+is acquire or track. A zero error makes no update and is not a candidate.
+
+Update lane ``u`` (``0 <= u < UPDATE_LANES``) serves the sub-ADCs with
+``i mod UPDATE_LANES = u``. ``S = ceil(8 / UPDATE_LANES)`` is the largest number
+of sub-ADCs on one lane (4 at the planned size of two lanes).
+
+Each sub-ADC has an eligibility count ``m[i]`` of its candidates since its last
+grant, cleared by a core reset. Its threshold is ``T = S`` in acquire and
+``T = S << track_div`` in track. At a candidate the sub-ADC requests its lane if
+``m[i] >= T - 1``; otherwise ``m[i]`` counts up by one. A requesting sub-ADC that
+is not granted keeps ``m[i]``; a granted one restarts at 0. In freeze nothing
+counts. Thus a sub-ADC is updated at most once for every ``T`` of its own
+candidates, whatever the valid pattern, and a divider can never lock to a
+periodic pattern of valids.
+
+Each lane grants one request per cycle, in least-recently-granted order: among
+the requesting sub-ADCs of the lane, the one whose last grant lies furthest
+back wins. After a core reset the order is by ascending sub-ADC number. A
+sub-ADC that keeps requesting is granted after at most ``S - 1`` grants to
+others.
+
+At full load (all positions valid, every error non-zero, acquire) each
+sub-ADC is granted once every ``S`` cycles and the block makes
+``UPDATE_LANES`` updates per cycle. At half rate it makes half as many, so the
+power of the update path follows the load.
+
+Update timing
+-------------
+
+For an error sampled at edge ``n``, the candidate, the request and the grant
+are decided at edge ``n + 1``, the increment is formed at edge ``n + 2``, and
+the accumulators are written at edge ``n + 3``. The mode and ``track_div`` in
+force are those that the AXI registers hold in cycle ``n + 1``, and the steps
+of that mode are those held in cycle ``n + 2``. The
+new coefficients are used by the correction lanes from cycle ``n + 4`` onward,
+that is for samples sampled at edge ``n + 2`` and later.
+
+The update latency, from the cycle of the error at the pins to the first cycle
+in which a lane computes with the new coefficient, is 4 cycles, against a bound
+of 4. The testbench measures it at the ports: if the first sample that shows
+the change was sampled at edge ``k``, the update latency is ``k + 2 - n``.
+
+Modes
+-----
+
+=========== ======================= ================== ========================
+Mode        Updates                 Threshold ``T``    Step of term ``j``
+=========== ======================= ================== ========================
+freeze      none                                       
+acquire     at each granted request ``S``              ``STEP_ACQUIRE[j]``
+track       at each granted request ``S << track_div`` ``STEP_TRACK[j]``
+=========== ======================= ================== ========================
+
+A mode change while samples flow takes effect for the errors whose decision
+cycle (edge ``n + 1``) follows it, with no other effect. The eligibility counts
+are kept across mode changes.
+
+Error-power monitors
+====================
+
+Each sub-ADC has a monitor that sums ``e * e`` over windows of ``2^W`` valid
+errors (register WINDOW, ``W`` from 0 to 15) in every mode, including zero
+errors and errors whose samples were not valid. At the edge after the last
+error of a window, the sum of the window is posted to MONITOR[i] and
+STATUS bit ``8 + i`` toggles. A core reset clears the sums, the counts, the
+results and the toggles. A write to WINDOW, and a reset of the AXI domain,
+restart every window at the two core edges that follow the ``axi_clk`` edge
+of the write or of the reset, as for the clear events of the delay line, and
+leave the posted results as they are. An error counted at one of those edges
+is dropped. An error sampled at edge ``n``
+is counted at edge ``n + 1``.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+``clk`` (941.176 ps) and ``axi_clk`` (1882.353 ps) come from one source outside
+the block, and ``axi_clk`` is ``clk`` divided by two with rising edges aligned.
+Each has its own pin on the north edge and its own tree, and both trees are
+balanced to the same insertion delay of at most 350 ps. Every path between them
+is timed as a synchronous path, whose tightest pair of edges is one ``clk``
+period apart in either direction. No path has a synchronizer.
+
+Core reset
+----------
+
+``rst_n`` is asynchronous at the pin. It passes a two-flop synchronizer
+(``reset_sync``) on ``clk``, and the core is in reset at every edge at which
+the synchronizer's second flop holds 0. Every core flop has a synchronous reset
+and every core clock gate is enabled while the core is in reset, so one edge in
+reset clears the whole core. ``rst_n`` must stay low for at least four ``clk``
+cycles (3.8 ns) with both clocks running, so that the core is in reset across
+at least one ``axi_clk`` edge and the AXI side clears its half of every
+transfer. The core leaves reset two or three edges after ``rst_n`` rises.
+
+A core reset alone clears the correction lanes (``smp_valid`` and ``smp_data``
+fall to 0), sets the accumulators to their nominal values, clears the delay
+line's fill, the monitors, the eligibility counts and the grant order, and
+abandons any core access in flight. AXI accesses to core resources complete
+with SLVERR and no effect while the core is in reset. The AXI registers keep
+their values.
+
+AXI reset
+---------
+
+``axi_rst_n`` follows the AXI convention. It is sampled at ``axi_clk`` and timed
+like the bus, and the AXI domain is in reset from the first rising edge of
+``axi_clk`` at which it is low: at that edge ``s_axi_bvalid``, ``s_axi_rvalid``
+and the readies fall and every AXI register returns to its reset value. It must
+stay low for at least one ``axi_clk`` cycle.
+
+An AXI reset alone returns the registers to their reset values, so the mode
+becomes freeze and DELAY becomes 0, which is a clear event for the delay line
+and a restart of the monitor windows. A core write that was accepted before the
+reset and performed by the core keeps its effect, but its response is lost.
+The correction lanes keep running and the accumulators keep their values.
+
+Transfers between the clocks
+----------------------------
+
+The AXI registers are read by the core directly. A write or read of a core
+resource is carried by a toggle: the AXI side flips it when it accepts the
+access, the core acts on it once at the next core edge, and the core loads a
+holding register with read data before the AXI side answers. Both ends of the
+toggle are cleared while either domain is in reset, so a reset of one domain
+never replays or invents a transfer in the other.
+
+Physical plan
+=============
+
+Outline
+-------
+
+The macro is a rectangle 1.4 times as tall as it is wide, with the long edges
+east and west, sized for 54% starting utilization. Signals use M1 to M7; M8
+and M9 carry the power grid, which reaches the rails and the SRAMs' M4 pins
+through straps on the layers between.
+
+=================== =========================================================
+Region              Content
+=================== =========================================================
+West half           eight horizontal bands, lane ``i`` in band ``i`` from the
+                    south: raw port registers at the west edge, regressors,
+                    multiplier tree and adder
+Centre              the four SRAMs as a 2x2 group, columns mirrored so that
+                    their pin edges face a shared channel that holds the delay
+                    line's write and read registers
+East of the centre  update lanes, accumulator bank and monitors, so that error
+                    and coefficient wires run straight east and west
+East edge           sample and error port registers of lane ``i``, in band
+                    ``i``
+North edge          AXI4-Lite slave and register block, clock pins at the
+                    middle
+=================== =========================================================
+
+Pins on the east and west edges are on horizontal layers and those on the
+north and south edges on vertical layers. The SRAMs keep the orientations R0
+and MY, so that their pins stay on horizontal M4, lie on the placement grid,
+and have halos for pin access.
+
+Timing budget
+-------------
+
+At 941 ps, the setup uncertainty of 28 ps and a 5% late derate leave about
+780 ps for logic and wire after clock-to-output and setup. West inputs arrive
+376 ps (40%) after the clock and leave 537 ps to the first register, enough
+for the clock gate that the raw valid drives. East inputs and outputs have
+612 ps (65%) outside the block, leaving 301 ps inside it, so the error and
+sample port registers sit at the east edge with only a buffer between them and
+the pins, and the error port registers are not gated. Port budgets count from
+the mean clock arrival at the block's registers, because the neighbours' clocks
+are matched to it. AXI inputs and outputs have half of the AXI period
+(941 ps) outside.
+
+Sizes
+-----
+
+======================= ====== =================== ==========
+Unit                    Copies Cells each (est.)   Flops
+======================= ====== =================== ==========
+correction lane         8      2,200               250
+update lane             2      3,500               520
+accumulator bank        1      5,000               1,536
+error monitor           8      300                 90
+delay line logic        1      600                 250
+AXI slave and registers 1      1,200               200
+======================= ====== =================== ==========
+
+The estimate is about 34,000 synthesized cells and 46,000 placed cells after
+timing repair, the clock trees and hold buffers. With 54% utilization and the
+SRAMs' 1,120 um2 of macro area the core is about 95 x 133 um.
+
+Power
+-----
+
+Every lane stage register sits behind a clock gate enabled by that stage's
+valid, so it holds its operands while no sample is valid and no isolation
+gates stand ahead of the multipliers. Accumulators are gated by their write
+enables, the increment registers by the grant, the monitors by valid errors,
+the delay line's code registers when no position is valid, and the AXI
+registers by their write strobes. Only the valid bits, the error port
+registers, pointers, counters and the reset synchronizer clock every cycle.
