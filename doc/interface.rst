@@ -43,7 +43,12 @@ error says that the corrected sample was below the decision.
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
 ``scan_en`` must be 0 in function mode. In the RTL the scan chains are not yet
-stitched: ``scan_in`` is unused and ``scan_out`` is 0.
+stitched: ``scan_in`` is unused and ``scan_out`` is 0. ``scan_in`` and
+``scan_out`` are timed on ``clk`` in both modes, with half of its period
+outside the block. In mode ``shift`` both clocks run at 5 ns with rising edges
+aligned, and every other port keeps the share of its clock's period that it has
+in mode ``func``. ``rst_n`` is bounded by one ``clk`` period of function mode
+(941 ps) from the pin in both modes.
 
 Data interfaces
 ===============
@@ -66,43 +71,44 @@ stored as that largest value. Registers on ``axi_clk`` are accessible in every
 state of the core. Core resources, on ``clk``, answer SLVERR while the core is
 in reset.
 
-========================= ======== ====== ============ ===========================================
-Address                   Name     Access Clock        Reset
-========================= ======== ====== ============ ===========================================
-``0x000``                 ID       RO     ``axi_clk``  ``0x4E4C_0000 + UPDATE_LANES``
-``0x004``                 CONTROL  RW     ``axi_clk``  0
-``0x008``                 DELAY    RW     ``axi_clk``  0
-``0x00C``                 WINDOW   RW     ``axi_clk``  10
-``0x010``                 STEP_ACQUIRE RW ``axi_clk``  14 in every field (``0x1CE7_39CE``)
-``0x014``                 STEP_TRACK RW   ``axi_clk``  8 in every field (``0x1084_2108``)
-``0x018``                 STATUS   RO     ``axi_clk``  see below
-``0x100 + 0x20*k + 4*j``  ACC      RW     ``clk``      ``0x4000_0000`` for ``j`` = 1 and 2, else 0
-``0x200 + 4*k``           MONITOR  RO     ``clk``      0
-========================= ======== ====== ============ ===========================================
+========================= ============ ====== ============ ===========================================
+Address                   Name         Access Clock        Reset
+========================= ============ ====== ============ ===========================================
+``0x000``                 ID           RO     ``axi_clk``  ``0x4E4C_0000 + UPDATE_LANES``
+``0x004``                 CONTROL      RW     ``axi_clk``  0
+``0x008``                 DELAY        RW     ``axi_clk``  0
+``0x00C``                 WINDOW       RW     ``axi_clk``  10
+``0x010``                 STEP_ACQUIRE RW     ``axi_clk``  14 in every field (``0x1CE7_39CE``)
+``0x014``                 STEP_TRACK   RW     ``axi_clk``  8 in every field (``0x1084_2108``)
+``0x018``                 STATUS       RO     ``axi_clk``  see below
+``0x100 + 0x20*k + 4*j``  ACC          RW     ``clk``      ``0x4000_0000`` for ``j`` = 1 and 2, else 0
+``0x200 + 4*k``           MONITOR      RO     ``clk``      0
+========================= ============ ====== ============ ===========================================
 
 ``k`` is the sub-ADC (0 to 7) and ``j`` the term (0 to 5). The addresses
 ``0x118 + 0x20*k`` and ``0x11C + 0x20*k`` are unmapped.
 
-======== ======== ==================================================================
-Register Bits     Field
-======== ======== ==================================================================
-CONTROL  [1:0]    mode: 0 freeze, 1 acquire, 2 track; 3 is stored and acts as freeze
-CONTROL  [6:4]    ``track_div``, 0 to 7
-DELAY    [7:0]    decision latency ``D``, 0 to 252
-WINDOW   [3:0]    monitor window ``W``: 2^W errors
+======== ========= ==================================================================
+Register Bits      Field
+======== ========= ==================================================================
+CONTROL  [1:0]     mode: 0 freeze, 1 acquire, 2 track; 3 is stored and acts as freeze
+CONTROL  [6:4]     ``track_div``, 0 to 7
+DELAY    [7:0]     decision latency ``D``, 0 to 252
+WINDOW   [3:0]     monitor window ``W``: 2^W errors
 STEP_*   [5j+4:5j] step of term ``j``, 0 to 23
-STATUS   [0]      the core is in reset
-STATUS   [1]      the delay line is filled: an error that arrives now would be usable
-STATUS   [15:8]   bit ``8 + i`` toggles each time MONITOR[i] is posted
-ACC      [31:0]   accumulator of term ``j`` of sub-ADC ``k``; its top 12 bits are ``cj``
-MONITOR  [25:0]   sum of ``e * e`` over the last complete window of sub-ADC ``k``
-======== ======== ==================================================================
+STATUS   [0]       the core is in reset
+STATUS   [1]       the delay line is filled: an error that arrives now would be usable
+STATUS   [15:8]    bit ``8 + i`` toggles each time MONITOR[i] is posted
+ACC      [31:0]    accumulator of term ``j`` of sub-ADC ``k``; its top 12 bits are ``cj``
+MONITOR  [25:0]    sum of ``e * e`` over the last complete window of sub-ADC ``k``
+======== ========= ==================================================================
 
 STATUS reads the core's flags directly, so it answers in every state. The
 value returned with ``rvalid`` at edge ``a1`` is that of cycle ``a1``: bit 0
 tells whether the core is in reset at edge ``a1``, bit 1 whether an error
 sampled at edge ``a1`` would be usable, and bits [15:8] give the toggles of all
-posts up to edge ``a1 - 1``. In core reset STATUS reads ``0x0000_0001``.
+posts up to edge ``a1 - 1``. If the core is in reset at edge ``a1``, STATUS
+reads ``0x0000_0001``.
 
 AXI4-Lite protocol
 ==================
@@ -118,8 +124,9 @@ Write:
 2. At the next edge ``a0`` the handshake completes (``awvalid``, ``wvalid`` and
    both readies high). Address, data and strobes are taken, the readies fall,
    and the write happens: an AXI register loads at ``a0``, and a core resource
-   is written at the first ``clk`` edge after ``a0``. If the valids fell before
-   ``a0`` (a protocol error) the readies fall and nothing happens.
+   is written at the first ``clk`` edge after ``a0``. If either valid fell
+   before ``a0`` (a protocol error) the readies fall, nothing happens, and the
+   slave is idle in the cycle after ``a0``.
 3. At the next edge ``a1``, ``bvalid`` rises with ``bresp``.
 4. ``bvalid`` falls at the first edge at which it is high with ``bready`` high,
    and the slave is idle in the cycle after that edge, so that step 1 can
@@ -133,57 +140,80 @@ Read: as for a write, with ``arvalid`` and ``arready``. ``rvalid`` rises at
 If the slave is idle and both a write (``awvalid`` and ``wvalid``) and a read
 (``arvalid``) are waiting, the write is taken first. ``rdata`` keeps its value
 between responses and is 0 with every SLVERR. ``bresp`` and ``rresp`` keep
-their values between responses.
+their values between responses. An AXI reset sets all three to 0.
 
-======================================================== ========= ==========================
-Access                                                   Response  Effect
-======================================================== ========= ==========================
-read or write of an AXI register                         OKAY      as the register describes
-write of ID or STATUS                                    OKAY      none
-read of ACC or MONITOR, core running                     OKAY      holding register
-write of ACC, core running                               OKAY      written at the ``clk`` edge after ``a0``
-write of MONITOR                                         OKAY      none
-any access to ACC or MONITOR with the core in reset at   SLVERR    none, ``rdata`` 0
-``a0`` or at the ``clk`` edge after it
-unmapped address                                         SLVERR    none, ``rdata`` 0
-======================================================== ========= ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - Access
+     - Response
+     - Effect
+   * - read or write of an AXI register
+     - OKAY
+     - as the register describes
+   * - write of ID or STATUS
+     - OKAY
+     - none
+   * - read of ACC or MONITOR, core running
+     - OKAY
+     - holding register
+   * - write of ACC, core running
+     - OKAY
+     - written at the ``clk`` edge after ``a0``
+   * - write of MONITOR
+     - OKAY
+     - none
+   * - any access to ACC or MONITOR with the core in reset at ``a0`` or at the ``clk`` edge after it
+     - SLVERR
+     - none, ``rdata`` 0
+   * - unmapped address
+     - SLVERR
+     - none, ``rdata`` 0
 
 Collisions
 ==========
 
 Each case below names its outcome, or states that the order is free.
 
-=============================================================== ===============================================================
-Case                                                            Outcome
-=============================================================== ===============================================================
-AXI write of ``acc[k][j]`` and an LMS update of ``acc[k][j]``   The AXI write wins: the accumulator takes the written bytes
-at the same ``clk`` edge                                        over its value before the edge, and the update of that term is
-                                                                lost. The other five terms of the update take effect.
-AXI read of ``acc[k][j]`` and an update of it at the same edge  The read returns the value from before the update.
-AXI write of one byte of an accumulator                         The other three bytes keep their value from before the edge
-                                                                of the write, without any update made at that edge.
-Write to DELAY while samples flow                               Clear event at the two ``clk`` edges after ``a0``: errors
-                                                                become usable again once ``k >= c + 2``.
-Write to CONTROL while samples flow                              Errors decided at or after the first ``clk`` edge after
-                                                                ``a0`` use the new mode and ``track_div``.
-Write to STEP_* while samples flow                              Increments formed at or after the first ``clk`` edge after
-                                                                ``a0`` use the new steps.
-Write to WINDOW                                                 Every monitor window restarts at the two ``clk`` edges after
-                                                                ``a0``. Posted results stay.
-Read of MONITOR racing a post                                   The holding register takes the value from before the edge.
-Access to a core resource during a core reset                   SLVERR, no effect.
-Core reset asserted (core in reset at the ``clk`` edge after    The core does not act, the response is SLVERR.
-``a0``) during a core access
-Core reset released while a core access waits                   The access is served only if the core is out of reset at the
-                                                                ``clk`` edge after ``a0``.
-AXI reset during an access, at ``a0``                           The reset wins: no handshake, no effect.
-AXI reset at ``a1`` or while a response waits                   ``bvalid`` and ``rvalid`` fall at that edge. A core write that
-                                                                was performed keeps its effect.
-AXI reset alone                                                 The registers return to reset values (mode freeze,
-                                                                DELAY 0), a clear event and a restart of the windows.
-Core reset alone                                                The AXI registers keep their values.
-Both resets together                                            Each domain resets as alone.
-=============================================================== ===============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - AXI write of ``acc[k][j]`` and an LMS update of ``acc[k][j]`` at the same ``clk`` edge
+     - The AXI write wins: the accumulator takes the written bytes over its value before the edge, and the update of that term is lost. The other five terms of the update take effect.
+   * - AXI read of ``acc[k][j]`` and an update of it at the same edge
+     - The read returns the value from before the update.
+   * - AXI write of one byte of an accumulator
+     - The other three bytes keep their value from before the edge of the write, without any update made at that edge.
+   * - Write to DELAY while samples flow
+     - Clear event at the two ``clk`` edges after ``a0``: errors become usable again once ``k >= c + 2``.
+   * - Write to CONTROL while samples flow
+     - Errors decided at or after the first ``clk`` edge after ``a0`` use the new mode and ``track_div``.
+   * - Write to STEP_* while samples flow
+     - Increments formed at or after the first ``clk`` edge after ``a0`` use the new steps.
+   * - Write to WINDOW
+     - Every monitor window restarts at the two ``clk`` edges after ``a0``. Posted results stay.
+   * - Read of MONITOR racing a post
+     - The holding register takes the value from before the edge.
+   * - Access to a core resource during a core reset
+     - SLVERR, no effect.
+   * - Core reset asserted (core in reset at the ``clk`` edge after ``a0``) during a core access
+     - The core does not act, the response is SLVERR.
+   * - Core reset released while a core access waits
+     - The access is served only if the core is out of reset at the ``clk`` edge after ``a0``.
+   * - AXI reset during an access, at ``a0``
+     - The reset wins: no handshake, no effect.
+   * - AXI reset at ``a1`` or while a response waits
+     - ``bvalid`` and ``rvalid`` fall at that edge. A core write that was performed keeps its effect.
+   * - AXI reset alone
+     - The registers return to reset values (mode freeze, DELAY 0), a clear event and a restart of the windows.
+   * - Core reset alone
+     - The AXI registers keep their values.
+   * - Both resets together
+     - Each domain resets as alone.
 
 The first access after a reset ends is served normally: after a core reset,
 an access accepted at ``a0`` is served if the core is out of reset at the
@@ -193,14 +223,19 @@ the first edge at which ``axi_rst_n`` is sampled high.
 Resets
 ======
 
-========== ======================================= ====================================================
-Reset      Minimum length                          Reason
-========== ======================================= ====================================================
-``rst_n``  4 ``clk`` cycles, both clocks running   the synchronizer must hold the core in reset across an
-                                                   ``axi_clk`` edge, so the AXI side clears its toggle
-``axi_rst_n`` 1 ``axi_clk`` cycle, sampled low at  every AXI flop resets at that edge
-           one rising edge
-========== ======================================= ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``rst_n``
+     - 4 ``clk`` cycles, both clocks running
+     - the synchronizer must hold the core in reset across an ``axi_clk`` edge, so that the AXI side clears its half of the toggle
+   * - ``axi_rst_n``
+     - 1 ``axi_clk`` cycle, sampled low at one rising edge
+     - every AXI flop resets at that edge
 
 After ``rst_n`` rises, the core leaves reset at the second or third ``clk``
 edge. After ``axi_rst_n`` rises, the AXI domain runs from the first edge at

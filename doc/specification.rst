@@ -114,7 +114,8 @@ Clear events
 
 A clear event occurs at every core edge at which the core is in reset, and at
 each of the two core edges that follow an ``axi_clk`` edge at which a write to
-DELAY is accepted or the AXI domain is in reset (DELAY then returns to 0). An
+DELAY is accepted, whatever its strobes and value, or the AXI domain is in
+reset (DELAY then returns to 0). An
 error sampled at edge ``n`` is usable only if its sample satisfies
 ``k >= c + 2``, where ``c`` is the most recent clear event before edge ``n``.
 The rule makes sure that the words of both cycle ``k`` and cycle ``k - 1`` were
@@ -215,15 +216,15 @@ Error-power monitors
 
 Each sub-ADC has a monitor that sums ``e * e`` over windows of ``2^W`` valid
 errors (register WINDOW, ``W`` from 0 to 15) in every mode, including zero
-errors and errors whose samples were not valid. At the edge after the last
-error of a window, the sum of the window is posted to MONITOR[i] and
-STATUS bit ``8 + i`` toggles. A core reset clears the sums, the counts, the
-results and the toggles. A write to WINDOW, and a reset of the AXI domain,
-restart every window at the two core edges that follow the ``axi_clk`` edge
-of the write or of the reset, as for the clear events of the delay line, and
-leave the posted results as they are. An error counted at one of those edges
-is dropped. An error sampled at edge ``n``
-is counted at edge ``n + 1``.
+errors and errors whose samples were not valid. At the edge that counts the
+last error of a window, the sum of the window, that error included, is posted
+to MONITOR[i] and STATUS bit ``8 + i`` toggles. A core reset clears the sums,
+the counts, the results and the toggles. A write to WINDOW, whatever its
+strobes and value, and a reset of the AXI domain, restart every window at the
+two core edges that follow the ``axi_clk`` edge of the write or of the reset,
+as for the clear events of the delay line, and leave the posted results as
+they are. An error counted at one of those edges is dropped. An error sampled
+at edge ``n`` is counted at edge ``n + 1``.
 
 Clocks and resets
 =================
@@ -243,7 +244,9 @@ Core reset
 
 ``rst_n`` is asynchronous at the pin. It passes a two-flop synchronizer
 (``reset_sync``) on ``clk``, and the core is in reset at every edge at which
-the synchronizer's second flop holds 0. Every core flop has a synchronous reset
+the synchronizer's second flop holds 0. Neither flop has an asynchronous
+clear, so the core is in reset at edge ``n`` exactly when ``rst_n`` was
+sampled low at edge ``n - 2``. Every core flop has a synchronous reset
 and every core clock gate is enabled while the core is in reset, so one edge in
 reset clears the whole core. ``rst_n`` must stay low for at least four ``clk``
 cycles (3.8 ns) with both clocks running, so that the core is in reset across
@@ -253,9 +256,10 @@ transfer. The core leaves reset two or three edges after ``rst_n`` rises.
 A core reset alone clears the correction lanes (``smp_valid`` and ``smp_data``
 fall to 0), sets the accumulators to their nominal values, clears the delay
 line's fill, the monitors, the eligibility counts and the grant order, and
-abandons any core access in flight. AXI accesses to core resources complete
-with SLVERR and no effect while the core is in reset. The AXI registers keep
-their values.
+abandons any core access in flight. Samples and errors sampled at an edge in
+reset, or in flight at such an edge, are dropped. AXI accesses to core
+resources complete with SLVERR and no effect while the core is in reset. The
+AXI registers keep their values.
 
 AXI reset
 ---------

@@ -1,0 +1,84 @@
+=============
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it, each working concrete cases by hand. A second reading of the plan followed
+with five more cases. Every fault that could be shown is listed below with its
+failing case, its severity, the fix that the specification now carries, and
+the testbench run or flow step that covers it. Testbench runs are named by
+their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Update lanes stepped through their sub-ADCs by cycle count. In track mode with ``track_div`` = 2 only sub-ADCs 0 and 1 were ever updated, and a half-rate pattern with position ``k`` valid when (cycle + k) is even starved four sub-ADCs.
+     - Each lane grants one requesting sub-ADC per cycle in least-recently-granted order, and track mode divides each sub-ADC's own candidates (C2).
+     - ``track`` and ``half_rate``: every sub-ADC's six accumulators move, grant counts within one of each other
+   * - R2
+     - high
+     - Clock gates enabled only by valid or write enable never let gated flops see their synchronous reset, so accumulators kept power-up contents.
+     - Every clock gate is also enabled while its domain is in reset.
+     - ``resets`` from random start states, and the four-state reset check
+   * - R3
+     - high
+     - After reset the update path read SRAM words never written, or written before a mid-traffic reset, while the equalizer still returned valid errors.
+     - Clear events and the usable rule: an error is used only when the words of its sample and of the sample before were written after the last reset or DELAY write.
+     - ``delay_change``: valid errors and no samples from an all-ones start, a core reset in mid-traffic, a DELAY write while samples flow
+   * - R4
+     - medium
+     - The delay-line write register was gated when no position was valid, so an idle cycle was stored with the previous cycle's valids and updated with foreign regressors.
+     - The write word's valid bits load every cycle and only its code bits are gated. The read register is gated by the valids of the words read.
+     - ``idle`` and ``half_rate`` with valid errors on idle cycles, checked bit-exact
+   * - R5
+     - high
+     - The AXI-to-core write toggle had each end reset by its own domain only, so a reset of one domain replayed or invented a transfer in the other.
+     - Both ends of each toggle are cleared while either domain is in reset, and core accesses during a core reset complete with SLVERR and no effect.
+     - ``resets``: each reset alone after an odd number of writes, in mid-traffic and in each cycle of an AXI transfer
+   * - R6
+     - medium
+     - A two-flop synchronizer on the AXI reset left RVALID, BVALID and the readies active for three cycles after ``axi_rst_n`` fell.
+     - ``axi_rst_n`` is sampled at ``axi_clk`` and timed like the bus, so the domain is in reset from the first edge at which it is low.
+     - ``resets``: RVALID and BVALID low from the first edge at which ``axi_rst_n`` is low
+   * - R7
+     - medium
+     - The update-lane and AXI registers were not gated, leaving about 81% of flops behind clock gates against a target of 90%.
+     - Increment registers are gated by the grant and AXI registers by their write strobes.
+     - gated-flop share on the routed netlist, idle power ratio
+   * - C1
+     - high
+     - With UPDATE_LANES = 2 and errors valid for positions 0 to 3 in even cycles and 4 to 7 in odd cycles, a rotating pointer granted 0 and 4 forever and never 2, 3, 6 or 7.
+     - Least-recently-granted order replaces the rotating pointer. A requesting sub-ADC loses at most ``S - 1`` times.
+     - ``half_rate`` with the alternating pattern: every sub-ADC granted, counts within one
+   * - C2
+     - high
+     - Track mode allowed grants only where a free-running counter's low bits were zero. With the alternating pattern those cycles always met the same four positions.
+     - The threshold counts each sub-ADC's own candidates since its last grant, so no divider can lock to a valid pattern.
+     - ``track`` and ``half_rate`` with the alternating pattern in track mode
+   * - C3
+     - high
+     - The polarity of ``err_data`` was not defined. With slicer input minus decision the sign-error loop moves a gain away from its correct value until it saturates.
+     - ``err_data`` is defined as the decision minus the equalizer's input. The polarity must be confirmed with the equalizer at integration.
+     - ``closed_loop``: the bench closes the loop with that definition and asserts that the gain error shrinks
+   * - C4
+     - medium
+     - Spending the update path's spare cycle inside the accumulator loop loses one of two back-to-back updates of one sub-ADC.
+     - The accumulator read, add, saturate and write stay in one cycle. The spare cycle went to a decision stage ahead of it, so the update latency is 4 against the bound of 4.
+     - ``single``: one valid sub-ADC per lane, bit-exact against the model
+   * - C5
+     - medium
+     - At half rate both lanes still made two updates per cycle, so update power did not fall and the half-rate power ratio would have reached about 65 to 70% against 60%.
+     - In acquire a sub-ADC requests once per ``S`` of its own candidates, so full load keeps two updates per cycle and half load makes one.
+     - ``half_rate`` asserts that the update rate halves, and the half-rate power ratio on the routed design
+
+Cases C1 to C5 held for the plan as it was read. The eligibility threshold of
+C2 and C5 is one mechanism: a sub-ADC requests at its ``T``-th candidate since
+its last grant, with ``T = S`` in acquire and ``T = S << track_div`` in track.
