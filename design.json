@@ -1,0 +1,39 @@
+{
+  "top": "tiznit_nlc",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/input_stage.sv",
+    "rtl/correction_lane.sv",
+    "rtl/delay_line_ram.sv",
+    "rtl/delay_line.sv",
+    "rtl/update_lane.sv",
+    "rtl/coefficient_bank.sv",
+    "rtl/error_monitor.sv",
+    "rtl/axi_regs.sv",
+    "rtl/tiznit_nlc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941176, "target_ns": 0.941176},
+    {"port": "axi_clk", "period_ns": 1.882353, "target_ns": 1.882353}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "axi_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "tiznit_nlc_tb",
+    "files": ["sim/fakeregfile_128x64.sv", "model/tiznit_nlc_model.sv", "tb/tiznit_nlc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tiznit_nlc_model.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
