@@ -1,0 +1,36 @@
+SYNTH = gatesyn
+PNR = laypnr
+SIM = poppy
+EQUIV = eqcheck
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 4
+
+# synthesis
+SYNTH_EFFORT ?= high
+SYNTH_OPTIONS = $(foreach parameter,$(PARAMETERS),-parameter $(parameter)) \
+                $(foreach folder,$(RTL_INCLUDES),-include $(folder)) \
+                $(foreach define,$(RTL_DEFINES),-define $(define)) \
+                $(foreach macro,$(MODELLED_MACROS),-blackbox $(macro))
+SYNTH_SCRIPTS = tools/synth.tcl tools/tools.mk
+SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null)
+SYNTH_RUN = SYNTH_OUT=$(SYN_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES='$(RTL_FILES)' \
+            SYNTH_OPTIONS='$(SYNTH_OPTIONS)' SYNTH_SDC=$(SYNTH_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+            SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+            $(SYNTH) --no-guess tools/synth.tcl
+
+# equivalence
+EQUIV_SCRIPTS = tools/eqcheck.sh tools/eqcheck.yaml tools/tools.mk
+EQUIV_VERSION = $(shell $(EQUIV) --version 2>/dev/null)
+EQUIV_OPTIONS = $(foreach parameter,$(PARAMETERS),-G $(parameter)) \
+                $(foreach folder,$(RTL_INCLUDES),-I $(folder)) \
+                $(foreach define,$(RTL_DEFINES),-D $(define)) \
+                $(foreach macro,$(MODELLED_MACROS),--blackbox $(macro))
+EQUIV_RUN = EQUIV_TOP=$(TOP) EQUIV_FILES='$(RTL_FILES)' EQUIV_OPTIONS='$(EQUIV_OPTIONS)' \
+            EQUIV_CLOCKS='$(CLOCKS)' EQUIV_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+            SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/eqcheck.sh
+
+# simulation and layout
+SIM_RUN = $(SIM) sim --threads $(THREADS)
+PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
