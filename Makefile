@@ -1,0 +1,82 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+DESIGN ?= design.json
+BUILD ?= build
+SYN_DIR ?= $(BUILD)/syn
+SYNTH_SDC ?= constraints/func.sdc
+
+# design description
+design = $(shell python3 -c "import json; d = json.load(open('$(DESIGN)')); value = $(1); \
+  print(' '.join(value) if isinstance(value, list) else value or '')" 2>/dev/null)
+TOP := $(call design,d['top'])
+RTL_FILES := $(call design,d['files'])
+RTL_INCLUDES := $(call design,d.get('inc') or [])
+RTL_DEFINES := $(call design,d.get('defines') or [])
+CLOCKS := $(call design,[clock['port'] for clock in d.get('clocks') or []])
+MACROS := $(call design,[m if isinstance(m, str) else m['name'] for m in d.get('macros') or []])
+
+# A macro that also has a simulation model among the sources stays a black box.
+MODELLED_MACROS := $(foreach macro,$(MACROS),$(if $(RTL_FILES),$(if $(shell grep -slE '^\s*module\s+$(macro)\b' $(RTL_FILES)),$(macro))))
+
+# empty keeps the default of the RTL
+UPDATE_LANES ?=
+PARAMETERS = $(if $(UPDATE_LANES),UPDATE_LANES=$(UPDATE_LANES))
+
+include tools/tools.mk
+-include flow/stages.mk
+
+# Stamps hold a hash of their inputs' content and settings, and are only
+# rewritten when it changes, so a stage redoes for a new content and never
+# for a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: help synth equiv clean-synth check-design FORCE
+
+help:
+	@echo "targets:"
+	@echo "  synth        netlist $(SYN_DIR)/$(TOP).v, cell counts and slack in $(SYN_DIR)/counts.txt"
+	@echo "  equiv      proves the netlist of synth, or EQ_NETLIST=FILE, equal to the RTL"
+	@echo "  clean-synth  removes $(SYN_DIR)"
+	@echo "variables:"
+	@echo "  UPDATE_LANES=N  overrides the parameter of $(TOP) (1 to 4)"
+	@echo "  SYN_DIR=DIR     build folder of synth and equiv, $(SYN_DIR) by default"
+	@echo "  DESIGN=FILE     design description, $(DESIGN) by default"
+
+check-design:
+	@test -n "$(TOP)" -a -n "$(RTL_FILES)" || { echo "no top or sources in $(DESIGN)"; exit 1; }
+
+# synthesis
+$(SYN_DIR)/inputs.sha256: FORCE | check-design
+	$(call stamp,$(DESIGN) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPTS),$(SYNTH_VERSION) $(SYNTH_OPTIONS) $(SYNTH_EFFORT))
+
+$(SYN_DIR)/$(TOP).v: $(SYN_DIR)/inputs.sha256
+	rm -rf $@ $(SYN_DIR)/stages $(SYN_DIR)/counts.txt
+	$(SYNTH_RUN) > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
+
+synth: $(SYN_DIR)/$(TOP).v
+	@cat $(SYN_DIR)/counts.txt
+
+# equivalence
+EQ_NETLIST ?= $(SYN_DIR)/$(TOP).v
+EQ_DIR ?= $(dir $(EQ_NETLIST))equiv
+
+$(EQ_DIR)/inputs.sha256: $(EQ_NETLIST) FORCE
+	$(call stamp,$(EQ_NETLIST) $(DESIGN) $(RTL_FILES) $(EQUIV_SCRIPTS),$(EQUIV_VERSION) $(EQUIV_OPTIONS))
+
+$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
+	rm -f $@
+	$(EQUIV_RUN) $(EQ_NETLIST) $(EQ_DIR) $(wildcard $(SYN_DIR)/stages)
+	touch $@
+
+equiv: $(EQ_DIR)/passed
+
+clean-synth:
+	rm -rf $(SYN_DIR)
+
+FORCE:
