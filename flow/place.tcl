@@ -1,0 +1,49 @@
+set input_db $::env(RESULTS_DIR)/4_pdn.odb
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set reports $results/reports
+
+# global placement
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -random_seed $::env(PLACE_SEED)
+
+# repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose -report_file_name $reports/placement.rpt
+
+# supplies of the new cells
+global_connect
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating [$iterm getName]
+    }
+  }
+}
+if {[llength $floating] > 0} {
+  error "[llength $floating] supply pins are unconnected, such as [lrange $floating 0 9]"
+}
+check_power_grid -net VDD -error_file $reports/grid_VDD.rpt
+check_power_grid -net VSS -error_file $reports/grid_VSS.rpt
+
+# placed timing
+estimate_parasitics -placement
+set timing_report $reports/place_timing.rpt
+report_design_area > $timing_report
+report_worst_slack -max -digits 1 >> $timing_report
+report_tns -max -digits 1 >> $timing_report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -format end -digits 1 >> $timing_report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $timing_report
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_design_area
+
+write_db $results/5_place.odb
+write_def $results/5_place.def

@@ -1,0 +1,149 @@
+PNR_DIR ?= build/pnr
+PNR_STAMPS = $(PNR_DIR)/stamps
+PNR_LOGS = $(PNR_DIR)/logs
+
+export DESIGN_NAME = tiznit_nlc
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export RESULTS_DIR = $(PNR_DIR)
+export SYNTH_NETLIST_FILES ?= build/syn/tiznit_nlc.v
+export SDC_FILE ?= constraints/func.sdc
+export NUM_CORES ?= 8
+
+# setup
+export ASAP7_VT_TAGS = L R SL
+export MACRO_NAMES = fakeregfile_128x64
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SETUP_SETTINGS = PLATFORM_DIR ASAP7_VT_TAGS MACRO_NAMES DONT_USE_CELLS NUM_CORES
+
+# floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 1.4
+export CORE_MARGIN = 2.16
+export PLACE_SITE = asap7sc7p5t
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export AXI_STRIP_HEIGHT = 6.48
+export MACRO_CHANNEL = 6.48
+export MACRO_ROW_GAP = 4.32
+export MACRO_HALO = 1.08
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export REGION_TYPE = EXCLUSIVE
+export REGION_FILL = 0.68
+export REGION_MIN_WIDTH = 2.16
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE \
+  PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL AXI_STRIP_HEIGHT MACRO_CHANNEL \
+  MACRO_ROW_GAP MACRO_HALO TAP_CELL_NAME TAP_DISTANCE REGION_TYPE REGION_FILL REGION_MIN_WIDTH
+
+# scan
+export SCAN_CHAINS = 10
+SCAN_SETTINGS = SCAN_CHAINS
+
+# power grid
+PDN_SETTINGS = MACRO_HALO TAP_CELL_NAME TAP_DISTANCE
+
+# placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.62
+export PLACE_SEED = 1
+PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED
+
+# a stage restarts when the content of one of its inputs changes, not its date
+# each input has a checksum stamp that is rewritten only when the sum differs
+content_stamp = $(PNR_STAMPS)/$(subst /,_,$(1)).md5
+
+define track_content
+$(call content_stamp,$(1)): $(1)
+	@mkdir -p $$(@D)
+	@md5sum $$< > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define track_settings
+$(PNR_STAMPS)/$(1).settings: FORCE
+	@mkdir -p $$(@D)
+	@printf '%s\n' $$(foreach name,$(2),'$$(name)=$$($$(name))') > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(wildcard flow/*.tcl)
+$(foreach input,$(FLOW_INPUTS),$(eval $(call track_content,$(input))))
+$(eval $(call track_settings,setup,$(SETUP_SETTINGS)))
+$(eval $(call track_settings,floorplan,$(FLOORPLAN_SETTINGS)))
+$(eval $(call track_settings,scan,$(SCAN_SETTINGS)))
+$(eval $(call track_settings,pdn,$(PDN_SETTINGS)))
+$(eval $(call track_settings,place,$(PLACE_SETTINGS)))
+
+PNR_OPTIONS = -exit -no_init -no_splash -threads $(NUM_CORES)
+run_stage = mkdir -p $(PNR_LOGS) $(PNR_DIR)/reports && \
+  $(PNR) $(PNR_OPTIONS) -log $(PNR_LOGS)/$(1).log $(2)
+SETUP_INPUTS = $(foreach input,$(SYNTH_NETLIST_FILES) $(SDC_FILE) flow/setup.tcl,$(call content_stamp,$(input)))
+
+$(PNR_DIR)/1_setup.odb: $(SETUP_INPUTS) $(PNR_STAMPS)/setup.settings
+	$(call run_stage,1_setup,flow/setup.tcl)
+
+$(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/1_setup.odb $(call content_stamp,flow/floorplan.tcl) \
+    $(PNR_STAMPS)/floorplan.settings
+	$(call run_stage,2_floorplan,flow/floorplan.tcl)
+
+$(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_floorplan.odb $(call content_stamp,flow/scan.tcl) \
+    $(PNR_STAMPS)/scan.settings
+	$(call run_stage,3_scan,flow/scan.tcl)
+
+$(PNR_DIR)/4_pdn.odb: $(PNR_DIR)/3_scan.odb $(call content_stamp,flow/pdn.tcl) \
+    $(PNR_STAMPS)/pdn.settings
+	$(call run_stage,4_pdn,flow/pdn.tcl)
+
+$(PNR_DIR)/5_place.odb: $(PNR_DIR)/4_pdn.odb $(call content_stamp,flow/place.tcl) \
+    $(PNR_STAMPS)/place.settings
+	$(call run_stage,5_place,flow/place.tcl)
+
+$(PNR_DIR)/6_stitch.odb: $(PNR_DIR)/5_place.odb $(call content_stamp,flow/stitch.tcl) \
+    $(PNR_STAMPS)/scan.settings
+	$(call run_stage,6_stitch,flow/stitch.tcl)
+
+# picture
+OPENROAD ?= openroad
+PICTURE_WIDTH = 360
+
+$(PNR_DIR)/placed.png: $(PNR_DIR)/6_stitch.odb $(call content_stamp,flow/picture.tcl)
+	mkdir -p $(PNR_LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/6_stitch.def PICTURE_FILE=$@ \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) -no_init -exit -log $(PNR_LOGS)/picture.log \
+	  flow/picture.tcl
+
+.PHONY: pnr-setup pnr-floorplan pnr-scan pnr-pdn pnr-place pnr-stitch pnr-picture place FORCE
+pnr-setup: $(PNR_DIR)/1_setup.odb
+pnr-floorplan: $(PNR_DIR)/2_floorplan.odb
+pnr-scan: $(PNR_DIR)/3_scan.odb
+pnr-pdn: $(PNR_DIR)/4_pdn.odb
+pnr-place: $(PNR_DIR)/5_place.odb
+pnr-stitch: $(PNR_DIR)/6_stitch.odb
+pnr-picture: $(PNR_DIR)/placed.png
+place: pnr-stitch pnr-picture
+FORCE:
+
+# floorplan check
+export UTILIZATION_TOLERANCE = 2
+export PLACED_UTILIZATION_MAX = 70
+CHECK_DIR = $(PNR_DIR)/check
+check_floorplan = CHECK_DEF=$(1) $(OPENROAD) -no_init -exit -log $(CHECK_DIR)/$(2).log \
+  scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-selftest
+check-floorplan: $(PNR_DIR)/6_stitch.odb
+	mkdir -p $(CHECK_DIR)
+	$(call check_floorplan,$(PNR_DIR)/6_stitch.def,good)
+
+# the bad layout is the placed one with one SRAM flipped and one west pin moved
+# north, and the check must refuse it
+check-floorplan-selftest: $(PNR_DIR)/6_stitch.odb
+	mkdir -p $(CHECK_DIR)
+	BAD_INPUT=$(PNR_DIR)/6_stitch.def BAD_OUTPUT=$(CHECK_DIR)/flipped.def \
+	  $(OPENROAD) -no_init -exit -log $(CHECK_DIR)/make_bad.log tests/cases/flipped_floorplan.tcl
+	if $(call check_floorplan,$(CHECK_DIR)/flipped.def,bad); then \
+	  echo "the floorplan check passed a flipped SRAM"; exit 1; fi
+	grep -q "has orientation MX" $(CHECK_DIR)/bad.log
+	grep -q "port raw_valid\[0\] is on the north edge" $(CHECK_DIR)/bad.log
+	echo "the floorplan check refused the bad layout as it should"
