@@ -234,11 +234,10 @@ module correction_lane (
     rows[19] = 26'({~coefficient[0][11], coefficient[0][10:0]}) << 6;
   end
 
-  // compressor levels 1 to 4
+  // compressor levels 1 to 3
   logic [25:0] level1 [14];
   logic [25:0] level2 [10];
   logic [25:0] level3 [7];
-  logic [25:0] level4 [5];
 
   always_comb begin
     for (int group = 0; group < 6; group++)
@@ -254,20 +253,20 @@ module correction_lane (
     for (int group = 0; group < 3; group++)
       {level3[2*group+1], level3[2*group]} = compress(level2[3*group], level2[3*group+1], level2[3*group+2]);
     level3[6] = level2[9];
-
-    for (int group = 0; group < 2; group++)
-      {level4[2*group+1], level4[2*group]} = compress(level3[3*group], level3[3*group+1], level3[3*group+2]);
-    level4[4] = level3[6];
   end
 
   // partial register, holding only the columns each row can reach
+  // The coefficients cross the SRAM group to reach this stage, so it ends
+  // after three compressor levels and the fourth moves to the next stage.
   logic        partial_clk;
   logic        partial_valid;
-  logic [22:0] partial_row0;
-  logic [18:3] partial_row1;
-  logic [21:4] partial_row2;
-  logic [22:6] partial_row3;
-  logic [17:6] partial_row4;
+  logic [17:0] partial_row0;
+  logic [15:2] partial_row1;
+  logic [22:2] partial_row2;
+  logic [20:5] partial_row3;
+  logic [21:4] partial_row4;
+  logic [21:7] partial_row5;
+  logic [17:6] partial_row6;
 
   clock_gate u_partial_gate (
     .clk         (clk),
@@ -290,31 +289,42 @@ module correction_lane (
       partial_row2 <= '0;
       partial_row3 <= '0;
       partial_row4 <= '0;
+      partial_row5 <= '0;
+      partial_row6 <= '0;
     end else begin
-      partial_row0 <= level4[0][22:0];
-      partial_row1 <= level4[1][18:3];
-      partial_row2 <= level4[2][21:4];
-      partial_row3 <= level4[3][22:6];
-      partial_row4 <= level4[4][17:6];
+      partial_row0 <= level3[0][17:0];
+      partial_row1 <= level3[1][15:2];
+      partial_row2 <= level3[2][22:2];
+      partial_row3 <= level3[3][20:5];
+      partial_row4 <= level3[4][21:4];
+      partial_row5 <= level3[5][21:7];
+      partial_row6 <= level3[6][17:6];
     end
   end
 
-  // compressor levels 5 to 7
-  logic [25:0] partial [5];
+  // compressor levels 4 to 7
+  logic [25:0] partial [7];
+  logic [25:0] level4 [5];
   logic [25:0] level5 [4];
   logic [25:0] level6 [3];
   logic [25:0] level7 [2];
 
   always_comb begin
     partial[0] = 26'(partial_row0);
-    partial[1] = 26'(partial_row1) << 3;
-    partial[2] = 26'(partial_row2) << 4;
-    partial[3] = 26'(partial_row3) << 6;
-    partial[4] = 26'(partial_row4) << 6;
+    partial[1] = 26'(partial_row1) << 2;
+    partial[2] = 26'(partial_row2) << 2;
+    partial[3] = 26'(partial_row3) << 5;
+    partial[4] = 26'(partial_row4) << 4;
+    partial[5] = 26'(partial_row5) << 7;
+    partial[6] = 26'(partial_row6) << 6;
 
-    {level5[1], level5[0]} = compress(partial[0], partial[1], partial[2]);
-    level5[2] = partial[3];
-    level5[3] = partial[4];
+    for (int group = 0; group < 2; group++)
+      {level4[2*group+1], level4[2*group]} = compress(partial[3*group], partial[3*group+1], partial[3*group+2]);
+    level4[4] = partial[6];
+
+    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    level5[3] = level4[4];
 
     {level6[1], level6[0]} = compress(level5[0], level5[1], level5[2]);
     level6[2] = level5[3];
