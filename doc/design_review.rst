@@ -76,7 +76,7 @@ their ``+test=`` argument.
    * - C5
      - medium
      - At half rate both lanes still made two updates per cycle, so update power did not fall and the half-rate power ratio would have reached about 65 to 70% against 60%.
-     - In acquire a sub-ADC requests once per ``S`` of its own candidates, so full load keeps two updates per cycle and half load makes one.
+     - In acquire a sub-ADC requests once per ``S`` of its own candidates, so full load keeps one update per lane and cycle and half load makes half as many.
      - ``half_rate`` asserts that the update rate halves, and the half-rate power ratio on the routed design
 
 Cases C1 to C5 held for the plan as it was read. The eligibility threshold of

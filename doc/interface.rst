@@ -43,7 +43,12 @@ error says that the corrected sample was below the decision.
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
 ``scan_en`` must be 0 in function mode. In the RTL the scan chains are not yet
-stitched: ``scan_in`` is unused and ``scan_out`` is 0. ``scan_in`` and
+stitched: ``scan_in`` is unused and ``scan_out`` is 0. The layout stitches them
+by location after placement. Chain ``c`` runs from ``scan_in[c]`` to
+``scan_out[c]`` and holds the flops of one clock only: chain 9 holds those of
+``axi_clk``, and chains 0 to 8 share those of ``clk`` to within one flop. Each
+flop passes on the inverse of its scan input, because the scan flops have only
+an inverting output. ``scan_in`` and
 ``scan_out`` are timed on ``clk`` in both modes, with half of its period
 outside the block. In mode ``shift`` both clocks run at 5 ns with rising edges
 aligned, and every other port keeps the share of its clock's period that it has
@@ -74,7 +79,7 @@ in reset.
 ========================= ============ ====== ============ ===========================================
 Address                   Name         Access Clock        Reset
 ========================= ============ ====== ============ ===========================================
-``0x000``                 ID           RO     ``axi_clk``  ``0x4E4C_0000 + UPDATE_LANES``
+``0x000``                 ID           RO     ``axi_clk``  ``0x4E4C_0000 + UPDATE_LANES`` (``0x4E4C_0004``)
 ``0x004``                 CONTROL      RW     ``axi_clk``  0
 ``0x008``                 DELAY        RW     ``axi_clk``  0
 ``0x00C``                 WINDOW       RW     ``axi_clk``  10

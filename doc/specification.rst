@@ -158,7 +158,7 @@ is acquire or track. A zero error makes no update and is not a candidate.
 
 Update lane ``u`` (``0 <= u < UPDATE_LANES``) serves the sub-ADCs with
 ``i mod UPDATE_LANES = u``. ``S = ceil(8 / UPDATE_LANES)`` is the largest number
-of sub-ADCs on one lane (4 at the planned size of two lanes).
+of sub-ADCs on one lane (2 at the chosen size of four lanes).
 
 Each sub-ADC has an eligibility count ``m[i]`` of its candidates since its last
 grant, cleared by a core reset. Its threshold is ``T = S`` in acquire and
@@ -177,7 +177,7 @@ others.
 
 At full load (all positions valid, every error non-zero, acquire) each
 sub-ADC is granted once every ``S`` cycles and the block makes
-``UPDATE_LANES`` updates per cycle. At half rate it makes half as many, so the
+``UPDATE_LANES`` updates per cycle (four at the chosen size). At half rate it makes half as many, so the
 power of the update path follows the load.
 
 Update timing
@@ -315,9 +315,11 @@ North edge          AXI4-Lite slave and register block, clock pins at the
 =================== =========================================================
 
 Pins on the east and west edges are on horizontal layers and those on the
-north and south edges on vertical layers. The SRAMs keep the orientations R0
-and MY, so that their pins stay on horizontal M4, lie on the placement grid,
-and have halos for pin access.
+north and south edges on vertical layers. The AXI block takes a strip along the
+north edge, and the eight bands divide the core height below it, so that lane
+``i`` and the pins of position ``i`` on the east and west edges lie in band
+``i``. The SRAMs keep the orientations R0 and MY, so that their pins stay on
+horizontal M4, lie on the placement grid, and have halos for pin access.
 
 Timing budget
 -------------
@@ -336,20 +338,30 @@ are matched to it. AXI inputs and outputs have half of the AXI period
 Sizes
 -----
 
-======================= ====== =================== ==========
-Unit                    Copies Cells each (est.)   Flops
-======================= ====== =================== ==========
-correction lane         8      2,200               250
-update lane             2      3,500               520
-accumulator bank        1      5,000               1,536
-error monitor           8      300                 90
-delay line logic        1      600                 250
-AXI slave and registers 1      1,200               200
-======================= ====== =================== ==========
+``UPDATE_LANES`` moves the size most. The plan was two update lanes, with one
+to four acceptable after trial synthesis. The first synthesis gave 26,565,
+28,553, 30,785 and 32,245 cells for one to four lanes (run record First
+synthesis), and about 35% more is expected from timing repair, the clock trees
+and hold buffers. No size reaches the planned 48,000 placed cells, and four
+lanes come nearest, so ``UPDATE_LANES`` is 4. Each lane then serves two
+sub-ADCs, and at full load the block makes four updates per cycle.
 
-The estimate is about 34,000 synthesized cells and 46,000 placed cells after
-timing repair, the clock trees and hold buffers. With 54% utilization and the
-SRAMs' 1,120 um2 of macro area the core is about 95 x 133 um.
+======================= ====== ================= ===========================
+Unit                    Copies Cells each (plan) Cells each (synthesized)
+======================= ====== ================= ===========================
+correction lane         8      2,200             1,600
+update lane             4      3,500             1,300
+accumulator bank        1      5,000             9,200
+error monitor           8      300               330
+delay line logic        1      600               950
+AXI slave and registers 1      1,200             870
+======================= ====== ================= ===========================
+
+The accumulator bank is larger than planned because ASAP7 flops have only an
+inverting output and because of the 48-way read multiplexer. The core is sized
+from the synthesized cell area (4,653 um2 at four lanes) and the SRAMs'
+1,124 um2 at 54% utilization, which gives 87.3 x 122.0 um at a height of 1.4
+times the width.
 
 Power
 -----

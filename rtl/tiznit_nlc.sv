@@ -1,5 +1,5 @@
 module tiznit_nlc #(
-  parameter int UPDATE_LANES = 2
+  parameter int UPDATE_LANES = 4
 ) (
   input  logic         clk,
   input  logic         axi_clk,

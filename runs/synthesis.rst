@@ -86,15 +86,19 @@ Equivalence
 ===========
 
 The netlist of the planned size was proved equal to the RTL in 10 s, with the
-scan outputs removed from both sides and ``scan_en`` held at 0:
+scan outputs removed from both sides and ``scan_en`` held at 0. The verdict
+lines are kept with the tool notes (tools/logs/equivalence_first.txt). A
+netlist with one ``AND2x2`` changed to ``OR2x2`` was refused, which shows that
+the check can fail.
 
-.. code-block:: text
+Choice of size
+==============
 
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
-   replace, with registers free ... boxes, compared at their pins alone: 4
-
-A netlist with one ``AND2x2`` changed to ``OR2x2`` was refused (exit 1), which
-shows that the check can fail.
+``UPDATE_LANES`` is set to 4, the size nearest the planned 48,000 placed cells.
+Synthesized at 4 lanes after the lane change of the run record Placed trial,
+the design has 32,645 cells, 5,579 flops and 134 clock gates, and the placed
+database holds 36,011 cells besides 2,525 taps before the clock trees and hold
+repair.
 
 Not checked
 ===========
