@@ -12,6 +12,8 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) \
 # repair and legalization
 estimate_parasitics -placement
 repair_design
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 detailed_placement
 check_placement -verbose -report_file_name $reports/placement.rpt
 

@@ -165,3 +165,4 @@ report_worst_slack -max -digits 1
 
 write_db $results/6_stitch.odb
 write_def $results/6_stitch.def
+write_verilog $results/6_stitch.v
