@@ -36,13 +36,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: help synth equiv clean-synth check-design FORCE
+.PHONY: help synth equiv clean-synth check-design ci FORCE
 
 help:
 	@echo "targets:"
 	@echo "  synth        netlist $(SYN_DIR)/$(TOP).v, cell counts and slack in $(SYN_DIR)/counts.txt"
 	@echo "  equiv      proves the netlist of synth, or EQ_NETLIST=FILE, equal to the RTL"
 	@echo "  clean-synth  removes $(SYN_DIR)"
+	@echo "  ci           the checks of every landing (scripts/ci.sh)"
 	@echo "variables:"
 	@echo "  UPDATE_LANES=N  overrides the parameter of $(TOP) (1 to 4)"
 	@echo "  SYN_DIR=DIR     build folder of synth and equiv, $(SYN_DIR) by default"
@@ -80,3 +81,7 @@ clean-synth:
 	rm -rf $(SYN_DIR)
 
 FORCE:
+
+# checks of every landing
+ci:
+	scripts/ci.sh

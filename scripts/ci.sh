@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+config=signoff/tiznit_nlc.toml
+out=build/ci
+cores=${CI_CORES:-8}
+mkdir -p "$out"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -30 "$out/$name.log"
+  fi
+}
+
+# a verdict line must be present, so that a crash never passes
+signoff_step() {
+  signoff run "$config" -j "$cores" "$@" | tee /dev/stderr | grep -q '^SIGNOFF PARTIAL'
+}
+
+step function signoff_step --only lock,design,bench,mutants,coverage --out "$out/function"
+step layout make place
+step floorplan make check-floorplan
+step floorplan-selftest make check-floorplan-selftest
+step equivalence make equiv EQ_NETLIST=build/pnr/6_stitch.v
+step early signoff_step --early build/pnr/6_stitch.def --out "$out/early"
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
