@@ -128,13 +128,14 @@ FORCE:
 export UTILIZATION_TOLERANCE = 2
 export PLACED_UTILIZATION_MAX = 70
 CHECK_DIR = $(PNR_DIR)/check
-check_floorplan = CHECK_DEF=$(1) $(OPENROAD) -no_init -exit -log $(CHECK_DIR)/$(2).log \
+check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(3) $(OPENROAD) -no_init -exit -log $(CHECK_DIR)/$(2).log \
   scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-selftest
 check-floorplan: $(PNR_DIR)/6_stitch.odb
 	mkdir -p $(CHECK_DIR)
-	$(call check_floorplan,$(PNR_DIR)/6_stitch.def,good)
+	$(call check_floorplan,$(PNR_DIR)/2_floorplan.def,floorplan,floorplan)
+	$(call check_floorplan,$(PNR_DIR)/6_stitch.def,good,placed)
 
 # the bad layout is the placed one with one SRAM flipped and one west pin moved
 # north, and the check must refuse it
@@ -142,7 +143,7 @@ check-floorplan-selftest: $(PNR_DIR)/6_stitch.odb
 	mkdir -p $(CHECK_DIR)
 	BAD_INPUT=$(PNR_DIR)/6_stitch.def BAD_OUTPUT=$(CHECK_DIR)/flipped.def \
 	  $(OPENROAD) -no_init -exit -log $(CHECK_DIR)/make_bad.log tests/cases/flipped_floorplan.tcl
-	if $(call check_floorplan,$(CHECK_DIR)/flipped.def,bad); then \
+	if $(call check_floorplan,$(CHECK_DIR)/flipped.def,bad,placed); then \
 	  echo "the floorplan check passed a flipped SRAM"; exit 1; fi
 	grep -q "has orientation MX" $(CHECK_DIR)/bad.log
 	grep -q "port raw_valid\[0\] is on the north edge" $(CHECK_DIR)/bad.log

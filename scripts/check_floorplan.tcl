@@ -38,8 +38,10 @@ if {abs($aspect - $::env(CORE_ASPECT_RATIO)) > 0.01 * $::env(CORE_ASPECT_RATIO)}
 }
 
 # utilization
-# the target holds for the netlist as synthesized, so scan flops count at the
-# area of the plain flops that they replaced, and taps not at all
+# The starting target holds for the floorplan, before scan, taps and repair
+# add cells. Scan flops count at the area of the plain flops that they
+# replaced, and taps not at all.
+set stage $::env(CHECK_STAGE)
 set start_area 0.0
 set placed_area 0.0
 set macros {}
@@ -61,8 +63,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {$core_width * $core_height}]
 set start_utilization [expr {100.0 * $start_area / $core_area}]
 set placed_utilization [expr {100.0 * $placed_area / $core_area}]
-note [format "utilization %.1f%% as synthesized, %.1f%% as placed" $start_utilization $placed_utilization]
-if {abs($start_utilization - $::env(CORE_UTILIZATION)) > $::env(UTILIZATION_TOLERANCE)} {
+note [format "utilization %.1f%% without taps and scan, %.1f%% in all, at stage %s" $start_utilization $placed_utilization $stage]
+if {$stage eq "floorplan" && abs($start_utilization - $::env(CORE_UTILIZATION)) > $::env(UTILIZATION_TOLERANCE)} {
   fail [format "utilization %.1f%% is more than %s points from %s%%" $start_utilization \
     $::env(UTILIZATION_TOLERANCE) $::env(CORE_UTILIZATION)]
 }
@@ -240,133 +242,136 @@ foreach net [$block getNets] {
   }
 }
 
-# scan chains
-# each chain is followed from scan_in[c] through buffers and inverters from one
-# scan input to the next until it reaches scan_out[c]
-proc next_scan_input {net} {
-  set seen {}
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        return $inst
-      }
-      if {[regexp {^(BUF|INV|HB)} $master] && $inst ni $seen} {
-        lappend seen $inst
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend queue [$out getNet]
+# scan chains, stitched after placement
+if {$stage eq "placed"} {
+  # scan chains
+  # each chain is followed from scan_in[c] through buffers and inverters from one
+  # scan input to the next until it reaches scan_out[c]
+  proc next_scan_input {net} {
+    set seen {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          return $inst
+        }
+        if {[regexp {^(BUF|INV|HB)} $master] && $inst ni $seen} {
+          lappend seen $inst
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend queue [$out getNet]
+            }
           }
         }
       }
     }
+    return ""
   }
-  return ""
-}
 
-proc reaches_port {net port} {
-  set queue [list $net]
-  set seen {}
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach term [$net getBTerms] {
-      if {[$term getName] eq $port} {
-        return 1
+  proc reaches_port {net port} {
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach term [$net getBTerms] {
+        if {[$term getName] eq $port} {
+          return 1
+        }
       }
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && $inst ni $seen} {
-        lappend seen $inst
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend queue [$out getNet]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && $inst ni $seen} {
+          lappend seen $inst
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend queue [$out getNet]
+            }
           }
         }
       }
     }
+    return 0
   }
-  return 0
-}
 
-proc clock_port {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        foreach input [[$iterm getInst] getITerms] {
-          if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
-            set next [$input getNet]
+  proc clock_port {net} {
+    while {[llength [$net getBTerms]] == 0} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          foreach input [[$iterm getInst] getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+              set next [$input getNet]
+            }
           }
         }
       }
+      if {$next eq "" || $next eq "NULL"} {
+        return ""
+      }
+      set net $next
     }
-    if {$next eq "" || $next eq "NULL"} {
-      return ""
-    }
-    set net $next
+    return [[lindex [$net getBTerms] 0] getName]
   }
-  return [[lindex [$net getBTerms] 0] getName]
-}
 
-set clock_lengths [dict create]
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops $inst
-  }
-}
-set chain_of [dict create]
-set lengths {}
-for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-  set term [$block findBTerm scan_in\[$chain\]]
-  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-    fail "scan_in\[$chain\] drives no chain"
-    continue
-  }
-  set net [$term getNet]
-  set length 0
-  set last ""
-  while {[set flop [next_scan_input $net]] ne ""} {
-    if {[dict exists $chain_of $flop]} {
-      fail "[$flop getName] is in chain [dict get $chain_of $flop] and again in chain $chain"
-      break
-    }
-    dict set chain_of $flop $chain
-    incr length
-    set last $flop
-    set net [[$flop findITerm QN] getNet]
-  }
-  if {![reaches_port $net scan_out\[$chain\]]} {
-    fail "chain $chain does not end at scan_out\[$chain\]"
-  }
-  if {$last ne ""} {
-    set reset_net [[$block findBTerm rst_n] getNet]
-    if {[[$last findITerm D] getNet] eq $reset_net} {
-      fail "chain $chain ends on the first stage of the reset synchronizer"
+  set clock_lengths [dict create]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
     }
   }
-  lappend lengths $length
-  if {$last ne ""} {
-    dict lappend clock_lengths [clock_port [[$last findITerm CLK] getNet]] $length
+  set chain_of [dict create]
+  set lengths {}
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set term [$block findBTerm scan_in\[$chain\]]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      fail "scan_in\[$chain\] drives no chain"
+      continue
+    }
+    set net [$term getNet]
+    set length 0
+    set last ""
+    while {[set flop [next_scan_input $net]] ne ""} {
+      if {[dict exists $chain_of $flop]} {
+        fail "[$flop getName] is in chain [dict get $chain_of $flop] and again in chain $chain"
+        break
+      }
+      dict set chain_of $flop $chain
+      incr length
+      set last $flop
+      set net [[$flop findITerm QN] getNet]
+    }
+    if {![reaches_port $net scan_out\[$chain\]]} {
+      fail "chain $chain does not end at scan_out\[$chain\]"
+    }
+    if {$last ne ""} {
+      set reset_net [[$block findBTerm rst_n] getNet]
+      if {[[$last findITerm D] getNet] eq $reset_net} {
+        fail "chain $chain ends on the first stage of the reset synchronizer"
+      }
+    }
+    lappend lengths $length
+    if {$last ne ""} {
+      dict lappend clock_lengths [clock_port [[$last findITerm CLK] getNet]] $length
+    }
   }
-}
-dict for {clock counts} $clock_lengths {
-  if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
-    fail "the chains of $clock are not balanced: [join $counts {, }]"
+  dict for {clock counts} $clock_lengths {
+    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
+      fail "the chains of $clock are not balanced: [join $counts {, }]"
+    }
   }
-}
-note "scan chains of [join $lengths {, }] flops, [llength $flops] scan flops in all"
-if {[dict size $chain_of] != [llength $flops]} {
-  fail "[expr {[llength $flops] - [dict size $chain_of]}] scan flops are in no chain"
+  note "scan chains of [join $lengths {, }] flops, [llength $flops] scan flops in all"
+  if {[dict size $chain_of] != [llength $flops]} {
+    fail "[expr {[llength $flops] - [dict size $chain_of]}] scan flops are in no chain"
+  }
 }
 
 if {[llength $failures] > 0} {
