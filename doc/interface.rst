@@ -43,7 +43,9 @@ error says that the corrected sample was below the decision.
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
 ``scan_en`` must be 0 in function mode. In the RTL the scan chains are not yet
-stitched: ``scan_in`` is unused and ``scan_out`` is 0. The layout stitches them
+stitched: ``scan_in`` is unused and ``scan_out`` is 0. In function mode the
+value of ``scan_out`` is not defined, because in the layout each bit shows the
+last flop of its chain. The layout stitches them
 by location after placement. Chain ``c`` runs from ``scan_in[c]`` to
 ``scan_out[c]`` and holds the flops of one clock only: chain 9 holds those of
 ``axi_clk``, and chains 0 to 8 share those of ``clk`` to within one flop. Each

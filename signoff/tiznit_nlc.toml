@@ -2,10 +2,14 @@ include = "signoff/tiznit_nlc.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
+# the layout under judgement; -D layout=build/pnr/6_stitch judges the placed design
+[vars]
+layout = "build/pnr/final"
+
 [files]
 synth = "build/syn/tiznit_nlc.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"

@@ -537,7 +537,8 @@ module tiznit_nlc_tb;
       compare(cycle, "s_axi_rdata", model_rdata, dut_rdata);
       compare(cycle, "s_axi_rresp", model_rresp, dut_rresp);
       compare(cycle, "s_axi_rvalid", model_rvalid, dut_rvalid);
-      compare(cycle, "scan_out", model_scan_out, dut_scan_out);
+      // scan_out is not compared: once the layout has stitched the chains it
+      // shows the last flop of each chain, which function mode leaves undefined
     end
 
     // the bus is quiet from the first edge that samples the axi reset
