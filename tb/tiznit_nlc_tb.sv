@@ -930,16 +930,14 @@ module tiznit_nlc_tb;
     wait_for_latency();
     report_update_latency(0);
 
-    // steady full load: errors of a fixed sign per sub-ADC, so term 0 counts the updates
+    // full load with errors of a fixed sign per sub-ADC, so term 0 counts the updates
     core_reset(4);
     write_register(ADDR_CONTROL, 32'h1);
     for (int i = 0; i < 8; i++) error_negative[i] = (i % 2 == 1);
     value_mode = VALUE_SIGNED;
     error_mode = ERROR_MATCHED;
     wait_cycles(64);
-    window_start = $realtime;
-    measure_window(12000, samples_per_cycle, updates_per_cycle);
-    $display("steady window from %0.1f ns to %0.1f ns", window_start, $realtime);
+    measure_window(3000, samples_per_cycle, updates_per_cycle);
     error_mode = ERROR_NONE;
     wait_cycles(bench_delay + 16);
 
@@ -956,6 +954,21 @@ module tiznit_nlc_tb;
     end
     if (axi_updates != total_updates)
       fail($sformatf("accumulators show %0d updates, the model made %0d", axi_updates, total_updates));
+
+    // steady full load for power: errors of random sign, as in the half-rate
+    // run, because errors of one sign drive most accumulators into saturation
+    // within a thousand updates and leave the adaptation quiet
+    core_reset(4);
+    write_register(ADDR_CONTROL, 32'h1);
+    value_mode = VALUE_NONZERO;
+    error_mode = ERROR_MATCHED;
+    wait_cycles(64);
+    window_start = $realtime;
+    measure_window(12000, samples_per_cycle, updates_per_cycle);
+    $display("steady window from %0.1f ns to %0.1f ns", window_start, $realtime);
+    error_mode = ERROR_NONE;
+    wait_cycles(bench_delay + 16);
+
     if (updates_per_cycle < real'(lanes) - 0.01 || updates_per_cycle > real'(lanes) + 0.01)
       fail($sformatf("%0.3f updates per cycle at full load", updates_per_cycle));
     if (samples_per_cycle < 7.999)
