@@ -26,6 +26,7 @@ PARAMETERS = $(if $(UPDATE_LANES),UPDATE_LANES=$(UPDATE_LANES))
 
 include tools/tools.mk
 -include flow/stages.mk
+-include scripts/checks.mk
 
 # Stamps hold a hash of their inputs' content and settings, and are only
 # rewritten when it changes, so a stage redoes for a new content and never
@@ -36,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: help synth equiv clean-synth check-design ci FORCE
+.PHONY: help synth equiv clean-synth check-design ci signoff FORCE
 
 help:
 	@echo "targets:"
@@ -44,6 +45,7 @@ help:
 	@echo "  equiv      proves the netlist of synth, or EQ_NETLIST=FILE, equal to the RTL"
 	@echo "  clean-synth  removes $(SYN_DIR)"
 	@echo "  ci           the checks of every landing (scripts/ci.sh)"
+	@echo "  signoff      the layout to GDS, the whole sign-off run and the project's own checks"
 	@echo "variables:"
 	@echo "  UPDATE_LANES=N  overrides the parameter of $(TOP) (1 to 4)"
 	@echo "  SYN_DIR=DIR     build folder of synth and equiv, $(SYN_DIR) by default"
@@ -85,3 +87,13 @@ FORCE:
 # checks of every landing
 ci:
 	scripts/ci.sh
+
+
+# sign-off: every stage to GDS, the sign-off command, then the own checks,
+# which run even where the command fails so that every verdict is recorded
+SIGNOFF_CORES ?= 8
+signoff: layout
+	status=0; \
+	signoff run signoff/tiznit_nlc.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

@@ -235,8 +235,11 @@ Clocks
 ``clk`` (941.176 ps) and ``axi_clk`` (1882.353 ps) come from one source outside
 the block, and ``axi_clk`` is ``clk`` divided by two with rising edges aligned.
 Each has its own pin on the north edge and its own tree, and both trees are
-balanced to the same insertion delay of at most 350 ps. Every path between them
-is timed as a synchronous path, whose tightest pair of edges is one ``clk``
+balanced to the same insertion delay of at most 350 ps. At every corner the
+mean arrivals of the two trees at their registers differ by at most 28 ps, the
+setup uncertainty, because a port budget keeps no other margin for a clock that
+arrives away from the mean that it counts from. Every path between the two
+clocks is timed as a synchronous path, whose tightest pair of edges is one ``clk``
 period apart in either direction. No path has a synchronizer.
 
 Core reset

@@ -1,0 +1,116 @@
+PNR_FINAL ?= $(PNR_DIR)/final
+CHECK_NETLIST ?= $(PNR_FINAL).v
+CHECK_DEF ?= $(PNR_FINAL).def
+# fill, the last step, leaves the wires of the ECO as they are
+CHECK_SPEF ?= $(firstword $(wildcard $(PNR_FINAL).spef $(PNR_DIR)/9_eco.spef))
+CHECK_CHAINS ?= $(PNR_DIR)/reports/scan_chains.rpt
+CHECKS_DIR ?= $(BUILD)/checks
+NETSIM ?= tools/netsim.sh
+PYTHON ?= python3
+export NETSIM
+export NETSIM_THREADS = $(THREADS)
+
+# targets
+GATED_MIN_PERCENT = 90
+SLVT_MAX_PERCENT = 32
+IDLE_MAX_PERCENT = 15
+HALF_MAX_PERCENT = 60
+INSERTION_MAX_PS = 350
+CLOCK_SLEW_MAX_PS = 60
+CLOCK_SLEW_CORNER = TT
+
+# the setup uncertainty, as the specification matches the trees
+CLOCK_MATCH_PS = 28
+
+CLOCK_CORNERS = SS TT FF
+CLOCK_MODES = func shift
+MACRO_MW = 2.0
+
+CELL_MODELS = $(CHECKS_DIR)/cells.v
+MEMORY_MODEL = sim/fakeregfile_128x64.sv
+BENCH_FILES = $(MEMORY_MODEL) model/tiznit_nlc_model.sv tb/tiznit_nlc_tb.sv
+BAD_INPUTS = tests/cases/make_bad_inputs.py
+BAD_DIR = $(CHECKS_DIR)/bad
+
+# the placed layout has no clock tree, so its clocks fail every bar
+CLOCK_BAD_DEF ?= $(PNR_DIR)/6_stitch.def
+
+.PHONY: checks check-scan check-reset check-power check-gating check-slvt check-clocks checks-selftest
+
+checks: check-scan check-reset check-power check-gating check-slvt check-clocks
+
+$(CELL_MODELS): scripts/cell_models.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py --platform $(PLATFORM_DIR) --output $@
+
+# scan shift through every chain
+scan_check = $(PYTHON) scripts/scan_chains.py --netlist $(1) --report $(CHECK_CHAINS) \
+  --bench scripts/scan_shift_tb.sv --models $(CELL_MODELS) $(MEMORY_MODEL) --out $(2)
+
+check-scan: $(CELL_MODELS)
+	$(call scan_check,$(CHECK_NETLIST),$(CHECKS_DIR)/scan)
+
+# four-state reset, on the RTL and on the netlist
+reset_check = $(NETSIM) $(2) reset_x_tb $(CELL_MODELS) $(MEMORY_MODEL) $(1) scripts/reset_x_tb.sv && \
+  grep -h "^checked cycles" $(2) && grep "^RESET X PASS" $(2)
+
+check-reset: $(CELL_MODELS)
+	$(call reset_check,$(RTL_FILES),$(CHECKS_DIR)/reset/rtl.log)
+	$(call reset_check,$(CHECK_NETLIST),$(CHECKS_DIR)/reset/netlist.log)
+
+# power ratios at the typical corner
+power_check = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/func.sdc OPENROAD=$(OPENROAD) \
+  $(PYTHON) scripts/power_ratios.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef "$(CHECK_SPEF)" \
+  --bench $(BENCH_FILES) --models $(CELL_MODELS) --macro-mw $(MACRO_MW) \
+  --idle-max-percent $(IDLE_MAX_PERCENT) --half-max-percent $(HALF_MAX_PERCENT)
+
+check-power: $(CELL_MODELS)
+	$(power_check) --out $(CHECKS_DIR)/power
+
+# flops behind clock gates and the share of SLVT cells
+check-gating:
+	$(PYTHON) scripts/gated_flops.py --netlist $(CHECK_NETLIST) --min-percent $(GATED_MIN_PERCENT)
+
+check-slvt:
+	$(PYTHON) scripts/vt_share.py --netlist $(CHECK_NETLIST) --max-percent $(SLVT_MAX_PERCENT) \
+	  --macros $(MACRO_NAMES)
+
+# insertion delay and clock slew, a session for each corner and mode
+clock_check = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DEF=$(1) CLOCK_SPEF="$(2)" CLOCK_CORNER=$(3) \
+  CLOCK_MODE=$(4) CLOCK_SDC=constraints/$(4).sdc CLOCK_MAX_INSERTION_PS=$(INSERTION_MAX_PS) \
+  CLOCK_MATCH_PS=$(CLOCK_MATCH_PS) CLOCK_MAX_SLEW_PS=$(CLOCK_SLEW_MAX_PS) CLOCK_SLEW_CORNER=$(CLOCK_SLEW_CORNER) \
+  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_tree.tcl > $(5) 2>&1
+
+check-clocks:
+	mkdir -p $(CHECKS_DIR)/clocks
+	failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  for mode in $(CLOCK_MODES); do \
+	    $(call clock_check,$(CHECK_DEF),$(CHECK_SPEF),$$corner,$$mode,$(CHECKS_DIR)/clocks/$${corner}_$$mode.log) || failed=1; \
+	    grep -h "^INSERTION\|^SLEW\|^MATCH\|^FAIL\|^CLOCKS PASS\|ERROR" $(CHECKS_DIR)/clocks/$${corner}_$$mode.log || true; \
+	  done; \
+	done; \
+	test $$failed = 0
+
+# bad inputs
+# each check must refuse its bad input, for the reason that the input was made for
+expect_failure = if { $(1); } > $(2) 2>&1; then echo "a check passed its bad input, see $(2)"; exit 1; fi; \
+  grep -q $(3) $(or $(4),$(2)) || { echo "$(or $(4),$(2)) does not show $(3)"; exit 1; }
+
+checks-selftest: $(CELL_MODELS)
+	mkdir -p $(BAD_DIR)
+	$(PYTHON) $(BAD_INPUTS) scan-swap $(CHECK_NETLIST) $(BAD_DIR)/scan_swap.v
+	$(call expect_failure,$(call scan_check,$(BAD_DIR)/scan_swap.v,$(BAD_DIR)/scan_swap),$(BAD_DIR)/scan_swap.log,"FAIL shift: chain")
+	$(PYTHON) $(BAD_INPUTS) scan-cut $(CHECK_NETLIST) $(BAD_DIR)/scan_cut.v
+	$(call expect_failure,$(call scan_check,$(BAD_DIR)/scan_cut.v,$(BAD_DIR)/scan_cut),$(BAD_DIR)/scan_cut.log,"in no chain")
+	$(PYTHON) $(BAD_INPUTS) reset-term $(CHECK_NETLIST) $(BAD_DIR)/reset_term.v
+	$(call expect_failure,$(call reset_check,$(BAD_DIR)/reset_term.v,$(BAD_DIR)/reset/netlist.log),$(BAD_DIR)/reset_term.log,"unknown smp_data",$(BAD_DIR)/reset/netlist.log)
+	$(call expect_failure,$(power_check) --out $(BAD_DIR)/power --idle-run workload,$(BAD_DIR)/power.log,"FAIL idle power")
+	$(PYTHON) $(BAD_INPUTS) bypass-gate $(CHECK_NETLIST) $(BAD_DIR)/bypass_gate.v
+	$(call expect_failure,$(PYTHON) scripts/gated_flops.py --netlist $(BAD_DIR)/bypass_gate.v \
+	  --min-percent $(GATED_MIN_PERCENT),$(BAD_DIR)/bypass_gate.log,"clocks no flop")
+	$(PYTHON) $(BAD_INPUTS) slvt $(CHECK_NETLIST) $(BAD_DIR)/slvt.v
+	$(call expect_failure,$(PYTHON) scripts/vt_share.py --netlist $(BAD_DIR)/slvt.v \
+	  --max-percent $(SLVT_MAX_PERCENT) --macros $(MACRO_NAMES),$(BAD_DIR)/slvt.log,"FAIL")
+	$(call expect_failure,$(call clock_check,$(CLOCK_BAD_DEF),,TT,func,$(BAD_DIR)/clocks.log),/dev/null,"slew above",$(BAD_DIR)/clocks.log)
+	echo "every check refused its bad input"
