@@ -10,7 +10,9 @@ foreach macro $::env(MACRO_NAMES) {
 read_def $::env(PICTURE_DEF)
 
 # the supply mesh would hide the cells, so only the regions are drawn over them
+# a routed layout is drawn without its regions, which would cover the wires
+set regions [expr {[info exists ::env(PICTURE_REGIONS)] ? $::env(PICTURE_REGIONS) : "true"}]
 save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Misc/Regions true} -display_option {Misc/Instances/Names false} \
+  -display_option [list Misc/Regions $regions] -display_option {Misc/Instances/Names false} \
   $::env(PICTURE_FILE)

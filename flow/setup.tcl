@@ -15,15 +15,27 @@ if {[info exists input_db]} {
   }
 }
 
-# slow corner
-foreach vt $::env(ASAP7_VT_TAGS) {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] 0]
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+# corners
+# stages time at the slow corner unless they name others in timing_corners
+# before sourcing this file. The SRAM has only a typical view, which serves
+# every corner under the derate of the constraints
+if {![info exists timing_corners]} {
+  set timing_corners slow
 }
-foreach macro $::env(MACRO_NAMES) {
-  read_liberty $platform/lib/NLDM/$macro.lib
+set corner_tags {slow SS typical TT fast FF}
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+  set tag [dict get $corner_tags $corner]
+  foreach vt $::env(ASAP7_VT_TAGS) {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner \
+        [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*] 0]
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  }
+  foreach macro $::env(MACRO_NAMES) {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
 }
 
 if {![info exists input_db]} {
@@ -31,6 +43,23 @@ if {![info exists input_db]} {
     read_verilog $netlist
   }
   link_design $::env(DESIGN_NAME)
+}
+
+# wire parasitics
+source $platform/setRC.tcl
+# the platform gives M8 and M9 no resistance, which stops the grid analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_dont_use $::env(DONT_USE_CELLS)
+
+# a stage that names its parasitics gets them ahead of the constraints, so
+# that the port budgets are measured from the tree as it will be timed
+if {[info exists parasitics]} {
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } else {
+    read_spef $parasitics
+  }
 }
 
 # constraints
@@ -53,6 +82,18 @@ check_setup -verbose -unconstrained_endpoints >> $checks_report
 set report [open $checks_report]
 set checks_text [read $report]
 close $report
+
+# an input that drives nothing (the byte offset of the AXI addresses) has no
+# path at all once its delay refers to a clock pin of the tree
+proc drives_nothing {name} {
+  set term [[ord::get_db_block] findBTerm $name]
+  if {$term eq "NULL"} {
+    return 0
+  }
+  set net [$term getNet]
+  return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
+}
+
 set unconstrained {}
 set other_warnings 0
 set listing_endpoints 0
@@ -64,7 +105,7 @@ foreach line [split $checks_text \n] {
     incr other_warnings
   } elseif {$listing_endpoints && [regexp {^\s+(\S+)$} $line -> name]} {
     set object [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
-    if {[get_property $object slack_max] eq "INF"} {
+    if {[get_property $object slack_max] eq "INF" && ![drives_nothing $name]} {
       lappend unconstrained $name
     }
   }
@@ -75,12 +116,21 @@ if {$other_warnings > 0 || [llength $unconstrained] > 0} {
     check ([lrange $unconstrained 0 9]) and $other_warnings other warnings, see $checks_report"
 }
 
-# wire parasitics
-source $platform/setRC.tcl
-# the platform gives M8 and M9 no resistance, which stops the grid analysis
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-set_dont_use $::env(DONT_USE_CELLS)
+# supply pins
+# stages that add cells join them to the supplies and stop on any pin left open
+proc check_supplies {} {
+  set floating {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend floating [$iterm getName]
+      }
+    }
+  }
+  if {[llength $floating] > 0} {
+    error "[llength $floating] supply pins are unconnected, such as [lrange $floating 0 9]"
+  }
+}
 
 if {![info exists input_db]} {
   write_db $results/1_setup.odb

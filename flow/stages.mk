@@ -49,6 +49,43 @@ export PLACE_DENSITY = 0.62
 export PLACE_SEED = 1
 PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED
 
+# clock trees
+export CTS_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_GATE_CELLS = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+export CTS_MAX_SLEW = 60
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_BALANCE_TOLERANCE = 10
+export HOLD_MARGIN = 10
+CTS_SETTINGS = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_CELLS CTS_MAX_SLEW \
+  CTS_DELAY_BUFFER CTS_BALANCE_TOLERANCE HOLD_MARGIN
+
+# routing
+export MIN_CLOCK_LAYER = M4
+export ROUTE_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.0 M7 0.1
+export ROUTE_ITERATIONS = 64
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUSTMENTS \
+  ROUTE_ITERATIONS HOLD_MARGIN
+
+# ECO
+export ECO_HOLD_MARGIN = 5
+ECO_SETTINGS = ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS
+
+# fill
+FILL_MASTERS = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS = $(foreach vt,$(ASAP7_VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
+FINISH_SETTINGS = FILL_CELLS
+
+# GDS
+PYTHON_EXE ?= python3
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(ASAP7_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,$(ASAP7_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeregfile_.*
+GDS_SETTINGS = GDS_LEFS GDS_CELLS GDS_ALLOW_EMPTY
+
 # a stage restarts when the content of one of its inputs changes, not its date
 # each input has a checksum stamp that is rewritten only when the sum differs
 content_stamp = $(PNR_STAMPS)/$(subst /,_,$(1)).md5
@@ -67,13 +104,18 @@ $(PNR_STAMPS)/$(1).settings: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(wildcard flow/*.tcl)
+FLOW_INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(wildcard flow/*.tcl) scripts/def2gds.py
 $(foreach input,$(FLOW_INPUTS),$(eval $(call track_content,$(input))))
 $(eval $(call track_settings,setup,$(SETUP_SETTINGS)))
 $(eval $(call track_settings,floorplan,$(FLOORPLAN_SETTINGS)))
 $(eval $(call track_settings,scan,$(SCAN_SETTINGS)))
 $(eval $(call track_settings,pdn,$(PDN_SETTINGS)))
 $(eval $(call track_settings,place,$(PLACE_SETTINGS)))
+$(eval $(call track_settings,cts,$(CTS_SETTINGS)))
+$(eval $(call track_settings,route,$(ROUTE_SETTINGS)))
+$(eval $(call track_settings,eco,$(ECO_SETTINGS)))
+$(eval $(call track_settings,finish,$(FINISH_SETTINGS)))
+$(eval $(call track_settings,gds,$(GDS_SETTINGS)))
 
 PNR_OPTIONS = -exit -no_init -no_splash -threads $(NUM_CORES)
 run_stage = mkdir -p $(PNR_LOGS) $(PNR_DIR)/reports && \
@@ -103,9 +145,58 @@ $(PNR_DIR)/6_stitch.odb: $(PNR_DIR)/5_place.odb $(call content_stamp,flow/stitch
     $(PNR_STAMPS)/scan.settings
 	$(call run_stage,6_stitch,flow/stitch.tcl)
 
+# timing of a stage, each corner in a session of its own
+REPORT_CORNERS = slow typical fast
+report_stage = for corner in $(REPORT_CORNERS); do \
+    REPORT_DB=$(PNR_DIR)/$(1).odb REPORT_NAME=$(1) REPORT_CORNER=$$corner REPORT_PARASITICS=$(2) \
+    $(PNR) $(PNR_OPTIONS) -log $(PNR_LOGS)/$(1)_$$corner.log flow/report.tcl || exit 1; done
+REPORT_SCRIPTS = $(call content_stamp,flow/report.tcl)
+
+$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_stitch.odb $(call content_stamp,flow/cts.tcl) \
+    $(PNR_STAMPS)/cts.settings $(REPORT_SCRIPTS)
+	$(call run_stage,7_cts,flow/cts.tcl)
+	$(call report_stage,7_cts,placement)
+
+$(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_cts.odb $(call content_stamp,flow/route.tcl) \
+    $(PNR_STAMPS)/route.settings $(REPORT_SCRIPTS)
+	$(call run_stage,8_route,flow/route.tcl)
+	$(call report_stage,8_route,$(PNR_DIR)/8_route.spef)
+
+$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_route.odb $(call content_stamp,flow/eco.tcl) \
+    $(PNR_STAMPS)/eco.settings $(REPORT_SCRIPTS)
+	$(call run_stage,9_eco,flow/eco.tcl)
+	$(call report_stage,9_eco,$(PNR_DIR)/9_eco.spef)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/9_eco.odb $(call content_stamp,flow/finish.tcl) \
+    $(PNR_STAMPS)/finish.settings
+	$(call run_stage,final,flow/finish.tcl)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(call content_stamp,scripts/def2gds.py) \
+    $(PNR_STAMPS)/gds.settings
+	mkdir -p $(PNR_LOGS)
+	$(PYTHON_EXE) scripts/def2gds.py --def $(PNR_DIR)/final.def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(GDS_CELLS),--gds $(gds)) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --output $@.new > $(PNR_LOGS)/gds.log 2>&1 || { tail -5 $(PNR_LOGS)/gds.log; exit 1; }
+	mv -f $@.new $@
+
+# the merge must refuse a layout whose cells it cannot all find, so it is run
+# once without the SLVT library and without the SRAM's leave to stay empty
+.PHONY: gds-selftest
+gds-selftest: $(PNR_DIR)/final.odb
+	mkdir -p $(PNR_LOGS) $(CHECK_DIR)
+	if $(PYTHON_EXE) scripts/def2gds.py --def $(PNR_DIR)/final.def \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(filter-out %_SL_220121a.gds,$(GDS_CELLS)),--gds $(gds)) \
+	    --output $(CHECK_DIR)/incomplete.gds > $(PNR_LOGS)/gds_selftest.log 2>&1; then \
+	  echo "the GDS merge passed a layout with cells missing"; exit 1; fi
+	grep -q "cells without a layout: .*_SL fakeregfile_128x64" $(PNR_LOGS)/gds_selftest.log
+	echo "the GDS merge refused the incomplete layout as it should"
+
 # picture
 OPENROAD ?= openroad
 PICTURE_WIDTH = 360
+FINAL_PICTURE_WIDTH = 280
 
 $(PNR_DIR)/placed.png: $(PNR_DIR)/6_stitch.odb $(call content_stamp,flow/picture.tcl)
 	mkdir -p $(PNR_LOGS)
@@ -113,7 +204,13 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/6_stitch.odb $(call content_stamp,flow/picture
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) -no_init -exit -log $(PNR_LOGS)/picture.log \
 	  flow/picture.tcl
 
-.PHONY: pnr-setup pnr-floorplan pnr-scan pnr-pdn pnr-place pnr-stitch pnr-picture place FORCE
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.odb $(call content_stamp,flow/picture.tcl)
+	mkdir -p $(PNR_LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=$@ \
+	  PICTURE_WIDTH=$(FINAL_PICTURE_WIDTH) PICTURE_REGIONS=false $(OPENROAD) -no_init -exit \
+	  -log $(PNR_LOGS)/final_picture.log flow/picture.tcl
+
+.PHONY: pnr-setup pnr-floorplan pnr-scan pnr-pdn pnr-place pnr-stitch pnr-picture place cts route eco finish gds layout FORCE
 pnr-setup: $(PNR_DIR)/1_setup.odb
 pnr-floorplan: $(PNR_DIR)/2_floorplan.odb
 pnr-scan: $(PNR_DIR)/3_scan.odb
@@ -122,6 +219,12 @@ pnr-place: $(PNR_DIR)/5_place.odb
 pnr-stitch: $(PNR_DIR)/6_stitch.odb
 pnr-picture: $(PNR_DIR)/placed.png
 place: pnr-stitch pnr-picture
+cts: $(PNR_DIR)/7_cts.odb
+route: $(PNR_DIR)/8_route.odb
+eco: $(PNR_DIR)/9_eco.odb
+finish: $(PNR_DIR)/final.odb
+gds: $(PNR_DIR)/final.gds
+layout: gds $(PNR_DIR)/final.png
 FORCE:
 
 # floorplan check

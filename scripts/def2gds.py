@@ -75,6 +75,7 @@ def main():
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     layout.write(args.output, save)
     print(f"wrote {args.output}: {layout.cells()} cells")
     return 0
