@@ -15,7 +15,22 @@ stage at which they exist; a dash means not reached.
 4   2 lanes, lane change, repair                 placement   -123.0   -11,804   \-      \-       \-    5,983       Placed trial
 5   2 lanes, repair without buffer removal       placement   +46.0    0         \-      \-       \-    \-          Placed trial
 6   4 lanes, repair without buffer removal       placement   +39.7    0         \-      \-       \-    6,486       Placed trial
+7   first routing                                detailed    +27.7    0         +9.3    389/340  682   5,527       First routing
+8   SRAM pin strips, inclusive regions           routed      +30.0    0         +7.4    380/349  0     5,594       First routing
+9   tree buffers at most 50 um apart             clock tree  +22.4    0         +9.9    \-       \-    5,576       Clock tree
+10  tree with long clock wires buffered          clock tree  +23.7    0         +9.5    \-       \-    5,624       Clock tree
+11  run 10 with 20 um clusters                   clock tree  +17.7    0         +9.5    \-       \-    5,593       Clock tree
+12  global-route adjustments by layer            GDS         +26.1    0         +6.4    6/10     0     5,585       First routing
+13  port buffers                                 GDS         +22.6    0         +8.1    7/9      0     5,593       Layout to GDS
+14  lower adjustments, dropped                   routed      +14.1    0         +7.7    5/12     0     5,582       Layout to GDS
+15  hold margin 5 ps, dropped                    routed      +17.5    0         +6.6    5/12     0     5,569       Layout to GDS
+16  ECO repair forced, margin 15 ps              ECO         +22.4    0         +14.8   \-       0     5,661       Layout to GDS
+17  SRAM row gap 6.48 um, not adopted            GDS         +24.9    0         +5.1    7/5      0     5,577       Layout to GDS
 === ============================================ =========== ======== ========= ======= ======== ===== =========== ===================
 
-Areas are the placed design area (cells and SRAMs) as the layout reports it,
-and the cell area of the netlist for synthesis runs.
+Areas are the placed design area (cells and SRAMs) as the layout reports it
+for runs 3 to 6, the cell area without SRAMs from run 7 on, and the cell area of
+the netlist for synthesis runs. Slacks from run 7 on are taken on extracted
+wires at SS (setup) and FF (hold), and at the clock-tree stage on estimated
+wires. Overflow is given after the first global route and after the repair on
+global routes.
