@@ -26,6 +26,7 @@ stage at which they exist; a dash means not reached.
 15  hold margin 5 ps, dropped                    routed      +17.5    0         +6.6    5/12     0     5,569       Layout to GDS
 16  ECO repair forced, margin 15 ps              ECO         +22.4    0         +14.8   \-       0     5,661       Layout to GDS
 17  SRAM row gap 6.48 um, not adopted            GDS         +24.9    0         +5.1    7/5      0     5,577       Layout to GDS
+18  whole sign-off run, both modes, SS/TT/FF     sign-off    +29.2    0         +8.0    \-       0     5,593       Sign-off
 === ============================================ =========== ======== ========= ======= ======== ===== =========== ===================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it

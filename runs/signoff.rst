@@ -1,0 +1,76 @@
+========
+Sign-off
+========
+
+The routed design of ``make layout`` (``build/pnr/final.def`` and
+``final.gds``, 4 update lanes, RTL at commit ``a8b8cdc``) was judged by a whole
+run of ``signoff run signoff/tiznit_nlc.toml -j 8 --record`` in both modes,
+``func`` and ``shift``, at SS, TT and FF. The verdict is SIGNOFF PASS. The run
+before it had passed every check but ``record``, because ``runs/signoff.csv``
+did not exist yet; the second run wrote it.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 13 s
+   PASS  grid         7 of 7 items passed, 18 s
+   PASS  macros       7 of 7 items passed, 24 s
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  design       14 of 14 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 27 s
+   PASS  lvs          7 of 7 items passed, 76 s
+   PASS  parasitics   3 of 3 items passed, 83 s
+   PASS  electrical   13 of 13 items passed, 84 s
+   PASS  slack        36 of 36 items passed, 84 s
+   PASS  corners      11 of 11 items passed, 84 s
+   PASS  equiv        6 of 6 items passed, 106 s
+   PASS  crossings    3 of 3 items passed, 161 s
+   PASS  rtl          6 of 6 items passed, 196 s
+   PASS  bench        16 of 16 items passed, 218 s
+   PASS  coverage     3 of 3 items passed, 250 s
+   PASS  routing      6 of 6 items passed, 258 s
+   PASS  constrained  19 of 19 items passed, 283 s
+   PASS  clocks       16 of 16 items passed, 283 s
+   PASS  exceptions   3 of 3 items passed, 283 s
+   PASS  sdc          21 of 21 items passed, 284 s
+   PASS  gatesim      24 of 24 items passed, 293 s
+   PASS  drc          3 of 3 items passed, 315 s
+   PASS  power        4 of 4 items passed, 316 s
+   PASS  mutants      2 of 2 items passed, 338 s
+   PASS  ir           2 of 2 items passed, 346 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tiznit_nlc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures
+=======
+
+=========================================== ===========================
+Figure                                      Value
+=========================================== ===========================
+setup slack, SS / TT / FF (func)            +29.2 / +170.6 / +205.0 ps
+hold slack, SS / TT / FF (func)             +22.9 / +14.4 / +8.0 ps
+mean clock arrival clk / axi_clk, SS        230.4 / 226.6 ps
+clock skew at registers                     47.2 ps
+port skew                                   14.0 ps
+clock slew at register clock pins, TT       45.2 ps
+static IR drop                              2.21% (15.5 mV)
+power at TT, workload                       54.7 mW, SRAMs 31.4 mW
+placed cells (without fill and taps)        39,113
+cell area                                   5,592.6 um2
+die, core                                   91.584 x 126.360 um, 87.264 x 122.040 um
+router violations, DRC outside stock rules  0, 0
+=========================================== ===========================
+
+Not judged by the command: antenna rules (the kit has none), levels (a single
+level), frozen and faults (none listed). The drc check ran the flow's deck on
+36 of the die's 130 windows, and counted 27,875 markers in 14 rules that stock
+blocks break too. The SRAMs are black boxes taken as their LEF pins, and paths
+and power that touch them rest on their typical-only view. The IR drop is
+static, fed over the four M9 pin shapes of each supply, and a chip's own drop
+above the block adds to it.
