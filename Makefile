@@ -89,10 +89,11 @@ ci:
 	scripts/ci.sh
 
 
-# sign-off: every stage to GDS, the sign-off command, then the own checks,
-# which run even where the command fails so that every verdict is recorded
+# sign-off: every stage to GDS and the hand-off views, the sign-off command,
+# then the own checks, which run even where the command fails so that every
+# verdict is recorded
 SIGNOFF_CORES ?= 8
-signoff: layout
+signoff: layout views
 	status=0; \
 	signoff run signoff/tiznit_nlc.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) checks || status=1; \

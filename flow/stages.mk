@@ -251,3 +251,22 @@ check-floorplan-selftest: $(PNR_DIR)/6_stitch.odb
 	grep -q "has orientation MX" $(CHECK_DIR)/bad.log
 	grep -q "port raw_valid\[0\] is on the north edge" $(CHECK_DIR)/bad.log
 	echo "the floorplan check refused the bad layout as it should"
+
+# hand-off views
+# The timing views come from the constraints without set_driving_cell, because
+# a timing model counts the driving cell of the clock port into every arc.
+VIEWS_DIR = build/views
+VIEW_CORNERS = slow typical fast
+VIEW_SDC = $(VIEWS_DIR)/views_input.sdc
+
+$(VIEWS_DIR)/stamp: $(PNR_DIR)/final.gds $(call content_stamp,flow/views.tcl)
+	mkdir -p $(VIEWS_DIR) $(PNR_LOGS)
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEW_SDC)
+	for corner in $(VIEW_CORNERS); do \
+	  SDC_FILE=$(VIEW_SDC) VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	  $(PNR) $(PNR_OPTIONS) -log $(PNR_LOGS)/views_$$corner.log flow/views.tcl || exit 1; done
+	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	touch $@
+
+.PHONY: views
+views: $(VIEWS_DIR)/stamp

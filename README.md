@@ -65,10 +65,11 @@ platform folder (`$FLOW_HOME/platforms/asap7`).
 | Command | Does |
 |---|---|
 | `make ci` | the checks of every landing: testbench, mutants and coverage, synthesis, layout through placement, floorplan check, equivalence of the placed netlist, early sign-off of the placed design |
-| `make signoff` | synthesis and layout to GDS, the whole sign-off run, then the project's own checks |
+| `make signoff` | synthesis and layout to GDS, the hand-off views, the whole sign-off run, then the project's own checks |
 | `make synth` | synthesis into `build/syn/` |
 | `make place` | floorplan, scan swap, power grid, placement and scan stitching into `build/pnr/` |
 | `make layout` | everything to `build/pnr/final.gds`, with the ECO stage |
+| `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make checks` | the project's own checks on the routed design |
 | `make check-floorplan` | holds the floorplan and the placed design to the floorplan and scan targets |
 | `make equiv` | proves a netlist equal to the RTL |
