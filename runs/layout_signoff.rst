@@ -131,3 +131,15 @@ Not checked
 Power, IR drop, the testbench on the routed netlist and the equivalence of
 ``final.v`` were not run. The checks ``corners`` and ``parasitics`` were left
 to the full sign-off.
+
+Overflow experiment
+===================
+
+The remaining global-route overflow was tried once more on a copy of the
+project, with the accumulator bank's border kept in synthesis (so that its
+read multiplexer stays in the bank's region rather than in the AXI block's
+strip) and the SRAM row gap widened to 6.48 um. The first global route then
+ended 3 tracks over on 2 edges instead of 7, but the repair on global routes
+brought it back to 9 entries, with setup +28.8 ps at SS and hold +7.1 ps at FF.
+Because neither version reaches zero and detailed routing is clean in both,
+the flow was left as it is and the overflow is listed as an open item.

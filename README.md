@@ -17,8 +17,10 @@ apply.
 ## Status
 
 The whole sign-off run of the routed design (run record Sign-off) passes
-every check of the sign-off command, and the project's own checks pass. Open
-items are listed in `signoff/pending`. Figures that involve the SRAMs rest on
+every check of the sign-off command, and the project's own checks pass. One
+item is open and listed in `signoff/pending`: global routing ends a few gcell
+edges one track over the derated capacity, although detailed routing is clean
+there. Figures that involve the SRAMs rest on
 their typical-only timing view and on the specification's 2 mW per macro, and
 are estimates.
 
@@ -51,6 +53,7 @@ commit message.
 | Outline | 1.4:1, long edges east and west | core 87.3 x 122.0 um (1.40) | Sign-off |
 | Signal and grid layers | signals on M1 to M7, grid on M8 and M9 | held by the sign-off routing check | Sign-off |
 | Router violations, DRC, LVS | none | 0, 0 outside the stock rules, LVS clean | Sign-off |
+| Global-route overflow | none | 7 edges one track over, 9 after repair (open) | Layout to GDS |
 
 Runs and their records are in [runs/](runs/index.rst); each row of the table
 names the record that holds it.
