@@ -13,5 +13,10 @@ if [[ -n $NETSIM_ACTIVITY ]]; then
 fi
 [[ -n $NETSIM_STOP_PS ]] && options+=(-timeout "$NETSIM_STOP_PS")
 
+# two-state run from a random start of the named module
+if [[ -n $NETSIM_RANDOM_SEED ]]; then
+  options+=(--two-state=random:"$NETSIM_RANDOM_SEED" --two-state-module "$NETSIM_RANDOM_MODULE")
+fi
+
 mkdir -p "$(dirname "$log")"
 ${SIM:-poppy} sim "${options[@]}" "$@" > "$log" 2>&1
