@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: help synth equiv clean-synth check-design ci signoff FORCE
+.PHONY: help synth equiv clean-synth check-design ci signoff bench FORCE
 
 help:
 	@echo "targets:"
@@ -45,6 +45,7 @@ help:
 	@echo "  equiv      proves the netlist of synth, or EQ_NETLIST=FILE, equal to the RTL"
 	@echo "  clean-synth  removes $(SYN_DIR)"
 	@echo "  ci           the checks of every landing (scripts/ci.sh)"
+	@echo "  bench        every testbench run in the four-state simulator"
 	@echo "  signoff      the layout to GDS, the whole sign-off run and the project's own checks"
 	@echo "variables:"
 	@echo "  UPDATE_LANES=N  overrides the parameter of $(TOP) (1 to 4)"
@@ -83,6 +84,10 @@ clean-synth:
 	rm -rf $(SYN_DIR)
 
 FORCE:
+
+# testbench runs in the four-state simulator, beside the sign-off command's
+bench: $(CELL_MODELS)
+	scripts/bench.sh $(CELL_MODELS) $(BUILD)/bench
 
 # checks of every landing
 ci:
