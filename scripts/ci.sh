@@ -33,6 +33,7 @@ signoff_step() {
 }
 
 step function signoff_step --only lock,design,bench,mutants,coverage --out "$out/function"
+step four-state make bench
 step layout make place
 step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest

@@ -67,8 +67,9 @@ platform folder (`$FLOW_HOME/platforms/asap7`).
 
 | Command | Does |
 |---|---|
-| `make ci` | the checks of every landing: testbench, mutants and coverage, synthesis, layout through placement, floorplan check, equivalence of the placed netlist, early sign-off of the placed design |
+| `make ci` | the checks of every landing: testbench, mutants and coverage, the testbench in the four-state simulator, synthesis, layout through placement, floorplan check, equivalence of the placed netlist, early sign-off of the placed design |
 | `make signoff` | synthesis and layout to GDS, the hand-off views, the whole sign-off run, then the project's own checks |
+| `make bench` | every testbench run in the four-state simulator, and the reset runs also from a random start |
 | `make synth` | synthesis into `build/syn/` |
 | `make place` | floorplan, scan swap, power grid, placement and scan stitching into `build/pnr/` |
 | `make layout` | everything to `build/pnr/final.gds`, with the ECO stage |
