@@ -67,3 +67,9 @@ The design at four lanes meets the bound with 40 ps to spare. Its worst paths
 are the lanes' carry-propagate adders and the monitor sums, within 50 ps of
 each other. Hold, the clock trees and routed parasitics were not part of this
 trial.
+
+.. image:: ../doc/images/placed.png
+
+The picture shows the placed design at four lanes: the lanes' bands on the
+west, the SRAM group in the centre with its pin channel, the update path,
+accumulators and monitors east of it, and the AXI strip along the north edge.

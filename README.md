@@ -56,7 +56,9 @@ commit message.
 | Global-route overflow | none | 7 edges one track over, 9 after repair (open) | Layout to GDS |
 
 Runs and their records are in [runs/](runs/index.rst); each row of the table
-names the record that holds it.
+names the record that holds it. Every figure was measured on the RTL and flow
+of commit `8cb01b4`, which later commits leave unchanged. The placed design is
+pictured in the record Placed trial.
 
 ## Use
 
