@@ -74,3 +74,16 @@ blocks break too. The SRAMs are black boxes taken as their LEF pins, and paths
 and power that touch them rest on their typical-only view. The IR drop is
 static, fed over the four M9 pin shapes of each supply, and a chip's own drop
 above the block adds to it.
+
+Rebuild from a clean checkout
+=============================
+
+``make signoff`` was then run in a fresh clone with an empty ``build/`` and an
+empty home folder. It rebuilt synthesis, the layout to GDS and the hand-off
+views, and the sign-off command gave SIGNOFF PASS with 29 checks passed, the
+comparison with ``runs/signoff.csv`` included, so the layout rebuilds to the
+same figures. The project's own checks that followed all passed: scan shift
+through ten chains of 5,579 flops, no unknown control output after reset on
+the RTL and the netlist, idle power 12.3% and half-rate power 59.0% of full
+load, 96.9% of flops behind clock gates, 4.7% SLVT cells, and insertion delay
+and clock slew within their limits at SS, TT and FF in both modes.
