@@ -52,17 +52,7 @@ add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
 # supply check
-set floating {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend floating [$iterm getName]
-    }
-  }
-}
-if {[llength $floating] > 0} {
-  error "[llength $floating] supply pins are unconnected, such as [lrange $floating 0 9]"
-}
+check_supplies
 check_power_grid -net VDD -floorplanning -error_file $results/reports/grid_VDD.rpt
 check_power_grid -net VSS -floorplanning -error_file $results/reports/grid_VSS.rpt
 

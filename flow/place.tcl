@@ -19,17 +19,7 @@ check_placement -verbose -report_file_name $reports/placement.rpt
 
 # supplies of the new cells
 global_connect
-set floating {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend floating [$iterm getName]
-    }
-  }
-}
-if {[llength $floating] > 0} {
-  error "[llength $floating] supply pins are unconnected, such as [lrange $floating 0 9]"
-}
+check_supplies
 check_power_grid -net VDD -error_file $reports/grid_VDD.rpt
 check_power_grid -net VSS -error_file $reports/grid_VSS.rpt
 
