@@ -27,6 +27,9 @@ stage at which they exist; a dash means not reached.
 16  ECO repair forced, margin 15 ps              ECO         +22.4    0         +14.8   \-       0     5,661       Layout to GDS
 17  SRAM row gap 6.48 um, not adopted            GDS         +24.9    0         +5.1    7/5      0     5,577       Layout to GDS
 18  whole sign-off run, both modes, SS/TT/FF     sign-off    +29.2    0         +8.0    \-       0     5,593       Sign-off
+19  bank border kept, SRAM row gap 6.48 um       routed      +28.8    0         +7.1    3/9      0     5,608       Layout to GDS
+20  read mux in the bank region, no gap rows     global      +9.6     \-        \-      1/0      \-    \-          Global-route overflow
+21  run 20 with placement seed 2                 global      \-       \-        \-      8/11     \-    \-          Global-route overflow
 === ============================================ =========== ======== ========= ======= ======== ===== =========== ===================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it
