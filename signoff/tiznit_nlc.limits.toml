@@ -72,3 +72,9 @@ max = 0
 [[goal]]
 figure = "bench_max_update_latency_cycles"
 max = 4
+
+# outline at RTL freeze: 1.4:1, sized for 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 11450
+max = 11700
