@@ -10,6 +10,7 @@
     "rtl/update_lane.sv",
     "rtl/coefficient_bank.sv",
     "rtl/error_monitor.sv",
+    "rtl/read_holding.sv",
     "rtl/axi_regs.sv",
     "rtl/tiznit_nlc.sv"
   ],

@@ -82,3 +82,58 @@ their ``+test=`` argument.
 Cases C1 to C5 held for the plan as it was read. The eligibility threshold of
 C2 and C5 is one mechanism: a sub-ADC requests at its ``T``-th candidate since
 its last grant, with ``T = S`` in acquire and ``T = S << track_div`` in track.
+
+Read path and outline
+=====================
+
+The move of the read holding register next to the accumulator bank, and the
+outline frozen as fixed numbers, were read by one more reviewer who had only
+the requirements and the changed plan. The timing of the new paths, reads
+that meet an update or a window end, and the outline's figures gave no fault.
+The faults below were fixed in the documents, and none needed a change of the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - The core leaves reset at the ``clk`` edge that is also ``a0`` of a read of ACC. The interface's table answered SLVERR, because the core was in reset at ``a0``, while its text served the access because the core was out of reset at the edge after ``a0``.
+     - The text now says what the table and the RTL do: an access is served only if the core is out of reset at ``a0`` and at the ``clk`` edge after it.
+     - ``resets``: an access at each of nine edges around the release of a core reset, both parities against ``axi_clk``, answer and data checked
+   * - P2
+     - medium
+     - With ``rst_n`` held low the slave still completes a handshake for a core address, which reads as a port accepting a transfer while the logic behind it is in reset.
+     - The specification states the reading: the AXI port and its slave are in the AXI domain, which is not in reset, and they answer a core access with SLVERR while the AXI end of the toggle is held cleared, so nothing reaches the core.
+     - ``resets``: SLVERR with ``rdata`` 0 during a core reset, accumulators compared against the model afterwards
+   * - P3
+     - low
+     - The plan said that a height on the row grid put the SRAMs' pins on M4 tracks. M4 has a 0.048 um pitch, and rows meet its tracks only every 2.16 um, so a macro on an arbitrary row would have its pins half a pitch off track.
+     - The specification now places the margin and every SRAM corner on multiples of 2.16 um.
+     - floorplan check: SRAM corners on the grid and pins on M4 tracks
+   * - P4
+     - low
+     - The rule "within one row of 1.4 times the width, nearest 54%" also admits a height of 127.44 um (54.04%), so it did not give the frozen 127.71 um.
+     - The height is the whole number of rows nearest 1.4 times the width, and the width is then chosen by utilization.
+     - floorplan check of die width, height and ratio, and the locked goal on ``die_area_um2``
+   * - P5
+     - low
+     - The size table's counts did not add up to the first synthesis that the text named.
+     - The counts name the synthesis of the changed RTL, and the table lists the input stage too.
+     - run record Read path and outline
+   * - P6
+     - low
+     - The multiplexer was called the bank's, while its cells were counted under the holding register, so a query on the bank's module would not find them.
+     - The specification says that the multiplexer is written in the bank's module, synthesis names its cells after the holding register, and the floorplan gives both modules to the region of the update engine.
+     - region counts of the floorplan in run record Read path and outline
+   * - P7
+     - low
+     - The power section named no gate for the 32 flops of the holding register.
+     - The holding register is gated by its load, and the section says so.
+     - gated-flop share on the routed netlist

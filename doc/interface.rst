@@ -210,7 +210,7 @@ Each case below names its outcome, or states that the order is free.
    * - Core reset asserted (core in reset at the ``clk`` edge after ``a0``) during a core access
      - The core does not act, the response is SLVERR.
    * - Core reset released while a core access waits
-     - The access is served only if the core is out of reset at the ``clk`` edge after ``a0``.
+     - The access is served only if the core is out of reset at ``a0`` and at the ``clk`` edge after it.
    * - AXI reset during an access, at ``a0``
      - The reset wins: no handshake, no effect.
    * - AXI reset at ``a1`` or while a response waits
@@ -223,8 +223,8 @@ Each case below names its outcome, or states that the order is free.
      - Each domain resets as alone.
 
 The first access after a reset ends is served normally: after a core reset,
-an access accepted at ``a0`` is served if the core is out of reset at the
-``clk`` edge after ``a0``. After an AXI reset, the slave can raise a ready at
+an access accepted at ``a0`` is served if the core is out of reset at ``a0``
+and at the ``clk`` edge after it. After an AXI reset, the slave can raise a ready at
 the first edge at which ``axi_rst_n`` is sampled high.
 
 Resets

@@ -289,6 +289,19 @@ holding register with read data before the AXI side answers. Both ends of the
 toggle are cleared while either domain is in reset, so a reset of one domain
 never replays or invents a transfer in the other.
 
+The holding register (``read_holding``) is a core register beside the
+accumulator bank and the monitors. It takes the accumulator that the bank's
+48-way read multiplexer selects, or a monitor result, so that only the
+selected 32-bit word runs to the AXI block and the 1,536 accumulator bits stay
+in the east part of the core. It loads at the first ``clk`` edge after ``a0``
+and is read by the AXI side at ``a1``, so both paths to and from it are timed
+over one ``clk`` period.
+
+The AXI slave and its registers are in the AXI domain, so the AXI port is
+never in reset while the core alone is. During a core reset the slave answers
+an access to a core resource with SLVERR, and nothing reaches the core,
+because the AXI end of the toggle is held cleared.
+
 Physical plan
 =============
 
@@ -296,9 +309,18 @@ Outline
 -------
 
 The macro is a rectangle 1.4 times as tall as it is wide, with the long edges
-east and west, sized for 54% starting utilization. Signals use M1 to M7; M8
-and M9 carry the power grid, which reaches the rails and the SRAMs' M4 pins
-through straps on the layers between.
+east and west, sized for 54% starting utilization. The outline was frozen at
+RTL freeze as 91.152 um by 127.710 um (11,641 um2), with a core 2.16 um inside
+each edge. The die width is a multiple of 0.432 um, which is a multiple of the
+site and of the M5 pitch, and the height is the whole number of 0.27 um rows
+nearest 1.4 times the width (473 rows, a ratio of 1.401). Of the widths on
+that grid, 91.152 um gives the core (86.832 by 123.390 um, 10,714 um2) whose
+utilization by the synthesized cells and the SRAMs (5,777 um2, see `Sizes`_)
+is nearest 54%, namely 53.9%. Rows and the M4 tracks meet every 2.16 um, so
+the margin and every SRAM's corner lie on multiples of 2.16 um, and the SRAMs'
+pins stand on M4 tracks.
+Signals use M1 to M7; M8 and M9 carry the power grid, which reaches the rails
+and the SRAMs' M4 pins through straps on the layers between.
 
 =================== =========================================================
 Region              Content
@@ -309,8 +331,9 @@ West half           eight horizontal bands, lane ``i`` in band ``i`` from the
 Centre              the four SRAMs as a 2x2 group, columns mirrored so that
                     their pin edges face a shared channel that holds the delay
                     line's write and read registers
-East of the centre  update lanes, accumulator bank and monitors, so that error
-                    and coefficient wires run straight east and west
+East of the centre  update lanes, accumulator bank with its read multiplexer
+                    and the holding register, and monitors, so that error and
+                    coefficient wires run straight east and west
 East edge           sample and error port registers of lane ``i``, in band
                     ``i``
 North edge          AXI4-Lite slave and register block, clock pins at the
@@ -352,19 +375,26 @@ sub-ADCs, and at full load the block makes four updates per cycle.
 ======================= ====== ================= ===========================
 Unit                    Copies Cells each (plan) Cells each (synthesized)
 ======================= ====== ================= ===========================
-correction lane         8      2,200             1,600
-update lane             4      3,500             1,300
-accumulator bank        1      5,000             9,200
-error monitor           8      300               330
-delay line logic        1      600               950
-AXI slave and registers 1      1,200             870
+input stage             1                        264
+correction lane         8      2,200             1,632
+update lane             4      3,500             950
+accumulator bank        1      5,000             9,745
+holding register        1                        1,120
+error monitor           8      300               275
+delay line logic        1      600               707
+AXI slave and registers 1      1,200             547
 ======================= ====== ================= ===========================
 
-The accumulator bank is larger than planned because ASAP7 flops have only an
-inverting output and because of the 48-way read multiplexer. The core is sized
-from the synthesized cell area (4,653 um2 at four lanes) and the SRAMs'
-1,124 um2 at 54% utilization, which gives 87.3 x 122.0 um at a height of 1.4
-times the width.
+Cells are counted by the module name that synthesis gives them in the netlist
+of the run record Read path and outline (32,645 cells in all), and the 1,147
+cells that synthesis leaves at the top level belong to no module. The accumulator bank is
+larger than planned because ASAP7 flops have only an inverting output. The
+holding register's cells are mostly the 48-way read multiplexer. It is
+written in the bank's module, but synthesis optimizes across module boundaries
+and names its cells after the holding register that it feeds. The floorplan
+puts both modules into the region of the update engine. The synthesized cell
+area is 4,653 um2 at four lanes, and with the SRAMs' 1,124 um2 it sets the
+outline (see `Outline`_).
 
 Power
 -----
@@ -373,6 +403,7 @@ Every lane stage register sits behind a clock gate enabled by that stage's
 valid, so it holds its operands while no sample is valid and no isolation
 gates stand ahead of the multipliers. Accumulators are gated by their write
 enables, the increment registers by the grant, the monitors by valid errors,
-the delay line's code registers when no position is valid, and the AXI
-registers by their write strobes. Only the valid bits, the error port
-registers, pointers, counters and the reset synchronizer clock every cycle.
+the delay line's code registers when no position is valid, the AXI registers
+by their write strobes and the holding register by its load. Only the valid
+bits, the error port registers, pointers, counters and the reset synchronizer
+clock every cycle.

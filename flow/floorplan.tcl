@@ -150,7 +150,7 @@ if {[llength $unplaced] > 0} {
 # each one is sized from the area of its members
 set lane_pattern {^(g_correction\[POSITION\]|u_input_stage[./]g_position\[POSITION\])[./]}
 set delay_line_pattern {^u_delay_line[./]}
-set engine_pattern {^(g_update\[|u_coefficient_bank[./]|g_monitor\[)}
+set engine_pattern {^(g_update\[|u_coefficient_bank[./]|u_read_holding[./]|g_monitor\[)}
 set axi_pattern {^u_axi_regs[./]}
 
 proc name_of {inst} {

@@ -40,8 +40,9 @@ module axi_regs #(
   output logic [2:0]             access_term,
   output logic [31:0]            access_data,
   output logic [3:0]             access_strobe,
-  input  logic [31:0]            accumulator_read_data,
-  input  logic [207:0]           monitor_result,
+  output logic                   read_load,
+  output logic                   read_monitor,
+  input  logic [31:0]            holding,
   input  logic [7:0]             monitor_posted,
   input  logic                   usable_next
 );
@@ -332,26 +333,9 @@ module axi_regs #(
 
   assign accumulator_write = core_access && access_write && !access_monitor;
 
-  // holding register for core reads
-  logic        holding_clock;
-  logic [31:0] holding;
-
-  clock_gate u_holding_gate (
-    .clk         (clk),
-    .enable      ((core_access && !access_write) | core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (holding_clock)
-  );
-
-  always_ff @(posedge holding_clock) begin
-    if (core_reset) begin
-      holding <= '0;
-    end else if (access_monitor) begin
-      holding <= 32'(monitor_result[26 * access_address[2:0] +: 26]);
-    end else begin
-      holding <= accumulator_read_data;
-    end
-  end
+  // the holding register of core reads lies with the accumulator bank
+  assign read_load = core_access && !access_write;
+  assign read_monitor = access_monitor;
 
   // responses at a1
   logic        access_error;

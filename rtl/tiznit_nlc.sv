@@ -220,6 +220,23 @@ module tiznit_nlc #(
     );
   end
 
+  // holding register of core reads
+  logic        read_load;
+  logic        read_monitor;
+  logic [31:0] holding;
+
+  read_holding u_read_holding (
+    .clk              (clk),
+    .core_reset       (core_reset),
+    .scan_en          (scan_en),
+    .load             (read_load),
+    .select_monitor   (read_monitor),
+    .index            (access_term),
+    .accumulator_data (accumulator_read_data),
+    .monitor_result   (monitor_result),
+    .holding          (holding)
+  );
+
   // AXI4-Lite slave and registers
   axi_regs #(
     .UPDATE_LANES (UPDATE_LANES),
@@ -260,8 +277,9 @@ module tiznit_nlc #(
     .access_term           (access_term),
     .access_data           (access_data),
     .access_strobe         (access_strobe),
-    .accumulator_read_data (accumulator_read_data),
-    .monitor_result        (monitor_result),
+    .read_load             (read_load),
+    .read_monitor          (read_monitor),
+    .holding               (holding),
     .monitor_posted        (monitor_posted),
     .usable_next           (usable_next)
   );
