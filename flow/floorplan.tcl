@@ -12,7 +12,7 @@ proc snap {value grid} {
   return [expr {round(double($value) / $grid) * $grid}]
 }
 
-# outline from the netlist
+# areas of the netlist
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -27,24 +27,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the core is snapped to 0.432 um in x and to the row in y, so that sites and the
-# M4 and M5 tracks share one grid
+# frozen outline
+# the die lies on 0.432 um in x and on the row in y, so that with the margin
+# of 2.16 um sites and the M4 and M5 tracks share one grid
 set grid_x 0.432
 set grid_y 2.16
 set row_height 0.27
 set margin $::env(CORE_MARGIN)
-set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [snap [expr {sqrt($core_target / $::env(CORE_ASPECT_RATIO))}] $grid_x]
-set core_height [snap [expr {$core_width * $::env(CORE_ASPECT_RATIO)}] $row_height]
+set die_ux $::env(DIE_WIDTH)
+set die_uy $::env(DIE_HEIGHT)
+foreach {value grid} [list $die_ux $grid_x $die_uy $row_height $margin $grid_y] {
+  if {abs($value - [snap $value $grid]) > 1e-6} {
+    error "outline value $value is off its grid of $grid um"
+  }
+}
 set core_lx $margin
 set core_ly $margin
-set core_ux [expr {$margin + $core_width}]
-set core_uy [expr {$margin + $core_height}]
-set die_ux [expr {$core_ux + $margin}]
-set die_uy [expr {$core_uy + $margin}]
+set core_ux [expr {$die_ux - $margin}]
+set core_uy [expr {$die_uy - $margin}]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
 
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
+puts [format "cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $die_ux $die_uy $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) \

@@ -16,9 +16,12 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SETUP_SETTINGS = PLATFORM_DIR ASAP7_VT_TAGS MACRO_NAMES DONT_USE_CELLS NUM_CORES
 
 # floorplan
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 1.4
+# the outline was frozen with the RTL, as the specification derives it
+export DIE_WIDTH = 91.152
+export DIE_HEIGHT = 127.71
+export DIE_ASPECT_RATIO = 1.4
 export CORE_MARGIN = 2.16
+export CORE_UTILIZATION = 54
 export PLACE_SITE = asap7sc7p5t
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
@@ -31,7 +34,7 @@ export TAP_DISTANCE = 25
 export REGION_TYPE = EXCLUSIVE
 export REGION_FILL = 0.68
 export REGION_MIN_WIDTH = 2.16
-FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE \
+FLOORPLAN_SETTINGS = DIE_WIDTH DIE_HEIGHT CORE_MARGIN PLACE_SITE \
   PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL AXI_STRIP_HEIGHT MACRO_CHANNEL \
   MACRO_ROW_GAP MACRO_HALO TAP_CELL_NAME TAP_DISTANCE REGION_TYPE REGION_FILL REGION_MIN_WIDTH
 
@@ -240,8 +243,8 @@ check-floorplan: $(PNR_DIR)/6_stitch.odb
 	$(call check_floorplan,$(PNR_DIR)/2_floorplan.def,floorplan,floorplan)
 	$(call check_floorplan,$(PNR_DIR)/6_stitch.def,good,placed)
 
-# the bad layout is the placed one with one SRAM flipped and one west pin moved
-# north, and the check must refuse it
+# the bad layout is the placed one with one SRAM flipped, the die one step wider
+# and one west pin moved north, and the check must refuse it
 check-floorplan-selftest: $(PNR_DIR)/6_stitch.odb
 	mkdir -p $(CHECK_DIR)
 	BAD_INPUT=$(PNR_DIR)/6_stitch.def BAD_OUTPUT=$(CHECK_DIR)/flipped.def \
@@ -250,6 +253,7 @@ check-floorplan-selftest: $(PNR_DIR)/6_stitch.odb
 	  echo "the floorplan check passed a flipped SRAM"; exit 1; fi
 	grep -q "has orientation MX" $(CHECK_DIR)/bad.log
 	grep -q "port raw_valid\[0\] is on the north edge" $(CHECK_DIR)/bad.log
+	grep -q "die is 91.584 um wide" $(CHECK_DIR)/bad.log
 	echo "the floorplan check refused the bad layout as it should"
 
 # hand-off views

@@ -31,10 +31,21 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
 # outline
-set aspect [expr {$core_height / $core_width}]
-note [format "core %.3f x %.3f um, height over width %.4f" $core_width $core_height $aspect]
-if {abs($aspect - $::env(CORE_ASPECT_RATIO)) > 0.01 * $::env(CORE_ASPECT_RATIO)} {
-  fail [format "core aspect ratio %.4f is not %s" $aspect $::env(CORE_ASPECT_RATIO)]
+# the die is frozen, and 1.4 times as tall as wide within one row
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+note [format "die %.3f x %.3f um, height over width %.4f, core %.3f x %.3f um" \
+  $die_width $die_height [expr {$die_height / $die_width}] $core_width $core_height]
+if {abs($die_width - $::env(DIE_WIDTH)) > 1e-3} {
+  fail [format "die is %.3f um wide, not %s" $die_width $::env(DIE_WIDTH)]
+}
+if {abs($die_height - $::env(DIE_HEIGHT)) > 1e-3} {
+  fail [format "die is %.3f um tall, not %s" $die_height $::env(DIE_HEIGHT)]
+}
+if {abs($die_height - $::env(DIE_ASPECT_RATIO) * $die_width) > $row_height + 1e-3} {
+  fail [format "die height %.3f um is more than a row from %s times its width" \
+    $die_height $::env(DIE_ASPECT_RATIO)]
 }
 
 # utilization

@@ -21,6 +21,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the die one grid step wider
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] \
+  [expr {[$die xMax] + round(0.432 * [$block getDbUnitsPerMicron])}] [$die yMax]]
+
 # one west input moved to the north edge
 set die [$block getDieArea]
 set x [expr {double([$die xMin] + [$die dx] / 4) / [$block getDbUnitsPerMicron]}]
