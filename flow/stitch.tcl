@@ -57,40 +57,123 @@ foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
   }
 }
 
+# groups of one clock leaf
+# the flops behind one clock gate, or on the clock net itself, share a branch
+# of the tree and so arrive close together. A chain runs through the flops of
+# a group one after another, so that hold repair is needed only on the few
+# links from one group into the next
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# nearest flop of a list to a point
+proc nearest {point insts} {
+  set best ""
+  set best_distance 0
+  foreach inst $insts {
+    set gap [distance $point $::where($inst)]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $inst
+      set best_distance $gap
+    }
+  }
+  return $best
+}
+
+# path through one group, from the flop nearest to the point, each next flop
+# the nearest one left
+proc group_path {point insts} {
+  set path {}
+  set left $insts
+  while {[llength $left] > 0} {
+    set next [nearest $point $left]
+    lappend path $next
+    set point $::where($next)
+    set index [lsearch -exact $left $next]
+    set left [lreplace $left $index $index]
+  }
+  return $path
+}
+
+set groups [dict create]
+dict for {clock members} $flops {
+  foreach inst $members {
+    set ::where($inst) [location $inst]
+    dict lappend groups $clock [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+}
+
+# order of the groups
+# each clock's path starts at the south edge below its first group and goes on
+# to the group whose nearest flop lies closest to the end of the last one
+set chains_of_clock [dict create]
+foreach clock {clk axi_clk} {
+  set leaves [dict create]
+  foreach {net inst} [dict get $groups $clock] {
+    dict lappend leaves $net $inst
+  }
+  set point [list [expr {[[$block getDieArea] xMin]}] [expr {[[$block getDieArea] yMin]}]]
+  set order {}
+  while {[dict size $leaves] > 0} {
+    set best_net ""
+    set best_distance 0
+    dict for {net members} $leaves {
+      set gap [distance $point $::where([nearest $point $members])]
+      if {$best_net eq "" || $gap < $best_distance} {
+        set best_net $net
+        set best_distance $gap
+      }
+    }
+    set path [group_path $point [dict get $leaves $best_net]]
+    lappend order {*}$path
+    set point $::where([lindex $path end])
+    dict unset leaves $best_net
+  }
+  puts "$clock: [llength $order] flops in [llength [lsort -unique [dict keys [dict get $groups $clock]]]] clock groups"
+  dict set chains_of_clock $clock $order
+}
+
 # chains per clock
-# each clock gets chains in proportion to its flops, at least one, so that the
-# longest chain is as short as the split by clock allows
+# each clock gets chains in proportion to its flops, at least one, and its
+# path is cut into chains of equal length
 set total [expr {[llength [dict get $flops clk]] + [llength [dict get $flops axi_clk]]}]
 set axi_chains [expr {max(1, round($chain_count * [llength [dict get $flops axi_clk]] / double($total)))}]
 set chains_of [dict create clk [expr {$chain_count - $axi_chains}] axi_clk $axi_chains]
 
-# order by location
-# the flops of a clock are cut into vertical strips of equal count, one a chain
-# a chain climbs the west half of its strip and comes back down the east half,
-# so that it starts and ends near the scan pins on the south edge
-
 set chains {}
 foreach clock {clk axi_clk} {
-  set members [lsort -command {apply {{a b} {
-    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
-  }}} [dict get $flops $clock]]
+  set members [dict get $chains_of_clock $clock]
   set count [dict get $chains_of $clock]
   set size [llength $members]
-  for {set strip 0} {$strip < $count} {incr strip} {
-    set low [expr {$strip * $size / $count}]
-    set high [expr {($strip + 1) * $size / $count - 1}]
-    set part [lrange $members $low $high]
-    set middle [expr {[llength $part] / 2}]
-    set by_height {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}}
-    set up [lsort -command $by_height [lrange $part 0 [expr {$middle - 1}]]]
-    set down [lsort -decreasing -command $by_height [lrange $part $middle end]]
-    set chain [concat $up $down]
+  for {set part 0} {$part < $count} {incr part} {
+    set low [expr {$part * $size / $count}]
+    set high [expr {($part + 1) * $size / $count - 1}]
+    set chain [lrange $members $low $high]
     if {[lindex $chain end] eq $first_stage} {
       set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
     }
     lappend chains [list $clock $chain]
   }
 }
+
+# links between groups
+set links 0
+foreach entry $chains {
+  set chain [lindex $entry 1]
+  for {set index 1} {$index < [llength $chain]} {incr index} {
+    set from [[[lindex $chain [expr {$index - 1}]] findITerm CLK] getNet]
+    set to [[[lindex $chain $index] findITerm CLK] getNet]
+    if {$from ne $to} {
+      incr links
+    }
+  }
+}
+puts "$links links between clock groups"
 
 # stitching
 # synthesis tied each scan output low, and that tie goes
