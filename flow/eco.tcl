@@ -7,6 +7,76 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set reports $results/reports
 
+# cells as they stood after routing, to find the nets that the ECO touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# clock slew
+# the tree is built on estimated wires, and on extracted ones a few of its nets
+# come close to the slew limit of the clock paths at the slow corner. The
+# driver of each tree net whose slowest pin is over the aim grows by one size
+set buffer_sizes $::env(ECO_CLOCK_BUFFERS)
+set gate_sizes $::env(ECO_CLOCK_GATES)
+
+proc larger_cell {master} {
+  foreach sizes [list $::buffer_sizes $::gate_sizes] {
+    set index [lsearch -exact $sizes $master]
+    if {$index >= 0 && $index < [llength $sizes] - 1} {
+      return [lindex $sizes [expr {$index + 1}]]
+    }
+  }
+  if {[regexp {^ICGx1_} $master]} {
+    return [lindex $::gate_sizes 0]
+  }
+  return ""
+}
+
+proc slow_tree_drivers {aim} {
+  set slow {}
+  set pending [concat [get_nets -of_objects [get_ports clk]] [get_nets -of_objects [get_ports axi_clk]]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|ICG)} [get_property $cell ref_name]] && [get_property $pin name] in {A CLK}} {
+        lappend pending {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$worst > $aim && [llength $driver] == 1} {
+      lappend slow [get_cells -of_objects $driver]
+    }
+  }
+  return $slow
+}
+
+set clock_resized 0
+for {set round 0} {$round < 3} {incr round} {
+  set grown 0
+  foreach cell [slow_tree_drivers $::env(ECO_CLOCK_SLEW)] {
+    set larger [larger_cell [get_property $cell ref_name]]
+    if {$larger ne ""} {
+      replace_cell $cell $larger
+      incr grown
+    }
+  }
+  if {$grown == 0} {
+    break
+  }
+  incr clock_resized $grown
+}
+set clock_left [slow_tree_drivers $::env(ECO_CLOCK_SLEW)]
+puts [format "clock slew: %d tree drivers grown, %d nets still over %s ps" \
+  $clock_resized [llength $clock_left] $::env(ECO_CLOCK_SLEW)]
+foreach cell $clock_left {
+  puts "  [get_full_name $cell] [get_property $cell ref_name]"
+}
+
 # misses on extracted wires
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
@@ -18,13 +88,7 @@ foreach kind {max_slew max_capacitance max_fanout} {
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d limit violations" \
   $setup_slack $hold_slack $limits]
 
-if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN) || $limits > 0} {
-  # cells as they stand, to find the nets that the repairs touch
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-
+if {$clock_resized > 0 || $setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN) || $limits > 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -skip_pin_swap -skip_buffer_removal
@@ -70,3 +134,11 @@ write_def $results/9_eco.def
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/9_eco.spef
+
+# the nets that the ECO routed again are judged on their new wires
+read_spef $results/9_eco.spef
+set clock_left [slow_tree_drivers $::env(ECO_CLOCK_SLEW)]
+puts [format "after the ECO: %d tree nets over %s ps" [llength $clock_left] $::env(ECO_CLOCK_SLEW)]
+foreach cell $clock_left {
+  puts "  [get_full_name $cell] [get_property $cell ref_name]"
+}
