@@ -17,7 +17,6 @@ IDLE_MAX_PERCENT = 15
 HALF_MAX_PERCENT = 60
 INSERTION_MAX_PS = 350
 CLOCK_SLEW_MAX_PS = 60
-CLOCK_SLEW_CORNER = TT
 
 # the setup uncertainty, as the specification matches the trees
 CLOCK_MATCH_PS = 28
@@ -32,8 +31,10 @@ BENCH_FILES = $(MEMORY_MODEL) model/tiznit_nlc_model.sv tb/tiznit_nlc_tb.sv
 BAD_INPUTS = tests/cases/make_bad_inputs.py
 BAD_DIR = $(CHECKS_DIR)/bad
 
-# the placed layout has no clock tree, so its clocks fail every bar
+# the placed layout has no clock tree, so its clocks fail every bar, and the
+# routed one with its most loaded tree buffer shrunk fails the slew bar
 CLOCK_BAD_DEF ?= $(PNR_DIR)/6_stitch.def
+CLOCK_WEAK_DEF = $(BAD_DIR)/weak_clock_buffer.def
 
 .PHONY: checks check-scan check-reset check-power check-gating check-slvt check-clocks checks-selftest
 
@@ -78,7 +79,7 @@ check-slvt:
 # insertion delay and clock slew, a session for each corner and mode
 clock_check = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DEF=$(1) CLOCK_SPEF="$(2)" CLOCK_CORNER=$(3) \
   CLOCK_MODE=$(4) CLOCK_SDC=constraints/$(4).sdc CLOCK_MAX_INSERTION_PS=$(INSERTION_MAX_PS) \
-  CLOCK_MATCH_PS=$(CLOCK_MATCH_PS) CLOCK_MAX_SLEW_PS=$(CLOCK_SLEW_MAX_PS) CLOCK_SLEW_CORNER=$(CLOCK_SLEW_CORNER) \
+  CLOCK_MATCH_PS=$(CLOCK_MATCH_PS) CLOCK_MAX_SLEW_PS=$(CLOCK_SLEW_MAX_PS) \
   $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_tree.tcl > $(5) 2>&1
 
 check-clocks:
@@ -113,4 +114,7 @@ checks-selftest: $(CELL_MODELS)
 	$(call expect_failure,$(PYTHON) scripts/vt_share.py --netlist $(BAD_DIR)/slvt.v \
 	  --max-percent $(SLVT_MAX_PERCENT) --macros $(MACRO_NAMES),$(BAD_DIR)/slvt.log,"FAIL")
 	$(call expect_failure,$(call clock_check,$(CLOCK_BAD_DEF),,TT,func,$(BAD_DIR)/clocks.log),/dev/null,"slew above",$(BAD_DIR)/clocks.log)
+	BAD_INPUT=$(CHECK_DEF) BAD_OUTPUT=$(CLOCK_WEAK_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -exit tests/cases/weak_clock_buffer.tcl > $(BAD_DIR)/weak_clock_buffer.log 2>&1
+	$(call expect_failure,$(call clock_check,$(CLOCK_WEAK_DEF),$(CHECK_SPEF),SS,func,$(BAD_DIR)/clocks_weak.log),/dev/null,"FAIL SS func: .* have a slew above",$(BAD_DIR)/clocks_weak.log)
 	echo "every check refused its bad input"

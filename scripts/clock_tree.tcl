@@ -4,7 +4,6 @@ set mode $::env(CLOCK_MODE)
 set max_insertion $::env(CLOCK_MAX_INSERTION_PS)
 set match_tolerance $::env(CLOCK_MATCH_PS)
 set max_slew $::env(CLOCK_MAX_SLEW_PS)
-set slew_corner $::env(CLOCK_SLEW_CORNER)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -129,7 +128,7 @@ foreach clock {clk axi_clk} {
   }
   puts [format "SLEW %s %s %s pins %d max %.1f at %s, %d above %s ps" $corner $mode $clock \
     [llength $tree] $worst $worst_pin $over $max_slew]
-  if {$corner eq $slew_corner && $over > 0} {
+  if {$over > 0} {
     lappend problems [format "%d pins of the %s tree have a slew above %s ps, up to %.1f" $over $clock $max_slew $worst]
   }
 }
