@@ -9,10 +9,63 @@ foreach macro $::env(MACRO_NAMES) {
 }
 read_def $::env(PICTURE_DEF)
 
-# the supply mesh would hide the cells, so only the regions are drawn over them
-# a routed layout is drawn without its regions, which would cover the wires
-set regions [expr {[info exists ::env(PICTURE_REGIONS)] ? $::env(PICTURE_REGIONS) : "true"}]
-save_image -width $::env(PICTURE_WIDTH) \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option [list Misc/Regions $regions] -display_option {Misc/Instances/Names false} \
-  $::env(PICTURE_FILE)
+# colour of each unit by highlight group: 1 yellow, 2 cyan, 4 red, 5 dark green,
+# 6 purple, 7 blue. the lanes alternate so that neighbouring bands stay apart
+set unit_colours {
+  lane_*[02468] 5
+  lane_* 7
+  east_* 1
+  delay_line 2
+  engine 6
+  axi 4
+}
+
+set groups [[ord::get_db_block] getGroups]
+if {[llength $groups] == 0} {
+  error "$::env(PICTURE_DEF) has no unit groups"
+}
+
+# highlights need the gui, so the picture is drawn in a hidden session
+proc draw_floorplan {} {
+  foreach group $::groups {
+    set name [$group getName]
+    set colour ""
+    foreach {pattern highlight} $::unit_colours {
+      if {[string match $pattern $name]} {
+        set colour $highlight
+        break
+      }
+    }
+    if {$colour eq ""} {
+      error "no colour for the unit $name"
+    }
+    select -type Group -name $name -highlight $colour
+  }
+  gui::clear_selections
+
+  # cells, macros and regions only
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Blockages/*" visible false
+  gui::set_display_controls "Rulers" visible false
+  gui::set_display_controls "Tracks/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible false
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Regions" visible true
+  gui::set_display_controls "Misc/Scale bar" visible false
+  gui::set_display_controls "Misc/GCell grid" visible false
+  gui::set_display_controls "Misc/Manufacturing grid" visible false
+
+  # the viewer only warns when it cannot write the file. the old picture is
+  # removed first and the new one is checked
+  file delete -force $::env(PICTURE_FILE)
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+  if {![file exists $::env(PICTURE_FILE)] || [file size $::env(PICTURE_FILE)] == 0} {
+    error "no picture written to $::env(PICTURE_FILE)"
+  }
+}
+
+gui::show draw_floorplan false

@@ -203,21 +203,18 @@ gds-selftest: $(PNR_DIR)/final.odb
 	echo "the GDS merge refused the incomplete layout as it should"
 
 # picture
+# the width keeps each picture under 150 kB
 OPENROAD ?= openroad
-PICTURE_WIDTH = 360
-FINAL_PICTURE_WIDTH = 280
+PICTURE_WIDTH = 286
+draw_picture = mkdir -p $(PNR_LOGS) && \
+  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+  $(OPENROAD) -no_init -exit -log $(PNR_LOGS)/$(3).log flow/picture.tcl
 
 $(PNR_DIR)/placed.png: $(PNR_DIR)/6_stitch.odb $(call content_stamp,flow/picture.tcl)
-	mkdir -p $(PNR_LOGS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/6_stitch.def PICTURE_FILE=$@ \
-	  PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) -no_init -exit -log $(PNR_LOGS)/picture.log \
-	  flow/picture.tcl
+	$(call draw_picture,$(PNR_DIR)/6_stitch.def,$@,picture)
 
 $(PNR_DIR)/final.png: $(PNR_DIR)/final.odb $(call content_stamp,flow/picture.tcl)
-	mkdir -p $(PNR_LOGS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=$@ \
-	  PICTURE_WIDTH=$(FINAL_PICTURE_WIDTH) PICTURE_REGIONS=false $(OPENROAD) -no_init -exit \
-	  -log $(PNR_LOGS)/final_picture.log flow/picture.tcl
+	$(call draw_picture,$(PNR_DIR)/final.def,$@,final_picture)
 
 .PHONY: pnr-setup pnr-floorplan pnr-scan pnr-pdn pnr-place pnr-stitch pnr-picture place cts route eco finish gds layout FORCE
 pnr-setup: $(PNR_DIR)/1_setup.odb
