@@ -277,3 +277,51 @@ $(VIEWS_DIR)/stamp: $(PNR_DIR)/final.gds $(call content_stamp,flow/views.tcl)
 
 .PHONY: views
 views: $(VIEWS_DIR)/stamp
+
+# read-back of the views
+# each view is read as the integrator gets it and held to the routed design and
+# the kit, and the interface figures of the timing models go to readback.txt
+VIEW_TAGS = SS TT FF
+VIEWS_CHECK_DIR = $(CHECK_DIR)/views
+VIEWS_BAD_DIR = $(CHECK_DIR)/bad_views
+BAD_VIEWS = tests/cases/make_bad_views.py
+VIEW_READS = abstract $(foreach tag,$(VIEW_TAGS),parasitics_$(tag) timing_$(tag))
+
+read_view = READ_VIEWS=$(1) READ_WORK=$(2) READ_STEP=$(3) READ_CORNER=$(4) ROUTED_DEF=$(PNR_DIR)/final.def \
+  $(PNR_RUN) $(5) > $(2)/$(6).log 2>&1
+
+# a read without its closing line fails, so that a crash never passes
+views_check = rm -rf $(2) $(3) && mkdir -p $(2) && failed=0; \
+  $(call read_view,$(1),$(2),abstract,,scripts/read_views.tcl,abstract) || failed=1; \
+  for tag in $(VIEW_TAGS); do \
+    $(call read_view,$(1),$(2),parasitics,$$tag,scripts/read_parasitics.tcl,parasitics_$$tag) || failed=1; \
+    $(call read_view,$(1),$(2),timing,$$tag,scripts/read_views.tcl,timing_$$tag) || failed=1; \
+  done; \
+  for read in $(VIEW_READS); do \
+    grep -h "^FAIL\|^read back\|^Error" $(2)/$$read.log || true; \
+    grep -q "^read back" $(2)/$$read.log || failed=1; \
+  done; \
+  if [ $$failed = 0 ]; then \
+    { echo "Times in ps from the rising edge at the block's clock pin, with ideal transitions at every input and 5 fF on every output."; \
+      awk 'NR == 1 || FNR > 1' $(foreach tag,$(VIEW_TAGS),$(2)/timing_$(tag).txt); } > $(3); \
+    cat $(3); echo "VIEWS CHECK PASS"; \
+  else echo "VIEWS CHECK FAIL, logs in $(2)"; false; fi
+
+.PHONY: views-check views-check-selftest
+views-check: $(VIEWS_DIR)/stamp
+	@$(call views_check,$(VIEWS_DIR),$(VIEWS_CHECK_DIR),$(VIEWS_DIR)/readback.txt)
+
+# each bad view stands among links to the good ones, and the read-back must
+# refuse it for the reason that it was made for
+bad_views = $(PYTHON_EXE) $(BAD_VIEWS) $(1) $(VIEWS_DIR) $(VIEWS_BAD_DIR)/$(1) && \
+  $(call expect_failure,$(call views_check,$(VIEWS_BAD_DIR)/$(1),$(VIEWS_BAD_DIR)/$(1)/check,$(VIEWS_BAD_DIR)/$(1)/readback.txt),$(VIEWS_BAD_DIR)/$(1).log,$(2))
+
+views-check-selftest: $(VIEWS_DIR)/stamp
+	rm -rf $(VIEWS_BAD_DIR)
+	$(call bad_views,lef,"FAIL abstract: the LEF macro is .* um.* the routed die")
+	grep -q "FAIL abstract: pin raw_valid\[0\] has shapes" $(VIEWS_BAD_DIR)/lef.log
+	$(call bad_views,liberty,"FAIL timing FF: tiznit_nlc_FF.lib gives nom_voltage .* the kit.s FF Liberty")
+	grep -q "FAIL timing FF: smp_valid\[0\] has no output arc" $(VIEWS_BAD_DIR)/liberty.log
+	$(call bad_views,spef,"FAIL parasitics TT: tiznit_nlc_TT.spef does not match the netlist")
+	grep -q "FAIL parasitics TT: drivers with loads but without full parasitics" $(VIEWS_BAD_DIR)/spef.log
+	echo "the read-back refused every bad view as it should"

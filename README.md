@@ -76,6 +76,7 @@ platform folder (`$FLOW_HOME/platforms/asap7`).
 | `make place` | floorplan, scan swap, power grid, placement and scan stitching into `build/pnr/` |
 | `make layout` | everything to `build/pnr/final.gds`, with the ECO stage |
 | `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make views-check` | reads the hand-off views back against the routed design and the kit, and writes the interface timing of the Liberty models to `build/views/readback.txt` |
 | `make checks` | the project's own checks on the routed design |
 | `make check-floorplan` | holds the floorplan and the placed design to the floorplan and scan targets |
 | `make equiv` | proves a netlist equal to the RTL |
