@@ -23,7 +23,7 @@ detailed_placement
 # scan wires and scan enable
 # stitching hung a scan input on every flop output, some of them far from it,
 # and scan_en reaches every scan flop and clock gate, so both get buffers here
-repair_design
+repair_limits
 
 # clock trees
 # the SRAM clock pins stay on the clock net, where the tree builder gives each

@@ -11,7 +11,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) \
 
 # repair and legalization
 estimate_parasitics -placement
-repair_design
+repair_limits
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
 detailed_placement

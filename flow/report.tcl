@@ -67,11 +67,14 @@ capture {report_checks -path_delay min -group_path_count 3 -endpoint_path_count 
 
 # limits
 section "slew, capacitance and fanout"
+# the scan enable's nets are judged too, with its case taken off
+unset_case_analysis [get_ports scan_en]
 capture {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1}
 foreach kind {max_slew max_capacitance max_fanout} {
   with_output_to_variable text [list report_check_types -$kind -violators]
   print "$kind violations: [regexp -all -line {VIOLATED} $text]"
 }
+set_case_analysis 0 [get_ports scan_en]
 
 # clock trees
 # a register's arrival is taken midway between its early and late arrival, and

@@ -46,7 +46,7 @@ report_worst_slack -min -digits 1
 
 # repair on global routes
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

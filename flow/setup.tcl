@@ -116,6 +116,27 @@ if {$other_warnings > 0 || [llength $unconstrained] > 0} {
     check ([lrange $unconstrained 0 9]) and $other_warnings other warnings, see $checks_report"
 }
 
+# slew, load and fanout repair
+# in function mode scan_en is held at 0, and the timer gives a constant net no
+# slew, so its buffer tree would never be judged. The case is taken off for the
+# repair and put back after it
+proc repair_limits {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+proc count_limit_violations {} {
+  unset_case_analysis [get_ports scan_en]
+  set count 0
+  foreach kind {max_slew max_capacitance max_fanout} {
+    with_output_to_variable text [list report_check_types -$kind -violators]
+    incr count [regexp -all -line {VIOLATED} $text]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
+}
+
 # supply pins
 # stages that add cells join them to the supplies and stop on any pin left open
 proc check_supplies {} {
