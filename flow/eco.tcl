@@ -7,12 +7,6 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set reports $results/reports
 
-# cells as they stood after routing, to find the nets that the ECO touches
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # clock slew
 # the tree is built on estimated wires, and on extracted ones a few of its nets
 # come close to the slew limit of the clock paths at the slow corner. The
@@ -55,42 +49,50 @@ proc slow_tree_drivers {aim} {
   return $slow
 }
 
-set clock_resized 0
-for {set round 0} {$round < 3} {incr round} {
-  set grown 0
-  foreach cell [slow_tree_drivers $::env(ECO_CLOCK_SLEW)] {
-    set larger [larger_cell [get_property $cell ref_name]]
-    if {$larger ne ""} {
-      replace_cell $cell $larger
-      incr grown
-    }
+# passes
+# a pass grows the slow tree drivers, repairs what the extracted wires miss and
+# routes the touched nets again. The nets routed again can come out longer, so
+# a second pass judges them on their own extraction
+for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  if {$grown == 0} {
+
+  set clock_resized 0
+  for {set round 0} {$round < 3} {incr round} {
+    set grown 0
+    foreach cell [slow_tree_drivers $::env(ECO_CLOCK_SLEW)] {
+      set larger [larger_cell [get_property $cell ref_name]]
+      if {$larger ne ""} {
+        replace_cell $cell $larger
+        incr grown
+      }
+    }
+    if {$grown == 0} {
+      break
+    }
+    incr clock_resized $grown
+  }
+  set clock_left [slow_tree_drivers $::env(ECO_CLOCK_SLEW)]
+  puts [format "pass %d, clock slew: %d tree drivers grown, %d nets still over %s ps" \
+    $pass $clock_resized [llength $clock_left] $::env(ECO_CLOCK_SLEW)]
+  foreach cell $clock_left {
+    puts "  [get_full_name $cell] [get_property $cell ref_name]"
+  }
+
+  # misses on extracted wires
+  set setup_slack [worst_slack -max]
+  set hold_slack [worst_slack -min]
+  set limits [count_limit_violations]
+  puts [format "pass %d, before repair: setup %.1f ps, hold %.1f ps, %d limit violations" \
+    $pass $setup_slack $hold_slack $limits]
+  if {$clock_resized == 0 && $setup_slack >= 0 && $hold_slack >= $::env(ECO_HOLD_MARGIN) && $limits == 0} {
     break
   }
-  incr clock_resized $grown
-}
-set clock_left [slow_tree_drivers $::env(ECO_CLOCK_SLEW)]
-puts [format "clock slew: %d tree drivers grown, %d nets still over %s ps" \
-  $clock_resized [llength $clock_left] $::env(ECO_CLOCK_SLEW)]
-foreach cell $clock_left {
-  puts "  [get_full_name $cell] [get_property $cell ref_name]"
-}
 
-# misses on extracted wires
-set setup_slack [worst_slack -max]
-set hold_slack [worst_slack -min]
-set limits 0
-foreach kind {max_slew max_capacitance max_fanout} {
-  with_output_to_variable text [list report_check_types -$kind -violators]
-  incr limits [regexp -all -line {VIOLATED} $text]
-}
-puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d limit violations" \
-  $setup_slack $hold_slack $limits]
-
-if {$clock_resized > 0 || $setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN) || $limits > 0} {
   global_route -start_incremental
-  repair_design
+  repair_limits
   repair_timing -setup -skip_pin_swap -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   detailed_placement
@@ -118,7 +120,7 @@ if {$clock_resized > 0 || $setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARG
       odb::dbWire_destroy $wire
     }
   }
-  puts "the ECO rewires [dict size $touched] nets"
+  puts "pass $pass rewires [dict size $touched] nets"
 
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   global_connect
@@ -127,6 +129,7 @@ if {$clock_resized > 0 || $setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARG
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $reports/eco_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   check_antennas -report_file $reports/eco_antenna.rpt
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
 
 write_db $results/9_eco.odb
@@ -135,8 +138,6 @@ write_def $results/9_eco.def
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/9_eco.spef
 
-# the nets that the ECO routed again are judged on their new wires
-read_spef $results/9_eco.spef
 set clock_left [slow_tree_drivers $::env(ECO_CLOCK_SLEW)]
 puts [format "after the ECO: %d tree nets over %s ps" [llength $clock_left] $::env(ECO_CLOCK_SLEW)]
 foreach cell $clock_left {
