@@ -98,8 +98,11 @@ ci:
 # then the own checks, which run even where the command fails so that every
 # verdict is recorded
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff: layout views
 	status=0; \
-	signoff run signoff/tiznit_nlc.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/tiznit_nlc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) views-check || status=1; \
 	exit $$status
