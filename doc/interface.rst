@@ -46,7 +46,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
 stitched: ``scan_in`` is unused and ``scan_out`` is 0. In function mode the
 value of ``scan_out`` is not defined, because in the layout each bit shows the
 last flop of its chain. The layout stitches them
-by location after placement. Chain ``c`` runs from ``scan_in[c]`` to
+after placement, through the flops behind one clock gate at a time. Chain ``c`` runs from ``scan_in[c]`` to
 ``scan_out[c]`` and holds the flops of one clock only: chain 9 holds those of
 ``axi_clk``, and chains 0 to 8 share those of ``clk`` to within one flop. Each
 flop passes on the inverse of its scan input, because the scan flops have only

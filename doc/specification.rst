@@ -347,6 +347,21 @@ north edge, and the eight bands divide the core height below it, so that lane
 ``i``. The SRAMs keep the orientations R0 and MY, so that their pins stay on
 horizontal M4, lie on the placement grid, and have halos for pin access.
 
+Clock trees and scan chains
+---------------------------
+
+Each clock has its own tree from its pin, and the tree of ``axi_clk`` is
+delayed at its pin to the mean arrival of ``clk``. The clock paths have a
+slew limit of 60 ps at every corner. The tree builder works on estimated
+wires, so the ECO stage grows, on the extracted wires, the driver of every
+tree net whose slowest pin is above 54 ps, and routes it again.
+
+A scan chain runs through the flops behind one clock gate, or on the clock
+net itself, one group after another, so that the tree reaches the two flops
+of nearly every scan link from the same branch. Only the links between
+groups (134 of 5,579) can need hold buffers, and hold repair stays on the
+data paths.
+
 Timing budget
 -------------
 
