@@ -6,35 +6,50 @@ Each run that decided something has a record of its own, named in the last
 column. Slacks are at SS, in ps. Hold, overflow and DRC are given from the
 stage at which they exist; a dash means not reached.
 
-=== ============================================ =========== ======== ========= ======= ======== ===== =========== ===================
-#   Run                                          Stage       WNS      TNS       Hold    Overflow DRC   Area, um2   Record
-=== ============================================ =========== ======== ========= ======= ======== ===== =========== ===================
-1   first synthesis, 2 lanes                     synthesis   -54.2    -1,906    \-      \-       \-    5,215       First synthesis
-2   first synthesis, 4 lanes                     synthesis   \-       \-        \-      \-       \-    5,683       First synthesis
-3   2 lanes, no repair                           placement   -136.6   -3,304    \-      \-       \-    5,868       Placed trial
-4   2 lanes, lane change, repair                 placement   -123.0   -11,804   \-      \-       \-    5,983       Placed trial
-5   2 lanes, repair without buffer removal       placement   +46.0    0         \-      \-       \-    \-          Placed trial
-6   4 lanes, repair without buffer removal       placement   +39.7    0         \-      \-       \-    6,486       Placed trial
-7   first routing                                detailed    +27.7    0         +9.3    389/340  682   5,527       First routing
-8   SRAM pin strips, inclusive regions           routed      +30.0    0         +7.4    380/349  0     5,594       First routing
-9   tree buffers at most 50 um apart             clock tree  +22.4    0         +9.9    \-       \-    5,576       Clock tree
-10  tree with long clock wires buffered          clock tree  +23.7    0         +9.5    \-       \-    5,624       Clock tree
-11  run 10 with 20 um clusters                   clock tree  +17.7    0         +9.5    \-       \-    5,593       Clock tree
-12  global-route adjustments by layer            GDS         +26.1    0         +6.4    6/10     0     5,585       First routing
-13  port buffers                                 GDS         +22.6    0         +8.1    7/9      0     5,593       Layout to GDS
-14  lower adjustments, dropped                   routed      +14.1    0         +7.7    5/12     0     5,582       Layout to GDS
-15  hold margin 5 ps, dropped                    routed      +17.5    0         +6.6    5/12     0     5,569       Layout to GDS
-16  ECO repair forced, margin 15 ps              ECO         +22.4    0         +14.8   \-       0     5,661       Layout to GDS
-17  SRAM row gap 6.48 um, not adopted            GDS         +24.9    0         +5.1    7/5      0     5,577       Layout to GDS
-18  whole sign-off run, both modes, SS/TT/FF     sign-off    +29.2    0         +8.0    \-       0     5,593       Sign-off
-19  bank border kept, SRAM row gap 6.48 um       routed      +28.8    0         +7.1    3/9      0     5,608       Layout to GDS
-20  read mux in the bank region, no gap rows     global      +9.6     \-        \-      1/0      \-    \-          Global-route overflow
-21  run 20 with placement seed 2                 global      \-       \-        \-      8/11     \-    \-          Global-route overflow
-=== ============================================ =========== ======== ========= ======= ======== ===== =========== ===================
+=== ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
+#   Run                                          Stage       WNS      TNS       Hold    Overflow DRC   Area, um2   Idle/half   Record
+=== ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
+1   first synthesis, 2 lanes                     synthesis   -54.2    -1,906    \-      \-       \-    5,215       \-          First synthesis
+2   first synthesis, 4 lanes                     synthesis   \-       \-        \-      \-       \-    5,683       \-          First synthesis
+3   2 lanes, no repair                           placement   -136.6   -3,304    \-      \-       \-    5,868       \-          Placed trial
+4   2 lanes, lane change, repair                 placement   -123.0   -11,804   \-      \-       \-    5,983       \-          Placed trial
+5   2 lanes, repair without buffer removal       placement   +46.0    0         \-      \-       \-    \-          \-          Placed trial
+6   4 lanes, repair without buffer removal       placement   +39.7    0         \-      \-       \-    6,486       \-          Placed trial
+7   first routing                                detailed    +27.7    0         +9.3    389/340  682   5,527       \-          First routing
+8   SRAM pin strips, inclusive regions           routed      +30.0    0         +7.4    380/349  0     5,594       \-          First routing
+9   tree buffers at most 50 um apart             clock tree  +22.4    0         +9.9    \-       \-    5,576       \-          Clock tree
+10  tree with long clock wires buffered          clock tree  +23.7    0         +9.5    \-       \-    5,624       \-          Clock tree
+11  run 10 with 20 um clusters                   clock tree  +17.7    0         +9.5    \-       \-    5,593       \-          Clock tree
+12  global-route adjustments by layer            GDS         +26.1    0         +6.4    6/10     0     5,585       \-          First routing
+13  port buffers                                 GDS         +22.6    0         +8.1    7/9      0     5,593       \-          Layout to GDS
+14  lower adjustments, dropped                   routed      +14.1    0         +7.7    5/12     0     5,582       \-          Layout to GDS
+15  hold margin 5 ps, dropped                    routed      +17.5    0         +6.6    5/12     0     5,569       \-          Layout to GDS
+16  ECO repair forced, margin 15 ps              ECO         +22.4    0         +14.8   \-       0     5,661       \-          Layout to GDS
+17  SRAM row gap 6.48 um, not adopted            GDS         +24.9    0         +5.1    7/5      0     5,577       \-          Layout to GDS
+18  whole sign-off run, both modes, SS/TT/FF     sign-off    +29.2    0         +8.0    \-       0     5,593       12.3/59.0   Sign-off
+19  bank border kept, SRAM row gap 6.48 um       routed      +28.8    0         +7.1    3/9      0     5,608       \-          Layout to GDS
+20  read mux in the bank region, no gap rows     global      +9.6     \-        \-      1/0      \-    \-          \-          Global-route overflow
+21  run 20 with placement seed 2                 global      \-       \-        \-      8/11     \-    \-          \-          Global-route overflow
+22  outline frozen, read path as before          ECO         +22.7    0         +7.6    4/4      0     5,616       \-          Read path and outline
+23  read path beside the bank (ba3109f)          GDS         +22.7    0         +6.6    7/1      0     5,534       12.1/59.0   Read path and outline
+24  scan order by clock leaf (bf34c07)           GDS         +36.5    0         +6.9    6/5      0     5,422       12.2/59.0   Scan order by clock leaf
+25  clock gates at their loads, dropped          ECO         +11.9    0         +8.9    12/8     0     5,438       \-          Clock slew at the slow corner
+26  tree rule on all levels, dropped             ECO         +24.4    0         +5.4    21/2     0     5,418       \-          Clock slew at the slow corner
+27  tree clusters of 32 sinks, dropped           ECO         +19.4    0         +9.4    13/1     0     5,410       \-          Clock slew at the slow corner
+28  tree clusters of 20 um, dropped              ECO         +13.9    0         +6.4    9/8      0     5,429       \-          Clock slew at the slow corner
+29  ECO grows tree drivers (4849fb4)             GDS         +36.5    0         +8.0    6/5      0     5,425       not run     Clock slew at the slow corner
+30  no rows in the SRAM gap (R), dropped         ECO         +6.8     0         +3.9    1/0      0     5,458       \-          Global-route overflow, third attempt
+31  R at placement seed 2, dropped               ECO         -4.1     -4.5      +6.2    2/2      0     5,467       \-          Global-route overflow, third attempt
+32  gap rows cut (S), dropped                    ECO         +16.1    0         +7.3    8/5      0     5,473       \-          Global-route overflow, third attempt
+33  S at placement seed 2, dropped               ECO         +12.4    0         +3.7    5/4      0     5,546       \-          Global-route overflow, third attempt
+34  scan enable repaired, ECO in two passes      GDS         +21.0    0         +9.0    7/7      0     5,397       11.6/58.8   Clock slew at the slow corner
+=== ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it
 for runs 3 to 6, the cell area without SRAMs from run 7 on, and the cell area of
 the netlist for synthesis runs. Slacks from run 7 on are taken on extracted
 wires at SS (setup) and FF (hold), and at the clock-tree stage on estimated
 wires. Overflow is given after the first global route and after the repair on
-global routes.
+global routes, in gcell edges from run 22 on. Idle and half are the standard-cell
+power at idle and at half rate in percent of full load, from the power check
+of ``make checks`` on the routed design, where it was run.

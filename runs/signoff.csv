@@ -3,17 +3,17 @@ tiznit_nlc,bench_sample_latency_cycles,6
 tiznit_nlc,bench_samples_per_cycle,8
 tiznit_nlc,bench_update_latency_cycles,4
 tiznit_nlc,bench_updates_per_cycle,4
-tiznit_nlc,cell_area_um2,5592.58
-tiznit_nlc,core_area_um2,10649.7
-tiznit_nlc,die_area_um2,11572.6
+tiznit_nlc,cell_area_um2,5397.44
+tiznit_nlc,core_area_um2,10714.2
+tiznit_nlc,die_area_um2,11641
 tiznit_nlc,excepted_endpoints,4
 tiznit_nlc,exceptions,6
-tiznit_nlc,hold_slack_ns,0.007986
+tiznit_nlc,hold_slack_ns,0.007577
 tiznit_nlc,max_delays_ns,0.941176
 tiznit_nlc,period_ns,0.941176
-tiznit_nlc,power_mw,54.7474
+tiznit_nlc,power_mw,53.9961
 tiznit_nlc,sample_latency_spread,0
-tiznit_nlc,setup_slack_ns,0.029197
+tiznit_nlc,setup_slack_ns,0.024198
 tiznit_nlc,synth_cells,32641
 tiznit_nlc,timed_endpoints,23368
-tiznit_nlc,wire_length_um,360675
+tiznit_nlc,wire_length_um,281239

@@ -75,6 +75,50 @@ and power that touch them rest on their typical-only view. The IR drop is
 static, fed over the four M9 pin shapes of each supply, and a chip's own drop
 above the block adds to it.
 
+Closed design
+=============
+
+After the closure work (run records Read path and outline, Scan order by
+clock leaf, Clock slew at the slow corner and Global-route overflow, third
+attempt) the routed design of commit ``d0949c6`` was judged again by a whole
+run of ``signoff run signoff/tiznit_nlc.toml -j 8 --record``. Every check
+passed and the run wrote the figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 75 s
+   PASS  slack        36 of 36 items passed, 76 s
+   PASS  clocks       16 of 16 items passed, 282 s
+   PASS  ir           2 of 2 items passed, 294 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tiznit_nlc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================================== =========================== ===========================
+Figure                                      Commit 8cb01b4              Commit d0949c6
+=========================================== =========================== ===========================
+setup slack, SS / TT / FF (func)            +29.2 / +170.6 / +205.0 ps  +24.2 / +166.0 / +199.8 ps
+hold slack, SS / TT / FF (func)             +22.9 / +14.4 / +8.0 ps     +25.2 / +15.9 / +7.6 ps
+mean clock arrival clk / axi_clk, SS        230.4 / 226.6 ps            200.4 / 211.9 ps
+clock skew at registers                     47.2 ps                     60.0 ps
+port skew                                   14.0 ps                     25.4 ps
+clock slew at register clock pins           45.2 ps                     51.0 ps
+static IR drop                              2.21% (15.5 mV)             1.90% (13.3 mV)
+power at TT, workload                       54.7 mW, SRAMs 31.4 mW      54.0 mW, SRAMs 31.4 mW
+placed cells (without fill and taps)        39,113                      36,207
+cell area                                   5,592.6 um2                 5,397.4 um2
+die                                         91.584 x 126.360 um         91.152 x 127.710 um
+router violations, DRC outside stock rules  0, 0                        0, 0
+=========================================== =========================== ===========================
+
+Setup at SS fell by 5.0 ps and hold at FF by 0.4 ps. The worst setup path is
+the accumulator loop (read, add, saturate and write of one term in one
+cycle), whose slack moved between +6.8 and +36.5 ps over the closure trials
+with the placement alone. Hold at FF is set by the ECO's hold margin of 5 ps
+on the flow's own extraction, and a trial with a margin of 10 ps gained only
+0.4 ps there, so the margin was left as it was. The flow reports +21.0 ps of
+setup at SS and +9.0 ps of hold at FF on the same layout.
+
 Rebuild from a clean checkout
 =============================
 
