@@ -409,7 +409,11 @@ written in the bank's module, but synthesis optimizes across module boundaries
 and names its cells after the holding register that it feeds. The floorplan
 puts both modules into the region of the update engine. The synthesized cell
 area is 4,653 um2 at four lanes, and with the SRAMs' 1,124 um2 it sets the
-outline (see `Outline`_).
+outline (see `Outline`_). Scan, timing repair, the clock trees and hold
+buffers bring the routed design to 36,207 cells besides fill and taps, 11%
+more than synthesis gave (run record Sign-off, section Closed design), which
+is less than the 35% that the plan assumed, because the chains are ordered
+by clock leaf and need few hold buffers.
 
 Power
 -----
