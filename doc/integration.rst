@@ -1,0 +1,1067 @@
+======================
+TIZNIT-NLC integration
+======================
+
+``tiznit_nlc`` is delivered to the chip as one flat ASAP7 hard macro of
+91.152 by 127.710 um, closed at 1.0625 GHz (941.176 ps) at the SS corner
+(0.63 V, 100 C). It has one supply pair on M8 and M9, two clocks from one
+source, a core reset and an AXI reset, and ten scan chains. Its function is
+given in the specification, and its ports, registers and cycle timing in the
+interface document.
+
+The figures of this manual belong to the closed design at commit ``d0949c6``
+and to one layout of it, run 34 of the table of runs. They come from three
+runs on that layout, and each table names its run:
+
+* the read-back of the hand-off views (``make views-check``),
+* the whole sign-off run of the routed design, in the modes ``func`` and
+  ``shift`` at SS, TT and FF (run record Sign-off, section Closed design),
+* the project checks (``make checks``), whose clock figures the run record
+  Clock slew at the slow corner discusses.
+
+Hand-off views
+==============
+
+``make views`` writes the views into ``build/views/`` from the routed database
+of ``make layout`` (``build/pnr/final.odb``). The timing views are written
+against ``views_input.sdc``, which is ``constraints/func.sdc`` without its
+``set_driving_cell`` lines, because a timing model would count the driving
+cell of the clock port into each arc. Each corner is written in a separate
+session, so that no corner's delays leak into another. The views that do not
+depend on the corner are written once, in the TT session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - File
+     - Corner
+     - Content
+   * - ``tiznit_nlc.gds``
+     - all
+     - the merged layout, a copy of ``build/pnr/final.gds``. The SRAM cell
+       ``fakeregfile_128x64`` is left empty, because the kit has no layout
+       for it.
+   * - ``tiznit_nlc.lef``
+     - all
+     - abstract: outline, signal pins, the VDD and VSS pins on M8 and M9, and
+       obstructions on M1 to M9 over the whole outline
+   * - ``tiznit_nlc.v``
+     - all
+     - netlist of the routed design, with the four SRAMs and the tap, fill and
+       decap cells
+   * - ``tiznit_nlc.sdc``
+     - TT session
+     - the function-mode constraints as the timer holds them, with each port
+       delay counted from the clock pin of one register (``-reference_pin``)
+   * - ``tiznit_nlc_SS.lib``, ``tiznit_nlc_TT.lib``, ``tiznit_nlc_FF.lib``
+     - SS, TT, FF
+     - timing model of the function mode, libraries ``tiznit_nlc_SS``,
+       ``tiznit_nlc_TT`` and ``tiznit_nlc_FF``
+   * - ``tiznit_nlc_SS.spef``, ``tiznit_nlc_TT.spef``, ``tiznit_nlc_FF.spef``
+     - SS, TT, FF
+     - parasitics extracted from the routed metal with the kit's rules
+   * - ``readback.txt``
+     - SS, TT, FF
+     - interface timing of the three models, written by ``make views-check``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Library
+     - Voltage
+     - Temperature
+     - Corner of the kit
+   * - ``tiznit_nlc_SS``
+     - 0.63 V
+     - 100 C
+     - slow
+   * - ``tiznit_nlc_TT``
+     - 0.70 V
+     - 25 C
+     - typical
+   * - ``tiznit_nlc_FF``
+     - 0.77 V
+     - 0 C
+     - fast
+
+Rebuilding the views
+--------------------
+
+In a fresh checkout ``make views`` first runs synthesis and the layout, since
+the views depend on ``build/pnr/final.gds``. ``make views-check`` then reads
+each view back as the chip receives it: the abstract against the routed DEF
+(outline and pin shapes), each SPEF against the netlist, and each timing model
+against the kit's Liberty of its corner (conditions, pins, and an arc for
+each port that the netlist times). It writes the interface timing of the models to ``readback.txt`` and
+ends with ``VIEWS CHECK PASS``. ``make views-check-selftest`` makes a wrong
+view of each kind and holds that the read-back refuses it.
+
+Limits of the views
+-------------------
+
+The timing models hold the function mode with ``scan_en`` at 0, so
+``scan_en`` has no arc and the shift mode is not modelled. Paths inside the
+block between ``clk`` and ``axi_clk`` are not in the models either, which is
+why the chip must deliver both clock pins aligned (see `Clocks`_). The models
+give ``rst_n`` a setup arc to ``clk`` and no hold arc.
+
+Paths that touch the SRAMs rest on the SRAM's typical-only timing view, which
+the constraints derate twice as much as the cells (0.90 and 1.10), so their SS
+and FF figures are estimates. The kit has one set of RC rules for all
+corners, so the three SPEF files carry the same wires.
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - die
+     - 91.152 x 127.710 um (11,641.0 um2)
+   * - height over width
+     - 1.401, long edges east and west
+   * - core
+     - 86.832 x 123.390 um, 2.16 um inside each edge
+   * - utilization of the core, routed
+     - 61.6% (whole sign-off run)
+
+The pins lie at the die boundary, 0.024 um wide and 0.084 um deep. The
+positions below are pin centres in um from the lower-left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - west
+     - M4
+     - 104
+     - ``raw_valid``, ``raw_s1``, ``raw_s2``
+   * - east
+     - M4
+     - 128
+     - ``err_valid``, ``err_data``, ``smp_valid``, ``smp_data``
+   * - north
+     - M5
+     - 110
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``s_axi_*``
+   * - south
+     - M5
+     - 21
+     - ``scan_en``, ``scan_in``, ``scan_out``
+
+West and east edges
+-------------------
+
+The AXI block takes a strip of 6.48 um along the north edge of the core
+(y = 119.07 to 125.55 um). The eight bands share the core height below it,
+14.614 um each from y = 2.16 um, and lane ``i`` and the west and east pins of
+position ``i`` lie in band ``i``. Inside a band the pins are spread evenly in
+the order of the columns below, from south to north, and each bus in
+ascending bit order. The tables give the y of each group.
+
+.. list-table:: West edge
+   :header-rows: 1
+   :widths: 8 22 16 27 27
+
+   * - Band
+     - Band y
+     - ``raw_valid[i]``
+     - ``raw_s1[5i+4:5i]``
+     - ``raw_s2[7i+6:7i]``
+   * - 0
+     - 2.16 to 16.77
+     - 3.228
+     - 4.236 to 8.412
+     - 9.468 to 15.708
+   * - 1
+     - 16.77 to 31.39
+     - 17.820
+     - 18.876 to 23.052
+     - 24.060 to 30.348
+   * - 2
+     - 31.39 to 46.00
+     - 32.412
+     - 33.468 to 37.644
+     - 38.700 to 44.940
+   * - 3
+     - 46.00 to 60.62
+     - 47.052
+     - 48.108 to 52.284
+     - 53.292 to 59.580
+   * - 4
+     - 60.62 to 75.23
+     - 61.644
+     - 62.700 to 66.876
+     - 67.932 to 74.172
+   * - 5
+     - 75.23 to 89.84
+     - 76.284
+     - 77.340 to 81.516
+     - 82.524 to 88.812
+   * - 6
+     - 89.84 to 104.46
+     - 90.876
+     - 91.932 to 96.108
+     - 97.164 to 103.404
+   * - 7
+     - 104.46 to 119.07
+     - 105.516
+     - 106.524 to 110.700
+     - 111.756 to 118.044
+
+.. list-table:: East edge
+   :header-rows: 1
+   :widths: 8 18 13 22 13 26
+
+   * - Band
+     - Band y
+     - ``err_valid[i]``
+     - ``err_data[6i+5:6i]``
+     - ``smp_valid[i]``
+     - ``smp_data[8i+7:8i]``
+   * - 0
+     - 2.16 to 16.77
+     - 3.036
+     - 3.900 to 8.172
+     - 9.036
+     - 9.900 to 15.900
+   * - 1
+     - 16.77 to 31.39
+     - 17.628
+     - 18.492 to 22.812
+     - 23.628
+     - 24.492 to 30.540
+   * - 2
+     - 31.39 to 46.00
+     - 32.268
+     - 33.084 to 37.404
+     - 38.268
+     - 39.132 to 45.132
+   * - 3
+     - 46.00 to 60.62
+     - 46.860
+     - 47.724 to 51.996
+     - 52.860
+     - 53.724 to 59.772
+   * - 4
+     - 60.62 to 75.23
+     - 61.452
+     - 62.316 to 66.636
+     - 67.500
+     - 68.364 to 74.364
+   * - 5
+     - 75.23 to 89.84
+     - 76.092
+     - 76.956 to 81.228
+     - 82.092
+     - 82.956 to 89.004
+   * - 6
+     - 89.84 to 104.46
+     - 90.684
+     - 91.548 to 95.868
+     - 96.732
+     - 97.596 to 103.596
+   * - 7
+     - 104.46 to 119.07
+     - 105.324
+     - 106.188 to 110.460
+     - 111.324
+     - 112.188 to 118.188
+
+North and south edges
+---------------------
+
+The clock pins stand at the middle of the north edge. The AXI pins are split
+into two halves on either side of them, each bus in ascending bit order from
+west to east.
+
+.. list-table:: North edge, from west to east
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ports
+     - x, um
+   * - ``s_axi_awaddr[11:0]``
+     - 11.436 to 17.964
+   * - ``s_axi_awready``, ``s_axi_awvalid``
+     - 18.588, 19.164
+   * - ``s_axi_wdata[31:0]``
+     - 19.788 to 38.220
+   * - ``s_axi_wready``
+     - 38.796
+   * - ``s_axi_wstrb[3:0]``
+     - 39.420 to 41.196
+   * - ``s_axi_wvalid``, ``s_axi_bready``, ``s_axi_bresp[0]``
+     - 41.772, 42.396, 42.972
+   * - ``clk``, ``axi_clk``
+     - 45.084, 46.092
+   * - ``s_axi_bresp[1]``, ``s_axi_bvalid``
+     - 48.156, 48.780
+   * - ``axi_rst_n``, ``rst_n``
+     - 49.356, 49.980
+   * - ``s_axi_araddr[11:0]``
+     - 50.556 to 57.084
+   * - ``s_axi_arready``, ``s_axi_arvalid``
+     - 57.708, 58.284
+   * - ``s_axi_rdata[31:0]``
+     - 58.908 to 77.340
+   * - ``s_axi_rready``
+     - 77.916
+   * - ``s_axi_rresp[1:0]``
+     - 78.540 to 79.116
+   * - ``s_axi_rvalid``
+     - 79.692
+
+.. list-table:: South edge, from west to east
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ports
+     - x, um
+   * - ``scan_en``
+     - 29.772
+   * - ``scan_in[9:0]``
+     - 31.356 to 45.564
+   * - ``scan_out[9:0]``
+     - 47.148 to 61.356
+
+``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` are not read, and
+``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are always 0, because the slave
+answers only OKAY and SLVERR.
+
+Layers over the block
+---------------------
+
+The abstract obstructs M1 to M9 across the whole outline and asks for no halo
+outside it. The sign-off routing check holds the block's signal nets at or
+below M7 and its supply shapes at or below M9. The chip can therefore route
+none of its signals over the block, on any layer, and must take them around
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Layer
+     - Use in the block
+     - Open to the chip over the block
+   * - M1
+     - cell pins and rails
+     - nothing
+   * - M2 to M7
+     - signal routing, rails on M2, and supply straps on M5, M6 and M7 down
+       to the rails and the SRAMs' M4 supply pins
+     - nothing
+   * - M8
+     - horizontal supply straps, which are the VDD and VSS pins
+     - the chip's supply, landing on the block's straps
+   * - M9
+     - vertical supply straps, which are the VDD and VSS pins
+     - the chip's supply, landing on the block's straps
+
+Power
+=====
+
+Supply pins
+-----------
+
+The block has one supply pair, ``VDD`` (power) and ``VSS`` (ground). Each strap
+of M8 and M9 is a pin shape of its net, and the chip's grid must land on
+them. Because the rest of M8 and M9 is obstructed, the chip's straps over the
+block must lie on the positions and widths below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 8 10 9 13 14 14 12
+
+   * - Layer
+     - Direction
+     - Width
+     - VSS to VDD spacing
+     - Pitch of a net
+     - Offset
+     - VSS centres
+     - VDD centres
+     - Extent
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 1.6 um
+     - 21.6 um
+     - 2.0 um from the core edge
+     - y = 4.16 + 21.6 k, k = 0 to 5
+     - y = 7.36 + 21.6 k, k = 0 to 5
+     - x = 2.16 to 88.992
+   * - M9
+     - vertical
+     - 1.6 um
+     - 1.6 um
+     - 21.6 um
+     - 2.0 um from the core edge
+     - x = 4.16 + 21.6 k, k = 0 to 3
+     - x = 7.36 + 21.6 k, k = 0 to 3
+     - y = 2.151 to 125.559
+
+Static IR drop
+--------------
+
+The block's drop was computed at TT (0.70 V) for the 54.0 mW of the workload
+run, static, with ideal supplies at the four M9 pin shapes of each net (whole
+sign-off run). The limit of 3% holds per rail from the chip's supply to the
+cells, and the drops of the two levels add, so the chip's grid may lose only
+the remainder between its supply and the block's M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 38 30
+
+   * - Rail
+     - Worst drop
+     - At
+     - Left to the chip's grid
+   * - VDD
+     - 13.3 mV (1.90%)
+     - ``u_delay_line._0833_``, (43.2, 82.89) um
+     - 1.10% (7.7 mV)
+   * - VSS
+     - 13.3 mV (1.90%)
+     - ``clkbuf_leaf_53_clk``, (42.39, 98.82) um
+     - 1.10% (7.7 mV)
+
+The power behind the drop includes the SRAMs' estimate (see `Power figures`_),
+so the drop is an estimate too.
+
+Clocks
+======
+
+Insertion delay
+---------------
+
+The project checks measure both trees on the extracted wires at each corner,
+each register's arrival taken midway between early and late. The ``clk`` tree
+holds 5,404 flops and the eight SRAM clock pins, and the ``axi_clk`` tree 175
+flops. The mode ``shift`` gives the same arrivals, because the trees are the
+same.
+
+.. list-table:: Insertion delay, ps (project checks)
+   :header-rows: 1
+   :widths: 10 22 12 22 14 20
+
+   * - Corner
+     - ``clk`` registers, mean (range)
+     - ``clk`` SRAM pins, mean
+     - ``axi_clk`` registers, mean (range)
+     - Difference of the means
+     - Worst slew, ``clk`` / ``axi_clk``
+   * - SS
+     - 200.2 (166.0 to 224.8)
+     - 200.0
+     - 211.0 (203.6 to 216.8)
+     - 10.8
+     - 54.9 / 43.1
+   * - TT
+     - 145.3 (121.1 to 163.6)
+     - 142.6
+     - 155.0 (149.5 to 159.6)
+     - 9.6
+     - 51.1 / 33.5
+   * - FF
+     - 115.5 (97.0 to 133.2)
+     - 111.2
+     - 122.7 (118.5 to 126.4)
+     - 7.2
+     - 51.5 / 29.5
+
+The limits are 350 ps of insertion, 28 ps between the means and 60 ps of slew
+at any pin of either tree. Inside the block the tree of ``axi_clk`` is delayed
+at its pin by BUFx4 cells to the mean arrival of ``clk``.
+
+The models state the earliest and latest arrival behind each clock pin
+(``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's tree
+builder can read. At an ideal rising edge on the pin they are:
+
+.. list-table:: Clock tree paths of the models, ps
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``clk`` earliest
+     - ``clk`` latest
+     - ``axi_clk`` earliest
+     - ``axi_clk`` latest
+   * - SS
+     - 142.9
+     - 211.5
+     - 193.2
+     - 214.5
+   * - TT
+     - 106.5
+     - 157.4
+     - 142.4
+     - 158.1
+   * - FF
+     - 86.7
+     - 129.1
+     - 113.5
+     - 125.6
+
+Matching the neighbours
+-----------------------
+
+The port budgets count from the mean arrival of each tree at the block's
+registers, because the clocks of the neighbours are matched to it. The chip's
+tree must clock the lane equalizer and the ADC's retiming flops at the instant
+at which the block's registers see ``clk``. It must reach the block's ``clk``
+pin earlier than those flops by the block's insertion delay (200.2 ps at SS,
+145.3 ps at TT, 115.5 ps at FF). The AXI master is matched to
+``axi_clk`` in the same way (211.0, 155.0 and 122.7 ps).
+
+Relation of the two clocks
+--------------------------
+
+``clk`` (941.176 ps) and ``axi_clk`` (1,882.353 ps) must come from one source,
+with ``axi_clk`` divided by two from ``clk`` and rising edges aligned at the
+block's pins. The block times all paths between them as synchronous paths
+whose tightest pair of edges is one ``clk`` period apart, and it has no
+synchronizer. Both trees were timed from pins that switch together.
+
+A skew between the two pins, as the chip delivers them, adds to the difference
+of the means above and moves all paths between the clocks by the same amount.
+The means may differ by at most 28 ps, and ``axi_clk`` already arrives the
+later of the two. The chip may therefore deliver ``axi_clk`` at most 17.2 ps
+(SS), 18.4 ps (TT) and 20.8 ps (FF) after ``clk``, or at most 38.8, 37.6 and
+35.2 ps before it. The paths between the clocks are not in the models, so the
+chip's flat timing must read them from the netlist and SPEF with the skew that
+the chip delivers.
+
+Shift mode
+----------
+
+In mode ``shift`` the tester drives both clock pins with one shift clock of
+5 ns, so ``clk`` and ``axi_clk`` share one period and one waveform, and
+``scan_en`` is 1.
+
+Port timing
+===========
+
+Budgets
+-------
+
+Port delays count from the mean arrival of the tree of the port's clock at the
+block's registers. In the SDC they count from the clock pin of the register
+nearest that mean (``-reference_pin``). The block was signed off with
+``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. The part
+left inside the block holds the clock-to-output and setup of its registers,
+and it is given after the setup uncertainty of 28 ps. The minimum input and
+output delays are 0.
+
+.. list-table:: Port budgets in mode ``func``
+   :header-rows: 1
+   :widths: 30 12 24 18 16
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Left inside
+     - Period
+   * - west inputs (``raw_*``)
+     - ``clk``
+     - 376.5 ps (40%)
+     - 536.7 ps
+     - 941.2 ps
+   * - east inputs (``err_*``)
+     - ``clk``
+     - 611.8 ps (65%)
+     - 301.4 ps
+     - 941.2 ps
+   * - east outputs (``smp_*``)
+     - ``clk``
+     - 611.8 ps (65%)
+     - 301.4 ps
+     - 941.2 ps
+   * - AXI inputs (``s_axi_*``, ``axi_rst_n``)
+     - ``axi_clk``
+     - 941.2 ps (50%)
+     - 913.2 ps
+     - 1,882.4 ps
+   * - AXI outputs (``s_axi_*``)
+     - ``axi_clk``
+     - 941.2 ps (50%)
+     - 913.2 ps
+     - 1,882.4 ps
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 470.6 ps (50%)
+     - 442.6 ps
+     - 941.2 ps
+   * - ``rst_n``
+     - none
+     - ``set_max_delay`` of 941.2 ps from the pin, no hold check
+     -
+     -
+
+In mode ``shift`` each port keeps its share of the 5 ns period: 2,000 ps for
+the west inputs, 3,250 ps for the east ports, and 2,500 ps for the AXI and
+scan ports. ``rst_n`` keeps its bound of 941.2 ps.
+
+The boundary in the models
+--------------------------
+
+The read-back gives the boundary as the models state it, with ideal
+transitions at the inputs and 5 fF on the outputs. Setup and hold are the
+times before and after the rising edge at the block's clock pin between which
+an input must be stable. Clock-to-output is the time from that edge to the
+output pin.
+
+.. list-table:: Interface timing of the models, ps (read-back of the views)
+   :header-rows: 1
+   :widths: 26 20 10 10 10 24
+
+   * - Ports
+     - Figure
+     - SS
+     - TT
+     - FF
+     - Worst port at SS
+   * - west inputs
+     - setup
+     - 15.1
+     - 6.9
+     - 2.1
+     - ``raw_valid[3]``
+   * - west inputs
+     - hold
+     - 141.1
+     - 107.9
+     - 88.3
+     - ``raw_s1[23]``
+   * - east inputs
+     - setup
+     - 1.6
+     - -14.9
+     - -19.6
+     - ``err_data[15]``
+   * - east inputs
+     - hold
+     - 122.6
+     - 92.0
+     - 77.9
+     - ``err_data[45]``
+   * - AXI inputs
+     - setup
+     - 266.8
+     - 177.5
+     - 127.9
+     - ``s_axi_wstrb[0]``
+   * - AXI inputs
+     - hold
+     - 151.0
+     - 115.1
+     - 93.9
+     - ``s_axi_wdata[8]``
+   * - east outputs
+     - clock to output, min
+     - 271.5
+     - 198.4
+     - 154.5
+     - ``smp_valid[1]``
+   * - east outputs
+     - clock to output, max
+     - 361.6
+     - 254.3
+     - 192.4
+     - ``smp_data[14]``
+   * - AXI outputs
+     - clock to output, min
+     - 297.3
+     - 215.5
+     - 167.8
+     - ``s_axi_rdata[25]``
+   * - AXI outputs
+     - clock to output, max
+     - 484.6
+     - 343.3
+     - 261.7
+     - ``s_axi_wready``
+
+The models also give a minimum ``clk`` period of 920.3 ps at SS, 665.5 ps at
+TT and 530.2 ps at FF. They limit input transitions to 310 to 320 ps,
+depending on the pin, and output loads to 92.16 fF.
+
+The boundary in sign-off
+------------------------
+
+.. list-table:: Worst slack at the ports in mode ``func``, ps (whole sign-off run)
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Ports
+     - Check
+     - SS
+     - TT
+     - FF
+   * - west inputs
+     - setup
+     - 307.1
+     - 374.6
+     - 410.1
+   * - west inputs
+     - hold
+     - 33.9
+     - 17.5
+     - 7.6
+   * - east inputs
+     - setup
+     - 93.3
+     - 166.0
+     - 199.8
+   * - east inputs
+     - hold
+     - 36.5
+     - 24.5
+     - 13.2
+   * - AXI inputs
+     - setup
+     - 426.9
+     - 575.0
+     - 657.7
+   * - AXI inputs
+     - hold
+     - 35.5
+     - 20.8
+     - 12.1
+   * - east outputs
+     - setup
+     - 120.2
+     - 179.9
+     - 217.2
+   * - east outputs
+     - hold
+     - 83.3
+     - 57.2
+     - 40.3
+   * - AXI outputs
+     - setup
+     - 629.3
+     - 717.7
+     - 769.2
+   * - AXI outputs
+     - hold
+     - 85.3
+     - 56.9
+     - 40.2
+
+At SS the sign-off names the same worst port as the models in every row.
+
+Reference of the two
+--------------------
+
+The models count from the edge at the clock pin, while the budgets and the
+sign-off count from the mean arrival of the tree at the registers, which lies
+one insertion delay later. Each pair of figures gives back the arrival that
+the budget counts from, with ``T`` the period of the port's clock and the
+uncertainties of 28 ps (setup) and 8 ps (hold):
+
+.. code-block:: text
+
+   input setup     T - 28 - budget - model setup - slack
+   input hold      slack + model hold + 8
+   output setup    slack + model max clock to output + budget + 28 - T
+   output hold     model min clock to output - 8 - slack
+
+.. list-table:: Arrival given back by the models and the sign-off, ps
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Ports
+     - Check
+     - SS
+     - TT
+     - FF
+     - Clock
+   * - west inputs
+     - setup / hold
+     - 214.5 / 183.0
+     - 155.2 / 133.4
+     - 124.5 / 103.9
+     - ``clk``
+   * - east inputs
+     - setup / hold
+     - 206.5 / 167.1
+     - 150.3 / 124.5
+     - 121.2 / 99.1
+     - ``clk``
+   * - east outputs
+     - setup / hold
+     - 180.4 / 180.2
+     - 132.8 / 133.2
+     - 108.2 / 106.2
+     - ``clk``
+   * - mean insertion of ``clk``
+     -
+     - 200.2
+     - 145.3
+     - 115.5
+     - ``clk``
+   * - AXI inputs
+     - setup / hold
+     - 219.5 / 194.5
+     - 160.7 / 143.9
+     - 127.6 / 114.0
+     - ``axi_clk``
+   * - AXI outputs
+     - setup / hold
+     - 200.7 / 204.0
+     - 147.8 / 150.6
+     - 117.7 / 119.6
+     - ``axi_clk``
+   * - mean insertion of ``axi_clk``
+     -
+     - 211.0
+     - 155.0
+     - 122.7
+     - ``axi_clk``
+
+The arrivals so given back lie between 34 ps below and 15 ps above the mean
+insertion of their tree, so the models and the layout agree on the boundary.
+The rest is of the size of the 5% clock derates and of the driving cell that
+sign-off puts on all inputs, clock pins included, where the read-back applies
+ideal edges. It was not split further. The chip's timer sees the same boundary
+from either view, from the models against the edge at the clock pin, and from
+the netlist, SPEF and SDC against the mean arrival.
+
+Resets and scan
+===============
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 48 20
+
+   * - Reset
+     - Minimum length
+     - Alone, at the ports
+     - Timing
+   * - ``rst_n``
+     - 4 ``clk`` cycles (3.8 ns), both clocks running
+     - The core is in reset at each ``clk`` edge two edges after one at which
+       ``rst_n`` was sampled low, and leaves reset at the second or third edge
+       after ``rst_n`` rises. In reset ``smp_valid`` and ``smp_data`` are 0,
+       samples and errors are dropped, accesses to ACC and MONITOR answer
+       SLVERR with ``rdata`` 0, and STATUS reads ``0x0000_0001``. The AXI
+       registers keep their values and the AXI port keeps answering.
+     - asynchronous at the pin, into a two-flop synchronizer on ``clk``
+   * - ``axi_rst_n``
+     - 1 ``axi_clk`` cycle, sampled low at one rising edge
+     - From the first ``axi_clk`` edge at which it is low, ``s_axi_bvalid``,
+       ``s_axi_rvalid`` and the readies are low, ``bresp``, ``rresp`` and
+       ``rdata`` are 0, and the registers return to their reset values (mode
+       freeze, DELAY 0, WINDOW 10). This clears the delay line and restarts
+       the monitor windows. ``smp_*`` keep running and the accumulators keep
+       their values. The slave can raise a ready at the first edge at which
+       ``axi_rst_n`` is sampled high.
+     - timed like the AXI inputs
+
+The minimum of ``rst_n`` keeps the core in reset across at least one
+``axi_clk`` edge, so that the AXI side clears its half of each transfer.
+
+Scan chains
+-----------
+
+The ten chains were stitched after placement, each through the flops behind
+one clock gate at a time. Chain ``c`` runs from ``scan_in[c]`` to
+``scan_out[c]`` and holds the flops of one clock only.
+
+.. list-table:: Scan chains (layout's chain report, traced by the project checks)
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0, 1, 3, 5, 7
+     - ``clk``
+     - 600
+   * - 2, 4, 6, 8
+     - ``clk``
+     - 601
+   * - 9
+     - ``axi_clk``
+     - 175
+
+The chains hold 5,579 flops in all. ``scan_en`` selects the scan inputs and
+opens the clock gates through their test enables, and it must be 0 in function
+mode, where the value of ``scan_out`` is not defined. Each flop passes on the
+inverse of its scan input, because the scan flops have only an inverting
+output. A bit at ``scan_in[c]`` appears at ``scan_out[c]`` after as many
+shift edges as the chain has flops, inverted when that number is odd. The
+project checks shift a pattern through all ten chains of the routed netlist
+and read back all 640 bits as expected.
+
+The scan ports are budgeted on ``clk`` in both modes, with half of its period
+outside the block. The models relate ``scan_in[9]`` and ``scan_out[9]`` to
+``axi_clk``, whose flops chain 9 holds, and the other scan ports to ``clk``.
+
+Power figures
+=============
+
+The sign-off reads power at TT on the workload run of the testbench in mode
+``func``, over the whole run of 14,540 ns.
+
+.. list-table:: Power at TT on the workload run (whole sign-off run)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - mW
+   * - standard cells, sequential
+     - 9.0
+   * - standard cells, combinational
+     - 9.7
+   * - clock tree
+     - 3.9
+   * - SRAMs (estimate)
+     - 31.4
+   * - total
+     - 54.0
+   * - of the total, leakage
+     - 0.55
+
+The project checks read the cells over the windows of run record Power of the
+full-load window, at TT with the parasitics of the routed design. Their cell
+figures include the clock tree. The SRAMs add 23.38 mW in each window by
+their Liberty figure, and are left out of the ratios.
+
+.. list-table:: Power at TT by load (project checks)
+   :header-rows: 1
+   :widths: 10 14 24 18 14 20
+
+   * - Load
+     - Bench run
+     - Window, ns
+     - Cells, mW
+     - Clock, mW
+     - Of full load
+   * - full
+     - ``workload``
+     - 3,186.7 to 14,480.1
+     - 23.28
+     - 3.99
+     - 100%
+   * - half
+     - ``half_rate``
+     - 1,352.7 to 2,483.3
+     - 13.68
+     - 2.56
+     - 58.8% (at most 60%)
+   * - idle
+     - ``idle``
+     - 243.2 to 4,948.2
+     - 2.71
+     - 1.12
+     - 11.6% (at most 15%)
+
+The leakage at TT is 0.55 mW (whole sign-off run), of which 0.52 mW is the
+SRAMs' Liberty figure (project checks). Leakage at SS was not measured,
+because the sign-off and the project checks read power at TT only.
+
+The SRAM figures rest on the SRAM's typical-only view and on the
+specification's 2 mW per macro, which the sign-off limits state, so the total
+of 54.0 mW and the IR drop are estimates. The cell figures and the ratios do
+not depend on them. Glitch power is left out, because the activity comes from
+a simulation without cell delays.
+
+Integration items
+=================
+
+The integrator must confirm or carry the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - What the chip must do
+   * - polarity of ``err_data``
+     - The block takes the slicer error as the decision minus the equalizer's
+       input (``e = d - y``). With the opposite sign the sign-error loop moves
+       a gain away from its correct value until it saturates (design review,
+       case C3). The polarity must be confirmed with the equalizer.
+   * - hold at the boundary
+     - The constraints let an input change at the mean arrival of its tree,
+       with no clock-to-output or wire of the neighbour, and leave 7.6 ps of
+       hold at FF on the west inputs (``raw_s2[51]``), 13.2 ps on the east
+       inputs and 12.1 ps on the AXI inputs. In the frame of the models the
+       inputs must be held 88.3 ps (west), 77.9 ps (east) and 93.9 ps (AXI)
+       after the edge at the clock pin at FF, and 141.1, 122.6 and 151.0 ps at
+       SS. The chip's flat timing must show that the neighbours'
+       clock-to-output and wires cover the skew between their clocks and the
+       block's, with the chip's hold uncertainty.
+   * - clock pins
+     - ``clk`` and ``axi_clk`` from one source with rising edges aligned, and
+       the skew between the pins within the share of 28 ps that the block
+       leaves (see `Relation of the two clocks`_).
+   * - ``rst_n``
+     - ``rst_n`` is asynchronous at the pin and reaches only the block's
+       reset synchronizer. The chip's constraints should bound it by a
+       maximum delay with no hold check, as the block's do, rather than time
+       the setup arc of the models as a synchronous input.
+   * - SRAM layout
+     - The SRAM cell is empty in the GDS and was taken as its LEF pins by the
+       layout-versus-schematic check, so the chip's merge must supply it.
+   * - global-route overflow (open)
+     - Listed in ``signoff/pending`` as ``global_route_overflow``. Global
+       routing ends 7 gcell edges one track over the derated capacity after
+       the first route and after the repair, all in the gcell column at
+       x = 52.44 to 53.01 um that the east edge of the east SRAM column cuts.
+       Detailed routing is clean there, so the views are not affected.
+
+Not checked by the sign-off
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State in the whole sign-off run
+   * - antenna rules
+     - not judged, because the kit has none
+   * - DRC
+     - the flow's deck ran on 36 of the die's 130 windows, and 26,235
+       markers in 14 rules that stock blocks break too were not judged
+   * - layout against schematic
+     - the GDS's metal and vias were traced to the cells' pins, and no device
+       was extracted, because the kit has no LVS deck
+   * - SRAM timing and power
+     - typical-only view, so paths and power that touch the SRAMs are
+       estimates
+   * - IR drop
+     - static only, with ideal supplies at the M9 pins. Dynamic drop and
+       electromigration were not judged.
+   * - equivalence
+     - with ``scan_en`` at 0 only, and ``scan_out`` was not compared. The
+       project checks shift the chains instead.
+   * - crossings in mode ``shift``
+     - not searched, because that mode only shifts the chains
+   * - RC corners
+     - one set of RC rules serves the slow and the fast corner
+   * - fanout
+     - limited neither by Liberty nor by the SDC
+   * - leakage at SS
+     - not measured
+
+The sign-off checks ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had
+nothing to judge in this design, and ``record`` wrote its figures without a
+comparison.

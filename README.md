@@ -95,7 +95,7 @@ committed.
 
 | Folder | Holds |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes, release note |
 | `rtl/` | the design, one module per file |
 | `model/` | the cycle-exact reference model |
 | `sim/` | the SRAM simulation model |
