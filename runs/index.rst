@@ -43,6 +43,7 @@ stage at which they exist; a dash means not reached.
 32  gap rows cut (S), dropped                    ECO         +16.1    0         +7.3    8/5      0     5,473       \-          Global-route overflow, third attempt
 33  S at placement seed 2, dropped               ECO         +12.4    0         +3.7    5/4      0     5,546       \-          Global-route overflow, third attempt
 34  scan enable repaired, ECO in two passes      GDS         +21.0    0         +9.0    7/7      0     5,397       11.6/58.8   Clock slew at the slow corner
+35  release 1.0 (fb0b459), clean checkout        sign-off    +24.2    0         +7.6    7/7      0     5,397       11.6/58.8   Release 1.0
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it

@@ -18,6 +18,13 @@ port registers in yellow, the delay-line logic in cyan between the four pale
 green SRAMs, the update engine in purple and the AXI block in red along the
 north edge.
 
+Release 1.0 is commit `fb0b459`. Its figures below come from run 34 of the
+[table of runs](runs/index.rst), and a clean rebuild of the release commit
+(run 35, record Release 1.0) gave SIGNOFF PASS again, the release run of the
+sign-off command included, with the same figures. The release note is
+[doc/release.rst](doc/release.rst), and the integration notes are in
+[doc/integration.rst](doc/integration.rst).
+
 ## Status
 
 The routed design passes every check of the whole sign-off run (run record
