@@ -21,9 +21,10 @@ north edge.
 Release 1.0 is commit `fb0b459`. Its figures below come from run 34 of the
 [table of runs](runs/index.rst), and a clean rebuild of the release commit
 (run 35, record Release 1.0) gave SIGNOFF PASS again, the release run of the
-sign-off command included, with the same figures. The release note is
-[doc/release.rst](doc/release.rst), and the integration notes are in
-[doc/integration.rst](doc/integration.rst).
+sign-off command included, with the same figures. The release note
+([Release 1.0](doc/release.rst)) lists what the release holds and its known
+limitations, and the [integration notes](doc/integration.rst) tell the chip's
+integrator how to use the views.
 
 ## Status
 
