@@ -92,3 +92,52 @@ cells                          39,113          36,579          36,605
 
 Insertion is the mean arrival at the registers. The means of the two trees
 differ by at most 13.8 ps at any corner, against 28 ps.
+
+Scan enable and a second pass
+=============================
+
+The whole sign-off run of this layout failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 74 s
+           fail slew/func/SS: 47 pins over; worst rebuffer41/A 0.3653 ns (at most 0.32),
+                g_correction[4].u_lane.reduced_sum[8]$_SDFF_PP0_/SE 0.3639 ns (at most 0.32)
+
+The pins are on the buffer tree of ``scan_en``, where a BUFx2 drove 28 scan
+enable pins over 23 x 33 um. In function mode ``scan_en`` is held at 0, and
+the flow's timer gives a constant net no slew (109 ps at that pin against the
+sign-off's 365 ps), so no repair had judged the tree. Every repair of slew,
+load and fanout, and the stage reports, now take the case off ``scan_en``
+while they run. This changed the placement, and one ECO pass then left the
+worst clock pin at 59.4 ps at SS, because the nets that it routed again came
+out longer. The ECO now runs a second pass on its own extraction:
+
+.. code-block:: text
+
+   pass 1, clock slew: 5 tree drivers grown, 0 nets still over 54 ps
+   pass 2, clock slew: 5 tree drivers grown, 1 nets still over 54 ps
+   after the ECO: 1 tree nets over 54 ps
+
+============================== =============== ===============
+Figure                         ECO on the tree Closed design
+                               (4849fb4)       (run 34)
+============================== =============== ===============
+worst clock slew, SS           55.9 ps         54.9 ps
+worst clock slew, TT           52.4 ps         51.1 ps
+worst clock slew, FF           52.8 ps         51.5 ps
+insertion, SS, clk / axi_clk   197.0 / 210.8   200.2 / 211.0
+setup at SS, flow / sign-off   +36.5 / +43.9   +21.0 / +24.2
+hold at FF, flow / sign-off    +8.0 / +7.6     +9.0 / +7.6
+hold buffers                   985             798
+cells                          36,605          36,207
+cell area, um2                 5,424.8         5,397.4
+overflow                       6 on 6, 5 on 5  7 on 7, 7 on 7
+router violations              0               0
+idle / half power              not run         11.6% / 58.8%
+gated flops                    not run         96.9%
+============================== =============== ===============
+
+The sign-off figures of the first column are those of the failed run, whose
+other checks of timing passed. The closed design passes the whole sign-off
+run (run record Sign-off, section Closed design).

@@ -83,13 +83,17 @@ cell area, um2            5,593         5,616         5,534
 overflow                  7 on 7,       4 on 4,       7 on 7,
                           9 on 9        4 on 4        1 on 1
 router violations         0             0             0
+idle / half power         12.3% / 59.0% not run       12.1% / 59.0%
+gated flops               96.9%         not run       96.9%
+worst clock slew, SS / TT 66.8 / 58.6   not run       58.8 / 54.1
+insertion, SS, clk /      230.4 / 227.9 not run       199.4 / 211.1
+axi_clk, ps
 ========================= ============= ============= =============
 
 The column before is the routed design of Layout to GDS at commit 8cb01b4,
 whose whole sign-off run gave +29.2 ps and +8.0 ps. With the read path moved,
 the group below the AXI strip is gone from both global routes, and what is
 left lies at the corners of the SRAM group (see Global-route overflow, third
-attempt). Power ratios, gated share and the clock trees were not measured at
-these two steps. They were measured on the next step and on the closed
-design (run records Scan order by clock leaf and Clock slew at the slow
-corner).
+attempt). The project checks were not run on the outline-only layout. Those
+of the last column were run on a rebuild of commit ``ba3109f`` in a clone of
+its own, which gave the same layout figures again.
