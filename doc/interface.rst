@@ -39,7 +39,9 @@ South  ``scan_out``       10    out  scan chain outputs                        m
 ====== ================== ===== ==== ========================================= ==================================
 
 ``err_data`` carries the decision minus the equalizer's input. A positive
-error says that the corrected sample was below the decision.
+error says that the corrected sample was below the decision. An equalizer that
+delivers the opposite sign is served by setting ``invert_error`` in CONTROL,
+which steps every update the other way (specification, section Adaptation).
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
 ``scan_en`` must be 0 in function mode. In the RTL the scan chains are not yet
@@ -100,6 +102,7 @@ Register Bits      Field
 ======== ========= ==================================================================
 CONTROL  [1:0]     mode: 0 freeze, 1 acquire, 2 track; 3 is stored and acts as freeze
 CONTROL  [6:4]     ``track_div``, 0 to 7
+CONTROL  [8]       ``invert_error``: 1 inverts the sign of every error that the updates use
 DELAY    [7:0]     decision latency ``D``, 0 to 252
 WINDOW   [3:0]     monitor window ``W``: 2^W errors
 STEP_*   [5j+4:5j] step of term ``j``, 0 to 23
@@ -109,6 +112,10 @@ STATUS   [15:8]    bit ``8 + i`` toggles each time MONITOR[i] is posted
 ACC      [31:0]    accumulator of term ``j`` of sub-ADC ``k``; its top 12 bits are ``cj``
 MONITOR  [25:0]    sum of ``e * e`` over the last complete window of sub-ADC ``k``
 ======== ========= ==================================================================
+
+``invert_error`` is new in release 1.1. In release 1.0, CONTROL bit 8 reads 0
+and a write to it has no effect, which is also what release 1.1 does with the
+bit at 0.
 
 STATUS reads the core's flags directly, so it answers in every state. The
 value returned with ``rvalid`` at edge ``a1`` is that of cycle ``a1``: bit 0
@@ -198,7 +205,7 @@ Each case below names its outcome, or states that the order is free.
    * - Write to DELAY while samples flow
      - Clear event at the two ``clk`` edges after ``a0``: errors become usable again once ``k >= c + 2``.
    * - Write to CONTROL while samples flow
-     - Errors decided at or after the first ``clk`` edge after ``a0`` use the new mode and ``track_div``.
+     - Errors decided at or after the first ``clk`` edge after ``a0`` use the new mode, ``track_div`` and ``invert_error``. Updates granted before that edge keep the sign that they were granted with.
    * - Write to STEP_* while samples flow
      - Increments formed at or after the first ``clk`` edge after ``a0`` use the new steps.
    * - Write to WINDOW
@@ -216,7 +223,7 @@ Each case below names its outcome, or states that the order is free.
    * - AXI reset at ``a1`` or while a response waits
      - ``bvalid`` and ``rvalid`` fall at that edge. A core write that was performed keeps its effect.
    * - AXI reset alone
-     - The registers return to reset values (mode freeze, DELAY 0), a clear event and a restart of the windows.
+     - The registers return to reset values (mode freeze, ``invert_error`` 0, DELAY 0), a clear event and a restart of the windows.
    * - Core reset alone
      - The AXI registers keep their values.
    * - Both resets together

@@ -140,13 +140,18 @@ changes every term at once:
 
 .. code-block:: text
 
-   acc[k][j] = sat32(acc[k][j] + sign(e) * (xj << step[j]))
+   acc[k][j] = sat32(acc[k][j] + v * sign(e) * (xj << step[j]))
 
-where ``sat32`` limits to -2^31 .. 2^31 - 1 and ``step[j]`` (0 to 23) is the
-step of term ``j`` for the current mode. The slicer error is defined as the
-decision minus the equalizer's input (``e = d - y``), so a positive error means
-that the corrected sample was too small and the loop moves the coefficients
-towards the decision.
+where ``sat32`` limits to -2^31 .. 2^31 - 1, ``step[j]`` (0 to 23) is the
+step of term ``j`` for the current mode, and ``v`` is the error polarity: +1
+while the field ``invert_error`` of CONTROL is 0 and -1 while it is 1. The
+slicer error is defined as the decision minus the equalizer's input
+(``e = d - y``), so with ``invert_error`` at 0 a positive error means that the
+corrected sample was too small and the loop moves the coefficients towards the
+decision. An equalizer that delivers ``y - d`` is served by setting
+``invert_error``, which makes every update step the other way. The polarity
+changes the sign of an update only: a zero error still makes no update, and the
+monitors, the samples and the delay line do not depend on it.
 
 Candidates and grants
 ---------------------
@@ -185,9 +190,9 @@ Update timing
 
 For an error sampled at edge ``n``, the candidate, the request and the grant
 are decided at edge ``n + 1``, the increment is formed at edge ``n + 2``, and
-the accumulators are written at edge ``n + 3``. The mode and ``track_div`` in
-force are those that the AXI registers hold in cycle ``n + 1``, and the steps
-of that mode are those held in cycle ``n + 2``. The
+the accumulators are written at edge ``n + 3``. The mode, ``track_div`` and
+``invert_error`` in force are those that the AXI registers hold in cycle
+``n + 1``, and the steps of that mode are those held in cycle ``n + 2``. The
 new coefficients are used by the correction lanes from cycle ``n + 4`` onward,
 that is for samples sampled at edge ``n + 2`` and later.
 
@@ -209,7 +214,15 @@ track       at each granted request ``S << track_div`` ``STEP_TRACK[j]``
 
 A mode change while samples flow takes effect for the errors whose decision
 cycle (edge ``n + 1``) follows it, with no other effect. The eligibility counts
-are kept across mode changes.
+are kept across mode changes. A change of ``invert_error`` takes effect at the
+same edge as a mode change written with it, and has no other effect either: the
+counts, the grant order and the updates already granted are kept.
+
+The polarity is applied to the sign of the granted error as it enters the
+grant register of its update lane at edge ``n + 1``. That point lies after the
+east error port registers, whose window leaves no room for logic, and ahead of
+the fan-out of the sign to the accumulators, on a path with slack. Neither
+latency changes.
 
 Error-power monitors
 ====================
