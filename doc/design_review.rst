@@ -137,3 +137,55 @@ RTL.
      - The power section named no gate for the 32 flops of the holding register.
      - The holding register is gated by its load, and the section says so.
      - gated-flop share on the routed netlist
+
+Error polarity bit
+==================
+
+Release 1.1 adds ``invert_error`` to CONTROL. The change to the specification
+and the interface was read, before its RTL was written, by one reviewer who
+had only the requirements and the changed sections. The reading worked 28
+cases through the documents, most of them at mode changes: writes of CONTROL in
+acquire, track and freeze, with each combination of byte strobes, during and
+at the edges of a reset of either domain, and with updates in flight. Six
+faults were shown, all in the documents, and the documents now carry the fixes
+below. The other 22 cases came out as the documents said.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - medium
+     - At full load in acquire, ``invert_error`` is written from 0 to 1 at ``a0``. The grants decided at ``a0 - 1`` and ``a0`` write the accumulators at ``a0 + 1`` and ``a0 + 2``, when the field already reads 1. The update formula, which took ``v`` from the field "while" it is 1, gave them the new sign, and the timing rule gave them the old one, on all 48 terms.
+     - ``v`` is defined by the field in the decision cycle of the error, and the step by the mode in force at the decision.
+     - ``closed_loop``: the bit flipped both ways while samples flow, every output compared with the model in every cycle
+   * - V2
+     - medium
+     - The interface said that a write of bit 8 has no effect in release 1.0, "which is also what release 1.1 does with the bit at 0". A write of ``0x0000_0101`` has an effect in release 1.1 and reads back ``0x101``, and a register test that writes all ones reads ``0x173`` in place of ``0x073``.
+     - Release 1.1 behaves as release 1.0 while ``invert_error`` is 0, and software written for release 1.0 must write bit 8 as 0.
+     - ``registers``: CONTROL written and read back with the bit, the other bits reading 0
+   * - V3
+     - medium
+     - An AXI reset in mid-traffic with ``invert_error`` at 1. Two granted updates per lane are written after the reset edge, one of them with the reset's steps, while the specification said that the accumulators keep their values.
+     - Updates granted at or before the reset edge complete with the mode and polarity that they were granted with and the steps held in cycle ``n + 2``. The specification and the interface's collision table say so. The behaviour is that of release 1.0 for the mode and steps.
+     - ``resets``: AXI reset in mid-traffic, accumulators compared with the model
+   * - V4
+     - low
+     - An error of -32 with ``invert_error`` at 1. A negation of the six-bit error gives -32 again, so that update would step the wrong way. The field text, which said that the bit inverts the sign of every error, invited that design.
+     - The polarity inverts the sign bit of a non-zero error and is never a negation. The field is described as reversing the direction of every update.
+     - ``closed_loop`` and the random errors of the other runs, which include -32
+   * - V5
+     - low
+     - The port table still called ``err_data`` ``d - y`` with no mention of the bit, so a testbench written from it would drive the wrong sign in an inverted run.
+     - The port table and the text below it give ``y - d`` with ``invert_error`` set.
+     - ``closed_loop``: the equalizer's model delivers ``y - d`` with the bit set
+   * - V6
+     - low
+     - Software that sets the mode and the polarity in two writes runs up to 32 updates with the wrong sign between them, and a probe of bit 8 while acquiring inverts the loop for a while.
+     - The interface tells software to set the bit in freeze or in the same write as the mode, and to probe for release 1.1 in freeze.
+     - none: a rule for software, which the block cannot enforce

@@ -23,7 +23,8 @@ West   ``raw_valid``      8     in   position i carries a sample               a
 East   ``smp_data``       64    out  corrected sample, signed, bits [8i+7:8i]  ``clk``, output delay 612 ps (65%)
 East   ``smp_valid``      8     out  position i carries a sample               as ``smp_data``
 East   ``err_data``       48    in   slicer error ``d - y``, signed,           ``clk``, input delay 612 ps (65%)
-                                     bits [6i+5:6i]
+                                     bits [6i+5:6i] (``y - d`` with
+                                     ``invert_error`` set)
 East   ``err_valid``      8     in   position i carries an error               as ``err_data``
 North  ``clk``            1     in   core clock, 941.176 ps
 North  ``axi_clk``        1     in   AXI clock, ``clk`` divided by two,
@@ -38,10 +39,11 @@ South  ``scan_in``        10    in   scan chain inputs                         m
 South  ``scan_out``       10    out  scan chain outputs                        mode ``shift``
 ====== ================== ===== ==== ========================================= ==================================
 
-``err_data`` carries the decision minus the equalizer's input. A positive
-error says that the corrected sample was below the decision. An equalizer that
-delivers the opposite sign is served by setting ``invert_error`` in CONTROL,
-which steps every update the other way (specification, section Adaptation).
+``err_data`` carries the decision minus the equalizer's input, and with
+``invert_error`` at 0 a positive error says that the corrected sample was below
+the decision. An equalizer that delivers the opposite sign (``y - d``) is served
+by setting ``invert_error`` in CONTROL, which reverses the direction of every
+update (specification, section Adaptation).
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
 ``scan_en`` must be 0 in function mode. In the RTL the scan chains are not yet
@@ -102,7 +104,7 @@ Register Bits      Field
 ======== ========= ==================================================================
 CONTROL  [1:0]     mode: 0 freeze, 1 acquire, 2 track; 3 is stored and acts as freeze
 CONTROL  [6:4]     ``track_div``, 0 to 7
-CONTROL  [8]       ``invert_error``: 1 inverts the sign of every error that the updates use
+CONTROL  [8]       ``invert_error``: 1 reverses the direction of every update
 DELAY    [7:0]     decision latency ``D``, 0 to 252
 WINDOW   [3:0]     monitor window ``W``: 2^W errors
 STEP_*   [5j+4:5j] step of term ``j``, 0 to 23
@@ -113,9 +115,14 @@ ACC      [31:0]    accumulator of term ``j`` of sub-ADC ``k``; its top 12 bits a
 MONITOR  [25:0]    sum of ``e * e`` over the last complete window of sub-ADC ``k``
 ======== ========= ==================================================================
 
-``invert_error`` is new in release 1.1. In release 1.0, CONTROL bit 8 reads 0
-and a write to it has no effect, which is also what release 1.1 does with the
-bit at 0.
+``invert_error`` is new in release 1.1. Release 1.0 ignores CONTROL bit 8 and
+reads it as 0. Release 1.1 behaves as release 1.0 for as long as
+``invert_error`` is 0, so software written for release 1.0 must write bit 8 as
+0. Set ``invert_error`` in freeze, or in the same write that sets the mode
+(strobes of bytes 0 and 1 together): otherwise the updates decided between two
+separate writes use the old polarity with the new mode. The ID register is the
+same in both releases, so software recognizes release 1.1 by writing bit 8 in
+freeze and reading it back.
 
 STATUS reads the core's flags directly, so it answers in every state. The
 value returned with ``rvalid`` at edge ``a1`` is that of cycle ``a1``: bit 0
@@ -223,7 +230,7 @@ Each case below names its outcome, or states that the order is free.
    * - AXI reset at ``a1`` or while a response waits
      - ``bvalid`` and ``rvalid`` fall at that edge. A core write that was performed keeps its effect.
    * - AXI reset alone
-     - The registers return to reset values (mode freeze, ``invert_error`` 0, DELAY 0), a clear event and a restart of the windows.
+     - The registers return to reset values (mode freeze, ``invert_error`` 0, DELAY 0), a clear event and a restart of the windows. Updates granted at or before the reset edge complete with the mode and ``invert_error`` that they were granted with and the steps held in cycle ``n + 2``.
    * - Core reset alone
      - The AXI registers keep their values.
    * - Both resets together

@@ -143,15 +143,18 @@ changes every term at once:
    acc[k][j] = sat32(acc[k][j] + v * sign(e) * (xj << step[j]))
 
 where ``sat32`` limits to -2^31 .. 2^31 - 1, ``step[j]`` (0 to 23) is the
-step of term ``j`` for the current mode, and ``v`` is the error polarity: +1
-while the field ``invert_error`` of CONTROL is 0 and -1 while it is 1. The
+step of term ``j`` for the mode in force at the decision of the update, and
+``v`` is the error polarity: -1 if the field ``invert_error`` of CONTROL was 1
+in the decision cycle of the error, and +1 otherwise (`Update timing`_). The
 slicer error is defined as the decision minus the equalizer's input
 (``e = d - y``), so with ``invert_error`` at 0 a positive error means that the
 corrected sample was too small and the loop moves the coefficients towards the
 decision. An equalizer that delivers ``y - d`` is served by setting
 ``invert_error``, which makes every update step the other way. The polarity
-changes the sign of an update only: a zero error still makes no update, and the
-monitors, the samples and the delay line do not depend on it.
+changes the direction of an update only: a zero error still makes no update, and
+the monitors, the samples and the delay line do not depend on it. It is applied
+as the sign bit of a non-zero error inverted, never as a negation of ``e``,
+because the negation of -32 does not fit in six bits.
 
 Candidates and grants
 ---------------------
@@ -290,7 +293,11 @@ An AXI reset alone returns the registers to their reset values, so the mode
 becomes freeze and DELAY becomes 0, which is a clear event for the delay line
 and a restart of the monitor windows. A core write that was accepted before the
 reset and performed by the core keeps its effect, but its response is lost.
-The correction lanes keep running and the accumulators keep their values.
+The correction lanes keep running and the accumulators keep their values,
+apart from the updates granted at or before the reset edge. Those complete with
+the mode and ``invert_error`` that they were granted with and with the steps
+held in cycle ``n + 2``, which can be the reset values. No update is granted
+after the reset edge, because the mode is then freeze.
 
 Transfers between the clocks
 ----------------------------
