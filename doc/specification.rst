@@ -221,11 +221,13 @@ are kept across mode changes. A change of ``invert_error`` takes effect at the
 same edge as a mode change written with it, and has no other effect either: the
 counts, the grant order and the updates already granted are kept.
 
-The polarity is applied to the sign of the granted error as it enters the
-grant register of its update lane at edge ``n + 1``. That point lies after the
-east error port registers, whose window leaves no room for logic, and ahead of
-the fan-out of the sign to the accumulators, on a path with slack. Neither
-latency changes.
+The polarity in force at the decision is taken into the grant register of the
+update lane with the grant at edge ``n + 1``, and inverts the sign of the
+granted error as the increment is formed at edge ``n + 2``. Both registers lie
+after the east error port registers, whose window leaves no room for logic, and
+ahead of the fan-out of the sign to the accumulators. The inversion sits on the
+short path between the grant and increment registers, which has most of a
+cycle to spare, and neither latency changes.
 
 Error-power monitors
 ====================
