@@ -27,6 +27,7 @@ PARAMETERS = $(if $(UPDATE_LANES),UPDATE_LANES=$(UPDATE_LANES))
 include tools/tools.mk
 -include flow/stages.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 # Stamps hold a hash of their inputs' content and settings, and are only
 # rewritten when it changes, so a stage redoes for a new content and never

@@ -181,14 +181,17 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/9_eco.odb $(call content_stamp,flow/finish.tcl)
     $(PNR_STAMPS)/finish.settings
 	$(call run_stage,final,flow/finish.tcl)
 
+# the GDS of the routed layout in a folder
+merge_gds = mkdir -p $(1)/logs && \
+  $(PYTHON_EXE) scripts/def2gds.py --def $(1)/final.def \
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+  $(foreach gds,$(GDS_CELLS),--gds $(gds)) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+  --output $(1)/final.gds.new > $(1)/logs/gds.log 2>&1 || { tail -5 $(1)/logs/gds.log; exit 1; }; \
+  mv -f $(1)/final.gds.new $(1)/final.gds
+
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(call content_stamp,scripts/def2gds.py) \
     $(PNR_STAMPS)/gds.settings
-	mkdir -p $(PNR_LOGS)
-	$(PYTHON_EXE) scripts/def2gds.py --def $(PNR_DIR)/final.def \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
-	  $(foreach gds,$(GDS_CELLS),--gds $(gds)) --allow-empty '$(GDS_ALLOW_EMPTY)' \
-	  --output $@.new > $(PNR_LOGS)/gds.log 2>&1 || { tail -5 $(PNR_LOGS)/gds.log; exit 1; }
-	mv -f $@.new $@
+	$(call merge_gds,$(PNR_DIR))
 
 # the merge must refuse a layout whose cells it cannot all find, so it is run
 # once without the SLVT library and without the SRAM's leave to stay empty
@@ -265,16 +268,19 @@ check-floorplan-selftest: $(PNR_DIR)/6_stitch.odb
 # a timing model counts the driving cell of the clock port into every arc.
 VIEWS_DIR = build/views
 VIEW_CORNERS = slow typical fast
-VIEW_SDC = $(VIEWS_DIR)/views_input.sdc
+
+# the views of the routed layout in folder 1, written to folder 2 by the
+# script named third or flow/views.tcl
+make_views = mkdir -p $(2) $(1)/logs && \
+  grep -v '^set_driving_cell' $(SDC_FILE) > $(2)/views_input.sdc && \
+  for corner in $(VIEW_CORNERS); do \
+    RESULTS_DIR=$(1) SDC_FILE=$(2)/views_input.sdc VIEW_CORNER=$$corner VIEWS_DIR=$(2) \
+    $(PNR) $(PNR_OPTIONS) -log $(1)/logs/views_$$corner.log $(or $(3),flow/views.tcl) || exit 1; done && \
+  cp $(1)/final.gds $(2)/$(DESIGN_NAME).gds && \
+  touch $(2)/stamp
 
 $(VIEWS_DIR)/stamp: $(PNR_DIR)/final.gds $(call content_stamp,flow/views.tcl)
-	mkdir -p $(VIEWS_DIR) $(PNR_LOGS)
-	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEW_SDC)
-	for corner in $(VIEW_CORNERS); do \
-	  SDC_FILE=$(VIEW_SDC) VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
-	  $(PNR) $(PNR_OPTIONS) -log $(PNR_LOGS)/views_$$corner.log flow/views.tcl || exit 1; done
-	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
-	touch $@
+	$(call make_views,$(PNR_DIR),$(VIEWS_DIR))
 
 .PHONY: views
 views: $(VIEWS_DIR)/stamp
@@ -288,11 +294,11 @@ VIEWS_BAD_DIR = $(CHECK_DIR)/bad_views
 BAD_VIEWS = tests/cases/make_bad_views.py
 VIEW_READS = abstract $(foreach tag,$(VIEW_TAGS),parasitics_$(tag) timing_$(tag))
 
-read_view = READ_VIEWS=$(1) READ_WORK=$(2) READ_STEP=$(3) READ_CORNER=$(4) ROUTED_DEF=$(PNR_DIR)/final.def \
+read_view = READ_VIEWS=$(1) READ_WORK=$(2) READ_STEP=$(3) READ_CORNER=$(4) ROUTED_DEF=$$READ_LAYOUT/final.def \
   $(PNR_RUN) $(5) > $(2)/$(6).log 2>&1
 
 # a read without its closing line fails, so that a crash never passes
-views_check = rm -rf $(2) $(3) && mkdir -p $(2) && failed=0; \
+views_check = rm -rf $(2) $(3) && mkdir -p $(2) && failed=0; READ_LAYOUT=$(or $(4),$(PNR_DIR)); \
   $(call read_view,$(1),$(2),abstract,,scripts/read_views.tcl,abstract) || failed=1; \
   for tag in $(VIEW_TAGS); do \
     $(call read_view,$(1),$(2),parasitics,$$tag,scripts/read_parasitics.tcl,parasitics_$$tag) || failed=1; \

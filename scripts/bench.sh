@@ -1,15 +1,16 @@
 #!/usr/bin/env bash
-# usage: scripts/bench.sh CELL_MODELS OUT_DIR
+# usage: scripts/bench.sh CELL_MODELS OUT_DIR [DESIGN]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 models=$1
 out=$2
+design=${3:-design.json}
 mkdir -p "$out"
 
-mapfile -t runs < <(python3 -c "import json; [print(p) for p in json.load(open('design.json'))['bench']['plusargs']]")
-read -r -a rtl < <(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-read -r -a bench < <(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+mapfile -t runs < <(python3 -c "import json; [print(p) for p in json.load(open('$design'))['bench']['plusargs']]")
+read -r -a rtl < <(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
+read -r -a bench < <(python3 -c "import json; print(' '.join(json.load(open('$design'))['bench']['files']))")
 
 # the simulator's own random start replaces the other simulator's plusargs
 passed=0

@@ -24,6 +24,7 @@ CLOCK_MATCH_PS = 28
 CLOCK_CORNERS = SS TT FF
 CLOCK_MODES = func shift
 MACRO_MW = 2.0
+SPARE_FLOPS ?=
 
 CELL_MODELS = $(CHECKS_DIR)/cells.v
 MEMORY_MODEL = sim/fakeregfile_128x64.sv
@@ -46,7 +47,7 @@ $(CELL_MODELS): scripts/cell_models.py
 
 # scan shift through every chain
 scan_check = $(PYTHON) scripts/scan_chains.py --netlist $(1) --report $(CHECK_CHAINS) \
-  --bench scripts/scan_shift_tb.sv --models $(CELL_MODELS) $(MEMORY_MODEL) --out $(2)
+  --bench scripts/scan_shift_tb.sv --models $(CELL_MODELS) $(MEMORY_MODEL) --out $(2) --spares '$(SPARE_FLOPS)'
 
 check-scan: $(CELL_MODELS)
 	$(call scan_check,$(CHECK_NETLIST),$(CHECKS_DIR)/scan)
@@ -70,7 +71,8 @@ check-power: $(CELL_MODELS)
 
 # flops behind clock gates and the share of SLVT cells
 check-gating:
-	$(PYTHON) scripts/gated_flops.py --netlist $(CHECK_NETLIST) --min-percent $(GATED_MIN_PERCENT)
+	$(PYTHON) scripts/gated_flops.py --netlist $(CHECK_NETLIST) --min-percent $(GATED_MIN_PERCENT) \
+	  --spares '$(SPARE_FLOPS)'
 
 check-slvt:
 	$(PYTHON) scripts/vt_share.py --netlist $(CHECK_NETLIST) --max-percent $(SLVT_MAX_PERCENT) \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from collections import Counter
@@ -11,6 +12,7 @@ from netlist import BUFFER, CLOCK_GATE, FLOP, INVERTER, Netlist, NetlistError
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--min-percent", type=float, required=True)
+parser.add_argument("--spares", default="", help="names of spare flops, whose clocks are tied, left out")
 args = parser.parse_args()
 
 try:
@@ -40,6 +42,8 @@ def clock_source(net):
 
 gates = [name for name, master in netlist.cells.items() if CLOCK_GATE.match(master)]
 flops = [name for name, master in netlist.cells.items() if FLOP.match(master)]
+spares = [name for name in flops if args.spares and fnmatch.fnmatchcase(name, args.spares)]
+flops = [name for name in flops if name not in spares]
 if not flops or not gates:
     sys.exit(f"{args.netlist}: {len(flops)} flops and {len(gates)} clock gates")
 
@@ -70,6 +74,8 @@ print(f"clock gates: {len(gates)}, flops per gate: {gated / len(gates):.1f}")
 print("ungated registers:")
 for group, count in ungated_groups.most_common():
     print(f"  {count:>5}  {group}")
+if spares:
+    print(f"spare flops left out: {len(spares)}")
 print(f"gated flops: {gated} of {len(flops)}, {share:.1f}% (limit at least {args.min_percent:g}%)")
 if share < args.min_percent:
     problems.append(f"{share:.1f}% of flops are behind clock gates, below {args.min_percent:g}%")

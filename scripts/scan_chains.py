@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -16,6 +17,7 @@ parser.add_argument("--bench", required=True)
 parser.add_argument("--models", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--chains", type=int, default=10)
+parser.add_argument("--spares", default="", help="names of spare flops, which no chain holds")
 args = parser.parse_args()
 
 out = Path(args.out)
@@ -43,6 +45,10 @@ try:
 except (OSError, NetlistError) as error:
     sys.exit(str(error))
 scan_flops = {name for name, master in netlist.cells.items() if master.startswith("SDF")}
+spares = {name for name in scan_flops if args.spares and fnmatch.fnmatchcase(name, args.spares)}
+scan_flops -= spares
+if spares:
+    print(f"spare flops left out: {len(spares)}")
 if not scan_flops:
     sys.exit(f"{args.netlist} holds no scan flop")
 
