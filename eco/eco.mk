@@ -128,3 +128,24 @@ eco-spares-selftest: $(ECO_START).odb
 	grep -q "is unplaced" $(ECO_CHECKS)/spares/selftest.log
 	grep -q "from the nearest spare group, over" $(ECO_CHECKS)/spares/selftest.log
 	echo "the spare report refused the spoiled spares as it should"
+
+# the testbench of release 1.1 must fail on each broken copy of its RTL that
+# tests/cases/make_bad_rtl.py makes
+ECO_BAD_RTL = $(ECO_CHECKS)/bad_rtl
+ECO_BAD_CASES = no_inversion late_polarity polarity_reset_lost polarity_strobe write_without_awvalid \
+  read_without_arvalid status_flags_in_reset
+
+.PHONY: eco-bench-selftest
+eco-bench-selftest: eco-sources $(CELL_MODELS)
+	rm -rf $(ECO_BAD_RTL)
+	$(PYTHON) tests/cases/make_bad_rtl.py --source $(ECO_SOURCES)/rtl --out $(ECO_BAD_RTL) $(ECO_BAD_CASES)
+	for case in $(ECO_BAD_CASES); do \
+	  $(PYTHON) -c "import json, sys; d = json.load(open('$(ECO_DESIGN)')); \
+	    d['files'] = [f.replace('$(ECO_SOURCES)/rtl', '$(ECO_BAD_RTL)/$$case') for f in d['files']]; \
+	    json.dump(d, open('$(ECO_BAD_RTL)/$$case.json', 'w'))" && \
+	  if scripts/bench.sh $(CELL_MODELS) $(ECO_BAD_RTL)/$$case.bench $(ECO_BAD_RTL)/$$case.json \
+	      > $(ECO_BAD_RTL)/$$case.log 2>&1; then \
+	    echo "the testbench passed the broken RTL $$case"; exit 1; fi; \
+	  echo "$$case: $$(grep -c '^FAIL' $(ECO_BAD_RTL)/$$case.log) runs fail"; \
+	done
+	echo "the testbench failed on every broken RTL as it should"

@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+import argparse
+import shutil
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+
+# the testbench must fail on every case
+CASES = {
+    "no_inversion": [("update_lane.sv",
+                      "increment_negative <= grant_negative ^ grant_invert;",
+                      "increment_negative <= grant_negative;")],
+    "late_polarity": [("update_lane.sv",
+                       "increment_negative <= grant_negative ^ grant_invert;",
+                       "increment_negative <= grant_negative ^ invert_error;")],
+    "polarity_reset_lost": [("axi_regs.sv",
+                             "      invert_error <= 1'b0;\n",
+                             "")],
+    "polarity_strobe": [("axi_regs.sv",
+                         "s_axi_wstrb[1] ? s_axi_wdata[8]",
+                         "s_axi_wstrb[0] ? s_axi_wdata[8]")],
+    "write_without_awvalid": [("axi_regs.sv",
+                               "assign write_accept = write_ready && s_axi_awvalid && s_axi_wvalid;",
+                               "assign write_accept = write_ready && s_axi_wvalid;")],
+    "read_without_arvalid": [("axi_regs.sv",
+                              "assign read_accept = read_ready && s_axi_arvalid;",
+                              "assign read_accept = read_ready;")],
+    "status_flags_in_reset": [("axi_regs.sv",
+                               "assign status = core_reset ? 32'd1 : {16'd0, monitor_posted, 6'd0, usable_next, 1'b0};",
+                               "assign status = {16'd0, monitor_posted, 6'd0, usable_next, core_reset};")],
+}
+
+
+def make(case, source, target):
+    if target.exists():
+        shutil.rmtree(target)
+    shutil.copytree(source, target)
+    for name, old, new in CASES[case]:
+        text = (target / name).read_text()
+        if text.count(old) != 1:
+            sys.exit(f"{case}: the text to change is not found once in {name}")
+        (target / name).write_text(text.replace(old, new))
+
+
+parser = argparse.ArgumentParser(description="broken copies of the RTL folder, one folder per case")
+parser.add_argument("--source", type=Path, default=ROOT / "rtl")
+parser.add_argument("--out", type=Path, required=True)
+parser.add_argument("cases", nargs="*", default=list(CASES))
+args = parser.parse_args()
+
+for case in args.cases:
+    make(case, args.source, args.out / case)
+    print(f"{case}: {args.out / case}")
