@@ -972,15 +972,77 @@ their Liberty figure, and are left out of the ratios.
      - 1.12
      - 11.6% (at most 15%)
 
-The leakage at TT is 0.55 mW (whole sign-off run), of which 0.52 mW is the
-SRAMs' Liberty figure (project checks). Leakage at SS was not measured,
-because the sign-off and the project checks read power at TT only.
-
 The SRAM figures rest on the SRAM's typical-only view and on the
 specification's 2 mW per macro, which the sign-off limits state, so the total
 of 54.0 mW and the IR drop are estimates. The cell figures and the ratios do
 not depend on them. Glitch power is left out, because the activity comes from
 a simulation without cell delays.
+
+Leakage
+-------
+
+The project checks measure leakage on the routed netlist, read over its DEF
+and with its SPEF, at TT and at SS (``make checks``, target
+``check-leakage``). Each corner is read in a separate session with the kit's
+Liberty of that corner for the L, R and SL cells, and the SS files state
+0.63 V and 100 C. The leakage of a cell depends on its state, which follows
+the timer's default activity. The tap, fill and decap cells have no Liberty
+view and count as zero. The table is written to
+``build/checks/leakage/leakage.txt``.
+
+.. list-table:: Leakage by corner (project checks)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Corner
+     - Conditions
+     - Standard cells, mW
+     - SRAMs, mW
+     - Total, mW
+   * - TT
+     - 0.70 V, 25 C
+     - 0.038
+     - 0.516
+     - 0.554
+   * - SS
+     - 0.63 V, 100 C
+     - 0.320
+     - 4.317 (estimate)
+     - 4.637 (estimate)
+
+The TT total agrees with the 0.55 mW of the whole sign-off run. The SRAMs
+have a typical view only, so their SS figure is an estimate. It is their
+Liberty figure at TT scaled by the standard cells' ratio of SS to TT leakage,
+which is 8.37. That ratio differs by flavour, so the estimate depends on
+which devices the arrays resemble.
+
+.. list-table:: Leakage of the standard cells by flavour (project checks)
+   :header-rows: 1
+   :widths: 16 16 20 20 28
+
+   * - Flavour
+     - Cells
+     - TT, uW
+     - SS, uW
+     - SS over TT
+   * - L
+     - 10,856
+     - 20.30
+     - 195.78
+     - 9.6
+   * - R
+     - 23,547
+     - 1.89
+     - 26.32
+     - 13.9
+   * - SL
+     - 1,804
+     - 15.98
+     - 97.72
+     - 6.1
+
+Scaled by the SL or the R ratio instead, the SRAMs would leak 3.2 or 7.2 mW
+at SS. The SL cells are 5% of the cells and give 31% of their leakage at SS.
 
 Integration items
 =================
@@ -1060,7 +1122,8 @@ Not checked by the sign-off
    * - fanout
      - limited neither by Liberty nor by the SDC
    * - leakage at SS
-     - not measured
+     - not measured. The project checks give it, with the SRAMs' share
+       estimated (see `Leakage`_).
 
 The sign-off checks ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had
 nothing to judge in this design, and ``record`` wrote its figures without a

@@ -5,6 +5,7 @@ CHECK_DEF ?= $(PNR_FINAL).def
 CHECK_SPEF ?= $(firstword $(wildcard $(PNR_FINAL).spef $(PNR_DIR)/9_eco.spef))
 CHECK_CHAINS ?= $(PNR_DIR)/reports/scan_chains.rpt
 CHECKS_DIR ?= $(BUILD)/checks
+LEAKAGE_DIR ?= $(CHECKS_DIR)/leakage
 NETSIM ?= tools/netsim.sh
 PYTHON ?= python3
 export NETSIM
@@ -37,9 +38,9 @@ BAD_DIR = $(CHECKS_DIR)/bad
 CLOCK_BAD_DEF ?= $(PNR_DIR)/6_stitch.def
 CLOCK_WEAK_DEF = $(BAD_DIR)/weak_clock_buffer.def
 
-.PHONY: checks check-scan check-reset check-power check-gating check-slvt check-clocks checks-selftest
+.PHONY: checks check-scan check-reset check-power check-gating check-slvt check-clocks check-leakage checks-selftest
 
-checks: check-scan check-reset check-power check-gating check-slvt check-clocks
+checks: check-scan check-reset check-power check-gating check-slvt check-clocks check-leakage
 
 $(CELL_MODELS): scripts/cell_models.py
 	mkdir -p $(@D)
@@ -95,6 +96,22 @@ check-clocks:
 	done; \
 	test $$failed = 0
 
+# leakage at SS beside TT, a session for each corner
+# the SS session scales the SRAMs' typical figure by the cells' ratio that
+# the TT session wrote, so TT runs first
+leakage_check = PLATFORM_DIR=$(PLATFORM_DIR) LEAKAGE_CORNER=$(3) LEAKAGE_NETLIST=$(1) \
+  LEAKAGE_DEF=$(CHECK_DEF) LEAKAGE_SPEF="$(CHECK_SPEF)" LEAKAGE_REFERENCE=$(4) LEAKAGE_TABLE=$(5) \
+  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/leakage.tcl > $(2) 2>&1 && grep "^LEAKAGE PASS $(3)" $(2)
+
+leakage_run = rm -f $(2)/leakage.txt $(2)/TT.log $(2)/SS.log && mkdir -p $(2) && \
+  $(call leakage_check,$(1),$(2)/TT.log,TT,,$(2)/leakage.txt) && \
+  $(call leakage_check,$(1),$(2)/SS.log,SS,$(2)/TT.log,$(2)/leakage.txt)
+
+check-leakage:
+	$(call leakage_run,$(CHECK_NETLIST),$(LEAKAGE_DIR)) || { grep -h "^FAIL\|ERROR" $(LEAKAGE_DIR)/*.log; exit 1; }
+	grep -h "^LIBRARIES\|^FLAVOUR\|^LEAKAGE [A-Z]* cells" $(LEAKAGE_DIR)/TT.log $(LEAKAGE_DIR)/SS.log
+	cat $(LEAKAGE_DIR)/leakage.txt
+
 # bad inputs
 # each check must refuse its bad input, for the reason that the input was made for
 expect_failure = if { $(1); } > $(2) 2>&1; then echo "a check passed its bad input, see $(2)"; exit 1; fi; \
@@ -119,4 +136,6 @@ checks-selftest: $(CELL_MODELS)
 	BAD_INPUT=$(CHECK_DEF) BAD_OUTPUT=$(CLOCK_WEAK_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_init -exit tests/cases/weak_clock_buffer.tcl > $(BAD_DIR)/weak_clock_buffer.log 2>&1
 	$(call expect_failure,$(call clock_check,$(CLOCK_WEAK_DEF),$(CHECK_SPEF),SS,func,$(BAD_DIR)/clocks_weak.log),/dev/null,"FAIL SS func: .* have a slew above",$(BAD_DIR)/clocks_weak.log)
+	$(PYTHON) $(BAD_INPUTS) foreign-cell $(CHECK_NETLIST) $(BAD_DIR)/foreign_cell.v
+	$(call expect_failure,$(call leakage_run,$(BAD_DIR)/foreign_cell.v,$(BAD_DIR)/leakage),$(BAD_DIR)/leakage.log,"FAIL leakage TT: the netlist does not link",$(BAD_DIR)/leakage/TT.log)
 	echo "every check refused its bad input"

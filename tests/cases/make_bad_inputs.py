@@ -109,8 +109,19 @@ def reset_term(source, target):
     print(f"tied input {others[0]} of {driver} ({master}) to {levels[kind]}, so {gate} follows {valid} alone")
 
 
+# one inverter of the kit's SRAM flavour, which the design does not use, so
+# neither its LEF nor its Liberty is read
+def foreign_cell(source, target):
+    text = Path(source).read_text()
+    match = re.search(r"^\s*(INVx\w*_ASAP7_75t_)(?:R|L|SL) (\S+)", text, re.M)
+    if not match:
+        sys.exit(f"{source} has no inverter")
+    Path(target).write_text(text[:match.start(1)] + f"{match.group(1)}SRAM {match.group(2)}" + text[match.end(2):])
+    print(f"{match.group(2)} is now {match.group(1)}SRAM")
+
+
 cases = {"scan-swap": scan_swap, "scan-cut": scan_cut, "bypass-gate": bypass_gate,
-         "slvt": slvt, "reset-term": reset_term}
+         "slvt": slvt, "reset-term": reset_term, "foreign-cell": foreign_cell}
 parser = argparse.ArgumentParser()
 parser.add_argument("case", choices=sorted(cases))
 parser.add_argument("source")
