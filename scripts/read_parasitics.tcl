@@ -48,12 +48,21 @@ foreach line [split $spef_log \n] {
   }
 }
 
-# drivers without a load
+# drivers without a load, on a net of their own or left open (the outputs of
+# spare cells)
 set dangling 0
 foreach net [$block getNets] {
   set iterms [$net getITerms]
   if {[llength [$net getBTerms]] == 0 && [llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]} {
     incr dangling
+  }
+}
+set open_outputs 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+      incr open_outputs
+    }
   }
 }
 
@@ -91,8 +100,9 @@ if {[llength $loaded] > 0} {
   fail "drivers with loads but without full parasitics in [file tail $spef]: [llength $loaded],\
     such as [join [lrange $loaded 0 4] {, }]"
 }
-if {[dict exists $counts unannotated] && [dict get $counts unannotated] != $dangling} {
-  fail "[dict get $counts unannotated] drivers are unannotated, but only $dangling drive no load"
+if {[dict exists $counts unannotated] && [dict get $counts unannotated] != $dangling + $open_outputs} {
+  fail "[dict get $counts unannotated] drivers are unannotated, but only $dangling drive no load\
+    and $open_outputs are open"
 }
 
 set stream [open $spef r]
@@ -156,5 +166,5 @@ if {[llength $failures] > 0} {
   exit 1
 }
 puts "read back parasitics $tag: [file tail $spef] annotates $spef_nets of the $nets nets, the other\
-  $dangling drive no load, and [llength $untimed] ports have no path"
+  $dangling drive no load, $open_outputs outputs are open, and [llength $untimed] ports have no path"
 exit 0
