@@ -48,6 +48,7 @@ help:
 	@echo "  ci           the checks of every landing (scripts/ci.sh)"
 	@echo "  bench        every testbench run in the four-state simulator"
 	@echo "  signoff      the layout to GDS, the whole sign-off run and the project's own checks"
+	@echo "               of release 1.1 (the ECO on release 1.0), or of release 1.0 with RELEASE=1.0"
 	@echo "variables:"
 	@echo "  UPDATE_LANES=N  overrides the parameter of $(TOP) (1 to 4)"
 	@echo "  SYN_DIR=DIR     build folder of synth and equiv, $(SYN_DIR) by default"
@@ -97,13 +98,27 @@ ci:
 
 # sign-off: every stage to GDS and the hand-off views, the sign-off command,
 # then the own checks, which run even where the command fails so that every
-# verdict is recorded
+# verdict is recorded. Release 1.1, the default, is the ECO on the routed
+# database of release 1.0; RELEASE=1.0 signs off release 1.0 alone
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
+RELEASE ?= 1.1
 
+ifeq ($(RELEASE),1.0)
 signoff: layout views
 	status=0; \
 	signoff run signoff/tiznit_nlc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) views-check || status=1; \
 	exit $$status
+else ifeq ($(RELEASE),1.1)
+signoff: eco-layout eco-views
+	status=0; \
+	signoff run signoff/tiznit_nlc_1_1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-views-check || status=1; \
+	exit $$status
+else
+signoff:
+	@echo "RELEASE must be 1.0 or 1.1"; exit 1
+endif

@@ -3,6 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 config=signoff/tiznit_nlc.toml
+eco_config=signoff/tiznit_nlc_1_1.toml
 out=build/ci
 cores=${CI_CORES:-8}
 mkdir -p "$out"
@@ -32,6 +33,10 @@ signoff_step() {
   signoff run "$config" -j "$cores" "$@" | tee /dev/stderr | grep -q '^SIGNOFF PARTIAL'
 }
 
+eco_signoff_step() {
+  config=$eco_config signoff_step "$@"
+}
+
 step function signoff_step --only lock,design,bench,mutants,coverage --out "$out/function"
 step four-state make bench
 step layout make place
@@ -39,6 +44,12 @@ step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest
 step equivalence make equiv EQ_NETLIST=build/pnr/6_stitch.v
 step early signoff_step --early build/pnr/6_stitch.def --out "$out/early"
+
+# release 1.1: its sources are release 1.0's with the patches of eco/ applied
+step eco-sources make eco-sources
+step eco-function eco_signoff_step --only lock,design,bench,mutants,coverage --out "$out/eco_function"
+step eco-four-state make eco-bench
+step eco-equivalence make eco-equiv
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
