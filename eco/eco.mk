@@ -46,6 +46,10 @@ eco-bench: eco-sources $(CELL_MODELS)
 	scripts/bench.sh $(CELL_MODELS) $(ECO_DIR)/bench $(ECO_DESIGN)
 
 # settings of the ECO stages
+# the worst paths of the start keep their slack within this guard, in ps, which
+# covers the paths that the sign-off ranks worst although the flow's extraction
+# ranks them up to 1 ps apart
+export ECO_SETUP_GUARD = 1.5
 # spare groups within 20 um of every logic cell, about 1% of the cells, in the
 # flavour of least leakage
 export SPARE_REACH = 20
@@ -55,7 +59,7 @@ SPARE_SETTINGS = SPARE_REACH SPARE_SHARE SPARE_VT
 
 export ECO_ROUTE_ITERATIONS = $(ROUTE_ITERATIONS)
 export ECO_HOLD_MARGIN
-ECO_STAGE_SETTINGS = NUM_CORES ECO_ROUTE_ITERATIONS ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+ECO_STAGE_SETTINGS = NUM_CORES ECO_ROUTE_ITERATIONS ECO_HOLD_MARGIN ECO_SETUP_GUARD MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   ROUTE_ADJUSTMENTS FILL_CELLS $(SPARE_SETTINGS)
 $(eval $(call track_settings,eco_stages,$(ECO_STAGE_SETTINGS)))
 
@@ -81,9 +85,11 @@ $(ECO_PNR)/patch_commands.tcl: $(ECO_START).odb $(call content_stamp,$(ECO_SYN)/
 $(ECO_PNR)/2_route.odb: $(ECO_PNR)/patch_commands.tcl $(call content_stamp,eco/patch.tcl) \
     $(call content_stamp,eco/spares.tcl) $(PNR_STAMPS)/eco_stages.settings
 	$(call ECO_PNR_RUN,1_patch,eco/patch.tcl,ECO_START_DB=$(ECO_START).odb \
-	  ECO_START_CHAINS=$(PNR_DIR)/reports/scan_chains.rpt ECO_COMMANDS=$<)
+	  ECO_START_SPEF=$(PNR_DIR)/9_eco.spef ECO_START_CHAINS=$(PNR_DIR)/reports/scan_chains.rpt \
+	  ECO_COMMANDS=$<)
 
-$(ECO_PNR)/3_repair.odb: $(ECO_PNR)/2_route.odb $(call content_stamp,eco/repair.tcl)
+$(ECO_PNR)/3_repair.odb: $(ECO_PNR)/2_route.odb $(call content_stamp,eco/repair.tcl) \
+    $(PNR_STAMPS)/eco_stages.settings
 	$(call ECO_PNR_RUN,3_repair,eco/repair.tcl)
 
 $(ECO_PNR)/final.odb: $(ECO_PNR)/3_repair.odb $(call content_stamp,eco/finish.tcl)

@@ -1,4 +1,6 @@
 set input_db $::env(ECO_START_DB)
+set timing_corners {slow fast}
+set parasitics $::env(ECO_START_SPEF)
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] allowances.tcl]
 source [file join [file dirname [info script]] .. flow setup.tcl]
@@ -7,6 +9,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set reports $results/reports
+
+# worst slacks of the start, which the repair stage must keep
+set start_timing [open $reports/start_timing.txt w]
+puts $start_timing [format "setup %.3f\nhold %.3f" [worst_slack -max] [worst_slack -min]]
+close $start_timing
 
 proc um {value} {
   return [expr {double($value) / $::dbu}]

@@ -75,6 +75,13 @@ if {$setup < 0 || $hold < $margin || $limits > 0} {
   repair_limits
   repair_timing -setup -skip_pin_swap -skip_buffer_removal
   repair_timing -hold -hold_margin $margin
+  # fill makes room for the repair's cells and closes the gaps after it
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+      dict unset before [$inst getName]
+      odb::dbInst_destroy $inst
+    }
+  }
   set held {}
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getName] ni $patch_cells
@@ -87,6 +94,7 @@ if {$setup < 0 || $hold < $margin || $limits > 0} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  filler_placement $::env(FILL_CELLS)
   check_placement -verbose -report_file_name $reports/repair_placement.rpt
 
   set rewired [dict create]
@@ -125,6 +133,50 @@ if {$setup < 0 || $hold < $margin || $limits > 0} {
 } else {
   puts "the patch needs no repair"
   file copy -force $parasitics $results/3_repair.spef
+}
+
+# margin of the start's worst paths
+# the patch's wires pass the accumulator paths that set the worst setup slack,
+# and their coupling can take a fraction of a picosecond from them that the
+# extraction of the flow does not resolve but that of the sign-off does. Every
+# path within a guard of the start's worst slack gets faster cells of its own
+# footprint and pins in place, so that no wire changes
+set start_timing [open $reports/start_timing.txt]
+set start_setup [lindex [regexp -inline -line {^setup (\S+)$} [read $start_timing]] 1]
+close $start_timing
+set aim [expr {$start_setup + $::env(ECO_SETUP_GUARD)}]
+set near [find_timing_paths -path_delay max -slack_max $aim -group_path_count 100 -endpoint_path_count 1]
+set guarded {}
+foreach path $near {
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {[llength $cell] == 1 && ![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+      lappend guarded [get_full_name $cell]
+    }
+  }
+}
+set guarded [lsort -unique $guarded]
+puts [format "start's worst setup %.1f ps: %d paths within %s ps, %d cells on them" \
+  $start_setup [llength $near] $::env(ECO_SETUP_GUARD) [llength $guarded]]
+if {[llength $guarded] > 0} {
+  set masters [dict create]
+  foreach name $guarded {
+    dict set masters $name [get_property [get_cells $name] ref_name]
+  }
+  set_dont_touch [get_cells *]
+  unset_dont_touch [get_cells $guarded]
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $aim
+  unset_dont_touch [get_cells *]
+  set swapped 0
+  dict for {name master} $masters {
+    set now [get_property [get_cells $name] ref_name]
+    if {$now ne $master} {
+      puts "  $name: $master to $now"
+      incr swapped
+    }
+  }
+  puts "$swapped cells changed their flavour in place"
+  report_patch_timing "guarded patch"
 }
 
 write_db $results/3_repair.odb
