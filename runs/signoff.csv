@@ -17,3 +17,21 @@ tiznit_nlc,setup_slack_ns,0.024198
 tiznit_nlc,synth_cells,32641
 tiznit_nlc,timed_endpoints,23368
 tiznit_nlc,wire_length_um,281239
+tiznit_nlc-1.1,bench_sample_latency_cycles,6
+tiznit_nlc-1.1,bench_samples_per_cycle,8
+tiznit_nlc-1.1,bench_update_latency_cycles,4
+tiznit_nlc-1.1,bench_updates_per_cycle,4
+tiznit_nlc-1.1,cell_area_um2,5450.35
+tiznit_nlc-1.1,core_area_um2,10714.2
+tiznit_nlc-1.1,die_area_um2,11641
+tiznit_nlc-1.1,excepted_endpoints,4
+tiznit_nlc-1.1,exceptions,6
+tiznit_nlc-1.1,hold_slack_ns,0.007601
+tiznit_nlc-1.1,max_delays_ns,0.941176
+tiznit_nlc-1.1,period_ns,0.941176
+tiznit_nlc-1.1,power_mw,54.0078
+tiznit_nlc-1.1,sample_latency_spread,0
+tiznit_nlc-1.1,setup_slack_ns,0.02903
+tiznit_nlc-1.1,synth_cells,32690
+tiznit_nlc-1.1,timed_endpoints,23388
+tiznit_nlc-1.1,wire_length_um,282116
