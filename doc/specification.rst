@@ -448,3 +448,39 @@ the delay line's code registers when no position is valid, the AXI registers
 by their write strobes and the holding register by its load. Only the valid
 bits, the error port registers, pointers, counters and the reset synchronizer
 clock every cycle.
+
+Release 1.1
+===========
+
+Release 1.1 adds the error polarity (field ``invert_error`` of CONTROL, see
+`Adaptation`_) to release 1.0 after its layout was signed off. It is made as
+a functional engineering change on the routed database of release 1.0, so
+that every cell of 1.0 keeps its place and only the wires of the touched nets
+change. The sources of release 1.0 stay as they are, and the changes of the
+RTL, the model and the testbench are patches that the build applies to a copy.
+
+The patch copies the cones of the changed registers from a synthesis of the
+1.1 RTL with the settings of 1.0. A register input has changed where
+simulation of both netlists on the same patterns gives different values, and
+its new cone is copied down to nets that the layout already builds the same
+way, cell for cell. Logic that no longer drives anything is removed. The new
+cells take free sites near the registers that they feed, inside the region
+of those registers, with every cell of 1.0 held in place. A new register is a
+scan flop on the clock leaf of a register behind the same clock gate, and
+joins the chain of that register just ahead of it. The touched nets are routed
+again, and repair works only on the touched paths, where they miss.
+
+Spare cells
+-----------
+
+Release 1.1 also holds spare cells for a later change in the metal layers.
+A group holds an inverter, a buffer, a NAND2, a NOR2, an XOR2, a multiplexer
+(an AO22), an AND-OR (AO21), a scan flop and a tie cell for each level, all
+of the RVT flavour, which leaks least. The groups are spread so that every
+logic cell lies within 20 um of one, with groups in every lane band, the
+update engine, the delay-line channel and the AXI strip, for about 1% of the
+cells. Inputs are tied to the level of least leakage at SS, outputs are open,
+and the cells and tie nets are held against optimization. The spare flops
+have their clocks tied low, so that they stay off both trees and draw no
+clock power, and they belong to no scan chain until a change uses them. The
+integration notes list the groups and the procedure of a change on them.
