@@ -9,9 +9,14 @@ source, a core reset and an AXI reset, and ten scan chains. Its function is
 given in the specification, and its ports, registers and cycle timing in the
 interface document.
 
-The figures of this manual belong to the closed design at commit ``d0949c6``
-and to one layout of it, run 34 of the table of runs. They come from three
-runs on that layout, and each table names its run:
+Release 1.1 adds the field ``invert_error`` of CONTROL and spare cells to
+release 1.0 as an engineering change on its routed layout, which keeps every
+cell, pin and clock tree of release 1.0 in place. The section
+`Release 1.1`_ gives what changed in each view and in the figures, and the
+section `Spare cells`_ the spares and the procedure of a change in metal
+alone. The other figures of this manual belong to release 1.0, the closed
+design at commit ``d0949c6`` and one layout of it, run 34 of the table of
+runs. They come from three runs on that layout, and each table names its run:
 
 * the read-back of the hand-off views (``make views-check``),
 * the whole sign-off run of the routed design, in the modes ``func`` and
@@ -111,6 +116,491 @@ Paths that touch the SRAMs rest on the SRAM's typical-only timing view, which
 the constraints derate twice as much as the cells (0.90 and 1.10), so their SS
 and FF figures are estimates. The kit has one set of RC rules for all
 corners, so the three SPEF files carry the same wires.
+
+Release 1.1
+===========
+
+Release 1.1 is made from release 1.0 by the ECO of ``eco/eco.mk`` (run
+record Release 1.1: polarity ECO). ``make signoff`` builds release 1.0, the
+ECO and the views of release 1.1 in ``build/eco/views/``, with the same files
+and names as release 1.0's, signs them off with
+``signoff/tiznit_nlc_1_1.toml`` and reads them back
+(``make eco-views-check``). ``make signoff RELEASE=1.0`` builds and signs off
+release 1.0 alone, whose views stay in ``build/views/``.
+
+For software, release 1.1 adds the field ``invert_error`` at bit 8 of
+CONTROL (interface, section Registers). With the field at 0 the block behaves
+as release 1.0.
+
+.. list-table:: What changed in each view (read-back of both releases)
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Change from release 1.0
+   * - LEF
+     - none: the file is the same, outline, pins, layers and obstructions
+   * - pins
+     - none: the frozen check of the sign-off holds every pin's shape, edge
+       and order
+   * - Liberty, SS
+     - interface figures within 1.7 ps of release 1.0's. The hold time of the
+       AXI inputs is 152.7 ps on ``s_axi_wdata[7]`` (151.0 ps on
+       ``s_axi_wdata[8]`` before), the setup time of ``s_axi_wstrb[0]``
+       267.5 ps (266.8), and the other figures moved by 0.3 ps or less
+   * - Liberty, TT
+     - within 0.4 ps of release 1.0's
+   * - Liberty, FF
+     - within 0.3 ps of release 1.0's
+   * - netlist
+     - 462 cells added (17 gates and 5 scan flops of the patch, 440 spare
+       cells), 6 gates removed, 1 cell changed from LVT to SLVT, no cell
+       moved
+   * - SPEF
+     - 257 nets routed again, the nets of the spare cells new
+   * - GDS
+     - the cells above and the rerouted wires. M8 and M9 and the supply
+       straps are unchanged
+   * - scan chains
+     - chains 2, 3, 4, 5 and 9 hold one flop more: 602, 601, 602, 601 and
+       176 flops. The spare flops are in no chain
+
+.. list-table:: Figures of release 1.1 (sign-off and project checks)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - setup slack at SS, hold slack at FF
+     - +29.0 ps, +7.6 ps
+     - +24.2 ps, +7.6 ps
+   * - placed cells besides fill and taps
+     - 36,663
+     - 36,207
+   * - power at TT, SRAMs estimated
+     - 54.0 mW
+     - 54.0 mW
+   * - idle and half-rate power of the cells
+     - 11.6% and 58.8% of full load
+     - 11.6% and 58.8%
+   * - leakage at TT
+     - 0.554 mW
+     - 0.554 mW
+   * - leakage at SS, SRAMs estimated
+     - 4.642 mW (cells 0.320 mW)
+     - 4.637 mW (cells 0.320 mW)
+   * - static IR drop
+     - 1.91%
+     - 1.90%
+   * - worst clock slew, SS / TT / FF
+     - 54.9 / 51.2 / 51.5 ps
+     - 54.9 / 51.1 / 51.5 ps
+   * - mean insertion at SS, ``clk`` / ``axi_clk``
+     - 200 / 211 ps
+     - 200 / 211 ps
+
+Spare cells
+===========
+
+Release 1.1 holds 44 groups of spare cells, 440 cells in all, so that a later
+change of the logic can be made in the metal layers alone. Each group is ten
+cells on free sites close together, with its own tie cells. The spares drive
+nothing, and every spare cell and tie net is marked dont_touch, so that no
+repair of the flow resizes, buffers or removes them.
+
+Group contents
+--------------
+
+Every group holds the cells below, all of the RVT flavour. RVT leaks least of
+the three flavours that the design uses (a group leaks 0.93 nW at TT, against
+8.7 nW in LVT and 88 nW in SLVT), and most of the design's logic is RVT too.
+Note that a metal-only change cannot change a cell's flavour, and that the
+spare flop is slower than the design's LVT flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Kind
+     - Cell
+     - Inputs tied to
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - ``A`` low
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - ``A`` high
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - ``A``, ``B`` low
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - ``A``, ``B`` high
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - ``A``, ``B`` low
+   * - ``mux2``
+     - ``AO22x1_ASAP7_75t_R``
+     - ``A1``, ``A2``, ``B1``, ``B2`` high
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_R``
+     - ``A1``, ``A2``, ``B`` high
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - ``D``, ``SI``, ``SE``, ``CLK`` low
+   * - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - drives the net ``spare_<group>_hi``
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - drives the net ``spare_<group>_lo``
+
+The kit has no multiplexer, so ``mux2`` is an AO22 that takes the select on
+``A1`` and its complement on ``B1``, from the group's inverter or from a
+complement that the netlist already has. A spare is named
+``spare_<group>_<kind>``, for example ``spare_lane3_1_nand2``. The group name
+is that of its region with the lane or port number joined to it and the
+group's index appended, and ``open_<n>`` for a group outside the regions.
+
+Placement
+---------
+
+Every logic cell lies within 20 um of a group, measured as the Manhattan
+distance from the cell's centre to the group's centre, which is the mean of
+the centres of its ten cells. Each region is cut into equal tiles with one
+group at the centre of each. A region starts with one group for every ten
+spare cells that 1% of its logic cells would make, and more groups are added
+until the whole region is within reach. Logic outside the regions then gets
+groups of its own where it is still out of reach. The cells of a group take
+the free sites nearest its centre, all within 3.6 um of it. A group inside a
+region stays inside that region's box and joins its group, so that
+legalization keeps it there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Region
+     - Groups
+     - Placement
+   * - ``lane_0`` to ``lane_7``
+     - 2 each
+     - side by side in the band
+   * - ``engine``
+     - 18
+     - two columns of nine
+   * - ``delay_line``
+     - 2
+     - in the channel between the SRAM columns
+   * - ``axi``
+     - 3
+     - along the strip
+   * - ``east_0`` to ``east_7``
+     - none
+     - reached by the east column of the engine's groups
+   * - outside the regions
+     - 5
+     - south and north of the SRAM group, between its rows, at the south end
+       of the channel and in the strip below the AXI region
+
+The farthest logic cell is 17.45 um from its group. The table below is
+written by the patch stage of the ECO (``build/eco/pnr/reports/spare_groups.rst``)
+and copied here from the run of release 1.1.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 22 22 20 20 16
+
+   * - Group
+     - Region
+     - x, um
+     - y, um
+     - Cells
+   * - axi_0
+     - axi
+     - 16.51
+     - 124.58
+     - 10
+   * - axi_1
+     - axi
+     - 45.49
+     - 124.39
+     - 10
+   * - axi_2
+     - axi
+     - 74.23
+     - 124.77
+     - 10
+   * - delay_line_0
+     - delay_line
+     - 41.45
+     - 44.06
+     - 10
+   * - delay_line_1
+     - delay_line
+     - 41.36
+     - 80.19
+     - 10
+   * - engine_0
+     - engine
+     - 61.82
+     - 8.21
+     - 10
+   * - engine_1
+     - engine
+     - 77.71
+     - 8.72
+     - 10
+   * - engine_2
+     - engine
+     - 61.70
+     - 21.90
+     - 10
+   * - engine_3
+     - engine
+     - 77.89
+     - 21.73
+     - 10
+   * - engine_4
+     - engine
+     - 61.74
+     - 34.61
+     - 10
+   * - engine_5
+     - engine
+     - 77.78
+     - 34.67
+     - 10
+   * - engine_6
+     - engine
+     - 61.74
+     - 47.52
+     - 10
+   * - engine_7
+     - engine
+     - 77.82
+     - 47.95
+     - 10
+   * - engine_8
+     - engine
+     - 62.13
+     - 60.59
+     - 10
+   * - engine_9
+     - engine
+     - 78.07
+     - 60.83
+     - 10
+   * - engine_10
+     - engine
+     - 61.99
+     - 73.55
+     - 10
+   * - engine_11
+     - engine
+     - 78.33
+     - 73.68
+     - 10
+   * - engine_12
+     - engine
+     - 62.01
+     - 86.59
+     - 10
+   * - engine_13
+     - engine
+     - 77.80
+     - 86.89
+     - 10
+   * - engine_14
+     - engine
+     - 61.82
+     - 99.47
+     - 10
+   * - engine_15
+     - engine
+     - 77.74
+     - 99.58
+     - 10
+   * - engine_16
+     - engine
+     - 61.87
+     - 112.70
+     - 10
+   * - engine_17
+     - engine
+     - 77.92
+     - 112.54
+     - 10
+   * - lane0_0
+     - lane_0
+     - 8.59
+     - 9.37
+     - 10
+   * - lane0_1
+     - lane_0
+     - 21.64
+     - 9.26
+     - 10
+   * - lane1_0
+     - lane_1
+     - 8.47
+     - 24.19
+     - 10
+   * - lane1_1
+     - lane_1
+     - 21.48
+     - 23.98
+     - 10
+   * - lane2_0
+     - lane_2
+     - 8.44
+     - 38.69
+     - 10
+   * - lane2_1
+     - lane_2
+     - 21.30
+     - 38.66
+     - 10
+   * - lane3_0
+     - lane_3
+     - 8.74
+     - 53.35
+     - 10
+   * - lane3_1
+     - lane_3
+     - 21.46
+     - 53.51
+     - 10
+   * - lane4_0
+     - lane_4
+     - 8.48
+     - 67.96
+     - 10
+   * - lane4_1
+     - lane_4
+     - 21.65
+     - 67.80
+     - 10
+   * - lane5_0
+     - lane_5
+     - 8.73
+     - 82.54
+     - 10
+   * - lane5_1
+     - lane_5
+     - 21.70
+     - 82.51
+     - 10
+   * - lane6_0
+     - lane_6
+     - 8.61
+     - 97.25
+     - 10
+   * - lane6_1
+     - lane_6
+     - 21.63
+     - 97.25
+     - 10
+   * - lane7_0
+     - lane_7
+     - 8.56
+     - 111.51
+     - 10
+   * - lane7_1
+     - lane_7
+     - 21.46
+     - 111.89
+     - 10
+   * - open_0
+     - none
+     - 40.05
+     - 8.29
+     - 10
+   * - open_1
+     - none
+     - 40.23
+     - 100.55
+     - 10
+   * - open_2
+     - none
+     - 37.34
+     - 62.26
+     - 10
+   * - open_3
+     - none
+     - 45.50
+     - 122.39
+     - 10
+   * - open_4
+     - none
+     - 43.08
+     - 24.46
+     - 10
+
+
+Ties and open pins
+------------------
+
+Each input is tied to the level at which its cell leaks least at SS, where
+the cells leak about 12 times more than at TT. The TIEHI net of a group has
+ten loads and the TIELO net nine. Neither the kit's Liberty nor the sign-off
+limits the fanout, and the tie cells have no load limit. All outputs are left
+open.
+
+The flop's ``CLK`` is tied low, so it is on neither clock tree, loads no tree
+net and draws no clock power. Its ``D``, ``SI`` and ``SE`` are tied low as
+well, and its state after power-up is unknown and read by nothing. The
+spare flops belong to no scan chain, and the timer lists their clock pins as
+unclocked.
+
+Cost
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - cells
+     - 440 (1.2% of the 36,207 cells besides fill and taps)
+   * - area
+     - 50.04 um2 (0.93% of the 5,397.4 um2 of standard cells)
+   * - leakage at TT
+     - 40.8 nW
+   * - leakage at SS
+     - 494.8 nW
+   * - idle and half-rate power
+     - 11.6% and 58.8% of full load, unchanged
+
+Leakage was read from the kit's TT and SS Liberty with the tie levels above.
+The power ratios are read at TT, and the spares add the same 0.00004 mW to
+the full-load, idle and half-rate figures, which moves each ratio by less
+than 0.001 points.
+
+Metal-only change
+-----------------
+
+A change on the spares keeps every cell, tap and fill cell where it is and
+alters only wires and vias. It follows these steps:
+
+#. Take the cells from the group nearest the logic that changes, and from the
+   next group where one group does not have enough of a kind.
+#. Disconnect the inputs to be used from the group's tie nets, and clear
+   dont_touch on the cells and nets involved. Inputs that the change does
+   not use stay tied.
+#. Connect the inputs and outputs in metal.
+#. Connect a spare flop's ``CLK`` to the nearest leaf net of its clock, its
+   ``SE`` to ``scan_en``, and its ``SI`` and ``QN`` into the chain of that
+   clock beside a flop of the same leaf. That chain then holds one flop more,
+   and its output inverts once more (see `Scan chains`_).
+#. Route only the touched nets, with the base layers unchanged.
+#. Extract the parasitics again and time both modes at SS, TT and FF, the
+   clock slew of each leaf net that gained a pin included.
+#. Run the whole sign-off again with a ``[frozen]`` table whose start is the
+   routed database of release 1.1 and whose ``keep`` list holds
+   ``base_layers``.
 
 Outline and pins
 ================
@@ -1059,7 +1549,10 @@ The integrator must confirm or carry the following.
      - The block takes the slicer error as the decision minus the equalizer's
        input (``e = d - y``). With the opposite sign the sign-error loop moves
        a gain away from its correct value until it saturates (design review,
-       case C3). The polarity must be confirmed with the equalizer.
+       case C3). The polarity must be confirmed with the equalizer. From
+       release 1.1 on, an equalizer that delivers ``y - d`` is served by
+       setting ``invert_error`` (CONTROL bit 8) in freeze or in the same write
+       as the mode, and no change at the chip's top is needed.
    * - hold at the boundary
      - The constraints let an input change at the mean arrival of its tree,
        with no clock-to-output or wire of the neighbour, and leave 7.6 ps of

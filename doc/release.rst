@@ -1,4 +1,78 @@
+============
+Release note
+============
+
+Release 1.1
 ===========
+
+Release 1.1 adds the error polarity to release 1.0: the field
+``invert_error`` at bit 8 of CONTROL reverses the direction of every update,
+so that an equalizer that delivers ``y - d`` is served without a change at
+the chip's top. With the field at 0 the block behaves as release 1.0. It was
+made as a functional engineering change on the routed layout of release 1.0,
+which keeps every cell, pin, pin order, the outline and the clock trees of
+release 1.0 in place and routes only the nets that it touches, and it designs
+spare cells in for the next change. The README names the commit of the
+release and its sign-off run.
+
+Change
+------
+
+The RTL, the model and the testbench of release 1.1 are the patches
+``eco/rtl.patch`` and ``eco/bench.patch``, which ``make`` applies to a copy of
+the sources of release 1.0 in ``build/eco/src/``, so that release 1.0 still
+builds from its own sources. The polarity is taken with each grant and
+inverts the granted error's sign as the increment is formed, and both
+latencies stay as they were (6 cycles for a sample, 4 for an update). The
+change was reviewed before its RTL was written (design review, section Error
+polarity bit).
+
+``eco/eco.mk`` synthesizes the 1.1 RTL with the settings of release 1.0 and
+patches the routed database: 17 copied gates and 5 new scan flops, 6 gates
+removed as dead logic, one cell of the worst paths changed to SLVT in place,
+and 257 nets routed again (run record Release 1.1: polarity ECO). The
+configuration ``signoff/tiznit_nlc_1_1.toml`` holds the specification's
+locked limits, a frozen table against release 1.0 and, as goals, release
+1.0's worst setup and hold slacks.
+
+Spare cells
+-----------
+
+44 groups of ten spare cells (an inverter, a buffer, NAND2, NOR2, XOR2, a
+multiplexer, an AND-OR, a scan flop and two tie cells) lie within 20 um of
+every logic cell: 440 cells, 50.04 um2 of area (0.93% of the cells'), 0.4 uW
+of leakage at SS, and no change of the power ratios. The integration notes
+list the groups and the procedure of a change in metal alone.
+
+Views
+-----
+
+``make signoff`` builds the views of release 1.1 into ``build/eco/views/``,
+with the same files and names as release 1.0's, and reads them back. The LEF
+and the pins are those of release 1.0. The integration notes give what
+changed in the Liberty views of each corner and in the netlist.
+
+Known limitations
+-----------------
+
+- The items of release 1.0 below stand, but that of the polarity of
+  ``err_data``, which the field now serves, and that of the testbench, which
+  now drives an AXI protocol error and checks STATUS at the first edge in
+  reset.
+- The guard that kept release 1.0's worst setup slack rests on the flow's
+  extraction ranking the same paths worst as the sign-off's, which it did
+  here; the two differ by about 3 ps in their figures.
+- The testbench checks the polarity at the ports, not where inside the
+  update lane it is applied. It runs the inverted loop in acquire and track
+  from nominal coefficients at one set of gain errors, not at half rate, and
+  it leaves out WINDOW 15, a dropped AXI valid raised again before the
+  handshake or at the same edge as a reset, and a change of the field at the
+  same time as a write to STEP_* or during a core reset.
+- The leakage of the SRAMs at SS is an estimate, their typical figure scaled
+  by the cells' ratio of SS to TT.
+- The global-route overflow of release 1.0 was not measured again, since the
+  ECO routes only the nets that it touches.
+
 Release 1.0
 ===========
 
@@ -8,7 +82,7 @@ commit of the release and the sign-off run that gave its figures, and the
 integration notes describe how the views are used.
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +106,7 @@ Contents
      - ``runs/``, with the table of runs and ``runs/signoff.csv``
 
 Views
-=====
+-----
 
 ``make views`` builds the views from the routed database into
 ``build/views/``, and ``make views-check`` reads them back against the
@@ -60,7 +134,7 @@ views back.
      - constraints of mode ``func`` as the layout holds them
 
 Known limitations
-=================
+-----------------
 
 - Global routing ends 7 gcell edges one track over the derated capacity at
   the east edge of the SRAM group. Detailed routing is clean. The item stays

@@ -44,10 +44,10 @@ stage at which they exist; a dash means not reached.
 33  S at placement seed 2, dropped               ECO         +12.4    0         +3.7    5/4      0     5,546       \-          Global-route overflow, third attempt
 34  scan enable repaired, ECO in two passes      GDS         +21.0    0         +9.0    7/7      0     5,397       11.6/58.8   Clock slew at the slow corner
 35  release 1.0 (fb0b459), clean checkout        sign-off    +24.2    0         +7.6    7/7      0     5,397       11.6/58.8   Release 1.0
-36  ECO, nets used again by patterns, dropped    ECO         +20.9    0         +8.3    \-      0     \-          \-          Release 1.1: polarity ECO
-37  ECO, inversion ahead of the grant, dropped   ECO         -158.1   \-        +8.5    \-      0     \-          \-          Release 1.1: polarity ECO
-38  ECO, inversion after the grant               sign-off    +24.1    0         +7.6    \-      0     5,450       11.6/58.8   Release 1.1: polarity ECO
-39  ECO with the guard of the worst paths        sign-off    +29.0    0         +7.6    \-      0     5,450       11.6/58.8   Release 1.1: polarity ECO
+36  ECO, nets used again by patterns, dropped    ECO         +20.9    0         +8.3    \-       0     \-          \-          Release 1.1: polarity ECO
+37  ECO, inversion ahead of the grant, dropped   ECO         -158.1   \-        +8.5    \-       0     \-          \-          Release 1.1: polarity ECO
+38  ECO, inversion after the grant               sign-off    +24.1    0         +7.6    \-       0     5,450       not run     Release 1.1: polarity ECO
+39  ECO with the guard of the worst paths        sign-off    +29.0    0         +7.6    \-       0     5,450       11.6/58.8   Release 1.1: polarity ECO
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it

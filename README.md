@@ -8,71 +8,84 @@ error that the lane equalizer returns. It is one flat ASAP7 hard macro,
 `tiznit_nlc`, for 1.0625 GHz at SS (0.63 V, 100 C), with four 1R1W 128x64
 SRAMs as a 256-cycle delay line.
 
-![Routed layout](doc/images/layout.png)
+![Routed layout of release 1.1](doc/images/layout.png)
 
 The die is 91.152 x 127.710 um (11,641 um2, 1.4:1 with the long edges east
 and west), with a core of 86.832 x 123.390 um. `tiznit_nlc` is the only
 level, so flat timing across a hierarchy does not apply. The picture shows
-the lanes in alternating green and blue bands on the west side, the east
-port registers in yellow, the delay-line logic in cyan between the four pale
-green SRAMs, the update engine in purple and the AXI block in red along the
-north edge.
+the routed layout of release 1.1: the lanes in alternating green and blue
+bands on the west side, the east port registers in yellow, the delay-line
+logic in cyan between the four pale green SRAMs, the update engine in purple
+and the AXI block in red along the north edge.
 
-Release 1.0 is commit `fb0b459`. Its figures below come from run 34 of the
-[table of runs](runs/index.rst), and a clean rebuild of the release commit
-(run 35, record Release 1.0) gave SIGNOFF PASS again, the release run of the
-sign-off command included, with the same figures. The release note
-([Release 1.0](doc/release.rst)) lists what the release holds and its known
-limitations, and the [integration notes](doc/integration.rst) tell the chip's
-integrator how to use the views.
+## Releases
+
+Release 1.1 adds the field `invert_error` (CONTROL
+bit 8), which reverses the direction of every update so that an equalizer
+that delivers the error with the other sign is served, and 44 groups of spare
+cells for a later change in metal alone. It was made as a functional ECO on
+the routed layout of release 1.0, which keeps every cell, pin and clock tree
+of release 1.0 in place (run record Release 1.1: polarity ECO, runs 36 to 39
+of the [table of runs](runs/index.rst)).
+
+Release 1.0 is commit `fb0b459` (runs 34 and 35, record Release 1.0). Its
+sources, flow and layout are unchanged in this checkout, and
+`make signoff RELEASE=1.0` still builds and signs it off.
+
+The [release note](doc/release.rst) lists what each release holds and its
+known limitations, and the [integration notes](doc/integration.rst) tell the
+chip's integrator how to use the views and what changed in them.
 
 ## Status
 
-The routed design passes every check of the whole sign-off run (run record
-Sign-off, section Closed design), and the project's own checks pass. One item
-is open and listed in `signoff/pending`: global routing ends 7 gcell edges
-one track over the derated capacity, all in the column of gcells that the
-east edge of the SRAM group cuts, while detailed routing is clean there.
-Three attempts recorded in runs/ moved it but did not remove it without
-breaking the clock trees. Figures that involve the SRAMs rest on their
+Both releases pass every check of the whole sign-off run, and the project's
+own checks pass on both. One item is open and listed in `signoff/pending`:
+global routing of release 1.0 ends 7 gcell edges one track over the derated
+capacity, all in the column of gcells that the east edge of the SRAM group
+cuts, while detailed routing is clean there. Three attempts recorded in
+runs/ moved it but did not remove it without breaking the clock trees. The
+ECO of release 1.1 routes only the nets that it touches and leaves that
+global route as it was. Figures that involve the SRAMs rest on their
 typical-only timing view and on the specification's 2 mW per macro, and are
 estimates.
 
-The RTL was frozen at commit `a8b8cdc`. The one change since, which moved the
-read holding register beside the accumulator bank, was made for a
-congestion report and reviewed as the design review records.
+The RTL was frozen at commit `a8b8cdc`. The move of the read holding register
+beside the accumulator bank, made for a congestion report, and the polarity
+field of release 1.1 were each reviewed as the design review records.
 
 ## Targets
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock, SS | 941.176 ps (1.0625 GHz) | setup slack +24.2 ps at SS, hold +7.6 ps at FF, both modes | Sign-off |
-| Throughput | 8 samples per cycle | 8 | testbench `workload` |
-| Raw code to corrected sample | fixed, at most 8 cycles | 6 in every run | testbench, all runs |
-| Error to updated coefficient in use | at most 4 cycles | 4 | testbench `workload`, `acquire`, `single` |
-| Updates per cycle at full load | follows `UPDATE_LANES` | 4 at `UPDATE_LANES` = 4 | testbench `workload` |
-| Bit-exact against the model | acquire, track, freeze, half rate | 12 runs, every output bit in every cycle, RTL and both netlists | Sign-off (bench, gatesim) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | Sign-off |
-| RTL coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | Sign-off |
-| Setup and hold uncertainty | 28 ps and 8 ps | in the constraints of both modes | `constraints/` |
-| Insertion delay | at most 350 ps, trees matched | clk 200 ps, axi_clk 211 ps mean at SS, means within 10.8 ps at every corner | Clock slew at the slow corner |
-| Clock slew | at most 60 ps on the clock paths | 54.9 ps at SS, 51.1 at TT, 51.5 at FF, at any tree pin | Clock slew at the slow corner |
-| Clock-gated flops | at least 90% | 96.9% (5,408 of 5,579) | project checks |
-| SLVT share of cells | at most 32% | 5.0% (1,804 cells) | project checks |
-| Idle power | at most 15% of full load | 11.6% (2.71 of 23.28 mW) | project checks |
-| Half-rate power | at most 60% of full load | 58.8% (13.68 of 23.28 mW) | project checks |
-| Static IR drop | at most 3% per rail | 1.90% (13.3 mV) | Sign-off |
-| Placed cells | about 48,000 (estimate) | 36,207 besides fill and taps, 798 of them hold buffers | Sign-off |
-| Starting utilization | 54% | 53.9% at the floorplan, 62% routed | Read path and outline, Sign-off |
-| Outline | 1.4:1, long edges east and west | die 91.152 x 127.710 um (1.401) | Read path and outline |
-| Signal and grid layers | signals on M1 to M7, grid on M8 and M9 | held by the sign-off routing check | Sign-off |
-| Router violations, DRC, LVS | none | 0, 0 outside the stock rules, LVS clean | Sign-off |
-| Global-route overflow | none | 7 edges one track over, 7 after repair (open) | Global-route overflow, third attempt |
+| Target | Specification | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| Clock, SS | 941.176 ps (1.0625 GHz) | setup +29.0 ps at SS, hold +7.6 ps at FF, both modes | setup +24.2 ps, hold +7.6 ps | Sign-off of each release |
+| Throughput | 8 samples per cycle | 8 | 8 | testbench `workload` |
+| Raw code to corrected sample | fixed, at most 8 cycles | 6 in every run | 6 | testbench, all runs |
+| Error to updated coefficient in use | at most 4 cycles | 4 | 4 | testbench `workload`, `acquire`, `single` |
+| Updates per cycle at full load | follows `UPDATE_LANES` | 4 at `UPDATE_LANES` = 4 | 4 | testbench `workload` |
+| Bit-exact against the model | acquire, track, freeze, half rate | 12 runs, every output bit in every cycle, RTL and both netlists | same | Sign-off (bench, gatesim) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | Sign-off |
+| RTL coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | 100%, 99.3% | Sign-off |
+| Setup and hold uncertainty | 28 ps and 8 ps | in the constraints of both modes | same | `constraints/` |
+| Insertion delay | at most 350 ps, trees matched | clk 200 ps, axi_clk 211 ps mean at SS, means within 10.9 ps at every corner | clk 200 ps, axi_clk 211 ps, within 10.8 ps | project checks |
+| Clock slew | at most 60 ps on the clock paths | 54.9 ps at SS, 51.2 at TT, 51.5 at FF | 54.9, 51.1, 51.5 ps | project checks |
+| Clock-gated flops | at least 90% | 96.9% (5,413 of 5,584) | 96.9% (5,408 of 5,579) | project checks |
+| SLVT share of cells | at most 32% | 4.9% (1,805 cells) | 5.0% (1,804 cells) | project checks |
+| Idle power | at most 15% of full load | 11.6% | 11.6% (2.71 of 23.28 mW) | project checks |
+| Half-rate power | at most 60% of full load | 58.8% | 58.8% (13.68 of 23.28 mW) | project checks |
+| Leakage at SS | not set | 4.642 mW, of which the SRAMs 4.322 mW (estimate) | 4.637 mW | project checks |
+| Static IR drop | at most 3% per rail | 1.91% | 1.90% (13.3 mV) | Sign-off |
+| Placed cells | about 48,000 (estimate) | 36,663 besides fill and taps, 440 of them spare cells | 36,207, 798 of them hold buffers | Sign-off |
+| Starting utilization | 54% | as release 1.0 | 53.9% at the floorplan, 62% routed | Read path and outline, Sign-off |
+| Outline | 1.4:1, long edges east and west | as release 1.0 (frozen) | die 91.152 x 127.710 um (1.401) | Read path and outline |
+| Signal and grid layers | signals on M1 to M7, grid on M8 and M9 | held by the sign-off routing check | same | Sign-off |
+| Router violations, DRC, LVS | none | 0, 0 outside the stock rules, LVS clean | same | Sign-off |
+| Global-route overflow | none | not routed again | 7 edges one track over, 7 after repair (open) | Global-route overflow, third attempt |
 
 Runs and their records are in [runs/](runs/index.rst); each row of the table
-names the record that holds it. The figures were measured on the RTL and
-flow of commit `d0949c6`, which later commits leave unchanged, and the
-project checks are those of `make checks` on that layout.
+names the record that holds it. The figures of release 1.1 were measured on
+the layout of run 39 (record Release 1.1: polarity ECO), and those of release
+1.0 on the RTL and flow of commit `d0949c6`, which later commits leave
+unchanged.
 
 ## Use
 
@@ -83,8 +96,9 @@ platform folder (`$FLOW_HOME/platforms/asap7`).
 
 | Command | Does |
 |---|---|
-| `make ci` | the checks of every landing: testbench, mutants and coverage, the testbench in the four-state simulator, synthesis, layout through placement, floorplan check, equivalence of the placed netlist, early sign-off of the placed design |
-| `make signoff` | synthesis and layout to GDS, the hand-off views, the whole sign-off run, then the project's own checks and the read-back of the views (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make ci` | the checks of every landing: testbench, mutants and coverage, the testbench in the four-state simulator, synthesis, layout through placement, floorplan check, equivalence of the placed netlist, early sign-off of the placed design, and for release 1.1 its testbench, mutants, coverage, four-state runs and the equivalence of its synthesis |
+| `make signoff` | release 1.1: synthesis and layout of release 1.0 to GDS, the ECO, the hand-off views, the whole sign-off run, then the project's own checks and the read-back of the views (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff RELEASE=1.0` | the same for release 1.0 alone |
 | `make bench` | every testbench run in the four-state simulator, and the reset runs also from a random start |
 | `make synth` | synthesis into `build/syn/` |
 | `make place` | floorplan, scan swap, power grid, placement and scan stitching into `build/pnr/` |
@@ -95,6 +109,10 @@ platform folder (`$FLOW_HOME/platforms/asap7`).
 | `make checks` | the project's own checks on the routed design |
 | `make check-floorplan` | holds the floorplan and the placed design to the floorplan and scan targets |
 | `make equiv` | proves a netlist equal to the RTL |
+| `make eco-layout` | the sources of release 1.1 in `build/eco/src/`, their synthesis, and the ECO stages on the routed database of release 1.0 into `build/eco/pnr/` |
+| `make eco-views`, `make eco-views-check`, `make eco-checks` | the views of release 1.1 in `build/eco/views/`, their read-back, and the project's own checks on the patched layout |
+| `make eco-bench`, `make eco-equiv` | the 1.1 testbench in the four-state simulator, and the equivalence of the 1.1 synthesis with its RTL |
+| `make eco-bench-selftest`, `make eco-spares-selftest` | show that the 1.1 testbench fails on broken copies of its RTL, and that the report of the spare cells refuses misplaced spares |
 
 The test command is `make ci`. `build/` holds every result and is never
 committed.
@@ -111,6 +129,7 @@ committed.
 | `constraints/` | timing constraints of the modes `func` and `shift` |
 | `flow/` | the layout flow, one stage per file |
 | `scripts/` | the project's own checks, the GDS merge and the landing checks |
-| `signoff/` | the sign-off configuration, the specification's locked limits and the open items |
+| `signoff/` | the sign-off configurations of both releases, the specification's locked limits and the open items |
+| `eco/` | release 1.1: the patches of the RTL and the testbench, its design description, and the ECO stages with their settings |
 | `tools/` | everything that is particular to the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs and a record of each that decided something |
