@@ -163,22 +163,22 @@ below. The other 22 cases came out as the documents said.
      - medium
      - At full load in acquire, ``invert_error`` is written from 0 to 1 at ``a0``. The grants decided at ``a0 - 1`` and ``a0`` write the accumulators at ``a0 + 1`` and ``a0 + 2``, when the field already reads 1. The update formula, which took ``v`` from the field "while" it is 1, gave them the new sign, and the timing rule gave them the old one, on all 48 terms.
      - ``v`` is defined by the field in the decision cycle of the error, and the step by the mode in force at the decision.
-     - ``closed_loop``: the bit flipped both ways while samples flow, every output compared with the model in every cycle
+     - ``registers``: three changes of CONTROL, one of them of mode and bit together, each at five offsets of the last error's decision around ``a0``, with the stepped terms compared; ``acquire``: the bit flipped eight times while samples flow, every output compared with the model in every cycle
    * - V2
      - medium
      - The interface said that a write of bit 8 has no effect in release 1.0, "which is also what release 1.1 does with the bit at 0". A write of ``0x0000_0101`` has an effect in release 1.1 and reads back ``0x101``, and a register test that writes all ones reads ``0x173`` in place of ``0x073``.
      - Release 1.1 behaves as release 1.0 while ``invert_error`` is 0, and software written for release 1.0 must write bit 8 as 0.
-     - ``registers``: CONTROL written and read back with the bit, the other bits reading 0
+     - ``registers``: CONTROL written with all ones reads ``0x173``, and the strobes of byte 1 alone move the bit
    * - V3
      - medium
      - An AXI reset in mid-traffic with ``invert_error`` at 1. Two granted updates per lane are written after the reset edge, one of them with the reset's steps, while the specification said that the accumulators keep their values.
      - Updates granted at or before the reset edge complete with the mode and polarity that they were granted with and the steps held in cycle ``n + 2``. The specification and the interface's collision table say so. The behaviour is that of release 1.0 for the mode and steps.
-     - ``resets``: AXI reset in mid-traffic, accumulators compared with the model
+     - ``resets``: AXI reset in mid-traffic while acquiring and tracking with the bit set and steps of their own, eight updates in flight at the reset edge, all 48 accumulators compared with the model
    * - V4
      - low
      - An error of -32 with ``invert_error`` at 1. A negation of the six-bit error gives -32 again, so that update would step the wrong way. The field text, which said that the bit inverts the sign of every error, invited that design.
      - The polarity inverts the sign bit of a non-zero error and is never a negation. The field is described as reversing the direction of every update.
-     - ``closed_loop`` and the random errors of the other runs, which include -32
+     - ``registers``: errors of -32, -1, +1 and +31 with the bit at 0 and at 1, one update each, all six terms compared with the model and with the update formula
    * - V5
      - low
      - The port table still called ``err_data`` ``d - y`` with no mention of the bit, so a testbench written from it would drive the wrong sign in an inverted run.

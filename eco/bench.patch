@@ -49,7 +49,7 @@ index e4740fd..4c8f5f3 100644
                3'd3: s_axi_rdata <= {28'b0, window};
                3'd4: s_axi_rdata <= {2'b0, step_acquire};
 diff --git a/tb/tiznit_nlc_tb.sv b/tb/tiznit_nlc_tb.sv
-index 203cc8e..0236107 100644
+index 203cc8e..715b495 100644
 --- a/tb/tiznit_nlc_tb.sv
 +++ b/tb/tiznit_nlc_tb.sv
 @@ -223,6 +223,7 @@ module tiznit_nlc_tb;
@@ -100,7 +100,7 @@ index 203cc8e..0236107 100644
      if (model_updates() != updates)
        fail("updates in freeze");
  
-@@ -1286,6 +1306,46 @@ module tiznit_nlc_tb;
+@@ -1286,6 +1306,81 @@ module tiznit_nlc_tb;
      request_pending = 1'b1;
    endtask
  
@@ -144,10 +144,45 @@ index 203cc8e..0236107 100644
 +    wait_cycles(30);
 +  endtask
 +
++  // at full load every lane has the grants of the two edges up to the reset
++  // edge in flight, and the later of them takes the reset's steps
++  task automatic axi_reset_in_flight(input logic [31:0] control);
++    longint reset_edge;
++    longint updates_before;
++    logic [31:0] value;
++    set_delay(5);
++    write_register(ADDR_STEP_ACQUIRE, 32'(12 | (11 << 5) | (9 << 10) | (10 << 15) | (8 << 20) | (7 << 25)));
++    write_register(ADDR_STEP_TRACK, 32'(6 | (5 << 5) | (4 << 10) | (7 << 15) | (3 << 20) | (2 << 25)));
++    write_register(ADDR_CONTROL, control);
++    value_mode = VALUE_NONZERO;
++    error_mode = ERROR_MATCHED;
++    wait_cycles(random_range(60, 90));
++
++    axi_reset_length = 1;
++    axi_reset_at = edge_count + 2;
++    reset_edge = (axi_reset_at % 2 == 1) ? axi_reset_at : axi_reset_at + 1;
++    while (edge_count < reset_edge) @(negedge clk);
++    updates_before = model_updates();
++    wait_cycles(8);
++    bench_delay = 0;
++    if (model_updates() - updates_before != 2 * lanes)
++      fail($sformatf("CONTROL %h: %0d updates after the AXI reset edge, expected %0d",
++                     control, model_updates() - updates_before, 2 * lanes));
++
++    expect_register(ADDR_CONTROL, 32'h0, "AXI reset with updates in flight");
++    for (int i = 0; i < 8; i++)
++      for (int j = 0; j < 6; j++) begin
++        read_register(acc_addr(i, j), value);
++        if (value !== model.acc[i][j])
++          fail($sformatf("CONTROL %h, AXI reset with updates in flight: accumulator %0d of sub-ADC %0d reads %h, model %h",
++                         control, j, i, value, model.acc[i][j]));
++      end
++  endtask
++
    task automatic run_resets();
      logic [31:0] data;
      logic [31:0] saved [8];
-@@ -1299,12 +1359,12 @@ module tiznit_nlc_tb;
+@@ -1299,12 +1394,12 @@ module tiznit_nlc_tb;
      error_mode = ERROR_MATCHED;
  
      // core reset alone in mid-traffic keeps the AXI registers
@@ -162,7 +197,7 @@ index 203cc8e..0236107 100644
      expect_register(ADDR_DELAY, 32'h3, "core reset alone");
      expect_register(ADDR_WINDOW, 32'h4, "core reset alone");
      expect_register(ADDR_STEP_TRACK, 32'h0A52_94A5, "core reset alone");
-@@ -1312,7 +1372,7 @@ module tiznit_nlc_tb;
+@@ -1312,7 +1407,7 @@ module tiznit_nlc_tb;
      wait_cycles(200);
  
      // AXI reset alone in mid-traffic keeps the accumulators
@@ -171,7 +206,18 @@ index 203cc8e..0236107 100644
      wait_cycles(bench_delay + 12);
      for (int i = 0; i < 8; i++) read_register(acc_addr(i, 1), saved[i]);
      axi_reset(1);
-@@ -1358,7 +1418,7 @@ module tiznit_nlc_tb;
+@@ -1324,6 +1419,10 @@ module tiznit_nlc_tb;
+     expect_register(ADDR_STEP_TRACK, STEP_TRACK_RESET, "AXI reset alone");
+     for (int i = 0; i < 8; i++) expect_register(acc_addr(i, 1), saved[i], "AXI reset alone");
+ 
++    // AXI reset while inverted updates are in flight, acquire then track
++    axi_reset_in_flight(32'h101);
++    axi_reset_in_flight(32'h102);
++
+     // an access in the first cycles after a core reset ends
+     write_register(ADDR_CONTROL, 32'h1);
+     for (int offset = -3; offset < 6; offset++) begin
+@@ -1358,7 +1457,7 @@ module tiznit_nlc_tb;
  
      // minimum lengths, alone and together
      for (int kind = 0; kind < 4; kind++) begin
@@ -180,7 +226,7 @@ index 203cc8e..0236107 100644
        write_register(ADDR_DELAY, 32'h2);
        bench_delay = 2;
        write_register(acc_addr(5, 3), 32'hCAFE_0000);
-@@ -1376,7 +1436,7 @@ module tiznit_nlc_tb;
+@@ -1376,7 +1475,7 @@ module tiznit_nlc_tb;
        end
        wait_cycles(12);
        if (kind == 0) begin
@@ -189,7 +235,7 @@ index 203cc8e..0236107 100644
          expect_register(ADDR_DELAY, 32'h2, "minimum core reset");
          expect_register(acc_addr(5, 3), 32'h0, "minimum core reset");
          expect_register(acc_addr(5, 1), NOMINAL, "minimum core reset");
-@@ -1392,6 +1452,13 @@ module tiznit_nlc_tb;
+@@ -1392,6 +1491,13 @@ module tiznit_nlc_tb;
        bench_delay = 0;
      end
  
@@ -203,7 +249,7 @@ index 203cc8e..0236107 100644
      // a reset in each cycle of a transfer, in freeze so that only the bus moves the accumulators
      write_register(ADDR_CONTROL, 32'h0);
      for (int kind = 0; kind < 2; kind++)
-@@ -1508,6 +1575,109 @@ module tiznit_nlc_tb;
+@@ -1508,6 +1614,147 @@ module tiznit_nlc_tb;
      end
    endtask
  
@@ -310,10 +356,48 @@ index 203cc8e..0236107 100644
 +      fail($sformatf("%h reads %h after a dropped write of %h, expected %h", addr, request_rdata, data, held));
 +  endtask
 +
++  // one update of one sub-ADC whose granted error is the given one, earlier errors of random sign
++  task automatic single_error(input int error, input logic invert, input int position);
++    longint error_cycle;
++    int regressor [6];
++    logic [31:0] control;
++    logic [31:0] value;
++    longint expected;
++    regressor = '{1, 3, 20, 3, 12, 3};
++    control = invert ? 32'h101 : 32'h001;
++
++    error_mode = ERROR_NONE;
++    wait_cycles(bench_delay + 12);
++    core_reset(4);
++    write_register(ADDR_CONTROL, control);
++    wait_cycles(bench_delay + 12);
++
++    error_cycle = edge_count + 4;
++    for (int q = 0; q < lane_depth; q++) begin
++      scheduled_valid[int'((error_cycle + q) % 512)][position] = 1'b1;
++      scheduled_data[int'((error_cycle + q) % 512)][6*position +: 6] =
++        6'((q < lane_depth - 1) ? random_range(1, 31) * (random_number() % 2 == 0 ? 1 : -1) : error);
++    end
++    wait_cycles(lane_depth + 12);
++    if (model_grants(position) != 1)
++      fail($sformatf("error %0d with CONTROL %h: sub-ADC %0d granted %0d times, expected once",
++                     error, control, position, model_grants(position)));
++
++    for (int j = 0; j < 6; j++) begin
++      expected = longint'(regressor[j]) << STEP_ACQUIRE_RESET[5*j +: 5];
++      if ((error < 0) != invert) expected = -expected;
++      expected = expected + ((j == 1 || j == 2) ? longint'(NOMINAL) : 0);
++      read_register(acc_addr(position, j), value);
++      if (value !== 32'(expected) || value !== model.acc[position][j])
++        fail($sformatf("error %0d with CONTROL %h: term %0d of sub-ADC %0d reads %h, expected %h, model %h",
++                       error, control, j, position, value, 32'(expected), model.acc[position][j]));
++    end
++  endtask
++
    task automatic run_registers();
      logic [31:0] data;
      logic [31:0] value;
-@@ -1528,11 +1698,19 @@ module tiznit_nlc_tb;
+@@ -1528,11 +1775,19 @@ module tiznit_nlc_tb;
  
      // fields, clamps and strobes
      write_register(ADDR_CONTROL, 32'hFFFF_FFFF);
@@ -335,7 +419,7 @@ index 203cc8e..0236107 100644
      write_register(ADDR_CONTROL + 12'h3, 32'h0000_0021);
      expect_register(ADDR_CONTROL + 12'h2, 32'h21, "address bits 1:0");
      write_register(ADDR_DELAY, 32'hFF);
-@@ -1584,6 +1762,15 @@ module tiznit_nlc_tb;
+@@ -1584,6 +1839,15 @@ module tiznit_nlc_tb;
        write_register(acc_addr(i, j) + 12'(random_range(0, 3)), data, strb);
        shadow[i][j] = merge_bytes(data, shadow[i][j], strb);
      end
@@ -351,7 +435,7 @@ index 203cc8e..0236107 100644
      for (int i = 0; i < 8; i++)
        for (int j = 0; j < 6; j++) expect_register(acc_addr(i, j), shadow[i][j], "ACC");
  
-@@ -1611,7 +1798,15 @@ module tiznit_nlc_tb;
+@@ -1611,7 +1875,15 @@ module tiznit_nlc_tb;
      if (lost || dual_write_resp !== OKAY || resp !== OKAY || data !== 32'h9)
        fail($sformatf("write and read together: %b %b %h", dual_write_resp, resp, data));
  
@@ -368,7 +452,7 @@ index 203cc8e..0236107 100644
      core_reset_length = 120;
      core_reset_at = edge_count + 2;
      wait_cycles(8);
-@@ -1628,6 +1823,8 @@ module tiznit_nlc_tb;
+@@ -1628,6 +1900,8 @@ module tiznit_nlc_tb;
      wait_cycles(6);
      expect_register(acc_addr(1, 1), NOMINAL, "write in core reset");
      expect_register(acc_addr(0, 0), 32'h0, "core reset");
@@ -377,7 +461,7 @@ index 203cc8e..0236107 100644
  
      // status bit 1 after a write to DELAY
      valid_mode = VALID_FULL;
-@@ -1652,12 +1849,19 @@ module tiznit_nlc_tb;
+@@ -1652,12 +1926,23 @@ module tiznit_nlc_tb;
        collision(1'b0, offset, 4'h0);
      end
  
@@ -387,6 +471,10 @@ index 203cc8e..0236107 100644
 +      polarity_edge(32'h101, 32'h002, offset);
 +      polarity_edge(32'h102, 32'h001, offset);
 +    end
++
++    // errors at both ends of the range and next to zero, each polarity on every lane
++    for (int q = 0; q < 8; q++)
++      single_error(q % 4 == 0 ? -32 : q % 4 == 1 ? -1 : q % 4 == 2 ? 1 : 31, q >= 4, q);
 +
      // control and steps while samples flow
      code_mode = CODE_RANDOM;
@@ -398,7 +486,7 @@ index 203cc8e..0236107 100644
        write_register(ADDR_STEP_ACQUIRE, random_number());
        write_register(ADDR_STEP_TRACK, random_number());
        wait_cycles(random_range(1, 40));
-@@ -1711,6 +1915,12 @@ module tiznit_nlc_tb;
+@@ -1711,6 +1996,12 @@ module tiznit_nlc_tb;
        wait_cycles(100);
      end
  
@@ -411,7 +499,7 @@ index 203cc8e..0236107 100644
      // words written before a core reset are never used
      write_register(ADDR_DELAY, 32'd20);
      bench_delay = 20;
-@@ -1745,36 +1955,59 @@ module tiznit_nlc_tb;
+@@ -1745,36 +2036,59 @@ module tiznit_nlc_tb;
      print_sample_latency();
    endtask
  
@@ -484,7 +572,7 @@ index 203cc8e..0236107 100644
      stop_traffic();
      print_sample_latency();
    endtask
-@@ -1898,6 +2131,15 @@ module tiznit_nlc_tb;
+@@ -1898,6 +2212,15 @@ module tiznit_nlc_tb;
      read_register(ADDR_STATUS, data);
      if (data[15:8] !== 8'h00)
        fail($sformatf("STATUS %h after a core reset", data));

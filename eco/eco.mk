@@ -139,7 +139,7 @@ eco-spares-selftest: $(ECO_START).odb
 # tests/cases/make_bad_rtl.py makes
 ECO_BAD_RTL = $(ECO_CHECKS)/bad_rtl
 ECO_BAD_CASES = no_inversion late_polarity polarity_reset_lost polarity_strobe write_without_awvalid \
-  read_without_arvalid status_flags_in_reset
+  read_without_arvalid status_flags_in_reset grant_polarity_cleared negated_error
 
 .PHONY: eco-bench-selftest
 eco-bench-selftest: eco-sources $(CELL_MODELS)

@@ -106,6 +106,15 @@ are tied, their outputs open, and their flops' clocks tied low. They add
 0.4 uW to the leakage of the cells at SS and nothing that shows in the power
 ratios. The integration notes list the groups.
 
+The sign-off's structure check found nothing to flag on the spares: their
+outputs are open and their inputs are driven by tie cells, so no allowance
+was needed there. The project's own checks that would count them are told
+about them by name, with the reason beside the setting: the gating and scan
+checks leave out ``spare_*_flop`` (``SPARE_FLOPS`` in ``eco/eco.mk``), the
+setup script's check of unclocked registers is told about their clock pins
+by ``eco/allowances.tcl``, and the read-back of the parasitics counts open
+outputs beside the nets that drive no load.
+
 Trials
 ======
 

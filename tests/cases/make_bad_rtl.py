@@ -29,6 +29,22 @@ CASES = {
     "status_flags_in_reset": [("axi_regs.sv",
                                "assign status = core_reset ? 32'd1 : {16'd0, monitor_posted, 6'd0, usable_next, 1'b0};",
                                "assign status = {16'd0, monitor_posted, 6'd0, usable_next, core_reset};")],
+    "grant_polarity_cleared": [("update_lane.sv",
+                                "  input  logic                   invert_error,\n",
+                                "  input  logic                   invert_error,\n  input  logic                   axi_rst_n,\n"),
+                               ("update_lane.sv",
+                                "grant_invert <= invert_error;",
+                                "grant_invert <= invert_error & axi_rst_n;"),
+                               ("tiznit_nlc.sv",
+                                "      .invert_error     (invert_error),\n",
+                                "      .invert_error     (invert_error),\n      .axi_rst_n        (axi_rst_n),\n")],
+    "negated_error": [("update_lane.sv",
+                       "chosen_negative |= grant[slot] & error_data[6 * position(slot) + 5];",
+                       "chosen_negative |= grant[slot] & (invert_error ? 6'(6'd0 - error_data[6 * position(slot) +: 6]) >> 5"
+                       " : error_data[6 * position(slot) +: 6] >> 5);"),
+                      ("update_lane.sv",
+                       "increment_negative <= grant_negative ^ grant_invert;",
+                       "increment_negative <= grant_negative;")],
 }
 
 
