@@ -1618,6 +1618,9 @@ Not checked by the sign-off
      - not measured. The project checks give it, with the SRAMs' share
        estimated (see `Leakage`_).
 
-The sign-off checks ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had
-nothing to judge in this design, and ``record`` wrote its figures without a
-comparison.
+For release 1.0 the sign-off checks ``frozen``, ``rebuilt``, ``levels`` and
+``faults`` had nothing to judge, and ``record`` wrote its figures without a
+comparison. For release 1.1 ``frozen`` compares the routed layout with that of
+release 1.0, ``record`` compares the figures with those that
+``runs/signoff.csv`` holds for ``tiznit_nlc-1.1``, and ``rebuilt``,
+``levels`` and ``faults`` had nothing to judge.
