@@ -48,6 +48,7 @@ stage at which they exist; a dash means not reached.
 37  ECO, inversion ahead of the grant, dropped   ECO         -158.1   \-        +8.5    \-       0     \-          \-          Release 1.1: polarity ECO
 38  ECO, inversion after the grant               sign-off    +24.1    0         +7.6    \-       0     5,450       not run     Release 1.1: polarity ECO
 39  ECO with the guard of the worst paths        sign-off    +29.0    0         +7.6    \-       0     5,450       11.6/58.8   Release 1.1: polarity ECO
+40  release 1.1 (90de393), clean checkout        sign-off    +29.0    0         +7.6    \-       0     5,450       11.6/58.8   Release 1.1
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it

@@ -20,13 +20,15 @@ and the AXI block in red along the north edge.
 
 ## Releases
 
-Release 1.1 adds the field `invert_error` (CONTROL
+Release 1.1 is commit `90de393`. It adds the field `invert_error` (CONTROL
 bit 8), which reverses the direction of every update so that an equalizer
 that delivers the error with the other sign is served, and 44 groups of spare
 cells for a later change in metal alone. It was made as a functional ECO on
 the routed layout of release 1.0, which keeps every cell, pin and clock tree
 of release 1.0 in place (run record Release 1.1: polarity ECO, runs 36 to 39
-of the [table of runs](runs/index.rst)).
+of the [table of runs](runs/index.rst)). A clean rebuild of the release
+commit gave SIGNOFF PASS for release 1.1, with its release run, and again for
+release 1.0 with the figures of release 1.0 (run 40, record Release 1.1).
 
 Release 1.0 is commit `fb0b459` (runs 34 and 35, record Release 1.0). Its
 sources, flow and layout are unchanged in this checkout, and
