@@ -85,7 +85,7 @@ in reset.
 ========================= ============ ====== ============ ===========================================
 Address                   Name         Access Clock        Reset
 ========================= ============ ====== ============ ===========================================
-``0x000``                 ID           RO     ``axi_clk``  ``0x4E4C_0000 + UPDATE_LANES`` (``0x4E4C_0004``)
+``0x000``                 ID           RO     ``axi_clk``  ``0x4E4C_1200 + UPDATE_LANES`` (``0x4E4C_1204``)
 ``0x004``                 CONTROL      RW     ``axi_clk``  0
 ``0x008``                 DELAY        RW     ``axi_clk``  0
 ``0x00C``                 WINDOW       RW     ``axi_clk``  10
@@ -102,6 +102,10 @@ Address                   Name         Access Clock        Reset
 ======== ========= ==================================================================
 Register Bits      Field
 ======== ========= ==================================================================
+ID       [7:0]     ``UPDATE_LANES``
+ID       [11:8]    minor release number, 2
+ID       [15:12]   major release number, 1
+ID       [31:16]   ``0x4E4C``
 CONTROL  [1:0]     mode: 0 freeze, 1 acquire, 2 track; 3 is stored and acts as freeze
 CONTROL  [6:4]     ``track_div``, 0 to 7
 CONTROL  [8]       ``invert_error``: 1 reverses the direction of every update
@@ -110,6 +114,7 @@ WINDOW   [3:0]     monitor window ``W``: 2^W errors
 STEP_*   [5j+4:5j] step of term ``j``, 0 to 23
 STATUS   [0]       the core is in reset
 STATUS   [1]       the delay line is filled: an error that arrives now would be usable
+STATUS   [2]       ``saturated``: an update has limited an accumulator since the last read of STATUS
 STATUS   [15:8]    bit ``8 + i`` toggles each time MONITOR[i] is posted
 ACC      [31:0]    accumulator of term ``j`` of sub-ADC ``k``; its top 12 bits are ``cj``
 MONITOR  [25:0]    sum of ``e * e`` over the last complete window of sub-ADC ``k``
@@ -120,16 +125,31 @@ reads it as 0. Release 1.1 behaves as release 1.0 for as long as
 ``invert_error`` is 0, so software written for release 1.0 must write bit 8 as
 0. Set ``invert_error`` in freeze, or in the same write that sets the mode
 (strobes of bytes 0 and 1 together): otherwise the updates decided between two
-separate writes use the old polarity with the new mode. The ID register is the
-same in both releases, so software recognizes release 1.1 by writing bit 8 in
-freeze and reading it back.
+separate writes use the old polarity with the new mode.
+
+The revision field, ID bits [15:8], is new in release 1.2 and reads ``0x12``.
+Releases 1.0 and 1.1 read 0 there, and software takes 0 as a release before
+1.2. Those two can be told apart only by writing CONTROL bit 8 in freeze and
+reading it back. STATUS bit 2 is new in release 1.2 and reads 0 in the earlier
+releases.
 
 STATUS reads the core's flags directly, so it answers in every state. The
 value returned with ``rvalid`` at edge ``a1`` is that of cycle ``a1``: bit 0
 tells whether the core is in reset at edge ``a1``, bit 1 whether an error
-sampled at edge ``a1`` would be usable, and bits [15:8] give the toggles of all
-posts up to edge ``a1 - 1``. If the core is in reset at edge ``a1``, STATUS
-reads ``0x0000_0001``.
+sampled at edge ``a1`` would be usable, bit 2 whether an update limited an
+accumulator at a ``clk`` edge up to ``a1 - 1`` (counted in ``clk`` edges) since
+the flag was last cleared, and bits [15:8] give the toggles of all posts up to
+edge ``a1 - 1``. If the core is in reset at edge ``a1``, STATUS reads
+``0x0000_0001``.
+
+``saturated`` is a core flag. It is set at the ``clk`` edge at which an update
+writes an accumulator that ``sat32`` limited at either bound (edge ``n + 3`` for
+an error sampled at edge ``n``, specification, section Saturation flag), and it
+is cleared at edge ``a1`` of every read of STATUS whose response is given. A
+limit written at edge ``a1`` itself sets it again (set wins), and is returned
+by the next read. A core reset clears it at every edge in reset. Only a read of
+STATUS clears it: a write of STATUS, a read of any other register and an AXI
+reset leave it as it is.
 
 AXI4-Lite protocol
 ==================
@@ -219,6 +239,18 @@ Each case below names its outcome, or states that the order is free.
      - Every monitor window restarts at the two ``clk`` edges after ``a0``. Posted results stay.
    * - Read of MONITOR racing a post
      - The holding register takes the value from before the edge.
+   * - LMS update of ``acc[k][j]`` limited by ``sat32`` at the same ``clk`` edge as an AXI write of ``acc[k][j]``
+     - The AXI write takes the accumulator, and the limit sets ``saturated`` all the same.
+   * - Limit written at edge ``a1`` of a read of STATUS
+     - The read returns the flag of cycle ``a1``, which does not yet hold that limit. The flag is set at ``a1`` (set wins) and the next read returns 1.
+   * - Limits written at edges ``a0`` and ``a0 + 1`` of a read of STATUS
+     - The read returns 1, and the flag is clear after ``a1``.
+   * - Read of STATUS with the core in reset at ``a1``
+     - ``0x0000_0001``. The flag is 0 after every edge in reset.
+   * - Read of STATUS with the core leaving reset between ``a0`` and ``a1``
+     - Bit 2 is 0, because the first update after a core reset is written three edges after the core leaves reset at the earliest.
+   * - AXI reset at ``a1`` of a read of STATUS, or before it
+     - ``rvalid`` does not rise and ``saturated`` keeps its value.
    * - Access to a core resource during a core reset
      - SLVERR, no effect.
    * - Core reset asserted (core in reset at the ``clk`` edge after ``a0``) during a core access
@@ -230,9 +262,9 @@ Each case below names its outcome, or states that the order is free.
    * - AXI reset at ``a1`` or while a response waits
      - ``bvalid`` and ``rvalid`` fall at that edge. A core write that was performed keeps its effect.
    * - AXI reset alone
-     - The registers return to reset values (mode freeze, ``invert_error`` 0, DELAY 0), a clear event and a restart of the windows. Updates granted at or before the reset edge complete with the mode and ``invert_error`` that they were granted with and the steps held in cycle ``n + 2``.
+     - The registers return to reset values (mode freeze, ``invert_error`` 0, DELAY 0), a clear event and a restart of the windows. ``saturated`` keeps its value. Updates granted at or before the reset edge complete with the mode and ``invert_error`` that they were granted with and the steps held in cycle ``n + 2``.
    * - Core reset alone
-     - The AXI registers keep their values.
+     - The AXI registers keep their values. ``saturated`` is cleared.
    * - Both resets together
      - Each domain resets as alone.
 

@@ -229,6 +229,42 @@ ahead of the fan-out of the sign to the accumulators. The inversion sits on the
 short path between the grant and increment registers, which has most of a
 cycle to spare, and neither latency changes.
 
+Saturation flag
+---------------
+
+The core keeps one sticky flag, ``saturated`` (STATUS bit 2), that tells
+software that an adaptation loop has run into the bounds of its accumulators,
+as it does with a wrong ``invert_error``, a step that is too large or an
+equalizer that has not converged. The flag is set at every edge at which an
+update writes a sum that ``sat32`` had to limit, at either bound, in any of the
+``6 * UPDATE_LANES`` saturating adders of the accumulator bank. For an error
+sampled at edge ``n`` that is edge ``n + 3``. An adder sees a non-zero
+accumulator only for a granted sub-ADC, and an increment is at most
+``128 << 23 = 2^30`` in size, so an adder without a grant never limits and
+the flag needs no other term than the adders' limit conditions.
+
+An AXI write of an accumulator at the edge at which an update of the same term
+is limited takes the accumulator (interface document, section Collisions), and
+the limit still sets the flag, because the update was decided and made.
+
+The flag lives in the core domain, since a limit lasts one ``clk`` cycle and
+``axi_clk`` samples only every second edge. A read of STATUS returns the flag
+of cycle ``a1`` in bit 2, that is every limit written at edge ``a1 - 1`` or
+earlier since the flag was last cleared, and clears it at edge ``a1``, the
+``clk`` edge at which ``rvalid`` rises. A limit written at edge ``a1`` sets the
+flag again at that edge, so set wins, and the next read of STATUS returns it.
+Thus every limit is returned by exactly one read. A core register that takes
+the AXI side's read phase at each ``clk`` edge marks the second ``clk`` edge
+of the read, because the AXI side's state holds over both edges between
+``a0`` and ``a1``.
+
+The flag is 0 at every edge at which the core is in reset, and a read of STATUS
+with the core in reset at edge ``a1`` returns ``0x0000_0001``. An AXI reset
+leaves the flag as it is: a read of STATUS whose response is lost to an AXI
+reset at edge ``a1`` or earlier does not clear it. Writes of STATUS, mode
+changes and ``invert_error`` leave it as it is. In freeze no update is made, so
+the flag is not set.
+
 Error-power monitors
 ====================
 
@@ -484,3 +520,26 @@ and the cells and tie nets are held against optimization. The spare flops
 have their clocks tied low, so that they stay off both trees and draw no
 clock power, and they belong to no scan chain until a change uses them. The
 integration notes list the groups and the procedure of a change on them.
+
+Release 1.2
+===========
+
+Release 1.2 adds the revision field of ID and the saturation flag
+(`Saturation flag`_) to release 1.1. ID bits [15:8] read ``0x12``, the major
+release number 1 in bits [15:12] and the minor number 2 in bits [11:8].
+Releases 1.0 and 1.1 read 0 there.
+
+The change is made in the metal layers alone, on the spare cells of release 1.1:
+no cell is added, removed, moved or resized, and only the wires of the touched
+nets change. The flag and the register that marks the second ``clk`` edge of a
+read are spare flops on a leaf of the ``clk`` tree without a clock gate,
+because the flag must see a limit at any edge and no gate of the core is
+enabled at every edge at which a limit or a clear can occur. Each joins the
+scan chain of its leaf's clock at the nearest link. Their logic, and the
+additions to the read data of ID and STATUS, are built from spare gates, and
+take the adders' limit conditions where they branch off after a buffer.
+
+From release 1.2 on, the RTL, the model, the testbench and the documents hold
+the newest release, and the sources of each earlier release are rebuilt from
+them by patches that the build applies to a copy.
+
