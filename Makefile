@@ -2,7 +2,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
 
-DESIGN ?= design.json
+# the layout stages build release 1.0, on which later releases are ECOs
+DESIGN ?= releases/1.0.json
 BUILD ?= build
 SYN_DIR ?= $(BUILD)/syn
 SYNTH_SDC ?= constraints/func.sdc
@@ -24,7 +25,11 @@ MODELLED_MACROS := $(foreach macro,$(MACROS),$(if $(RTL_FILES),$(if $(shell grep
 UPDATE_LANES ?=
 PARAMETERS = $(if $(UPDATE_LANES),UPDATE_LANES=$(UPDATE_LANES))
 
+# the sources of an earlier release are made first
+DESIGN_SOURCES = $(if $(filter releases/1.0.json,$(DESIGN)),$(SOURCES_1.0)/applied,$(if $(filter releases/1.1.json,$(DESIGN)),$(SOURCES_1.1)/applied))
+
 include tools/tools.mk
+include releases/releases.mk
 -include flow/stages.mk
 -include scripts/checks.mk
 -include eco/eco.mk
@@ -50,15 +55,17 @@ help:
 	@echo "  signoff      the layout to GDS, the whole sign-off run and the project's own checks"
 	@echo "               of release 1.1 (the ECO on release 1.0), or of release 1.0 with RELEASE=1.0"
 	@echo "variables:"
+	@echo "  sources-1.0  sources of release 1.0 (and sources-1.1), from rtl/, model/, tb/ and sim/"
+	@echo "               and the patches of releases/"
 	@echo "  UPDATE_LANES=N  overrides the parameter of $(TOP) (1 to 4)"
 	@echo "  SYN_DIR=DIR     build folder of synth and equiv, $(SYN_DIR) by default"
-	@echo "  DESIGN=FILE     design description, $(DESIGN) by default"
+	@echo "  DESIGN=FILE     design description, $(DESIGN) (release 1.0, the base layout) by default"
 
 check-design:
 	@test -n "$(TOP)" -a -n "$(RTL_FILES)" || { echo "no top or sources in $(DESIGN)"; exit 1; }
 
 # synthesis
-$(SYN_DIR)/inputs.sha256: FORCE | check-design
+$(SYN_DIR)/inputs.sha256: FORCE $(DESIGN_SOURCES) | check-design
 	$(call stamp,$(DESIGN) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPTS),$(SYNTH_VERSION) $(SYNTH_OPTIONS) $(SYNTH_EFFORT))
 
 $(SYN_DIR)/$(TOP).v: $(SYN_DIR)/inputs.sha256
@@ -72,7 +79,7 @@ synth: $(SYN_DIR)/$(TOP).v
 EQ_NETLIST ?= $(SYN_DIR)/$(TOP).v
 EQ_DIR ?= $(dir $(EQ_NETLIST))equiv
 
-$(EQ_DIR)/inputs.sha256: $(EQ_NETLIST) FORCE
+$(EQ_DIR)/inputs.sha256: $(EQ_NETLIST) FORCE $(DESIGN_SOURCES)
 	$(call stamp,$(EQ_NETLIST) $(DESIGN) $(RTL_FILES) $(EQUIV_SCRIPTS),$(EQUIV_VERSION) $(EQUIV_OPTIONS))
 
 $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256

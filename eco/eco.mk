@@ -1,29 +1,13 @@
 # release 1.1: the error polarity bit as a functional ECO on the routed
-# database of release 1.0, which the stages of flow/stages.mk still build
+# database of release 1.0, which the stages of flow/stages.mk build
 ECO_DIR = build/eco
-ECO_SOURCES = $(ECO_DIR)/src
-ECO_DESIGN = eco/design.json
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_SOURCES = $(SOURCES_1.1)
+ECO_DESIGN = releases/1.1.json
 ECO_SYN = $(ECO_DIR)/syn
 ECO_PNR = $(ECO_DIR)/pnr
 ECO_VIEWS = $(ECO_DIR)/views
 ECO_CHECKS = $(ECO_DIR)/checks
 ECO_START = $(PNR_DIR)/final
-
-# sources of release 1.1
-# the patches apply to a copy, so that the sources of release 1.0 stay as they are
-ECO_COPIED = rtl model tb sim
-
-$(ECO_SOURCES)/inputs.sha256: FORCE
-	$(call stamp,$(ECO_PATCHES) $(ECO_DESIGN) $(shell find $(ECO_COPIED) -type f | sort),)
-
-$(ECO_SOURCES)/applied: $(ECO_SOURCES)/inputs.sha256
-	rm -rf $(ECO_SOURCES)/tree && mkdir -p $(ECO_SOURCES)/tree
-	cp -r $(ECO_COPIED) $(ECO_SOURCES)/tree/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES)/tree < $$patch || exit 1; done
-	for folder in $(ECO_COPIED); do rm -rf $(ECO_SOURCES)/$$folder; mv $(ECO_SOURCES)/tree/$$folder $(ECO_SOURCES)/; done
-	rm -rf $(ECO_SOURCES)/tree
-	touch $@
 
 .PHONY: eco-sources eco-synth eco-patch eco-repair eco-finish eco-layout eco-views eco-views-check \
   eco-checks eco-bench eco-equiv

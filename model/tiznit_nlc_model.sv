@@ -176,6 +176,7 @@ module tiznit_nlc_model #(
   // axi registers, read by the core as they stand
   logic [1:0]  mode;
   logic [2:0]  track_div;
+  logic        invert_error;
   logic [7:0]  delay;
   logic [3:0]  window;
   logic [29:0] step_acquire;
@@ -391,7 +392,7 @@ module tiznit_nlc_model #(
             grant_count[winner] = grant_count[winner] + 1;
             grant_valid[lane_index] = 1'b1;
             grant_position[lane_index] = winner;
-            grant_negative[lane_index] = error_value[winner] < 0;
+            grant_negative[lane_index] = (error_value[winner] < 0) ^ invert_error;
             grant_mode[lane_index] = mode;
             for (int term = 0; term < 6; term++)
               grant_regressor[lane_index][term] = regressor(term, history_codes[slot][winner]);
@@ -466,6 +467,7 @@ module tiznit_nlc_model #(
       s_axi_rdata <= '0;
       mode <= 2'd0;
       track_div <= 3'd0;
+      invert_error <= 1'b0;
       delay <= 8'd0;
       window <= 4'd10;
       step_acquire <= STEP_ACQUIRE_RESET;
@@ -510,9 +512,10 @@ module tiznit_nlc_model #(
               transfer_kind <= LOCAL_OKAY;
               case (address[4:2])
                 3'd1: begin
-                  previous = merge({25'b0, track_div, 2'b0, mode}, s_axi_wdata, s_axi_wstrb);
+                  previous = merge({23'b0, invert_error, 1'b0, track_div, 2'b0, mode}, s_axi_wdata, s_axi_wstrb);
                   mode <= previous[1:0];
                   track_div <= previous[6:4];
+                  invert_error <= previous[8];
                 end
                 3'd2: begin
                   previous = merge({24'b0, delay}, s_axi_wdata, s_axi_wstrb);
@@ -588,7 +591,7 @@ module tiznit_nlc_model #(
             s_axi_rresp <= OKAY;
             case (transfer_address[4:2])
               3'd0: s_axi_rdata <= ID_VALUE;
-              3'd1: s_axi_rdata <= {25'b0, track_div, 2'b0, mode};
+              3'd1: s_axi_rdata <= {23'b0, invert_error, 1'b0, track_div, 2'b0, mode};
               3'd2: s_axi_rdata <= {24'b0, delay};
               3'd3: s_axi_rdata <= {28'b0, window};
               3'd4: s_axi_rdata <= {2'b0, step_acquire};

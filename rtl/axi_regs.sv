@@ -27,6 +27,7 @@ module axi_regs #(
   input  logic                   s_axi_rready,
 
   output logic [1:0]             mode,
+  output logic                   invert_error,
   output logic [COUNT_WIDTH-1:0] threshold,
   output logic [7:0]             delay,
   output logic [3:0]             window,
@@ -187,6 +188,7 @@ module axi_regs #(
 
   logic [2:0]  track_div;
   logic [1:0]  mode_merged;
+  logic        invert_error_merged;
   logic [2:0]  track_div_merged;
   logic [7:0]  delay_merged;
   logic [3:0]  window_merged;
@@ -195,6 +197,7 @@ module axi_regs #(
 
   assign mode_merged = s_axi_wstrb[0] ? s_axi_wdata[1:0] : mode;
   assign track_div_merged = s_axi_wstrb[0] ? s_axi_wdata[6:4] : track_div;
+  assign invert_error_merged = s_axi_wstrb[1] ? s_axi_wdata[8] : invert_error;
   assign delay_merged = s_axi_wstrb[0] ? s_axi_wdata[7:0] : delay;
   assign window_merged = s_axi_wstrb[0] ? s_axi_wdata[3:0] : window;
   assign step_acquire_merged = merge_steps(s_axi_wdata[29:0], s_axi_wstrb, step_acquire);
@@ -223,10 +226,12 @@ module axi_regs #(
     if (axi_reset) begin
       mode <= '0;
       track_div <= '0;
+      invert_error <= 1'b0;
       threshold <= COUNT_WIDTH'(GROUP_SIZE - 1);
     end else begin
       mode <= mode_merged;
       track_div <= track_div_merged;
+      invert_error <= invert_error_merged;
       threshold <= COUNT_WIDTH'(span_merged - 1'b1);
     end
   end
@@ -350,7 +355,7 @@ module axi_regs #(
   always_comb begin
     case (access_address[2:0])
       ADDRESS_ID: register_data = ID_VALUE;
-      ADDRESS_CONTROL: register_data = {25'd0, track_div, 2'd0, mode};
+      ADDRESS_CONTROL: register_data = {23'd0, invert_error, 1'b0, track_div, 2'd0, mode};
       ADDRESS_DELAY: register_data = {24'd0, delay};
       ADDRESS_WINDOW: register_data = {28'd0, window};
       ADDRESS_STEP_ACQUIRE: register_data = {2'd0, step_acquire};

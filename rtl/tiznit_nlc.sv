@@ -133,6 +133,7 @@ module tiznit_nlc #(
 
   // update lanes
   logic [1:0]                   mode;
+  logic                         invert_error;
   logic [COUNT_WIDTH-1:0]       threshold;
   logic [29:0]                  step_acquire;
   logic [29:0]                  step_track;
@@ -158,6 +159,7 @@ module tiznit_nlc #(
       .read_p           (read_p),
       .read_usable      (read_usable),
       .mode             (mode),
+      .invert_error     (invert_error),
       .threshold        (threshold),
       .step_acquire     (step_acquire),
       .step_track       (step_track),
@@ -265,6 +267,7 @@ module tiznit_nlc #(
     .s_axi_rvalid          (s_axi_rvalid),
     .s_axi_rready          (s_axi_rready),
     .mode                  (mode),
+    .invert_error          (invert_error),
     .threshold             (threshold),
     .delay                 (delay),
     .window                (window),

@@ -16,6 +16,7 @@ module update_lane #(
   input  logic                   read_usable,
 
   input  logic [1:0]             mode,
+  input  logic                   invert_error,
   input  logic [COUNT_WIDTH-1:0] threshold,
   input  logic [29:0]            step_acquire,
   input  logic [29:0]            step_track,
@@ -156,6 +157,7 @@ module update_lane #(
   logic [SLOTS-1:0] grant_slot;
   logic             grant_track;
   logic             grant_negative;
+  logic             grant_invert;
   logic [4:0]       grant_s1;
   logic [6:0]       grant_s2;
   logic [4:0]       grant_p;
@@ -185,6 +187,7 @@ module update_lane #(
       grant_slot <= '0;
       grant_track <= 1'b0;
       grant_negative <= 1'b0;
+      grant_invert <= 1'b0;
       grant_s1 <= '0;
       grant_s2 <= '0;
       grant_p <= '0;
@@ -201,6 +204,7 @@ module update_lane #(
       grant_slot <= grant;
       grant_track <= track;
       grant_negative <= chosen_negative;
+      grant_invert <= invert_error;
       grant_s1 <= chosen_s1;
       grant_s2 <= chosen_s2;
       grant_p <= chosen_p;
@@ -255,7 +259,7 @@ module update_lane #(
       term5 <= '0;
     end else begin
       increment_slot <= grant_slot;
-      increment_negative <= grant_negative;
+      increment_negative <= grant_negative ^ grant_invert;
       term0 <= 24'd1 << step[4:0];
       term1 <= 28'($signed(grant_s1)) << step[9:5];
       term2 <= 30'($signed(grant_s2)) << step[14:10];

@@ -28,8 +28,8 @@ MACRO_MW = 2.0
 SPARE_FLOPS ?=
 
 CELL_MODELS = $(CHECKS_DIR)/cells.v
-MEMORY_MODEL = sim/fakeregfile_128x64.sv
-BENCH_FILES = $(MEMORY_MODEL) model/tiznit_nlc_model.sv tb/tiznit_nlc_tb.sv
+MEMORY_MODEL = $(filter %fakeregfile_128x64.sv,$(BENCH_FILES))
+BENCH_FILES ?= $(call design,d['bench']['files'])
 BAD_INPUTS = tests/cases/make_bad_inputs.py
 BAD_DIR = $(CHECKS_DIR)/bad
 
@@ -50,14 +50,14 @@ $(CELL_MODELS): scripts/cell_models.py
 scan_check = $(PYTHON) scripts/scan_chains.py --netlist $(1) --report $(CHECK_CHAINS) \
   --bench scripts/scan_shift_tb.sv --models $(CELL_MODELS) $(MEMORY_MODEL) --out $(2) --spares '$(SPARE_FLOPS)'
 
-check-scan: $(CELL_MODELS)
+check-scan: $(CELL_MODELS) $(DESIGN_SOURCES)
 	$(call scan_check,$(CHECK_NETLIST),$(CHECKS_DIR)/scan)
 
 # four-state reset, on the RTL and on the netlist
 reset_check = $(NETSIM) $(2) reset_x_tb $(CELL_MODELS) $(MEMORY_MODEL) $(1) scripts/reset_x_tb.sv && \
   grep -h "^checked cycles" $(2) && grep "^RESET X PASS" $(2)
 
-check-reset: $(CELL_MODELS)
+check-reset: $(CELL_MODELS) $(DESIGN_SOURCES)
 	$(call reset_check,$(RTL_FILES),$(CHECKS_DIR)/reset/rtl.log)
 	$(call reset_check,$(CHECK_NETLIST),$(CHECKS_DIR)/reset/netlist.log)
 
@@ -67,7 +67,7 @@ power_check = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/func.sdc OPENROA
   --bench $(BENCH_FILES) --models $(CELL_MODELS) --macro-mw $(MACRO_MW) \
   --idle-max-percent $(IDLE_MAX_PERCENT) --half-max-percent $(HALF_MAX_PERCENT)
 
-check-power: $(CELL_MODELS)
+check-power: $(CELL_MODELS) $(DESIGN_SOURCES)
 	$(power_check) --out $(CHECKS_DIR)/power
 
 # flops behind clock gates and the share of SLVT cells

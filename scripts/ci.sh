@@ -37,6 +37,9 @@ eco_signoff_step() {
   config=$eco_config signoff_step "$@"
 }
 
+# rtl/, model/ and tb/ hold the newest release, and each earlier one is
+# rebuilt from them by the patches of releases/
+step sources make sources-1.0 sources-1.1
 step function signoff_step --only lock,design,bench,mutants,coverage --out "$out/function"
 step four-state make bench
 step layout make place
@@ -45,8 +48,7 @@ step floorplan-selftest make check-floorplan-selftest
 step equivalence make equiv EQ_NETLIST=build/pnr/6_stitch.v
 step early signoff_step --early build/pnr/6_stitch.def --out "$out/early"
 
-# release 1.1: its sources are release 1.0's with the patches of eco/ applied
-step eco-sources make eco-sources
+# release 1.1, the functional ECO on release 1.0
 step eco-function eco_signoff_step --only lock,design,bench,mutants,coverage --out "$out/eco_function"
 step eco-four-state make eco-bench
 step eco-equivalence make eco-equiv

@@ -1,5 +1,5 @@
 include = "signoff/tiznit_nlc.limits.toml"
-design = "design.json"
+design = "releases/1.0.json"
 related_clocks = [["clk", "axi_clk"]]
 
 # the layout under judgement; -D layout=build/pnr/6_stitch judges the placed design

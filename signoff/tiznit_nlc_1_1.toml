@@ -1,6 +1,6 @@
 include = "signoff/tiznit_nlc.limits.toml"
 name = "tiznit_nlc-1.1"
-design = "eco/design.json"
+design = "releases/1.1.json"
 related_clocks = [["clk", "axi_clk"]]
 
 # release 1.1: the routed database of release 1.0 with the polarity patch and
