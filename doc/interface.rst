@@ -129,9 +129,12 @@ separate writes use the old polarity with the new mode.
 
 The revision field, ID bits [15:8], is new in release 1.2 and reads ``0x12``.
 Releases 1.0 and 1.1 read 0 there, and software takes 0 as a release before
-1.2. Those two can be told apart only by writing CONTROL bit 8 in freeze and
-reading it back. STATUS bit 2 is new in release 1.2 and reads 0 in the earlier
-releases.
+1.2. Those two can be told apart only by writing CONTROL bit 8 in freeze,
+reading it back and writing it to 0 again. STATUS bit 2 is new in release 1.2
+and reads 0 in the earlier releases. Software must decode ID and STATUS field
+by field: the block is recognized by ID bits [31:16] alone, and a test of a
+whole word, such as ``ID == 0x4E4C_0004`` or a wait for ``STATUS[7:0] == 2``,
+fails on release 1.2 and must be changed.
 
 STATUS reads the core's flags directly, so it answers in every state. The
 value returned with ``rvalid`` at edge ``a1`` is that of cycle ``a1``: bit 0
@@ -142,14 +145,17 @@ the flag was last cleared, and bits [15:8] give the toggles of all posts up to
 edge ``a1 - 1``. If the core is in reset at edge ``a1``, STATUS reads
 ``0x0000_0001``.
 
-``saturated`` is a core flag. It is set at the ``clk`` edge at which an update
-writes an accumulator that ``sat32`` limited at either bound (edge ``n + 3`` for
-an error sampled at edge ``n``, specification, section Saturation flag), and it
-is cleared at edge ``a1`` of every read of STATUS whose response is given. A
-limit written at edge ``a1`` itself sets it again (set wins), and is returned
-by the next read. A core reset clears it at every edge in reset. Only a read of
-STATUS clears it: a write of STATUS, a read of any other register and an AXI
-reset leave it as it is.
+``saturated`` is a core flag. It is set at the ``clk`` edge after an update
+writes an accumulator that ``sat32`` limited at either bound (edge ``n + 4`` for
+an error sampled at edge ``n``, specification, section Saturation flag). A read
+of STATUS accepted at ``a0`` returns the flag of cycle ``a1``, which holds the
+limits written up to edge ``a1 - 2``, and clears it at edge ``a1``. A limit
+written at edge ``a1 - 1`` sets it again at ``a1`` (set wins) and is returned by
+the next read. Every read of STATUS clears the flag, also one whose response an
+AXI reset drops at ``a1`` or later, so every reader of STATUS must keep bit 2 of
+each value that it reads. A core reset clears the flag at every edge in reset.
+A write of STATUS, a read of any other register and an AXI reset leave it as it
+is.
 
 AXI4-Lite protocol
 ==================
@@ -241,16 +247,22 @@ Each case below names its outcome, or states that the order is free.
      - The holding register takes the value from before the edge.
    * - LMS update of ``acc[k][j]`` limited by ``sat32`` at the same ``clk`` edge as an AXI write of ``acc[k][j]``
      - The AXI write takes the accumulator, and the limit sets ``saturated`` all the same.
-   * - Limit written at edge ``a1`` of a read of STATUS
+   * - Limit written at edge ``a1 - 1`` of a read of STATUS
      - The read returns the flag of cycle ``a1``, which does not yet hold that limit. The flag is set at ``a1`` (set wins) and the next read returns 1.
-   * - Limits written at edges ``a0`` and ``a0 + 1`` of a read of STATUS
+   * - Limit written at edge ``a1`` or later
+     - Set after the clear, returned by the next read.
+   * - Limits written at edges ``a0 - 1`` and ``a0`` of a read of STATUS, none at ``a1 - 1``
      - The read returns 1, and the flag is clear after ``a1``.
-   * - Read of STATUS with the core in reset at ``a1``
-     - ``0x0000_0001``. The flag is 0 after every edge in reset.
+   * - Read of STATUS with the core in reset at ``a1``, the flag set before the reset
+     - ``0x0000_0001``. Bit 2 reads 0 whenever bit 0 reads 1, and the flag is cleared at every edge in reset.
    * - Read of STATUS with the core leaving reset between ``a0`` and ``a1``
      - Bit 2 is 0, because the first update after a core reset is written three edges after the core leaves reset at the earliest.
-   * - AXI reset at ``a1`` of a read of STATUS, or before it
-     - ``rvalid`` does not rise and ``saturated`` keeps its value.
+   * - AXI reset before ``a0`` of a read of STATUS
+     - No handshake, ``saturated`` keeps its value.
+   * - AXI reset at ``a1`` of a read of STATUS, or while its response waits
+     - ``rvalid`` falls or does not rise, and the flag stays cleared: the limits that it held are lost.
+   * - Change of the mode to freeze, or AXI reset, while updates are in flight
+     - The updates granted before take effect, and a limited one sets the flag up to the third ``clk`` edge after ``a0`` or the reset edge.
    * - Access to a core resource during a core reset
      - SLVERR, no effect.
    * - Core reset asserted (core in reset at the ``clk`` edge after ``a0``) during a core access

@@ -235,35 +235,51 @@ Saturation flag
 The core keeps one sticky flag, ``saturated`` (STATUS bit 2), that tells
 software that an adaptation loop has run into the bounds of its accumulators,
 as it does with a wrong ``invert_error``, a step that is too large or an
-equalizer that has not converged. The flag is set at every edge at which an
-update writes a sum that ``sat32`` had to limit, at either bound, in any of the
-``6 * UPDATE_LANES`` saturating adders of the accumulator bank. For an error
-sampled at edge ``n`` that is edge ``n + 3``. An adder sees a non-zero
-accumulator only for a granted sub-ADC, and an increment is at most
-``128 << 23 = 2^30`` in size, so an adder without a grant never limits and
-the flag needs no other term than the adders' limit conditions.
+equalizer that has not converged. An update is limited when ``sat32`` changes
+its sum, at either bound, in any of the ``6 * UPDATE_LANES`` saturating adders
+of the accumulator bank. The flag is set at the edge after the limited write,
+that is at edge ``n + 4`` for an error sampled at edge ``n``.
+
+An adder adds the increment to the OR of the accumulators that the lane's
+registered grant selects, and the grant is 0 in a cycle without an update. An
+increment is at most ``128 << 23 = 2^30`` in size (the regressors lie between
+-128 and 128), so an adder without a grant never limits, and the flag needs no
+other term than the adders' limit conditions. The limit conditions are taken
+into nine group registers at the edge of the write, each holding the OR of the
+adders that lie together in the bank, and the flag takes the OR of the groups
+at the next edge. The groups have no reset: in reset no grant is made, so they
+hold 0 from the second edge in reset on.
 
 An AXI write of an accumulator at the edge at which an update of the same term
 is limited takes the accumulator (interface document, section Collisions), and
 the limit still sets the flag, because the update was decided and made.
 
-The flag lives in the core domain, since a limit lasts one ``clk`` cycle and
-``axi_clk`` samples only every second edge. A read of STATUS returns the flag
-of cycle ``a1`` in bit 2, that is every limit written at edge ``a1 - 1`` or
-earlier since the flag was last cleared, and clears it at edge ``a1``, the
-``clk`` edge at which ``rvalid`` rises. A limit written at edge ``a1`` sets the
-flag again at that edge, so set wins, and the next read of STATUS returns it.
-Thus every limit is returned by exactly one read. A core register that takes
-the AXI side's read phase at each ``clk`` edge marks the second ``clk`` edge
-of the read, because the AXI side's state holds over both edges between
-``a0`` and ``a1``.
+The flag lives in the core domain, because a limit lasts one ``clk`` cycle and
+``axi_clk`` samples only every second edge. A read of STATUS that is accepted
+at ``a0`` returns in bit 2 the flag of cycle ``a1``, which holds every limit
+written at edge ``a1 - 2`` or earlier since the flag was last cleared, and
+clears the flag at edge ``a1``, the ``clk`` edge at which ``rvalid`` rises. A
+limit written at edge ``a1 - 1`` sets the flag at edge ``a1`` (set wins) and is
+returned by the next read. A core register that takes the AXI side's read
+phase at each ``clk`` edge marks edge ``a1``, because the AXI side's state
+holds over both ``clk`` edges between ``a0`` and ``a1``. Every read of STATUS
+clears the flag, so every reader of STATUS must keep bit 2 of each value that
+it reads.
 
-The flag is 0 at every edge at which the core is in reset, and a read of STATUS
-with the core in reset at edge ``a1`` returns ``0x0000_0001``. An AXI reset
-leaves the flag as it is: a read of STATUS whose response is lost to an AXI
-reset at edge ``a1`` or earlier does not clear it. Writes of STATUS, mode
-changes and ``invert_error`` leave it as it is. In freeze no update is made, so
-the flag is not set.
+A limit is returned by at most one read. It is lost when a core reset comes
+before the next read, and when the response of the read that cleared it is not
+taken: an AXI reset at edge ``a1`` of a read of STATUS, or while its response
+waits, drops the response after the flag was cleared. The core does not sample
+``axi_rst_n``, which is timed like the bus and reaches only AXI registers.
+
+The flag is cleared at every edge at which the core is in reset, and STATUS bit
+2 reads 0 whenever bit 0 reads 1, so a read of STATUS with the core in reset at
+edge ``a1`` returns ``0x0000_0001``. An AXI reset leaves the flag as it is.
+Writes of STATUS, reads of other registers and changes of the mode or of
+``invert_error`` leave it as it is. No update is granted in freeze, but the
+updates granted before a change to freeze, or before an AXI reset, are still
+written, and can set the flag up to the third ``clk`` edge after ``a0`` of the
+write (or after the reset edge).
 
 Error-power monitors
 ====================
@@ -531,15 +547,33 @@ Releases 1.0 and 1.1 read 0 there.
 
 The change is made in the metal layers alone, on the spare cells of release 1.1:
 no cell is added, removed, moved or resized, and only the wires of the touched
-nets change. The flag and the register that marks the second ``clk`` edge of a
-read are spare flops on a leaf of the ``clk`` tree without a clock gate,
-because the flag must see a limit at any edge and no gate of the core is
-enabled at every edge at which a limit or a clear can occur. Each joins the
-scan chain of its leaf's clock at the nearest link. Their logic, and the
-additions to the read data of ID and STATUS, are built from spare gates, and
-take the adders' limit conditions where they branch off after a buffer.
+nets change. The nine group registers, the flag and the register that marks
+edge ``a1`` are spare flops on leaves of the ``clk`` tree without a clock gate,
+because they must load at every edge at which a limit or a clear can occur and
+no gate of the core is enabled at all of those edges. Each joins the scan chain
+of its leaf's clock at the nearest link. The adders of the bank lie in one
+column, and each group takes the adders nearest to one spare group of the
+column, so that the OR of a group is built from spare gates within a few
+micrometres of the adders' limit conditions:
+
+===== ===================================
+Group Adders (lane, term), south to north
+===== ===================================
+0     (1, 2), (1, 1), (0, 5)
+1     (1, 3), (0, 2), (1, 5)
+2     (0, 4), (1, 4), (0, 3)
+3     (0, 1), (2, 1), (2, 2)
+4     (2, 4), (2, 5), (2, 3)
+5     (3, 1), (3, 3), (3, 2)
+6     (3, 5), (3, 4)
+7     (0, 0), (1, 0), (2, 0)
+8     (3, 0)
+===== ===================================
+
+The flag's logic, and the additions to the read data of ID and STATUS, are
+built from spare gates as well. The limit conditions are taken where they
+branch off after a buffer, so that no critical sink sees more load.
 
 From release 1.2 on, the RTL, the model, the testbench and the documents hold
 the newest release, and the sources of each earlier release are rebuilt from
 them by patches that the build applies to a copy.
-
