@@ -31,8 +31,11 @@ DESIGN_SOURCES = $(if $(filter releases/1.0.json,$(DESIGN)),$(SOURCES_1.0)/appli
 include tools/tools.mk
 include releases/releases.mk
 -include flow/stages.mk
+-include flow/overflow.mk
+-include flow/spares_picture.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include metal/metal.mk
 
 # Stamps hold a hash of their inputs' content and settings, and are only
 # rewritten when it changes, so a stage redoes for a new content and never
@@ -52,8 +55,8 @@ help:
 	@echo "  clean-synth  removes $(SYN_DIR)"
 	@echo "  ci           the checks of every landing (scripts/ci.sh)"
 	@echo "  bench        every testbench run in the four-state simulator"
-	@echo "  signoff      the layout to GDS, the whole sign-off run and the project's own checks"
-	@echo "               of release 1.1 (the ECO on release 1.0), or of release 1.0 with RELEASE=1.0"
+	@echo "  signoff      the layouts to GDS, the whole sign-off run and the project's own checks of"
+	@echo "               release 1.2 (the change on the spare cells of 1.1), or RELEASE=1.1 or 1.0"
 	@echo "variables:"
 	@echo "  sources-1.0  sources of release 1.0 (and sources-1.1), from rtl/, model/, tb/ and sim/"
 	@echo "               and the patches of releases/"
@@ -105,11 +108,11 @@ ci:
 
 # sign-off: every stage to GDS and the hand-off views, the sign-off command,
 # then the own checks, which run even where the command fails so that every
-# verdict is recorded. Release 1.1, the default, is the ECO on the routed
-# database of release 1.0; RELEASE=1.0 signs off release 1.0 alone
+# verdict is recorded. Release 1.2, the default, is the change in metal on the
+# routed database of release 1.1, which is the ECO on that of release 1.0
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-RELEASE ?= 1.1
+RELEASE ?= 1.2
 
 ifeq ($(RELEASE),1.0)
 signoff: layout views
@@ -125,7 +128,14 @@ signoff: eco-layout eco-views
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-views-check || status=1; \
 	exit $$status
+else ifeq ($(RELEASE),1.2)
+signoff: metal-layout metal-views
+	status=0; \
+	signoff run signoff/tiznit_nlc_1_2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) metal-checks || status=1; \
+	$(MAKE) metal-views-check || status=1; \
+	exit $$status
 else
 signoff:
-	@echo "RELEASE must be 1.0 or 1.1"; exit 1
+	@echo "RELEASE must be 1.0, 1.1 or 1.2"; exit 1
 endif

@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 
 config=signoff/tiznit_nlc.toml
 eco_config=signoff/tiznit_nlc_1_1.toml
+metal_config=signoff/tiznit_nlc_1_2.toml
 out=build/ci
 cores=${CI_CORES:-8}
 mkdir -p "$out"
@@ -37,11 +38,19 @@ eco_signoff_step() {
   config=$eco_config signoff_step "$@"
 }
 
-# rtl/, model/ and tb/ hold the newest release, and each earlier one is
+metal_signoff_step() {
+  config=$metal_config signoff_step "$@"
+}
+
+# rtl/, model/ and tb/ hold the newest release, 1.2, and each earlier one is
 # rebuilt from them by the patches of releases/
 step sources make sources-1.0 sources-1.1
-step function signoff_step --only lock,design,bench,mutants,coverage --out "$out/function"
+step metal-function metal_signoff_step --only lock,design,bench,mutants,coverage --out "$out/metal_function"
 step four-state make bench
+step metal-equivalence make metal-equiv
+
+# release 1.0, whose layout the later releases change
+step function signoff_step --only lock,design,bench,mutants,coverage --out "$out/function"
 step layout make place
 step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest

@@ -42,7 +42,7 @@ def clock_source(net):
 
 gates = [name for name, master in netlist.cells.items() if CLOCK_GATE.match(master)]
 flops = [name for name, master in netlist.cells.items() if FLOP.match(master)]
-spares = [name for name in flops if args.spares and fnmatch.fnmatchcase(name, args.spares)]
+spares = [name for name in flops if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spares.split())]
 flops = [name for name in flops if name not in spares]
 if not flops or not gates:
     sys.exit(f"{args.netlist}: {len(flops)} flops and {len(gates)} clock gates")

@@ -45,7 +45,7 @@ try:
 except (OSError, NetlistError) as error:
     sys.exit(str(error))
 scan_flops = {name for name, master in netlist.cells.items() if master.startswith("SDF")}
-spares = {name for name in scan_flops if args.spares and fnmatch.fnmatchcase(name, args.spares)}
+spares = {name for name in scan_flops if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spares.split())}
 scan_flops -= spares
 if spares:
     print(f"spare flops left out: {len(spares)}")

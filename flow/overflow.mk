@@ -1,0 +1,7 @@
+# global-route overflow of routed database 1, written to report 2 and log 3
+# the setup takes its thread count from NUM_CORES and writes its timing checks
+# into RESULTS_DIR, so both are set here to keep the run at THREADS and the
+# folder of the database untouched
+measure_overflow = mkdir -p $(PNR_LOGS) $(dir $(2)) && \
+  OVERFLOW_DB=$(1) OVERFLOW_REPORT=$(2) RESULTS_DIR=$(dir $(2)) NUM_CORES=$(THREADS) \
+  $(PNR_RUN) -log $(PNR_LOGS)/$(3).log flow/overflow.tcl
