@@ -62,11 +62,12 @@ $(ECO_PNR)/patch_commands.tcl: $(ECO_START).odb $(call content_stamp,$(ECO_SYN)/
 	$(PYTHON) eco/cones.py --new $(ECO_SYN)/tiznit_nlc.v --layout $(ECO_START).v \
 	  --platform $(PLATFORM_DIR) --macros $(MACRO_NAMES) --inserted 'scan_out*' \
 	  --commands $@.new --report $(ECO_PNR)/reports/cones.rpt > /dev/null
-	mv -f $@.new $@
+	if cmp -s $@.new $@; then rm $@.new; else mv -f $@.new $@; fi
 
 # the patch stage edits, places and routes in one session, so that the router
 # follows every edit, and saves the placed database on the way
 $(ECO_PNR)/2_route.odb: $(ECO_PNR)/patch_commands.tcl $(call content_stamp,eco/patch.tcl) \
+    $(call content_stamp,flow/chain_report.tcl) \
     $(call content_stamp,eco/spares.tcl) $(PNR_STAMPS)/eco_stages.settings
 	$(call ECO_PNR_RUN,1_patch,eco/patch.tcl,ECO_START_DB=$(ECO_START).odb \
 	  ECO_START_SPEF=$(PNR_DIR)/9_eco.spef ECO_START_CHAINS=$(PNR_DIR)/reports/scan_chains.rpt \
@@ -77,7 +78,7 @@ $(ECO_PNR)/3_repair.odb: $(ECO_PNR)/2_route.odb $(call content_stamp,eco/repair.
 	$(call ECO_PNR_RUN,3_repair,eco/repair.tcl)
 
 $(ECO_PNR)/final.odb: $(ECO_PNR)/3_repair.odb $(call content_stamp,eco/finish.tcl)
-	$(call ECO_PNR_RUN,final,eco/finish.tcl)
+	$(call ECO_PNR_RUN,final,eco/finish.tcl,FINISH_INPUT_DB=$<)
 
 $(ECO_PNR)/final.gds: $(ECO_PNR)/final.odb $(call content_stamp,scripts/def2gds.py) \
     $(PNR_STAMPS)/gds.settings

@@ -1,4 +1,4 @@
-set input_db $::env(RESULTS_DIR)/3_repair.odb
+set input_db $::env(FINISH_INPUT_DB)
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] allowances.tcl]
 source [file join [file dirname [info script]] .. flow setup.tcl]
@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 set reports $results/reports
 
 # final checks
-# the patch was filled before it was routed, so the router's own checker
-# looks at the routed rows once more
+# the router's own checker looks at the routed rows once more, since a patch
+# routes its nets among cells and fill that were already there
 check_placement -verbose -report_file_name $reports/final_placement.rpt
 check_power_grid -net VDD -error_file $reports/final_grid_VDD.rpt
 check_power_grid -net VSS -error_file $reports/final_grid_VSS.rpt

@@ -89,6 +89,10 @@ foreach net $touched_nets {
     set close_box [merge_box $close_box [$bterm getBBox]]
   }
 }
+# a named box, in um, narrows the view to one part of a change that spans the block
+if {[info exists ::env(CLOSE_BOX_UM)] && $::env(CLOSE_BOX_UM) ne ""} {
+  set close_box [lmap value $::env(CLOSE_BOX_UM) {expr {round($value * $dbu)}}]
+}
 if {$close_box eq ""} {
   set close_group engine_4
   if {![dict exists $groups $close_group]} {

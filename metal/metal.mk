@@ -33,8 +33,8 @@ METAL_STAGE_SETTINGS = NUM_CORES ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_
   METAL_TOP_LAYER FILL_CELLS
 $(eval $(call track_settings,metal_stages,$(METAL_STAGE_SETTINGS)))
 
-METAL_SCRIPTS = metal/map.py metal/arrivals.tcl metal/patch.tcl metal/finish.tcl scripts/logic_sim.py \
-  flow/spares_picture.tcl flow/overflow.tcl
+METAL_SCRIPTS = metal/map.py metal/arrivals.tcl metal/patch.tcl scripts/logic_sim.py \
+  metal/spare_table.py metal/layers.py
 $(foreach input,$(METAL_SCRIPTS),$(eval $(call track_content,$(input))))
 $(eval $(call track_content,$(METAL_SYN)/tiznit_nlc.v))
 
@@ -59,12 +59,14 @@ $(METAL_PNR)/patch_commands.tcl: $(METAL_START).odb $(METAL_PNR)/arrivals.txt \
 
 # the patch connects the spare cells and routes the touched nets in one session
 $(METAL_PNR)/2_route.odb: $(METAL_PNR)/patch_commands.tcl $(call content_stamp,metal/patch.tcl) \
+    $(call content_stamp,flow/chain_report.tcl) \
     $(PNR_STAMPS)/metal_stages.settings
 	$(call METAL_PNR_RUN,1_patch,metal/patch.tcl,$(METAL_START_FILES) \
 	  METAL_START_CHAINS=$(ECO_PNR)/reports/scan_chains.rpt METAL_COMMANDS=$<)
 
-$(METAL_PNR)/final.odb: $(METAL_PNR)/2_route.odb $(call content_stamp,metal/finish.tcl)
-	$(call METAL_PNR_RUN,final,metal/finish.tcl)
+# the final checks and files are those of the ECO of release 1.1
+$(METAL_PNR)/final.odb: $(METAL_PNR)/2_route.odb $(call content_stamp,eco/finish.tcl)
+	$(call METAL_PNR_RUN,final,eco/finish.tcl,FINISH_INPUT_DB=$<)
 
 $(METAL_PNR)/final.gds: $(METAL_PNR)/final.odb $(call content_stamp,scripts/def2gds.py) \
     $(PNR_STAMPS)/gds.settings
@@ -73,7 +75,9 @@ $(METAL_PNR)/final.gds: $(METAL_PNR)/final.odb $(call content_stamp,scripts/def2
 $(METAL_PNR)/final.png: $(METAL_PNR)/final.odb $(call content_stamp,flow/picture.tcl)
 	$(call draw_picture,$(METAL_PNR)/final.def,$@,metal_picture)
 
-# pictures of the spare groups, used and unused, and a close view of the change
+# pictures of the spare groups, used and unused, and a close view of the
+# change around the group registers 4 and 5, in the middle of the bank
+$(METAL_PNR)/spares.png: CLOSE_BOX_UM = 54 55 80 80
 $(METAL_PNR)/spares.png: $(METAL_PNR)/final.odb $(call content_stamp,flow/spares_picture.tcl)
 	$(call draw_spares,$(METAL_PNR)/final.def,$(METAL_PNR)/reports/used_spares.txt,$(METAL_PNR)/reports/new_nets.txt,$@,$(METAL_PNR)/change.png,spares_picture)
 
@@ -81,9 +85,18 @@ $(METAL_PNR)/spares.png: $(METAL_PNR)/final.odb $(call content_stamp,flow/spares
 $(METAL_PNR)/reports/overflow.rpt: $(METAL_PNR)/final.odb $(call content_stamp,flow/overflow.tcl)
 	$(call measure_overflow,$(METAL_PNR)/final.odb,$@,metal_overflow)
 
+# the spare groups after the change, for the integration notes
+$(METAL_PNR)/reports/spare_table.rst: $(METAL_PNR)/final.odb $(call content_stamp,metal/spare_table.py)
+	$(PYTHON) metal/spare_table.py --def $(METAL_PNR)/final.def --used $(METAL_PNR)/reports/used_spares.txt --output $@
+
+# the layers whose shapes the change altered, against the start
+$(METAL_PNR)/reports/layers.txt: $(METAL_PNR)/final.odb $(call content_stamp,metal/layers.py)
+	$(PYTHON) metal/layers.py --start $(METAL_START).def --final $(METAL_PNR)/final.def --output $@ > /dev/null
+
 metal-patch: $(METAL_PNR)/2_route.odb
 metal-finish: $(METAL_PNR)/final.odb
-metal-layout: $(METAL_PNR)/final.gds $(METAL_PNR)/final.png $(METAL_PNR)/spares.png $(METAL_PNR)/reports/overflow.rpt
+metal-layout: $(METAL_PNR)/final.gds $(METAL_PNR)/final.png $(METAL_PNR)/spares.png $(METAL_PNR)/reports/overflow.rpt \
+  $(METAL_PNR)/reports/spare_table.rst $(METAL_PNR)/reports/layers.txt
 
 # hand-off views and the project's checks on the changed layout
 $(METAL_VIEWS)/stamp: $(METAL_PNR)/final.gds $(call content_stamp,flow/views.tcl) $(call content_stamp,eco/views.tcl)
