@@ -60,7 +60,8 @@
       "+test=delay_change +verilator+rand+reset+1",
       "+test=closed_loop",
       "+test=single",
-      "+test=monitor"
+      "+test=monitor",
+      "+test=saturation"
     ],
     "seconds": 40
   },

@@ -50,7 +50,7 @@ module tiznit_nlc_model #(
 
   localparam int SHARE = (8 + UPDATE_LANES - 1) / UPDATE_LANES;
   localparam longint HISTORY = 512;
-  localparam logic [31:0] ID_VALUE = 32'h4E4C_0000 + UPDATE_LANES;
+  localparam logic [31:0] ID_VALUE = 32'h4E4C_1200 + UPDATE_LANES;
   localparam logic [31:0] NOMINAL = 32'h4000_0000;
   localparam logic [29:0] STEP_ACQUIRE_RESET = 30'h1CE7_39CE;
   localparam logic [29:0] STEP_TRACK_RESET = 30'h1084_2108;
@@ -196,6 +196,9 @@ module tiznit_nlc_model #(
   logic        sync_second;
   logic        status_filled;
   logic [7:0]  status_toggle;
+  logic        saturated;
+  logic        limit_held;
+  logic        status_read_seen;
   logic        access_served;
   logic [31:0] access_hold;
 
@@ -264,6 +267,9 @@ module tiznit_nlc_model #(
     int error;
     logic [29:0] steps;
     codes_t codes;
+    longint sum;
+    logic limited;
+    logic status_read_ends;
 
     cycle = cycle + 1;
     now = longint'(cycle);
@@ -272,7 +278,15 @@ module tiznit_nlc_model #(
     sync_first <= rst_n;
     sync_second <= sync_first;
 
+    // a read of STATUS holds the slave in READ_WAIT over both clk edges up to
+    // a1, and the clear at a1 stands even if an AXI reset then drops the response
+    status_read_ends = status_read_seen && slave_state == READ_WAIT
+                    && transfer_kind == LOCAL_OKAY && transfer_address[4:2] == 3'd6;
+
     if (in_reset) begin
+      saturated <= 1'b0;
+      limit_held <= 1'b0;
+      status_read_seen <= 1'b0;
       if (access_count != access_taken)
         access_served <= 1'b0;
       access_taken = access_count;
@@ -342,14 +356,27 @@ module tiznit_nlc_model #(
       lane[1] = lane[0];
 
       // accumulator write, edge n + 3
+      limited = 1'b0;
       for (int lane_index = 0; lane_index < UPDATE_LANES; lane_index++) begin
         if (increment_valid[lane_index]) begin
-          for (int term = 0; term < 6; term++)
-            acc[increment_position[lane_index]][term] =
-              saturate(longint'(acc[increment_position[lane_index]][term]) + increment[lane_index][term]);
+          for (int term = 0; term < 6; term++) begin
+            sum = longint'(acc[increment_position[lane_index]][term]) + increment[lane_index][term];
+            if (sum != longint'(saturate(sum)))
+              limited = 1'b1;
+            acc[increment_position[lane_index]][term] = saturate(sum);
+          end
           update_count = update_count + 1;
         end
       end
+
+      // saturation flag one edge after the limited write, set wins over the clear
+      status_read_seen <= slave_state == READ_WAIT && transfer_kind == LOCAL_OKAY && transfer_address[4:2] == 3'd6;
+      limit_held <= limited;
+      if (limit_held)
+        saturated <= 1'b1;
+      else if (status_read_ends)
+        saturated <= 1'b0;
+
       // the axi write wins over the update of its own term
       if (write_term)
         acc[write_position][write_index] = written;
@@ -596,7 +623,7 @@ module tiznit_nlc_model #(
               3'd3: s_axi_rdata <= {28'b0, window};
               3'd4: s_axi_rdata <= {2'b0, step_acquire};
               3'd5: s_axi_rdata <= {2'b0, step_track};
-              default: s_axi_rdata <= sync_second ? {16'b0, status_toggle, 6'b0, status_filled, 1'b0} : 32'h1;
+              default: s_axi_rdata <= sync_second ? {16'b0, status_toggle, 5'b0, saturated, status_filled, 1'b0} : 32'h1;
             endcase
           end else begin
             s_axi_rresp <= SLVERR;

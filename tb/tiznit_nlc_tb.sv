@@ -12,6 +12,9 @@ module tiznit_nlc_tb;
   localparam logic [31:0] STEP_ACQUIRE_RESET = 32'h1CE7_39CE;
   localparam logic [31:0] STEP_TRACK_RESET = 32'h1084_2108;
   localparam logic [31:0] NOMINAL = 32'h4000_0000;
+  localparam logic [31:0] ID_VALUE = 32'h4E4C_1204;
+  localparam logic [31:0] UPPER_BOUND = 32'h7FFF_FFFF;
+  localparam logic [31:0] LOWER_BOUND = 32'h8000_0000;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam longint WATCHDOG_CYCLES = 200000;
@@ -224,6 +227,9 @@ module tiznit_nlc_tb;
   logic [7:0] error_negative = '0;
   int bench_delay = 0;
   logic equalizer_inverted = 1'b0;
+  longint error_budget = -1;
+  logic [7:0] error_minimum = '0;
+  longint error_power [8];
   real stage1_gain [8];
   real truth [512][8];
 
@@ -281,8 +287,9 @@ module tiznit_nlc_tb;
   int watch_position = -1;
   logic [7:0] watch_value = '0;
   longint watch_hit = -1;
-  int lanes = 2;
-  int lane_depth = 4;
+  // the model's size, which ID confirms in the register run
+  int lanes = 4;
+  int lane_depth = 2;
 
   function automatic logic [5:0] error_value(input int position);
     int magnitude;
@@ -493,7 +500,11 @@ module tiznit_nlc_tb;
     err_data = scheduled_data[slot];
     if (error_mode == ERROR_EVERY_CYCLE) begin
       err_valid = error_mask;
-      for (int i = 0; i < 8; i++) err_data[6*i +: 6] = error_value(i);
+      for (int i = 0; i < 8; i++) err_data[6*i +: 6] = error_minimum[i] ? 6'h20 : error_value(i);
+      if (error_budget == 0)
+        err_valid = '0;
+      else if (error_budget > 0)
+        error_budget = error_budget - 1;
     end
     for (int i = 0; i < 8; i++)
       if (!err_valid[i]) err_data[6*i +: 6] = 6'(random_number());
@@ -501,7 +512,10 @@ module tiznit_nlc_tb;
     scheduled_data[slot] = '0;
     sent_data[slot] = err_data;
     for (int i = 0; i < 8; i++)
-      if (err_valid[i]) sent_count[i] = sent_count[i] + 1;
+      if (err_valid[i]) begin
+        sent_count[i] = sent_count[i] + 1;
+        error_power[i] = error_power[i] + longint'($signed(err_data[6*i +: 6])) * longint'($signed(err_data[6*i +: 6]));
+      end
   end
 
   // output checks a quarter period after the rising edge
@@ -710,6 +724,7 @@ module tiznit_nlc_tb;
     end
     for (int i = 0; i < 8; i++) begin
       sent_count[i] = 0;
+      error_power[i] = 0;
       fixed_s1[i] = '0;
       fixed_s2[i] = '0;
       stage1_gain[i] = 0.0;
@@ -718,18 +733,7 @@ module tiznit_nlc_tb;
     core_reset_left = 8;
     axi_reset_left = 4;
     wait_cycles(14);
-    read_identity();
-  endtask
-
-  task automatic read_identity();
-    logic [31:0] id;
-    read_register(ADDR_ID, id);
-    if (id[31:8] !== 24'h4E4C00 || id[7:0] == 0 || id[7:0] > 8)
-      fail($sformatf("ID reads %h", id));
-    else begin
-      lanes = int'(id[7:0]);
-      lane_depth = (8 + lanes - 1) / lanes;
-    end
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL after reset");
   endtask
 
   task automatic wait_for_latency();
@@ -1351,13 +1355,23 @@ module tiznit_nlc_tb;
   task automatic axi_reset_in_flight(input logic [31:0] control);
     longint reset_edge;
     longint updates_before;
+    longint a0;
+    longint expected;
     logic [31:0] value;
+    int old_step;
+    int reset_step;
+    error_mode = ERROR_NONE;
+    wait_cycles(bench_delay + 12);
+    core_reset(4);
     set_delay(5);
     write_register(ADDR_STEP_ACQUIRE, 32'(12 | (11 << 5) | (9 << 10) | (10 << 15) | (8 << 20) | (7 << 25)));
     write_register(ADDR_STEP_TRACK, 32'(6 | (5 << 5) | (4 << 10) | (7 << 15) | (3 << 20) | (2 << 25)));
-    write_register(ADDR_CONTROL, control);
-    value_mode = VALUE_NONZERO;
+    error_negative = 8'(random_number());
+    value_mode = VALUE_SIGNED;
     error_mode = ERROR_MATCHED;
+    wait_cycles(bench_delay + 30);
+    write_register(ADDR_CONTROL, control);
+    a0 = request_a0;
     wait_cycles(random_range(60, 90));
 
     axi_reset_length = 1;
@@ -1370,6 +1384,23 @@ module tiznit_nlc_tb;
     if (model_updates() - updates_before != 2 * lanes)
       fail($sformatf("CONTROL %h: %0d updates after the AXI reset edge, expected %0d",
                      control, model_updates() - updates_before, 2 * lanes));
+
+    // every sub-ADC is a candidate from a0 + 1. The lower half of each lane is
+    // granted at a0 + 2, a0 + 4 and so on, the upper half one edge later, up to
+    // the reset edge, and a grant at the reset edge takes the reset's steps.
+    old_step = control[1:0] == 2'd2 ? 6 : 12;
+    reset_step = control[1:0] == 2'd2 ? 8 : 14;
+    for (int i = 0; i < 8; i++) begin
+      expected = 0;
+      for (longint edge_index = a0 + 2 + i / lanes; edge_index <= reset_edge; edge_index += lane_depth)
+        expected += longint'(1) << (edge_index == reset_edge ? reset_step : old_step);
+      if (error_negative[i] ^ control[8])
+        expected = -expected;
+      read_register(acc_addr(i, 0), value);
+      if (value !== 32'(expected))
+        fail($sformatf("CONTROL %h, AXI reset at edge %0d with updates in flight: term 0 of sub-ADC %0d reads %h, expected %h",
+                       control, reset_edge, i, value, 32'(expected)));
+    end
 
     expect_register(ADDR_CONTROL, 32'h0, "AXI reset with updates in flight");
     for (int i = 0; i < 8; i++)
@@ -1755,6 +1786,218 @@ module tiznit_nlc_tb;
     end
   endtask
 
+  // kind as in abandoned_access, with the valids raised again before a0 with a
+  // new address and data, which the handshake at a0 takes
+  task automatic revived_access(input int kind, input logic [11:0] addr, input logic [11:0] new_addr,
+                                input logic [31:0] new_data, input logic [31:0] expected);
+    longint ready_edge;
+    longint a0;
+    logic write;
+    write = kind < 3;
+
+    @(negedge clk);
+    if (axi_clk != 1'b0) @(negedge clk);
+    ready_edge = edge_count + 1;
+    a0 = ready_edge + 2;
+    if (write) begin
+      s_axi_awaddr = addr;
+      s_axi_wdata = ~new_data;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = addr;
+      s_axi_arvalid = 1'b1;
+    end
+    @(negedge clk);
+    if (write ? (dut_awready !== 1'b1 || dut_wready !== 1'b1) : dut_arready !== 1'b1)
+      fail($sformatf("no readies for the access to %h at edge %0d", addr, ready_edge));
+    case (kind)
+      0: s_axi_awvalid = 1'b0;
+      1: s_axi_wvalid = 1'b0;
+      2: begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      default: s_axi_arvalid = 1'b0;
+    endcase
+    s_axi_awaddr = new_addr;
+    s_axi_araddr = new_addr;
+    s_axi_wdata = new_data;
+    @(negedge clk);
+    s_axi_awvalid = write;
+    s_axi_wvalid = write;
+    s_axi_arvalid = !write;
+    @(negedge clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    if (dut_awready !== 1'b0 || dut_wready !== 1'b0 || dut_arready !== 1'b0)
+      fail($sformatf("readies high after the handshake at edge %0d", a0));
+    @(negedge clk);
+    @(negedge clk);
+    if ((write ? dut_bvalid : dut_rvalid) !== 1'b1 || (write ? dut_bresp : dut_rresp) !== OKAY)
+      fail($sformatf("no OKAY at edge %0d for valids raised again before a0", a0 + 2));
+    else if (!write && dut_rdata !== expected)
+      fail($sformatf("read with arvalid raised again before a0 returned %h, expected %h", dut_rdata, expected));
+    wait_cycles(4);
+    if (write)
+      expect_register(new_addr, expected, "write with valids raised again before a0");
+  endtask
+
+  // the valids fall after the readies and the AXI reset is sampled at a0
+  task automatic abandoned_with_reset(input int kind, input logic [11:0] addr, input logic [31:0] data,
+                                      input logic [31:0] held);
+    longint ready_edge;
+    logic write;
+    write = kind < 3;
+
+    @(negedge clk);
+    if (axi_clk != 1'b0) @(negedge clk);
+    ready_edge = edge_count + 1;
+    if (write) begin
+      s_axi_awaddr = addr;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = addr;
+      s_axi_arvalid = 1'b1;
+    end
+    axi_reset_length = 1;
+    axi_reset_at = ready_edge + 2;
+    @(negedge clk);
+    if (write ? (dut_awready !== 1'b1 || dut_wready !== 1'b1) : dut_arready !== 1'b1)
+      fail($sformatf("no readies for the access to %h at edge %0d", addr, ready_edge));
+    case (kind)
+      0: s_axi_awvalid = 1'b0;
+      1: s_axi_wvalid = 1'b0;
+      2: begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      default: s_axi_arvalid = 1'b0;
+    endcase
+    repeat (4) begin
+      @(negedge clk);
+      if (dut_bvalid !== 1'b0 || dut_rvalid !== 1'b0)
+        fail($sformatf("response in cycle %0d to an access cut by an AXI reset", edge_count));
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    while (axi_reset_left > 0) @(posedge clk);
+    wait_cycles(2);
+    bench_delay = 0;
+    expect_register(addr, held, "access cut by an AXI reset");
+    expect_register(ADDR_CONTROL, 32'h0, "access cut by an AXI reset");
+  endtask
+
+  // a stream of errors of one sub-ADC across back-to-back writes of CONTROL and STEP_ACQUIRE
+  task automatic polarity_and_steps(input logic control_first);
+    int position;
+    int length;
+    longint first;
+    longint a0_control;
+    longint a0_step;
+    longint n;
+    logic [29:0] old_steps;
+    logic [29:0] new_steps;
+    logic [29:0] steps;
+    logic invert;
+    longint expected [6];
+    logic [31:0] value;
+    position = 6;
+    length = 48;
+    old_steps = STEP_ACQUIRE_RESET[29:0];
+    new_steps = 30'(9 | (10 << 5) | (11 << 10) | (12 << 15) | (13 << 20) | (8 << 25));
+
+    error_mode = ERROR_NONE;
+    wait_cycles(bench_delay + 12);
+    core_reset(4);
+    write_register(ADDR_STEP_ACQUIRE, 32'(old_steps));
+    write_register(ADDR_CONTROL, 32'h001);
+    wait_cycles(bench_delay + 12);
+
+    first = edge_count + 4;
+    for (int q = 0; q < length; q++) begin
+      scheduled_valid[int'((first + q) % 512)][position] = 1'b1;
+      scheduled_data[int'((first + q) % 512)][6*position +: 6] = 6'd9;
+    end
+    if (control_first) begin
+      write_register(ADDR_CONTROL, 32'h101);
+      a0_control = request_a0;
+      write_register(ADDR_STEP_ACQUIRE, 32'(new_steps));
+      a0_step = request_a0;
+    end else begin
+      write_register(ADDR_STEP_ACQUIRE, 32'(new_steps));
+      a0_step = request_a0;
+      write_register(ADDR_CONTROL, 32'h101);
+      a0_control = request_a0;
+    end
+    while (edge_count < first + length + 8) @(posedge clk);
+
+    // granted at every lane_depth-th error, decided one edge after it
+    for (int j = 0; j < 6; j++) expected[j] = (j == 1 || j == 2) ? longint'(NOMINAL) : 0;
+    for (int q = lane_depth - 1; q < length; q += lane_depth) begin
+      n = first + q;
+      invert = n >= a0_control;
+      steps = n >= a0_step - 1 ? new_steps : old_steps;
+      for (int j = 0; j < 6; j++)
+        expected[j] += (invert ? -1 : 1) * (fixed_regressor(j) << steps[5*j +: 5]);
+    end
+    for (int j = 0; j < 6; j++) begin
+      read_register(acc_addr(position, j), value);
+      if (value !== 32'(expected[j]))
+        fail($sformatf("CONTROL written at edge %0d, STEP_ACQUIRE at edge %0d: term %0d reads %h, expected %h",
+                       a0_control, a0_step, j, value, 32'(expected[j])));
+    end
+    write_register(ADDR_STEP_ACQUIRE, STEP_ACQUIRE_RESET);
+  endtask
+
+  // invert_error set by a write whose a0 lies offset edges after the first edge in reset
+  task automatic polarity_across_reset(input int offset);
+    int position;
+    longint start;
+    longint a0;
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic lost;
+    longint expected;
+    position = 2;
+
+    error_mode = ERROR_NONE;
+    wait_cycles(bench_delay + 12);
+    write_register(ADDR_CONTROL, 32'h001);
+    start = edge_count + 40;
+    if (start % 2 == 0) start = start + 1;
+    a0 = start + 2;
+    core_reset_length = 4;
+    core_reset_at = a0 - offset - 2;
+    for (int q = a0 - offset - 24; q < a0 - offset + 8; q++) begin
+      scheduled_valid[q % 512][position] = 1'b1;
+      scheduled_data[q % 512][6*position +: 6] = 6'd9;
+    end
+    axi_access(1'b1, ADDR_CONTROL, 32'h101, 4'hF, start, resp, value, lost);
+    if (lost || resp !== OKAY || request_a0 != a0)
+      fail($sformatf("CONTROL write at edge %0d with a core reset answered %b", request_a0, resp));
+    while (core_reset_at >= 0 || core_reset_left > 0) @(posedge clk);
+    wait_cycles(bench_delay + 16);
+    expect_register(ADDR_CONTROL, 32'h101, "CONTROL written across a core reset");
+    expect_nominal($sformatf("updates in flight at a core reset %0d edges before a0", offset));
+
+    schedule_update(position, edge_count + 6, 9);
+    wait_cycles(lane_depth + 12);
+    for (int j = 0; j < 6; j++) begin
+      expected = ((j == 1 || j == 2) ? longint'(NOMINAL) : 0) - (fixed_regressor(j) << STEP_ACQUIRE_RESET[5*j +: 5]);
+      read_register(acc_addr(position, j), value);
+      if (value !== 32'(expected))
+        fail($sformatf("first update after a core reset %0d edges before a0: term %0d reads %h, expected %h",
+                       offset, j, value, 32'(expected)));
+    end
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] value;
@@ -1765,9 +2008,13 @@ module tiznit_nlc_tb;
     logic [11:0] unmapped [14];
     int delay;
 
-    // identity and status
+    // ID of revision 1.2 at four update lanes
     write_register(ADDR_ID, 32'hFFFF_FFFF);
-    expect_register(ADDR_ID, 32'h4E4C_0000 + 32'(lanes), "ID");
+    read_register(ADDR_ID, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("ID reads %h, expected %h", data, ID_VALUE));
+    if (data[15:8] !== 8'h12)
+      fail($sformatf("ID revision field reads %h, expected 12", data[15:8]));
     write_register(ADDR_STATUS, 32'hFFFF_FFFF);
     read_register(ADDR_STATUS, data);
     if (data[0] !== 1'b0 || data[31:16] !== 16'h0 || data[7:2] !== 6'h0)
@@ -1882,6 +2129,18 @@ module tiznit_nlc_tb;
     end
     expect_register(ADDR_WINDOW, 32'h9, "after dropped valids");
 
+    // valids raised again before a0, then valids dropped with an AXI reset at a0
+    for (int kind = 0; kind < 3; kind++) begin
+      revived_access(kind, ADDR_DELAY, ADDR_CONTROL, 32'h21 + kind, 32'h21 + kind);
+      data = random_number();
+      revived_access(kind, ADDR_ID, acc_addr(kind + 4, kind), data, data);
+      shadow[kind + 4][kind] = data;
+    end
+    revived_access(3, ADDR_DELAY, ADDR_WINDOW, 32'h0, 32'h9);
+    revived_access(3, ADDR_ID, acc_addr(4, 3), 32'h0, shadow[4][3]);
+    for (int kind = 0; kind < 4; kind++)
+      abandoned_with_reset(kind, acc_addr(kind, 1), ~shadow[kind][1], shadow[kind][1]);
+
     // core resources during a core reset, with invert_error kept
     write_register(ADDR_CONTROL, 32'h100);
     core_reset_length = 120;
@@ -1932,6 +2191,12 @@ module tiznit_nlc_tb;
       polarity_edge(32'h101, 32'h002, offset);
       polarity_edge(32'h102, 32'h001, offset);
     end
+
+    // invert_error racing a write of STEP_ACQUIRE, and a core reset
+    polarity_and_steps(1'b1);
+    polarity_and_steps(1'b0);
+    for (int offset = -2; offset <= 5; offset++)
+      polarity_across_reset(offset);
 
     // errors at both ends of the range and next to zero, each polarity on every lane
     for (int q = 0; q < 8; q++)
@@ -2088,9 +2353,39 @@ module tiznit_nlc_tb;
     converge("acquire, inverted", 4000);
     restart_loop(32'h112, 1'b1);
     converge("track, inverted", 8000);
+
+    // the inverted loop at half rate, every position valid every other cycle
+    restart_loop(32'h101, 1'b1);
+    valid_mode = VALID_PARITY;
+    converge("acquire, inverted, half rate", 8000);
+    valid_mode = VALID_FULL;
+
+    // invert_error left at 0 with the inverted equalizer runs away to the
+    // bounds, at steps of 20 so that it gets there within a few thousand cycles
+    write_register(ADDR_STEP_ACQUIRE, 32'h294A_5294);
+    restart_loop(32'h001, 1'b1);
+    runaway(3000);
     equalizer_inverted = 1'b0;
     stop_traffic();
     print_sample_latency();
+  endtask
+
+  // the gain term runs into a bound on every sub-ADC
+  task automatic runaway(input int cycles);
+    logic [31:0] term1;
+    value_mode = VALUE_CLOSED_LOOP;
+    error_mode = ERROR_MATCHED;
+    wait_cycles(100);
+    expect_saturated(1'b0, "runaway loop, first cycles");
+    wait_cycles(cycles);
+    for (int i = 0; i < 8; i++) begin
+      read_register(acc_addr(i, 1), term1);
+      if (term1 !== UPPER_BOUND && term1 !== LOWER_BOUND)
+        fail($sformatf("runaway loop: term 1 of sub-ADC %0d reads %h, not a bound", i, term1));
+      $display("runaway loop, sub-ADC %0d: term 1 reads %h", i, term1);
+    end
+    expect_saturated(1'b1, "runaway loop");
+    expect_saturated(1'b1, "runaway loop, next read");
   endtask
 
   task automatic run_single();
@@ -2221,6 +2516,335 @@ module tiznit_nlc_tb;
     read_register(ADDR_STATUS, data);
     if (data[15:8] !== 8'h00)
       fail($sformatf("STATUS %h after 9000 errors in windows of 2^14", data));
+
+    // one full window of 2^15 errors without samples, the largest sum on position 0
+    error_mode = ERROR_NONE;
+    valid_mode = VALID_NONE;
+    wait_cycles(12);
+    core_reset(4);
+    write_register(ADDR_WINDOW, 32'd15);
+    for (int i = 0; i < 8; i++) error_power[i] = 0;
+    error_minimum = 8'h01;
+    error_budget = (1 << 15) - 1;
+    error_mode = ERROR_EVERY_CYCLE;
+    while (error_budget > 0) @(posedge clk);
+    wait_cycles(4);
+    read_register(ADDR_STATUS, data);
+    if (data[15:8] !== 8'h00)
+      fail($sformatf("STATUS %h after 2^15 - 1 errors in windows of 2^15", data));
+    expect_register(monitor_addr(0), 32'h0, "MONITOR after 2^15 - 1 errors");
+    error_budget = 1;
+    wait_cycles(8);
+    read_register(ADDR_STATUS, data);
+    if (data[15:8] !== 8'hFF)
+      fail($sformatf("STATUS %h after 2^15 errors in windows of 2^15", data));
+    for (int i = 0; i < 8; i++) begin
+      read_register(monitor_addr(i), data);
+      if (longint'(data) != error_power[i] || (i == 0 && data !== 32'h0200_0000))
+        fail($sformatf("W 15: MONITOR %0d reads %0d, expected %0d", i, data, error_power[i]));
+    end
+    error_mode = ERROR_NONE;
+    error_minimum = '0;
+    error_budget = -1;
+    stop_traffic();
+    print_sample_latency();
+  endtask
+
+  // saturation flag
+
+  task automatic expect_saturated(input logic expected, input string what);
+    logic [31:0] data;
+    read_register(ADDR_STATUS, data);
+    if (data[2] !== expected)
+      fail($sformatf("%s: STATUS reads %h at edge %0d, saturated expected %b", what, data, request_a1, expected));
+  endtask
+
+  // lane_depth errors of one sub-ADC, the last of them sampled at edge last
+  task automatic schedule_update(input int position, input longint last, input int error);
+    for (int q = 0; q < lane_depth; q++) begin
+      scheduled_valid[int'((last - q) % 512)][position] = 1'b1;
+      scheduled_data[int'((last - q) % 512)][6*position +: 6] = 6'(error);
+    end
+  endtask
+
+  function automatic longint fixed_regressor(input int term);
+    int regressor [6];
+    regressor = '{1, 3, 20, 3, 12, 3};
+    return longint'(regressor[term]);
+  endfunction
+
+  // a fresh core in acquire with one accumulator at a bound
+  task automatic prepare_limit(input int position, input int term, input logic negative);
+    error_mode = ERROR_NONE;
+    wait_cycles(bench_delay + 12);
+    core_reset(4);
+    write_register(ADDR_CONTROL, 32'h1);
+    write_register(acc_addr(position, term), negative ? LOWER_BOUND : UPPER_BOUND);
+    wait_cycles(bench_delay + 12);
+  endtask
+
+  task automatic set_flag(input int position, input int term, input logic negative);
+    prepare_limit(position, term, negative);
+    schedule_update(position, edge_count + 6, negative ? -9 : 9);
+    wait_cycles(lane_depth + 12);
+  endtask
+
+  // a limited update written offset edges after a1 of a read of STATUS, which
+  // returns the limits written up to a1 - 2
+  task automatic flag_at_read(input int offset, input int position, input int term, input logic negative);
+    longint start;
+    longint a1;
+    logic [31:0] value;
+    string what;
+    what = $sformatf("limit of term %0d of sub-ADC %0d at a1 %0d", term, position, offset);
+    prepare_limit(position, term, negative);
+    expect_saturated(1'b0, "after a core reset");
+
+    start = edge_count + 20;
+    if (start % 2 == 0) start = start + 1;
+    a1 = start + 4;
+    schedule_update(position, a1 + offset - 3, negative ? -9 : 9);
+    post_access(1'b0, ADDR_STATUS, 32'h0, start);
+    while (!request_done) @(posedge clk);
+    if (request_lost || request_a1 != a1)
+      fail($sformatf("%s: read of STATUS answered at edge %0d, expected %0d", what, request_a1, a1));
+    else if (request_rdata[2] !== (offset <= -2))
+      fail($sformatf("%s: STATUS reads %h", what, request_rdata));
+    expect_saturated(offset >= -1, what);
+    expect_saturated(1'b0, what);
+    read_register(acc_addr(position, term), value);
+    if (value !== (negative ? LOWER_BOUND : UPPER_BOUND))
+      fail($sformatf("%s: the accumulator reads %h", what, value));
+  endtask
+
+  // a1 of a read of STATUS lies offset edges after the first edge in reset
+  task automatic flag_around_reset(input int offset);
+    longint start;
+    longint a1;
+    logic [31:0] expected;
+    set_flag(offset & 7, 0, offset[0]);
+    start = edge_count + 10;
+    if (start % 2 == 0) start = start + 1;
+    a1 = start + 4;
+    core_reset_length = 4;
+    core_reset_at = a1 - 2 - offset;
+    post_access(1'b0, ADDR_STATUS, 32'h0, start);
+    while (!request_done) @(posedge clk);
+    if (request_lost || request_resp !== OKAY || request_a1 != a1)
+      fail($sformatf("read of STATUS %0d edges from the first edge in reset answered %b at edge %0d",
+                     offset, request_resp, request_a1));
+    else if (offset >= 0 && offset < 4 && request_rdata !== 32'h1)
+      fail($sformatf("STATUS reads %h %0d edges after the first edge in reset", request_rdata, offset));
+    else if ((offset < 0 || offset >= 4) && (request_rdata[0] !== 1'b0 || request_rdata[2] !== (offset < 0)))
+      fail($sformatf("STATUS reads %h %0d edges from the first edge in reset", request_rdata, offset));
+    while (core_reset_at >= 0 || core_reset_left > 0) @(posedge clk);
+    wait_cycles(8);
+    expect_saturated(1'b0, $sformatf("after a core reset %0d edges from a1", offset));
+  endtask
+
+  // an AXI reset offset edges after a1 of a read of STATUS, or while its
+  // response waits, which keeps the flag only if it comes before a1
+  task automatic flag_with_axi_reset(input int offset, input logic waiting);
+    longint start;
+    longint a1;
+    set_flag(3, 2, offset == 0);
+    start = edge_count + 10;
+    if (start % 2 == 0) start = start + 1;
+    a1 = start + 4;
+    hold_ready_low = waiting;
+    axi_reset_length = 1;
+    axi_reset_at = waiting ? a1 + 4 : a1 + offset;
+    post_access(1'b0, ADDR_STATUS, 32'h0, start);
+    while (!request_done) @(posedge clk);
+    hold_ready_low = 1'b0;
+    if (!request_lost)
+      fail($sformatf("read of STATUS answered across an AXI reset at edge %0d", axi_reset_at));
+    while (axi_reset_at >= 0 || axi_reset_left > 0) @(posedge clk);
+    wait_cycles(4);
+    bench_delay = 0;
+    if (offset < 0 && !waiting) begin
+      expect_saturated(1'b1, $sformatf("read of STATUS cut by an AXI reset at a1 %0d", offset));
+      expect_saturated(1'b0, "read after the cut read");
+    end else begin
+      expect_saturated(1'b0, $sformatf("response of STATUS dropped by an AXI reset at a1 %0d", waiting ? 4 : offset));
+    end
+  endtask
+
+  // a limited update decided offset edges after a0 of a write of freeze, or
+  // after an AXI reset edge
+  task automatic freeze_in_flight(input int offset, input logic by_reset);
+    int position;
+    longint start;
+    longint a0;
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic lost;
+    string what;
+    position = 4;
+    if (by_reset)
+      what = $sformatf("limited update decided %0d edges after an AXI reset", offset);
+    else
+      what = $sformatf("limited update decided %0d edges after a write of freeze", offset);
+    prepare_limit(position, 1, 1'b1);
+    start = edge_count + 20;
+    if (start % 2 == 0) start = start + 1;
+    a0 = start + 2;
+    schedule_update(position, a0 + offset - 1, -9);
+    if (by_reset) begin
+      axi_reset_length = 1;
+      axi_reset_at = a0;
+      while (axi_reset_at >= 0 || axi_reset_left > 0) @(posedge clk);
+      wait_cycles(4);
+      bench_delay = 0;
+    end else begin
+      axi_access(1'b1, ADDR_CONTROL, 32'h0, 4'hF, start, resp, value, lost);
+      if (request_a0 != a0)
+        fail($sformatf("handshake at edge %0d, expected %0d", request_a0, a0));
+    end
+    wait_cycles(8);
+    expect_saturated(offset <= 0, what);
+    read_register(acc_addr(position, 2), value);
+    if (value !== ((offset <= 0) ? NOMINAL - (20 << 14) : NOMINAL))
+      fail($sformatf("%s: term 2 reads %h", what, value));
+  endtask
+
+  // a limited update offset edges after a write of the same accumulator
+  task automatic limit_collision(input int offset, input logic [3:0] strb);
+    int position;
+    longint start;
+    longint a0;
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [1:0] resp;
+    logic lost;
+    longint sum;
+    position = 5;
+    written = 32'h0000_1234;
+    prepare_limit(position, 0, 1'b0);
+    expect_saturated(1'b0, "after a core reset");
+
+    start = edge_count + 20;
+    if (start % 2 == 0) start = start + 1;
+    a0 = start + 2;
+    schedule_update(position, a0 + 1 + offset - 3, 9);
+    axi_access(1'b1, acc_addr(position, 0), written, strb, start, resp, value, lost);
+    if (request_a0 != a0)
+      fail($sformatf("handshake at edge %0d, expected %0d", request_a0, a0));
+    wait_cycles(8);
+    expected = merge_bytes(written, UPPER_BOUND, strb);
+    sum = longint'($signed(expected)) + (longint'(1) << 14);
+    if (offset > 0)
+      expected = saturate(sum);
+    read_register(acc_addr(position, 0), value);
+    if (value !== expected)
+      fail($sformatf("limited update %0d edges after the write, strobes %b: term 0 reads %h, expected %h",
+                     offset, strb, value, expected));
+    expect_saturated(offset <= 0 || sum > 64'sd2147483647,
+                     $sformatf("limited update %0d edges after the write, strobes %b", offset, strb));
+  endtask
+
+  task automatic flag_kept_by_writes();
+    logic [31:0] data;
+    set_flag(7, 5, 1'b1);
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_register(ADDR_STATUS, 32'h0);
+    read_register(ADDR_ID, data);
+    read_register(ADDR_CONTROL, data);
+    read_register(acc_addr(7, 5), data);
+    read_register(monitor_addr(7), data);
+    write_register(ADDR_CONTROL, 32'h100);
+    write_register(ADDR_CONTROL, 32'h172);
+    write_register(ADDR_CONTROL, 32'h1);
+    expect_saturated(1'b1, "after writes of STATUS and CONTROL");
+    expect_saturated(1'b0, "read after the writes");
+  endtask
+
+  task automatic run_saturation();
+    logic [31:0] value;
+    logic [31:0] bound;
+    int k;
+    valid_mode = VALID_FULL;
+    code_mode = CODE_RANDOM;
+    set_delay(4);
+    wait_for_latency();
+    expect_saturated(1'b0, "after reset");
+
+    // steps of 23 and errors of one sign per sub-ADC run into both bounds
+    write_register(ADDR_STEP_ACQUIRE, 32'h2F7B_DEF7);
+    write_register(ADDR_CONTROL, 32'h1);
+    error_negative = 8'hA5;
+    value_mode = VALUE_SIGNED;
+    error_mode = ERROR_MATCHED;
+    wait_cycles(200);
+    expect_saturated(1'b1, "step 23, early");
+    wait_cycles(600);
+    for (int r = 0; r < 6; r++)
+      expect_saturated(1'b1, "back-to-back reads at the bounds");
+    for (int i = 0; i < 8; i++) begin
+      bound = error_negative[i] ? LOWER_BOUND : UPPER_BOUND;
+      for (int j = 0; j < 5; j += 4) begin
+        read_register(acc_addr(i, j), value);
+        if (value !== bound)
+          fail($sformatf("step 23: term %0d of sub-ADC %0d reads %h, expected %h", j, i, value, bound));
+      end
+    end
+    error_mode = ERROR_NONE;
+    wait_cycles(bench_delay + 16);
+    expect_saturated(1'b1, "limits up to the last update");
+    expect_saturated(1'b0, "read after the last limit");
+
+    // the flag holds until it is read
+    error_mode = ERROR_MATCHED;
+    wait_cycles(40);
+    error_mode = ERROR_NONE;
+    wait_cycles(2000);
+    expect_saturated(1'b1, "2000 cycles after the last limit");
+    expect_saturated(1'b0, "second read after the last limit");
+
+    // freeze makes no update and sets nothing
+    write_register(ADDR_CONTROL, 32'h0);
+    error_mode = ERROR_MATCHED;
+    wait_cycles(20);
+    read_register(ADDR_STATUS, value);
+    wait_cycles(400);
+    expect_saturated(1'b0, "freeze at the bounds");
+    error_mode = ERROR_NONE;
+    wait_cycles(bench_delay + 16);
+    write_register(ADDR_STEP_ACQUIRE, STEP_ACQUIRE_RESET);
+
+    // one limited update at each edge around a1, on every lane, term and bound
+    code_mode = CODE_FIXED;
+    for (int i = 0; i < 8; i++) begin
+      fixed_s1[i] = 5'sd3;
+      fixed_s2[i] = 7'sd20;
+    end
+    for (k = 0; k < 12; k++)
+      flag_at_read(k % 6 - 4, (3 * k) % 8, (5 * k) % 6, (k + k / 6) % 2 == 1);
+
+    // reads of STATUS around a core reset and an AXI reset
+    for (int offset = -2; offset <= 5; offset++)
+      flag_around_reset(offset);
+    flag_with_axi_reset(-2, 1'b0);
+    flag_with_axi_reset(0, 1'b0);
+    flag_with_axi_reset(0, 1'b1);
+    set_delay(4);
+
+    // limited updates in flight at a change to freeze and at an AXI reset
+    for (int offset = -1; offset <= 1; offset++) begin
+      freeze_in_flight(offset, 1'b0);
+      freeze_in_flight(offset, 1'b1);
+      set_delay(4);
+    end
+
+    // writes and other reads leave the flag alone
+    flag_kept_by_writes();
+
+    // an accumulator write at the edge of its limited update
+    for (int offset = -1; offset <= 1; offset++) begin
+      limit_collision(offset, 4'hF);
+      limit_collision(offset, 4'h1);
+    end
     stop_traffic();
     print_sample_latency();
   endtask
@@ -2246,6 +2870,7 @@ module tiznit_nlc_tb;
       "closed_loop": run_closed_loop();
       "single": run_single();
       "monitor": run_monitor();
+      "saturation": run_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
