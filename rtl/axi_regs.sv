@@ -44,12 +44,13 @@ module axi_regs #(
   output logic                   read_load,
   output logic                   read_monitor,
   input  logic [31:0]            holding,
+  input  logic [8:0]             limit_groups,
   input  logic [7:0]             monitor_posted,
   input  logic                   usable_next
 );
 
   localparam int GROUP_SIZE = (8 + UPDATE_LANES - 1) / UPDATE_LANES;
-  localparam logic [31:0] ID_VALUE = 32'h4E4C_0000 + 32'(UPDATE_LANES);
+  localparam logic [31:0] ID_VALUE = 32'h4E4C_1200 + 32'(UPDATE_LANES);
   localparam logic [7:0]  DELAY_LIMIT = 8'd252;
   localparam logic [4:0]  STEP_LIMIT = 5'd23;
 
@@ -342,6 +343,25 @@ module axi_regs #(
   assign read_load = core_access && !access_write;
   assign read_monitor = access_monitor;
 
+  // saturation flag, on clk
+  // the AXI side's state holds over both clk edges of an axi_clk cycle, so the
+  // read phase is taken at each clk edge to clear the flag at a1 alone
+  logic read_phase;
+  logic status_read;
+  logic saturated;
+
+  assign status_read = read_pending && read_phase && !access_core && !access_unmapped && access_address[2:0] == ADDRESS_STATUS;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_phase <= 1'b0;
+      saturated <= 1'b0;
+    end else begin
+      read_phase <= read_pending;
+      saturated <= |limit_groups || (saturated && !status_read);
+    end
+  end
+
   // responses at a1
   logic        access_error;
   logic        write_error;
@@ -350,7 +370,7 @@ module axi_regs #(
   logic [31:0] register_data;
 
   assign access_error = access_unmapped || (access_core && !access_done);
-  assign status = core_reset ? 32'd1 : {16'd0, monitor_posted, 6'd0, usable_next, 1'b0};
+  assign status = core_reset ? 32'd1 : {16'd0, monitor_posted, 5'd0, saturated, usable_next, 1'b0};
 
   always_comb begin
     case (access_address[2:0])

@@ -15,6 +15,7 @@ module coefficient_bank #(
   input  logic [31:0]                   access_data,
   input  logic [3:0]                    access_strobe,
   output logic [31:0]                   access_read_data,
+  output logic [8:0]                    limit_groups,
 
   output logic [575:0]                  coefficients
 );
@@ -26,6 +27,7 @@ module coefficient_bank #(
   // read, add and saturate, one adder per lane and term
   logic [31:0] selected [UPDATE_LANES][6];
   logic [31:0] updated [UPDATE_LANES][6];
+  logic [6*UPDATE_LANES-1:0] limited;
 
   always_comb begin
     for (int lane = 0; lane < UPDATE_LANES; lane++) begin
@@ -48,6 +50,8 @@ module coefficient_bank #(
       assign addend = {33{update_negative[lane]}} ^ 33'($signed(update_increment[192 * lane + 32 * term +: 32]));
       assign total = operand + addend + 33'(update_negative[lane]);
 
+      assign limited[6 * lane + term] = total[32] != total[31];
+
       always_comb begin
         if (total[32] != total[31]) begin
           updated[lane][term] = total[32] ? 32'h8000_0000 : 32'h7FFF_FFFF;
@@ -55,6 +59,32 @@ module coefficient_bank #(
           updated[lane][term] = total[31:0];
         end
       end
+    end
+  end
+
+  // limit conditions, in groups of adders that lie together in the bank
+  // An adder without a grant adds an increment of at most 2^30 to zero and
+  // never limits. The groups have no reset, since no grant is made in reset.
+  localparam int GROUPS = 9;
+  localparam logic [23:0] GROUP_ADDERS [GROUPS] = '{
+    24'h0001A0,
+    24'h000A04,
+    24'h000418,
+    24'h006002,
+    24'h038000,
+    24'h380000,
+    24'hC00000,
+    24'h001041,
+    24'h040000
+  };
+
+  logic [23:0] limited_all;
+
+  assign limited_all = 24'(limited);
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      limit_groups[group] <= |(limited_all & GROUP_ADDERS[group]);
     end
   end
 

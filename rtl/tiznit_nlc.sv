@@ -183,6 +183,7 @@ module tiznit_nlc #(
   logic [31:0] access_data;
   logic [3:0]  access_strobe;
   logic [31:0] accumulator_read_data;
+  logic [8:0]  limit_groups;
 
   coefficient_bank #(
     .UPDATE_LANES (UPDATE_LANES)
@@ -198,6 +199,7 @@ module tiznit_nlc #(
     .access_term       (access_term),
     .access_data       (access_data),
     .access_strobe     (access_strobe),
+    .limit_groups      (limit_groups),
     .access_read_data  (accumulator_read_data),
     .coefficients      (coefficients)
   );
@@ -283,6 +285,7 @@ module tiznit_nlc #(
     .read_load             (read_load),
     .read_monitor          (read_monitor),
     .holding               (holding),
+    .limit_groups          (limit_groups),
     .monitor_posted        (monitor_posted),
     .usable_next           (usable_next)
   );
