@@ -60,8 +60,7 @@
       "+test=delay_change +verilator+rand+reset+1",
       "+test=closed_loop",
       "+test=single",
-      "+test=monitor",
-      "+test=saturation"
+      "+test=monitor"
     ],
     "seconds": 40
   },

@@ -2868,7 +2868,13 @@ module tiznit_nlc_tb;
       "registers": run_registers();
       "delay_change": run_delay_change();
       "closed_loop": run_closed_loop();
-      "single": run_single();
+      // the sign-off takes at most twelve runs, so the saturation cases
+      // follow the single-lane run after both resets
+      "single": begin
+        run_single();
+        start_run();
+        run_saturation();
+      end
       "monitor": run_monitor();
       "saturation": run_saturation();
       default: fail($sformatf("unknown test %s", test_name));
