@@ -217,22 +217,22 @@ documents said. The fourth column gives the fix that the documents now carry.
      - medium
      - The flag is set long before, and the core's first edge in reset is ``a1`` of a read of STATUS. In cycle ``a1`` bit 0 is 1 but the flag, cleared only at that edge, is still 1, so the rule "bit 2 is the flag of cycle ``a1``" gave ``0x0000_0005`` where both documents said ``0x0000_0001``. The documents also disagreed on whether the flag is 0 at or after an edge in reset.
      - STATUS bit 2 reads 0 whenever bit 0 reads 1, and the flag is cleared at every edge in reset. Both documents say so in the same words.
-     - ``saturation``: a core reset whose first edge is ``a1`` of a read of STATUS with the flag set, and reads in reset and while leaving it
+     - ``single``, its saturation cases: a core reset whose first edge is ``a1`` of a read of STATUS with the flag set, and reads in reset and while leaving it
    * - W2
      - medium
      - An AXI reset at ``a1`` of a read of STATUS. The core clears the flag at ``a1`` from the AXI side's state before the edge, but ``rvalid`` never rises, so the limits are returned by no read, while the documents said that an AXI reset keeps the flag.
      - None in the logic: the core does not sample ``axi_rst_n``, which is timed like the bus and would need a cross-clock timing exception. The documents say that every read of STATUS accepted at ``a0`` clears the flag, also one whose response an AXI reset drops, and the collision table names the loss.
-     - ``saturation``: an AXI reset at ``a1`` of a read of STATUS, with the flag set, then a read that returns 0
+     - ``single``, its saturation cases: an AXI reset at ``a1`` of a read of STATUS, with the flag set, then a read that returns 0
    * - W3
      - low
      - An AXI reset while the response of a read of STATUS waits for ``rready``. The flag was cleared at ``a1`` and the response is dropped, so "every limit is returned by exactly one read" was false.
      - A limit is returned by at most one read, and the documents name the two ways of losing one (a core reset before the read, a dropped response).
-     - ``saturation``: an AXI reset while the response waits
+     - ``single``, its saturation cases: an AXI reset while the response waits
    * - W4
      - low
      - A write of freeze at ``a0`` while a limited update is in flight. The update decided at ``a0`` is written at ``a0 + 2`` and sets the flag, while the text said that the flag is not set in freeze. The same holds after an AXI reset.
      - Updates granted before a change to freeze, or before an AXI reset, are still written and can set the flag up to the third ``clk`` edge after ``a0`` or the reset edge.
-     - ``saturation``: a change to freeze with limited updates in flight, compared with the model in every cycle
+     - ``single``, its saturation cases: a change to freeze with limited updates in flight, compared with the model in every cycle
    * - W5
      - medium
      - Software of release 1.0 or 1.1 that tests whole words: ``ID == 0x4E4C_0004`` rejects release 1.2, and a wait for ``STATUS[7:0] == 2`` never ends while a loop limits.
@@ -242,7 +242,7 @@ documents said. The fourth column gives the fix that the documents now carry.
      - medium
      - The documents gave no count of spare cells and no timing for the flag. Combining 24 limit conditions from 2-input spare gates takes at least 23 of them, and a tree of five levels after the adders' carry-out does not fit in the cycle of the accumulator write.
      - The limit conditions are taken into nine group registers, each the OR of the adders beside one spare group, and the flag takes the OR of the groups one edge later (edge ``n + 4``). The read rule moves one edge with it. The record of the change gives the cells used and the slack.
-     - the sign-off run of release 1.2 (setup at SS); ``saturation`` for the timing of the flag
+     - the sign-off run of release 1.2 (setup at SS); the saturation cases of ``single`` for the timing of the flag
    * - W7
      - medium
      - The requirements keep the frozen design's RTL as it is and put an ECO's RTL change in a patch, while release 1.2 puts its own RTL in ``rtl/`` and rebuilds the earlier releases by patches.
@@ -252,7 +252,7 @@ documents said. The fourth column gives the fix that the documents now carry.
      - low
      - If a lane held its accumulator select after an update, an adder that limited once would keep its limit condition at every later edge and set the flag with no update.
      - The specification states that an adder adds to the OR of the accumulators that the registered grant selects, which is 0 in a cycle without an update, so no term beyond the limit conditions is needed.
-     - ``saturation``: lanes idle after limited updates, then reads of STATUS that return 0, compared with the model
+     - ``single``, its saturation cases: lanes idle after limited updates, then reads of STATUS that return 0, compared with the model
    * - W9
      - low
      - Two readers of STATUS, one polling the monitor toggles and one the flag. The first one's reads clear the flag, and the second one never sees it.

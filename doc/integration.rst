@@ -11,10 +11,12 @@ interface document.
 
 Release 1.1 adds the field ``invert_error`` of CONTROL and spare cells to
 release 1.0 as an engineering change on its routed layout, which keeps every
-cell, pin and clock tree of release 1.0 in place. The section
-`Release 1.1`_ gives what changed in each view and in the figures, and the
-section `Spare cells`_ the spares and the procedure of a change in metal
-alone. The other figures of this manual belong to release 1.0, the closed
+cell, pin and clock tree of release 1.0 in place. Release 1.2 adds the
+revision field of ID and the flag ``saturated`` of STATUS to release 1.1 in
+the metal layers alone, on those spare cells. The sections `Release 1.2`_ and
+`Release 1.1`_ give what changed in each view and in the figures, and the
+section `Spare cells`_ the spares, which of them release 1.2 used, and the
+procedure of a change in metal alone. The other figures of this manual belong to release 1.0, the closed
 design at commit ``d0949c6`` and one layout of it, run 34 of the table of
 runs. They come from three runs on that layout, and each table names its run:
 
@@ -116,6 +118,88 @@ Paths that touch the SRAMs rest on the SRAM's typical-only timing view, which
 the constraints derate twice as much as the cells (0.90 and 1.10), so their SS
 and FF figures are estimates. The kit has one set of RC rules for all
 corners, so the three SPEF files carry the same wires.
+
+Release 1.2
+===========
+
+Release 1.2 is made from release 1.1 by the change of ``metal/metal.mk`` on the
+spare cells (run record Release 1.2: change on the spare cells). ``make
+signoff`` builds release 1.0, the ECO of release 1.1, the change of release
+1.2 and its views in ``build/metal/views/``, with the same files and names as
+release 1.0's, signs them off with ``signoff/tiznit_nlc_1_2.toml`` and reads
+them back (``make metal-views-check``). ``make signoff RELEASE=1.1`` and
+``RELEASE=1.0`` build and sign off the earlier releases.
+
+For software, release 1.2 adds the revision field ``0x12`` in ID bits [15:8]
+and the flag ``saturated`` in STATUS bit 2, which every read of STATUS clears
+(interface, section Registers). Software must decode both registers field by
+field. Release 1.2 changes nothing else at the ports.
+
+.. list-table:: What changed in each view (read-back of release 1.2)
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Change from release 1.1
+   * - LEF
+     - none: outline, pins, layers and obstructions are those of release 1.1
+   * - pins
+     - none: the frozen check of the sign-off holds every pin's shape, edge
+       and order
+   * - GDS, base layers
+     - none: the frozen check holds every cell, tap and fill cell in its place
+       (``base_layers``)
+   * - GDS, masks
+     - shapes changed on V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7;
+       M1, V7, M8, V8 and M9 are unchanged, and the sign-off holds V7 to M9
+   * - Liberty, SS
+     - interface figures within 1.7 ps of release 1.1's: the smallest
+       clock-to-output of ``smp_valid`` is 273.2 ps (271.5), and the other
+       figures moved by 0.4 ps or less
+   * - Liberty, TT and FF
+     - the hold time of the east inputs grew by 3.3 ps at TT (95.4 ps on
+       ``err_valid[6]``, 92.1 before) and by 3.2 ps at FF (81.1 ps), since the
+       leaves of the east port registers gained the new flops. The other
+       figures moved by 0.2 ps or less
+   * - netlist
+     - no cell added, removed, resized or moved. 83 spare cells of release
+       1.1 are connected (11 flops and 72 gates), and the inputs of
+       ``s_axi_rdata[2]``, ``[9]`` and ``[12]`` changed
+   * - SPEF
+     - 405 nets routed again, of which 203 the change touched
+   * - scan chains
+     - chain 0 holds 611 flops, eleven more: the new registers are spare flops
+       that joined it beside the flops of their clock leaves. The 33 unused
+       spare flops are in no chain
+
+.. list-table:: Figures of release 1.2 (sign-off and project checks)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - setup slack at SS, hold slack at FF
+     - +30.2 ps, +7.8 ps
+     - +29.0 ps, +7.6 ps
+   * - placed cells besides fill and taps
+     - 36,663
+     - 36,663
+   * - flops, behind clock gates
+     - 5,595, 96.7%
+     - 5,584, 96.9%
+   * - idle and half-rate power of the cells
+     - 11.8% and 58.8% of full load
+     - 11.6% and 58.8%
+   * - leakage at SS, SRAMs estimated
+     - 4.646 mW (cells 0.321 mW)
+     - 4.642 mW (cells 0.320 mW)
+   * - worst clock slew, SS / TT / FF
+     - 55.0 / 51.2 / 51.5 ps
+     - 54.9 / 51.2 / 51.5 ps
+   * - global-route overflow, measured on a copy
+     - 6 tracks on 6 gcell edges
+     - 7 tracks on 7 gcell edges
 
 Release 1.1
 ===========
@@ -583,24 +667,270 @@ Metal-only change
 -----------------
 
 A change on the spares keeps every cell, tap and fill cell where it is and
-alters only wires and vias. It follows these steps:
+alters only wires and vias. Release 1.2 was made so (``metal/``), and the
+steps below are those that it needed:
 
-#. Take the cells from the group nearest the logic that changes, and from the
-   next group where one group does not have enough of a kind.
-#. Disconnect the inputs to be used from the group's tie nets, and clear
-   dont_touch on the cells and nets involved. Inputs that the change does
-   not use stay tied.
-#. Connect the inputs and outputs in metal.
-#. Connect a spare flop's ``CLK`` to the nearest leaf net of its clock, its
-   ``SE`` to ``scan_en``, and its ``SI`` and ``QN`` into the chain of that
-   clock beside a flop of the same leaf. That chain then holds one flop more,
-   and its output inverts once more (see `Scan chains`_).
-#. Route only the touched nets, with the base layers unchanged.
-#. Extract the parasitics again and time both modes at SS, TT and FF, the
+#. Synthesize the new RTL with the settings of release 1.0 and compare it
+   with the routed netlist register input by register input, by simulation
+   of both on the same patterns. Hold the accumulators next to their bounds
+   in many of the patterns, or rare functions such as the limit conditions are
+   not told apart.
+#. Find the nets that carry each input of the new logic. Synthesis splits a
+   function such as an adder's limit into parts (the limits at the upper and
+   at the lower bound), which the change must OR again. Pair parts by their
+   place in the layout, not by patterns alone.
+#. Take the cells from the group nearest the logic, and from the next group
+   where one group does not have enough of a kind. Put the latest input
+   through the fewest cells.
+#. Clear dont_touch on the spare cells and on their tie nets for the edit,
+   disconnect the inputs to be used from the tie nets, and connect them.
+   Inputs that the change does not use stay tied; an AND is an AO21 or AO22
+   with its other inputs on the group's TIELO net.
+#. Of the nets that carry one function, tap the least critical: the highest
+   setup slack less the delay that the tap adds to its driver, a branch of a
+   buffered tree rather than the input of a critical sink.
+#. Clock a spare flop from the nearest leaf of its clock that clocks flops
+   directly. A leaf that feeds clock gates arrives about 90 ps before the
+   flops' clocks. Leave alone a leaf whose flops launch or capture paths near
+   the worst of the block, since the new sink makes its edge later, and give
+   no leaf more than two new sinks.
+#. Connect ``SE`` to the ``scan_en`` net of the flop beside it, and ``SI`` and
+   ``QN`` into the chain at the nearest link whose scan input comes straight
+   from a flop on the same leaf. That chain then holds one flop more, and its
+   output inverts once more (see `Scan chains`_).
+#. Route only the touched nets, globally on the lowest layers. The router
+   routes a touched net as a whole and moves some neighbours, so a net that
+   only gains a pin changes on every layer that it uses.
+#. Extract the parasitics again, and time both modes at SS, TT and FF, the
    clock slew of each leaf net that gained a pin included.
 #. Run the whole sign-off again with a ``[frozen]`` table whose start is the
-   routed database of release 1.1 and whose ``keep`` list holds
-   ``base_layers``.
+   routed database of the release before and whose ``keep`` list holds
+   ``base_layers``. Keep the spare cells' names: a renamed cell counts as
+   removed and added, and the equivalence checks find the registers that the
+   spare flops hold by their function.
+
+Use by release 1.2
+------------------
+
+Release 1.2 used 83 spare cells, 11 flops and 72 gates, in 19 groups, and
+left 357. The table below is written by ``metal/spare_table.py`` into
+``build/metal/pnr/reports/spare_table.rst`` and copied here from the run of
+release 1.2. Tie cells are not listed, since every group keeps both.
+
+.. list-table:: Spare groups after release 1.2
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Group
+     - x, y um
+     - Used by release 1.2
+     - Left
+   * - axi_0
+     - 16.2, 124.5
+     - nand2, nor2, flop
+     - inv, buf, xor2, mux2, ao21
+   * - axi_1
+     - 45.3, 124.2
+     - inv, nand2, nor2, ao21
+     - buf, xor2, mux2, flop
+   * - axi_2
+     - 74.2, 124.6
+     - inv, nor2, mux2
+     - buf, nand2, xor2, ao21, flop
+   * - delay_line_0
+     - 41.1, 44.0
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - delay_line_1
+     - 41.2, 80.0
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - engine_0
+     - 61.8, 7.9
+     - inv, nand2, nor2, xor2, mux2, ao21, flop
+     - buf
+   * - engine_1
+     - 77.7, 8.6
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - engine_2
+     - 61.5, 21.7
+     - inv, nand2, nor2, xor2, mux2, ao21, flop
+     - buf
+   * - engine_3
+     - 77.7, 21.5
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - engine_4
+     - 61.6, 34.4
+     - inv, nand2, nor2, xor2, mux2, ao21, flop
+     - buf
+   * - engine_5
+     - 77.5, 34.6
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - engine_6
+     - 61.6, 47.5
+     - inv, nand2, nor2, xor2, mux2, ao21, flop
+     - buf
+   * - engine_7
+     - 77.7, 47.7
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - engine_8
+     - 61.9, 60.4
+     - inv, nand2, nor2, xor2, mux2, ao21, flop
+     - buf
+   * - engine_9
+     - 77.8, 60.6
+     - nand2
+     - inv, buf, nor2, xor2, mux2, ao21, flop
+   * - engine_10
+     - 61.6, 73.4
+     - inv, nand2, nor2, xor2, mux2, ao21, flop
+     - buf
+   * - engine_11
+     - 78.1, 73.4
+     - nand2, nor2
+     - inv, buf, xor2, mux2, ao21, flop
+   * - engine_12
+     - 62.0, 86.4
+     - inv, nand2, nor2, xor2, flop
+     - buf, mux2, ao21
+   * - engine_13
+     - 77.5, 86.8
+     - inv, nand2, nor2, mux2, flop
+     - buf, xor2, ao21
+   * - engine_14
+     - 61.6, 99.3
+     - inv, nand2, nor2, xor2, mux2, ao21, flop
+     - buf
+   * - engine_15
+     - 77.7, 99.4
+     - inv, nand2, nor2
+     - buf, xor2, mux2, ao21, flop
+   * - engine_16
+     - 61.5, 112.6
+     - nand2, flop
+     - inv, buf, nor2, xor2, mux2, ao21
+   * - engine_17
+     - 77.8, 112.3
+     - inv, nand2, nor2
+     - buf, xor2, mux2, ao21, flop
+   * - lane0_0
+     - 8.2, 9.2
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - lane0_1
+     - 21.4, 9.3
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - lane1_0
+     - 8.1, 24.1
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - lane1_1
+     - 21.3, 23.8
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - lane2_0
+     - 8.3, 38.4
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - lane2_1
+     - 21.2, 38.5
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - lane3_0
+     - 8.6, 53.1
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - lane3_1
+     - 21.1, 53.4
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - lane4_0
+     - 8.3, 67.9
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - lane4_1
+     - 21.2, 67.7
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - lane5_0
+     - 8.5, 82.4
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - lane5_1
+     - 21.5, 82.4
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - lane6_0
+     - 8.4, 96.9
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - lane6_1
+     - 21.5, 97.1
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - lane7_0
+     - 8.2, 111.4
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - lane7_1
+     - 21.2, 111.7
+     - nor2
+     - inv, buf, nand2, xor2, mux2, ao21, flop
+   * - open_0
+     - 39.8, 8.1
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - open_1
+     - 40.0, 100.5
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - open_2
+     - 37.0, 62.1
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+   * - open_3
+     - 45.3, 122.3
+     - inv, nand2
+     - buf, nor2, xor2, mux2, ao21, flop
+   * - open_4
+     - 42.9, 24.3
+     - none
+     - inv, buf, nand2, nor2, xor2, mux2, ao21, flop
+
+83 of 352 logic cells and flops used, in 19 of 44 groups.
+
+The change found every kind that it needed, but not always in the group
+nearest the logic (run record Release 1.2: change on the spare cells). The
+three groups of the AXI strip have one NOR2 and one inverter each, and the
+clear and the read data took a NOR2 18 um away and two inverters 12 um away.
+Every group of the bank's west column used its only inverter. No leaf of the
+``clk`` tree that clocks flops lies in the bank, so the clocks of the group
+registers run 12 to 27 um.
+
+Plan for the next base-layer release
+------------------------------------
+
+The next release that changes the base layers should change the spare plan
+as follows:
+
+* Give every group two inverters, and the groups of the AXI strip, which hold
+  the register decode and read data, two NOR2 cells each, with twice as many
+  groups along the strip.
+* Put a spare clock buffer of each clock beside every group of the bank, its
+  input on a leaf that clocks flops and its output open, so that a spare
+  flop's clock is a short wire at the tree's arrival.
+* Make the revision field of ID, bits [15:8], of eight tie pairs: each bit of
+  the read data's ID input is a short wire to a TIEHI and a TIELO cell side by
+  side in the AXI strip, joined to one of them by a single via, so that a
+  later release sets a bit by moving one via on one mask.
+* Route the spare groups' tie nets and pins on M1 and M2 only, and reserve
+  tracks of M2 to M4 over the groups, so that a change can connect them
+  without the upper masks.
 
 Outline and pins
 ================

@@ -2,6 +2,79 @@
 Release note
 ============
 
+Release 1.2
+===========
+
+Release 1.2 adds two fields for software to release 1.1: a revision field in
+ID bits [15:8], which reads ``0x12`` (release 1.2) where the earlier releases
+read 0, and the sticky flag ``saturated`` in STATUS bit 2, which tells that an
+update has limited an accumulator at either bound since the last read of
+STATUS, as a loop that runs away does. It was made in the metal layers alone,
+on the spare cells of release 1.1: no cell was added, removed, moved or
+resized. The README names the commit of the release and its sign-off run.
+
+Change
+------
+
+From this release on, ``rtl/``, ``model/``, ``tb/`` and the documents hold the
+newest release, and ``releases/1.1.patch`` and ``releases/1.0.patch`` rebuild
+the sources of the earlier releases on copies (``make sources-1.1``,
+``sources-1.0``). ``make signoff`` builds release 1.0, the ECO of release 1.1
+and the change of release 1.2 on it, in that order, from the committed files.
+The change was reviewed before its RTL was written (design review, section
+Saturation flag and revision field), which moved the setting of the flag one
+edge after the limited write: the limit conditions of the 24 saturating adders
+are taken into nine group registers beside the spare groups of the bank, and
+the flag takes their OR one edge later. Both latencies stay as they were.
+
+``metal/metal.mk`` synthesizes the 1.2 RTL with the settings of release 1.0,
+finds the nets of the 1.1 layout that carry each new input, maps the new logic
+onto 83 spare cells (11 flops, 72 gates in 19 groups), connects the spare flops
+to leaves of the ``clk`` tree and into scan chain 0, and routes the 203 touched
+nets (run record Release 1.2: change on the spare cells). The configuration
+``signoff/tiznit_nlc_1_2.toml`` holds the locked limits, a frozen table
+against release 1.1 that keeps the base layers, ports, pins, pin order, outline
+and clock tree (the eleven used spare flops excepted) and the masks V7 to M9,
+and, as goals, release 1.1's worst setup and hold slacks.
+
+Spare cells
+-----------
+
+Release 1.2 used 83 of the 440 spare cells and left 357. Seven groups of the
+bank's west column are left with their buffer and tie cells alone, and 33
+spare flops remain. The integration notes list the groups that it used and
+what the next release that changes the base layers should add to the spare
+plan.
+
+Views
+-----
+
+``make signoff`` builds the views of release 1.2 into ``build/metal/views/``,
+with the same files and names as release 1.0's, and reads them back. The LEF,
+the pins and the base layers are those of release 1.1. The integration notes
+give what changed in the masks, the Liberty views and the netlist.
+
+Known limitations
+-----------------
+
+- The change altered shapes on twelve masks, V1 to M7, because the router
+  routes every net that gains a pin as a whole and moves some of its
+  neighbours. Keeping the masks above M4 would need the untouched nets held
+  as fixed shapes, which the flow does not do.
+- Every read of STATUS clears ``saturated``, so two readers of STATUS must
+  share bit 2. An AXI reset at ``a1`` of a read of STATUS, or while its
+  response waits, loses the limits that the read cleared.
+- Software that compares ID or STATUS as whole words must change for this
+  release (interface, section Registers).
+- The testbench race of ``invert_error`` with a STEP write is a stream of
+  updates across two writes eight edges apart, since the slave takes one
+  access at a time.
+- The items of release 1.1 below stand, but for the testbench gaps that it
+  listed, which this release closed (the inverted loop at half rate, WINDOW 15,
+  valids raised again before the handshake or with an AXI reset, the polarity
+  racing STEP writes and a core reset, and the AXI reset with updates in
+  flight checked against values of the bench's own).
+
 Release 1.1
 ===========
 
@@ -18,10 +91,10 @@ release and its sign-off run.
 Change
 ------
 
-The RTL, the model and the testbench of release 1.1 are the patches
-``eco/rtl.patch`` and ``eco/bench.patch``, which ``make`` applies to a copy of
-the sources of release 1.0 in ``build/eco/src/``, so that release 1.0 still
-builds from its own sources. The polarity is taken with each grant and
+The RTL, the model and the testbench of release 1.1 were written as patches
+on the sources of release 1.0. Since release 1.2 they are built from the newest
+sources by ``releases/1.1.patch`` in ``build/eco/src/``, and those of release
+1.0 from them by ``releases/1.0.patch`` in ``build/base/src/``. The polarity is taken with each grant and
 inverts the granted error's sign as the increment is formed, and both
 latencies stay as they were (6 cycles for a sample, 4 for an update). The
 change was reviewed before its RTL was written (design review, section Error
@@ -71,7 +144,8 @@ Known limitations
 - The leakage of the SRAMs at SS is an estimate, their typical figure scaled
   by the cells' ratio of SS to TT.
 - The global-route overflow of release 1.0 was not measured again, since the
-  ECO routes only the nets that it touches.
+  ECO routes only the nets that it touches. Release 1.2 measured it on a copy
+  of each layout: 7 tracks on 7 gcell edges for release 1.1.
 
 Release 1.0
 ===========

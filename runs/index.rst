@@ -49,6 +49,9 @@ stage at which they exist; a dash means not reached.
 38  ECO, inversion after the grant               sign-off    +24.1    0         +7.6    \-       0     5,450       not run     Release 1.1: polarity ECO
 39  ECO with the guard of the worst paths        sign-off    +29.0    0         +7.6    \-       0     5,450       11.6/58.8   Release 1.1: polarity ECO
 40  release 1.1 (90de393), clean checkout        sign-off    +29.0    0         +7.6    \-       0     5,450       11.6/58.8   Release 1.1
+41  1.2 on spares, limit halves by patterns      sign-off    +28.7    0         +8.1    \-       \-    5,450       \-          Release 1.2: change on the spare cells
+42  1.2, halves by place, leaves by slack        sign-off    +30.3    0         +7.9    \-       \-    5,450       \-          Release 1.2: change on the spare cells
+43  1.2, accumulators at bounds in comparison    sign-off    +30.2    0         +7.8    6 (copy) 0     5,450       11.8/58.8   Release 1.2: change on the spare cells
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it
@@ -61,4 +64,8 @@ power at idle and at half rate in percent of full load, from the power check
 of ``make checks`` on the routed design, where it was run. The ECO runs 36
 to 39 route only the nets that they touch, so they give no global-route
 overflow; runs 36 and 37 give the flow's slacks, runs 38 and 39 the
-sign-off's.
+sign-off's. The changes of release 1.2 (runs 41 to 43) route only the nets
+that they touch as well, and give the sign-off's slacks; their overflow was
+measured by a global route of a copy of the final layout (``flow/overflow.tcl``),
+in gcell edges. Run 41 failed the equivalence checks and the setup goal, run
+42 the equivalence checks (record Release 1.2: change on the spare cells).

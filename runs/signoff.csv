@@ -35,3 +35,21 @@ tiznit_nlc-1.1,setup_slack_ns,0.02903
 tiznit_nlc-1.1,synth_cells,32690
 tiznit_nlc-1.1,timed_endpoints,23388
 tiznit_nlc-1.1,wire_length_um,282116
+tiznit_nlc-1.2,bench_sample_latency_cycles,6
+tiznit_nlc-1.2,bench_samples_per_cycle,8
+tiznit_nlc-1.2,bench_update_latency_cycles,4
+tiznit_nlc-1.2,bench_updates_per_cycle,4
+tiznit_nlc-1.2,cell_area_um2,5450.35
+tiznit_nlc-1.2,core_area_um2,10714.2
+tiznit_nlc-1.2,die_area_um2,11641
+tiznit_nlc-1.2,excepted_endpoints,4
+tiznit_nlc-1.2,exceptions,6
+tiznit_nlc-1.2,hold_slack_ns,0.007831
+tiznit_nlc-1.2,max_delays_ns,0.941176
+tiznit_nlc-1.2,period_ns,0.941176
+tiznit_nlc-1.2,power_mw,54.0465
+tiznit_nlc-1.2,sample_latency_spread,0
+tiznit_nlc-1.2,setup_slack_ns,0.030216
+tiznit_nlc-1.2,synth_cells,32692
+tiznit_nlc-1.2,timed_endpoints,23432
+tiznit_nlc-1.2,wire_length_um,284097
