@@ -437,7 +437,7 @@ puts $record "inputs rewired: [llength $rewired]"
 foreach pin $rewired {
   puts $record "  $pin"
 }
-puts $record "tapped nets (cell, net, setup slack ns, distance um, nets of that function):"
+puts $record "tapped nets (cell, net, setup slack in ps less the tap's cost, distance um, nets of that function):"
 foreach tap $taps {
   lassign $tap cell net slack reach count
   puts $record [format "  %-28s %-40s %8.4f %7.2f %4d" $cell $net $slack $reach $count]
