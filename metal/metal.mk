@@ -112,3 +112,23 @@ metal-views-check: $(METAL_VIEWS)/stamp
 metal-checks: metal-finish
 	$(MAKE) --no-print-directory checks PNR_DIR=$(METAL_PNR) CHECKS_DIR=$(METAL_CHECKS) DESIGN=$(METAL_DESIGN) \
 	  SPARE_FLOPS="$$(tr "\n" " " < $(METAL_PNR)/reports/unused_spare_flops.txt)"
+
+# the testbench of release 1.2 must fail on each broken copy of its RTL that
+# tests/cases/make_bad_rtl.py makes
+METAL_BAD_RTL = $(METAL_CHECKS)/bad_rtl
+METAL_BAD_CASES = flag_cleared_early flag_clear_wins flag_read_in_reset group_missing_adder revision_swapped
+
+.PHONY: metal-bench-selftest
+metal-bench-selftest: $(CELL_MODELS)
+	rm -rf $(METAL_BAD_RTL)
+	$(PYTHON) tests/cases/make_bad_rtl.py --source rtl --out $(METAL_BAD_RTL) $(METAL_BAD_CASES)
+	for case in $(METAL_BAD_CASES); do \
+	  $(PYTHON) -c "import json; d = json.load(open('$(METAL_DESIGN)')); \
+	    d['files'] = [f.replace('rtl/', '$(METAL_BAD_RTL)/$$case/') for f in d['files']]; \
+	    json.dump(d, open('$(METAL_BAD_RTL)/$$case.json', 'w'))" && \
+	  if scripts/bench.sh $(CELL_MODELS) $(METAL_BAD_RTL)/$$case.bench $(METAL_BAD_RTL)/$$case.json \
+	      > $(METAL_BAD_RTL)/$$case.log 2>&1; then \
+	    echo "the testbench passed the broken RTL $$case"; exit 1; fi; \
+	  echo "$$case: $$(grep -c '^FAIL' $(METAL_BAD_RTL)/$$case.log) runs fail"; \
+	done
+	echo "the testbench failed on every broken RTL as it should"

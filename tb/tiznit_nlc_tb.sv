@@ -2813,14 +2813,15 @@ module tiznit_nlc_tb;
     wait_cycles(bench_delay + 16);
     write_register(ADDR_STEP_ACQUIRE, STEP_ACQUIRE_RESET);
 
-    // one limited update at each edge around a1, on every lane, term and bound
+    // one limited update at each edge around a1, on every adder (lane and
+    // term) and bound, each limit alone
     code_mode = CODE_FIXED;
     for (int i = 0; i < 8; i++) begin
       fixed_s1[i] = 5'sd3;
       fixed_s2[i] = 7'sd20;
     end
-    for (k = 0; k < 12; k++)
-      flag_at_read(k % 6 - 4, (3 * k) % 8, (5 * k) % 6, (k + k / 6) % 2 == 1);
+    for (k = 0; k < 24; k++)
+      flag_at_read((5 * k) % 6 - 4, k / 6 + 4 * ((k / 3) % 2), k % 6, (k / 2) % 2 == 1);
 
     // reads of STATUS around a core reset and an AXI reset
     for (int offset = -2; offset <= 5; offset++)

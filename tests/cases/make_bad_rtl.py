@@ -45,6 +45,21 @@ CASES = {
                       ("update_lane.sv",
                        "increment_negative <= grant_negative ^ grant_invert;",
                        "increment_negative <= grant_negative;")],
+    "flag_cleared_early": [("axi_regs.sv",
+                            "assign status_read = read_pending && read_phase && ",
+                            "assign status_read = read_pending && ")],
+    "flag_clear_wins": [("axi_regs.sv",
+                         "saturated <= |limit_groups || (saturated && !status_read);",
+                         "saturated <= (|limit_groups || saturated) && !status_read;")],
+    "flag_read_in_reset": [("axi_regs.sv",
+                            "assign status = core_reset ? 32'd1 : ",
+                            "assign status = core_reset ? {29'd0, saturated, 2'b01} : ")],
+    "group_missing_adder": [("coefficient_bank.sv",
+                             "24'h0001A0",
+                             "24'h0000A0")],
+    "revision_swapped": [("axi_regs.sv",
+                          "32'h4E4C_1200",
+                          "32'h4E4C_2100")],
 }
 
 

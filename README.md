@@ -130,6 +130,7 @@ platform folder (`$FLOW_HOME/platforms/asap7`).
 | `make eco-views`, `make eco-views-check`, `make eco-checks` | the views of release 1.1 in `build/eco/views/`, their read-back, and the project's own checks on the patched layout |
 | `make eco-bench`, `make eco-equiv` | the 1.1 testbench in the four-state simulator, and the equivalence of the 1.1 synthesis with its RTL |
 | `make eco-bench-selftest`, `make eco-spares-selftest` | show that the 1.1 testbench fails on broken copies of its RTL, and that the report of the spare cells refuses misplaced spares |
+| `make metal-bench-selftest` | shows that the 1.2 testbench fails on broken copies of its RTL: the flag cleared at the first edge after `a0`, clear winning over set, bit 2 read in core reset, an adder left out of a group, and a wrong revision field |
 | `make metal-layout` | the synthesis of release 1.2 and its change on the spare cells of release 1.1 into `build/metal/pnr/`, with the pictures of the spares, the table of spares used, the changed layers and the global-route overflow on a copy |
 | `make metal-views`, `make metal-views-check`, `make metal-checks` | the views of release 1.2 in `build/metal/views/`, their read-back, and the project's own checks on the changed layout |
 | `make metal-bench`, `make metal-equiv` | the 1.2 testbench in the four-state simulator, and the equivalence of the 1.2 synthesis with its RTL |
