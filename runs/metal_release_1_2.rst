@@ -195,10 +195,24 @@ from 2.71 to 2.75 mW, 0.2 points of full load. The leaves of the east port
 registers that gained the new flops come about 3 ps later, which the timing
 models show as 3.3 ps more hold time at the east inputs at TT and FF.
 
-The worst setup path of release 1.1, into ``g_sub_adc[6].g_term[1].value[23]``,
-is the same in release 1.2; the first mapping lost 0.3 ps on it through the
-clock tree's leaves and missed the goal (+28.7 ps against +29.0), and the
-choice of leaves above gave it back.
+The worst setup path is that of release 1.1, from
+``g_update[2].u_lane.increment_valid`` into
+``g_sub_adc[6].g_term[1].value[23]``, and its slack rose from +29.0 to +30.2
+ps because the capture clock of that accumulator term arrives 1.3 ps later
+(1.1298 to 1.1311 ns at SS, through ``clkbuf_leaf_6_clk``, the term's clock
+gate and its buffer), where new wires run beside the gated clock net; the data
+path is 0.2 ps slower. The worst hold path at FF moved from
+``u_input_stage.g_position[7].s2_code[2]`` (+7.6 ps, now +8.7) to
+``u_delay_line.word_valid[0]`` (+7.8 ps), which ``clknet_leaf_38_clk``
+captures: that leaf gained the clock of group register 4 over 22 um, so its
+edge comes later.
+
+On that path the first mapping lost 0.3 ps through the clock tree's leaves
+and missed the goal (+28.7 ps against +29.0), and the choice of leaves above
+gave it back. The leakage of the cells rose by 0.3 uW at SS (0.3202 to
+0.3205 mW), since the used spares' inputs no longer sit at their tie levels
+of least leakage, and the SRAMs' estimate, which scales their typical figure
+by the cells' ratio of SS to TT, by 4.1 uW with it.
 
 The global-route overflow was measured by ``flow/overflow.tcl``, which routes
 every net of a copy of the database globally from scratch with the route
