@@ -52,6 +52,7 @@ stage at which they exist; a dash means not reached.
 41  1.2 on spares, limit halves by patterns      sign-off    +28.7    0         +8.1    \-       \-    5,450       \-          Release 1.2: change on the spare cells
 42  1.2, halves by place, leaves by slack        sign-off    +30.3    0         +7.9    \-       \-    5,450       \-          Release 1.2: change on the spare cells
 43  1.2, accumulators at bounds in comparison    sign-off    +30.2    0         +7.8    6 (copy) 0     5,450       11.8/58.8   Release 1.2: change on the spare cells
+44  release 1.2 (fbfd7f7), clean checkout        sign-off    +30.2    0         +7.8    6 (copy) 0     5,450       11.8/58.8   Release 1.2
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it

@@ -23,15 +23,17 @@ apart.
 
 ## Releases
 
-Release 1.2 adds a revision field to ID (bits
+Release 1.2 is commit `fbfd7f7`. It adds a revision field to ID (bits
 [15:8] read `0x12`) and the sticky flag `saturated` to STATUS (bit 2), which
 tells software that an update has limited an accumulator since the last read
 of STATUS, as a loop that runs away does. It was made in the metal layers
 alone, on the spare cells of release 1.1: no cell was added, removed, moved
 or resized, 83 spare cells were connected and 405 nets routed again (run
 record Release 1.2: change on the spare cells, runs 41 to 43 of the
-[table of runs](runs/index.rst)). Its whole sign-off run gives SIGNOFF PASS
-(29 checks, both modes at SS, TT and FF).
+[table of runs](runs/index.rst)). A clean rebuild of the release commit gave
+SIGNOFF PASS for release 1.2 (30 checks, both modes at SS, TT and FF), with
+its release run, and again for releases 1.1 and 1.0 with their recorded
+figures (run 44, record Release 1.2).
 
 From release 1.2 on, `rtl/`, `model/`, `tb/` and the documents hold the
 newest release. `releases/1.1.patch` and `releases/1.0.patch` rebuild the
@@ -54,8 +56,7 @@ chip's integrator how to use the views and what changed in them.
 ## Status
 
 All three releases pass every check of the whole sign-off run, and the
-project's own checks pass on each (releases 1.1 and 1.0 as recorded at their
-release commits). One item is open and listed in
+project's own checks pass on each. One item is open and listed in
 `signoff/pending`: global routing of release 1.0 ends 7 gcell edges one track
 over the derated capacity, all in the column of gcells that the east edge of
 the SRAM group cuts, while detailed routing is clean there. Three attempts
