@@ -1,5 +1,7 @@
 SYNTH = gatesyn
 PNR = laypnr
+# procedures of the place-and-route tool that the layout scripts call
+export ROUTE_HOOKS = $(CURDIR)/tools/route_hooks.tcl
 SIM = poppy
 EQUIV = eqcheck
 
