@@ -36,6 +36,7 @@ include releases/releases.mk
 -include scripts/checks.mk
 -include eco/eco.mk
 -include metal/metal.mk
+-include metal/masks.mk
 
 # Stamps hold a hash of their inputs' content and settings, and are only
 # rewritten when it changes, so a stage redoes for a new content and never
@@ -56,7 +57,7 @@ help:
 	@echo "  ci           the checks of every landing (scripts/ci.sh)"
 	@echo "  bench        every testbench run in the four-state simulator"
 	@echo "  signoff      the layouts to GDS, the whole sign-off run and the project's own checks of"
-	@echo "               release 1.2 (the change on the spare cells of 1.1), or RELEASE=1.1 or 1.0"
+	@echo "               release 1.2.1 (the change of 1.2 on V1 to M4 alone), or RELEASE=1.2, 1.1 or 1.0"
 	@echo "variables:"
 	@echo "  sources-1.0  sources of release 1.0 (and sources-1.1), from rtl/, model/, tb/ and sim/"
 	@echo "               and the patches of releases/"
@@ -108,11 +109,12 @@ ci:
 
 # sign-off: every stage to GDS and the hand-off views, the sign-off command,
 # then the own checks, which run even where the command fails so that every
-# verdict is recorded. Release 1.2, the default, is the change in metal on the
-# routed database of release 1.1, which is the ECO on that of release 1.0
+# verdict is recorded. Release 1.2.1, the default, is the change of release 1.2
+# made again on V1 to M4 alone, on the routed database of release 1.1, which
+# is the ECO on that of release 1.0
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-RELEASE ?= 1.2
+RELEASE ?= 1.2.1
 
 ifeq ($(RELEASE),1.0)
 signoff: layout views
@@ -135,7 +137,14 @@ signoff: metal-layout metal-views
 	$(MAKE) metal-checks || status=1; \
 	$(MAKE) metal-views-check || status=1; \
 	exit $$status
+else ifeq ($(RELEASE),1.2.1)
+signoff: mask-layout mask-views
+	status=0; \
+	signoff run signoff/tiznit_nlc_1_2_1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) mask-checks || status=1; \
+	$(MAKE) mask-views-check || status=1; \
+	exit $$status
 else
 signoff:
-	@echo "RELEASE must be 1.0, 1.1 or 1.2"; exit 1
+	@echo "RELEASE must be 1.0, 1.1, 1.2 or 1.2.1"; exit 1
 endif

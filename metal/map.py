@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import itertools
+import math
 import random
 import re
 import sys
@@ -19,6 +20,11 @@ parser.add_argument("--arrivals", required=True, help="arrivals at the slow corn
 parser.add_argument("--macros", nargs="*", default=[])
 parser.add_argument("--commands", required=True, help="commands for the patch stage")
 parser.add_argument("--report", required=True)
+parser.add_argument("--avoid", nargs="*", default=[], help="spare cells that the change may not take")
+parser.add_argument("--repeat-um", type=float, default=0.0,
+                    help="longest run of a group register's output before a spare buffer repeats it; 0 for none")
+parser.add_argument("--join-pairs", nargs="*", default=[],
+                    help="AO22 cells whose tied pins A2 and B2 join A1 and B1 instead, so that no tie lies beside them")
 args = parser.parse_args()
 
 SPARE = re.compile(r"^spare_(\w+?)_(flop|xor2|mux2|ao21|nand2|nor2|buf|inv|tiehi|tielo)$")
@@ -121,7 +127,7 @@ for group, cells in spares.items():
     for kind, cell in cells.items():
         if cell not in places:
             raise NetlistError(f"spare cell {cell} has no place in {args.def_file}")
-used = set()
+used = set(args.avoid)
 
 
 # a flop takes its data from within this reach where it can, and a wire of the
@@ -362,6 +368,11 @@ def gate(kind, connections, name, function, near, polarity="+", inputs=()):
     commands.append(f"metal_net {net}")
     for pin, source in connections:
         commands.append(f"metal_connect {cell} {pin} {source}")
+    if kind == "mux2" and cell in args.join_pairs:
+        pins = [pin for pin, _ in connections]
+        for first, second in (("A1", "A2"), ("B1", "B2")):
+            if first in pins and second not in pins:
+                commands.append(f"metal_join {cell} {second} {first}")
     commands.append(f"metal_connect {cell} Y {net}")
     mapping.append((name, cell, kind, connections))
     arrival = 0.0
@@ -652,6 +663,28 @@ for group in sorted(group_signals, key=lambda group: -max(latest(signal) for sig
     flops[group_registers[group]] = (flop, total.source("+"))
     group_places[group] = near
 
+def repeated(signal, start, end):
+    """A signal carried from start to end through spare buffers spaced along
+    the way, so that no run is longer than the repeat distance."""
+    if not args.repeat_um:
+        return signal
+    reach = abs(end[0] - start[0]) + abs(end[1] - start[1])
+    count = math.ceil(reach / args.repeat_um) - 1
+    for step in range(1, count + 1):
+        point = (start[0] + (end[0] - start[0]) * step / (count + 1), start[1] + (end[1] - start[1]) * step / (count + 1))
+        cell = take("buf", point)
+        net = f"{signal.net}_{step}"
+        commands.append(f"metal_net {net}")
+        commands.append(f"metal_connect {cell} A {signal.net}")
+        commands.append(f"metal_connect {cell} Y {net}")
+        mapping.append((net[len("metal_"):], cell, "buf", [("A", signal.net)]))
+        reach = sum(abs(a - b) for a, b in zip(new_nets[signal.net], places[cell]))
+        new_nets[net] = places[cell]
+        signal = Signal(signal.value, signal.name, net=net, polarity=signal.polarity,
+                        arrival=signal.at + WIRE_PS_PER_UM * reach + GATE_PS["buf"])
+    return signal
+
+
 # flag, one edge after the groups
 group_states = []
 for group in sorted(group_registers):
@@ -667,6 +700,7 @@ rdata_place = places[RDATA.format(2)]
 flag_near = middle([middle(list(group_places.values())), rdata_place])
 flag_flop = take_flop(flag_near)
 flag_near = places[flag_flop]
+group_states = [repeated(signal, signal.place(), flag_near) for signal in group_states]
 flag = MASK ^ new_simulation.value(new.net(FLAG, "QN"))
 commands.append("metal_net metal_flag_n")
 commands.append(f"metal_connect {flag_flop} QN metal_flag_n")

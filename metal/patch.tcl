@@ -65,8 +65,10 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
+set hold [expr {[info exists ::env(METAL_HOLD)] && $::env(METAL_HOLD)}]
 set touched [dict create]
 set lost [dict create]
+set gained [dict create]
 set used [dict create]
 set taps {}
 
@@ -100,12 +102,13 @@ proc connect {inst pin net} {
   set old [$iterm getNet]
   touch $old
   if {$old ne "NULL"} {
-    dict set ::lost [$old getName] 1
+    dict lappend ::lost [$old getName] "[$inst getName] $pin"
   }
   with_hold_lifted [list $inst $old $net] {
     $iterm disconnect
     $iterm connect $net
   }
+  dict lappend ::gained [$net getName] "[$inst getName] $pin"
   touch $net
   if {[string match spare_* [$inst getName]]} {
     dict set ::used [$inst getName] 1
@@ -190,6 +193,16 @@ proc metal_connect {name pin names} {
   connect $inst $pin [choose_net $names $inst]
 }
 
+# a pin that takes the net of another pin of the same cell
+proc metal_join {name pin other} {
+  set inst [find_inst $name]
+  set net [[$inst findITerm $other] getNet]
+  if {$net eq "NULL"} {
+    error "$name/$other has no net to join"
+  }
+  connect $inst $pin $net
+}
+
 set registers {}
 
 proc metal_register {name register} {
@@ -230,7 +243,13 @@ proc flop_leaf {net} {
 # capture, so a leaf near the worst of either is left alone, and a leaf takes
 # few new sinks
 set leaf_setup_floor 35
+set link_cost 1.5
 set leaf_hold_floor 12
+# a clock branch on the lowest layers delays its leaf more, and the timer
+# of this stage reads hold about 6 ps above the sign-off's
+if {$hold} {
+  set leaf_hold_floor 15
+}
 set leaf_reach [expr {30 * $dbu}]
 set leaf_sinks_most 2
 set leaf_sinks [dict create]
@@ -247,9 +266,14 @@ proc leaf_slacks {net} {
     if {[llength $paths] > 0} {
       set setup [expr {min($setup, [get_property [lindex $paths 0] slack])}]
     }
-    set paths [find_timing_paths -to $cell -path_delay min -group_path_count 1]
-    if {[llength $paths] > 0} {
-      set hold [expr {min($hold, [get_property [lindex $paths 0] slack])}]
+    # with the untouched wires held (METAL_HOLD), hold is read at each
+    # corner, since a clock branch on the lowest layers delays a leaf more
+    foreach corner [expr {$::hold ? $::timing_corners : [list ""]}] {
+      set options [expr {$corner eq "" ? {} : [list -corner $corner]}]
+      set paths [find_timing_paths -to $cell -path_delay min -group_path_count 1 {*}$options]
+      if {[llength $paths] > 0} {
+        set hold [expr {min($hold, [get_property [lindex $paths 0] slack])}]
+      }
     }
   }
   return [list $setup $hold]
@@ -339,12 +363,36 @@ proc nearest_link {place clock} {
     if {!$from_flop} {
       continue
     }
+    # with the untouched wires held, the new flop's scan input hangs on the
+    # link by a branch on the lowest layers, which the link's driver must
+    # afford in its functional paths: about 1.5 ps for each um of branch
+    if {$::hold && [net_slack $link] - $::link_cost * [net_distance $link $place] / $::dbu < $::leaf_setup_floor} {
+      continue
+    }
     set reach [distance [centre $inst] $place]
     if {($best eq "" || $reach < [lindex $best 1]) && [clock_root [$inst findITerm CLK]] eq "clk"} {
       set best [list $inst $reach]
     }
   }
   return $best
+}
+
+# with the untouched wires held, hold on the scan inputs counts too: the
+# sign-off times them in the functional mode, where scan_en is held at 0
+if {$hold} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+set enable_nets {}
+if {$hold} {
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      set net [[$inst findITerm SE] getNet]
+      if {$net ne "NULL" && [lsearch -exact $enable_nets $net] < 0} {
+        lappend enable_nets $net
+      }
+    }
+  }
 }
 
 set clock_taps {}
@@ -357,19 +405,39 @@ foreach entry $registers {
   if {$clock eq ""} {
     error "no net of the clk tree for $name"
   }
+  lassign [leaf_slacks $clock] leaf_setup leaf_hold
   connect $inst CLK $clock
   dict incr leaf_sinks [$clock getName]
-  lappend clock_taps [list $name [$clock getName] [um $reach]]
+  lappend clock_taps [list $name [$clock getName] [um $reach] $leaf_setup $leaf_hold]
 
   lassign [nearest_link $place $clock] sibling reach
   if {$sibling eq ""} {
     error "no scan link for $name"
   }
-  connect $inst SE [[$sibling findITerm SE] getNet]
+  set enable [[$sibling findITerm SE] getNet]
+  # with the untouched wires held, the scan enable comes from the nearest net
+  # of its tree, so that its branch stays short
+  if {$hold} {
+    set best Inf
+    foreach candidate $enable_nets {
+      set reach [net_distance $candidate $place]
+      if {$reach < $best} {
+        set best $reach
+        set enable $candidate
+      }
+    }
+  }
+  connect $inst SE $enable
   set link [[$sibling findITerm SI] getNet]
+  set link_slack [net_slack $link]
+  set link_reach [um [net_distance $link $place]]
   connect $inst SI $link
   connect $sibling SI [[$inst findITerm QN] getNet]
-  lappend chain_links [list $name [$sibling getName]]
+  lappend chain_links [list $name [$sibling getName] [$link getName] $link_slack $link_reach]
+}
+
+if {$hold} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # no cell may have moved, changed or gone
@@ -387,7 +455,9 @@ if {[dict size $start_cells] != [llength [$block getInsts]]} {
 }
 
 # a net that lost a pin is routed again, while a net that only gained one
-# keeps its wire, and the router joins the new pin to it on the lowest layers
+# keeps its wire, and the router joins the new pin to it on the lowest layers.
+# Where every untouched wire is held (METAL_HOLD), a net that lost a pin keeps
+# its wire too, and only the branch to the lost pin is taken off later
 set rerouted 0
 dict for {name value} $touched {
   set net [$block findNet $name]
@@ -395,7 +465,7 @@ dict for {name value} $touched {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && [dict exists $lost $name]} {
+  if {$wire ne "NULL" && [dict exists $lost $name] && !$hold} {
     odb::dbWire_destroy $wire
   }
   incr rerouted
@@ -442,13 +512,13 @@ foreach tap $taps {
   lassign $tap cell net slack reach count
   puts $record [format "  %-28s %-40s %8.4f %7.2f %4d" $cell $net $slack $reach $count]
 }
-puts $record "clock taps:"
+puts $record "clock taps (flop, leaf, distance, worst setup and hold slack in ps of the leaf's flops before):"
 foreach tap $clock_taps {
-  puts $record [format "  %-28s %-28s %7.2f um" {*}$tap]
+  puts $record [format "  %-28s %-28s %7.2f um %8.1f %8.1f" {*}$tap]
 }
-puts $record "scan links: [llength $chain_links]"
+puts $record "scan links (flop, the link it joins ahead of, the link's net, setup slack in ps through its driver before, distance um): [llength $chain_links]"
 foreach link $chain_links {
-  puts $record "  [lindex $link 0] ahead of [lindex $link 1]"
+  puts $record [format "  %s ahead of %s on %s %8.1f %7.2f" {*}$link]
 }
 puts $record "nets routed again: $rerouted"
 close $record
@@ -459,14 +529,84 @@ write_chain_report $::env(METAL_START_CHAINS) $chain_links $reports/scan_chains.
 
 write_db $results/1_patch.odb
 
-# routing of the touched nets
-global_route -end_incremental -congestion_report_file $reports/metal_congestion.rpt
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $reports/metal_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-check_antennas -report_file $reports/metal_antenna.rpt
+# with the untouched wires held, the touched nets are routed in a session of
+# their own, from this DEF, and kept a track away from the nets of the paths
+# with the least setup slack
+if {$hold} {
+  write_def $results/1_patch.def
+  set critical [dict create]
+  set worst Inf
+  foreach path [find_timing_paths -path_delay max -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  puts "worst setup slack before the change: $worst ps"
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max [expr {$worst + $::env(METAL_CRITICAL_PS)}]] {
+    foreach point [get_property $path points] {
+      set net [get_nets -of_objects [get_property $point pin]]
+      if {$net ne ""} {
+        dict set critical [get_full_name $net] 1
+      }
+    }
+    # and the clock nets from the root to both of its registers
+    foreach end {startpoint endpoint} {
+      set cell [$block findInst [get_full_name [get_cells -of_objects [get_property $path $end]]]]
+      if {$cell eq "NULL" || [$cell findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set iterm [$cell findITerm CLK]
+      for {set step 0} {$step < 20} {incr step} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          break
+        }
+        dict set critical [$net getName] 1
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} {
+          set iterm [$driver findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+          break
+        }
+      }
+    }
+  }
+  set list [open $reports/critical_nets.txt w]
+  puts -nonewline $list [join [lsort [dict keys $critical]] \n]
+  close $list
+  set list [open $reports/lost_pins.txt w]
+  dict for {name pins} $lost {
+    foreach pin $pins {
+      puts $list "$name $pin"
+    }
+  }
+  close $list
+  set list [open $reports/gained_pins.txt w]
+  dict for {name pins} $gained {
+    foreach pin $pins {
+      puts $list "$name $pin"
+    }
+  }
+  close $list
+} else {
+  # routing of the touched nets
+  global_route -end_incremental -congestion_report_file $reports/metal_congestion.rpt
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $reports/metal_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  check_antennas -report_file $reports/metal_antenna.rpt
 
-write_db $results/2_route.odb
-write_def $results/2_route.def
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/2_route.spef
-write_verilog $results/2_route.v
+  write_db $results/2_route.odb
+  write_def $results/2_route.def
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/2_route.spef
+  write_verilog $results/2_route.v
+}
