@@ -119,6 +119,91 @@ the constraints derate twice as much as the cells (0.90 and 1.10), so their SS
 and FF figures are estimates. The kit has one set of RC rules for all
 corners, so the three SPEF files carry the same wires.
 
+Release 1.2.1
+=============
+
+Release 1.2.1 is release 1.2's change made again from the routed database of
+release 1.1 on fewer masks (``metal/masks.mk``, run record Release 1.2.1:
+change on V1 to M4). Its function and netlist are release 1.2's, and ID still
+reads ``0x12``. ``make signoff`` builds release 1.0, the ECO of release 1.1,
+release 1.2.1 and its views in ``build/masks/views/``, signs them off with
+``signoff/tiznit_nlc_1_2_1.toml`` and reads them back (``make
+mask-views-check``). ``make signoff RELEASE=1.2`` still builds release 1.2.
+
+Release 1.2.1 changes shapes on M1, V1, M2, V2, M3, V3 and M4 only. M1 gains
+nothing but the pads of the new V1 vias on the spare cells' pins, and V4 to M9
+keep every shape of release 1.1. The two mask sets of release 1.2 and 1.2.1
+give the same function and the same ID, so the chip team tells them apart by
+the masks: a die of release 1.2.1 has the V4 to M7 masks of release 1.1, and
+one of release 1.2 its own. The mask set's name, kept with the masks, is the
+only record of which one a part carries.
+
+.. list-table:: What changed in each view (read-back of release 1.2.1)
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - View
+     - Change from release 1.1
+     - Change from release 1.2
+   * - LEF, pins
+     - none
+     - none
+   * - GDS, base layers
+     - none: every cell, tap and fill cell in its place
+     - none
+   * - GDS, masks
+     - M1 (via pads), V1, M2, V2, M3, V3 and M4; the 218 touched nets and no
+       other changed shapes
+     - V4 to M7 are release 1.1's again; M1 to M4 differ in the routes of
+       the touched nets
+   * - Liberty, SS
+     - within 2.6 ps: the largest clock-to-output of ``smp_*`` is 364.1 ps
+       (361.6) and of ``s_axi_*`` 487.2 ps (484.6)
+     - within 2.9 ps
+   * - Liberty, TT and FF
+     - the hold time of the east inputs grew by 3.5 ps at TT (95.6 ps) and
+       3.6 ps at FF (81.5 ps); the rest moved by 1.6 ps or less
+     - within 1.2 ps
+   * - netlist
+     - 96 spare cells connected (11 flops, 73 gates, 12 buffers), the inputs
+       of ``s_axi_rdata[2]``, ``[9]`` and ``[12]`` changed
+     - the XOR2 of engine_13 in place of engine_12's, the AO22 of engine_0
+       with both pins of a pair joined, 12 repeater buffers, other scan links
+       for four spare flops and one other clock leaf
+   * - SPEF
+     - 218 nets routed again, all of them touched
+     - 218 against 405
+   * - scan chains
+     - chain 0 holds 611 flops, as in release 1.2
+     - the same lengths
+
+Release 1.2.1 uses 96 spare cells and leaves 344; ``make mask-layout`` writes
+the table of the groups used and left to
+``build/masks/pnr/reports/spare_table.rst``.
+
+.. list-table:: Figures of release 1.2.1 (run 49)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2.1
+     - Release 1.2
+   * - setup slack at SS, hold slack at FF
+     - +28.87 ps (goal +29.0 ps, open), +8.8 ps
+     - +30.2 ps, +7.8 ps
+   * - idle and half-rate power of the cells
+     - 11.8% and 58.8% of full load
+     - 11.8% and 58.8%
+   * - flops behind clock gates
+     - 96.7%
+     - 96.7%
+   * - leakage at SS, SRAMs estimated
+     - 4.647 mW (cells 0.321 mW)
+     - 4.646 mW
+   * - global-route overflow, on a copy
+     - 8 tracks on 8 gcell edges
+     - 6 on 6
+
 Release 1.2
 ===========
 
@@ -150,8 +235,10 @@ field. Release 1.2 changes nothing else at the ports.
      - none: the frozen check holds every cell, tap and fill cell in its place
        (``base_layers``)
    * - GDS, masks
-     - shapes changed on V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7;
-       M1, V7, M8, V8 and M9 are unchanged, and the sign-off holds V7 to M9
+     - shapes changed on M1 (the pads of the new V1 vias), V1, M2, V2, M3,
+       V3, M4, V4, M5, V5, M6, V6 and M7; V7, M8, V8 and M9 are unchanged,
+       and the sign-off holds them. The first read of this view counted M1
+       as unchanged, since it compared wires alone
    * - Liberty, SS
      - interface figures within 1.7 ps of release 1.1's: the smallest
        clock-to-output of ``smp_valid`` is 273.2 ps (271.5), and the other
@@ -698,9 +785,23 @@ steps below are those that it needed:
    ``QN`` into the chain at the nearest link whose scan input comes straight
    from a flop on the same leaf. That chain then holds one flop more, and its
    output inverts once more (see `Scan chains`_).
-#. Route only the touched nets, globally on the lowest layers. The router
-   routes a touched net as a whole and moves some neighbours, so a net that
-   only gains a pin changes on every layer that it uses.
+#. Hold every untouched wire: in a session read from DEF, turn each untouched
+   net into special wiring, which the router never moves (fixed wire and
+   dont_touch do not stop it). Take off only the branches that led to pins
+   that a net lost. Route the touched nets on M2 to M4, first those with no
+   wire above M4 with the router's top layer at M4, then the others with the
+   top layer at M7, since a lower one routes anew every net with wire above
+   it, with vias up from M4 barred around their new pins. Splice the routes
+   into the held design (release 1.2.1).
+#. Check each spare pin's access before the mapping is fixed: under held
+   wires a pin can have no legal via at all, and a new input beside a tied
+   pin can share its only track with the tie. Take another cell, or join the
+   tied pin of the pair to the new input where the cell's function allows it.
+#. Keep the new wires short on M2 to M4, whose resistance is higher than the
+   upper layers': repeat a spare flop's output with spare buffers every
+   30 um, take the scan enable from the nearest net of its tree, and pass
+   over scan links and clock leaves whose slack would not pay for the branch.
+   Judge hold at both corners with the scan inputs timed.
 #. Extract the parasitics again, and time both modes at SS, TT and FF, the
    clock slew of each leaf net that gained a pin included.
 #. Run the whole sign-off again with a ``[frozen]`` table whose start is the
@@ -930,7 +1031,17 @@ as follows:
   later release sets a bit by moving one via on one mask.
 * Route the spare groups' tie nets and pins on M1 and M2 only, and reserve
   tracks of M2 to M4 over the groups, so that a change can connect them
-  without the upper masks.
+  without the upper masks. Release 1.2.1 found the output of one XOR2 and an
+  input of one AO22 without a legal via under the wires around them.
+* Balance the scan chains. Chain 0 holds 611 flops against a mean of 560
+  (5,595 flops in ten chains), and the longest chain sets the shift: each
+  pattern takes 611 shift cycles, 51 more (9%) than ten chains of 560, or
+  255 ns more at the 200 MHz of the shift mode. The nine ``clk`` chains
+  differ by 11 flops at most; most of the spread is chain 9, which holds the
+  176 flops of ``axi_clk`` alone. Stitch ten chains of 559 or 560 flops with a
+  lockup latch where a chain passes from one clock to the other, and stitch
+  the spare flops into the chains at that time, so that a change on spares
+  lengthens no chain.
 
 Outline and pins
 ================

@@ -2,6 +2,65 @@
 Release note
 ============
 
+Release 1.2.1
+=============
+
+Release 1.2.1 is release 1.2's change made again on fewer masks. Its function,
+RTL, model, testbench and netlist are release 1.2's, and ID still reads
+``0x12``, since software sees no difference. It starts from the routed
+database of release 1.1, like release 1.2, and changes shapes on seven masks,
+M1, V1, M2, V2, M3, V3 and M4, against thirteen for release 1.2: every wire
+that the change does not touch keeps its shapes, and V4 to M9 keep every shape
+of release 1.1. The README names the commit and its sign-off run.
+
+Change
+------
+
+``metal/masks.mk`` applies release 1.2's mapping to the routed database of
+release 1.1 without removing any wire, takes off the branches that led to pins
+that their nets lost, and routes the touched nets in a session read from DEF
+in which every untouched net is special wiring, which the router never moves.
+The touched nets are routed in two rounds: those on M4 and below with the
+router kept to M4, then those with wire above M4, whose wire the router loads
+as it is and joins the new pins to on M2 to M4, with vias to M5 barred around
+their new pins. The routes are spliced into the held design, and the final
+stage of release 1.1 checks it. The nets whose shapes changed are exactly the
+218 touched nets.
+
+The mapping differs from release 1.2's in a few cells, each for a cause that a
+route showed (run record Release 1.2.1: change on V1 to M4): the XOR2 of group
+6's second adder is that of spare group engine_13, the AO22 of engine_0 takes
+each input on both pins of its pair, twelve spare buffers repeat the outputs
+of the group registers, and the scan links, clock leaves and scan enables of
+the new flops are chosen for short branches. The configuration
+``signoff/tiznit_nlc_1_2_1.toml`` keeps what release 1.2's keeps and holds the
+masks V4 to M9 with ``[frozen] layers``.
+
+Spare cells
+-----------
+
+Release 1.2.1 uses 96 of the 440 spare cells (11 flops, 85 gates and buffers)
+and leaves 344.
+
+Views
+-----
+
+``make signoff`` builds the views of release 1.2.1 into ``build/masks/views/``
+and reads them back. The LEF, the pins and the base layers are those of
+release 1.1. The integration notes give how to tell the mask sets of 1.2 and
+1.2.1 apart and what changed in each view.
+
+Known limitations
+-----------------
+
+- The setup slack at SS is +28.87 ps, 0.13 ps under the goal of release 1.1's
+  +29.0 ps, on release 1.1's worst path, which the new wires' coupling slows.
+  The sign-off leaves the goal open (``signoff/pending``), so release 1.2.1
+  is not signed off; the limits of the specification are all met.
+- M1 changes by the pads of the new V1 vias on the spare cells' M1 pins. No
+  connection to a spare cell can avoid them.
+- The limitations of release 1.2 below stand.
+
 Release 1.2
 ===========
 
@@ -57,10 +116,11 @@ give what changed in the masks, the Liberty views and the netlist.
 Known limitations
 -----------------
 
-- The change altered shapes on twelve masks, V1 to M7, because the router
-  routes every net that gains a pin as a whole and moves some of its
-  neighbours. Keeping the masks above M4 would need the untouched nets held
-  as fixed shapes, which the flow does not do.
+- The change altered shapes on thirteen masks, M1 to M7 and V1 to V6, because
+  the router loads every regular wire as movable and moved neighbours and the
+  upper wire of touched nets. (This note first counted twelve: M1 changes by
+  the pads of the new V1 vias, which the first comparison of wires alone
+  missed.) Release 1.2.1 makes the same change on seven masks.
 - Every read of STATUS clears ``saturated``, so two readers of STATUS must
   share bit 2. An AXI reset at ``a1`` of a read of STATUS, or while its
   response waits, loses the limits that the read cleared.

@@ -59,10 +59,34 @@ proc draw_floorplan {} {
   gui::set_display_controls "Misc/GCell grid" visible false
   gui::set_display_controls "Misc/Manufacturing grid" visible false
 
+  # legend
+  # the units' names in their colours, east of the die
+  set area {}
+  if {[info exists ::env(PICTURE_LEGEND)] && $::env(PICTURE_LEGEND) ne ""} {
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set right [expr {double([$die xMax]) / $dbu}]
+    set top [expr {double([$die yMax]) / $dbu}]
+    set y [expr {$top - 4}]
+    foreach {text colour} {
+      "correction lanes, even" dark_green
+      "correction lanes, odd" blue
+      "east port registers" yellow
+      "delay-line logic" cyan
+      "SRAMs" green
+      "update engine" purple
+      "AXI block" red
+    } {
+      gui::add_label [expr {$right + 3}] $y $text "bottom left" $colour
+      set y [expr {$y - 5}]
+    }
+    set area [list -area [list 0 0 [expr {$right + 42}] $top]]
+  }
+
   # the viewer only warns when it cannot write the file. the old picture is
   # removed first and the new one is checked
   file delete -force $::env(PICTURE_FILE)
-  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+  save_image {*}$area -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
   if {![file exists $::env(PICTURE_FILE)] || [file size $::env(PICTURE_FILE)] == 0} {
     error "no picture written to $::env(PICTURE_FILE)"
   }

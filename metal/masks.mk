@@ -110,6 +110,12 @@ mask-finish: $(MASK_PNR)/final.odb
 $(MASK_PNR)/final.png: $(MASK_PNR)/final.odb $(call content_stamp,flow/picture.tcl)
 	$(call draw_picture,$(MASK_PNR)/final.def,$@,mask_picture)
 
+# the README's picture, large enough to read the floorplan, with its legend
+$(MASK_PNR)/layout.png: PICTURE_WIDTH = 1300
+$(MASK_PNR)/layout.png: export PICTURE_LEGEND = 1
+$(MASK_PNR)/layout.png: $(MASK_PNR)/final.odb $(call content_stamp,flow/picture.tcl)
+	$(call draw_picture,$(MASK_PNR)/final.def,$@,mask_layout_picture)
+
 $(MASK_PNR)/spares.png: CLOSE_BOX_UM = 54 55 80 80
 $(MASK_PNR)/spares.png: $(MASK_PNR)/final.odb $(call content_stamp,flow/spares_picture.tcl)
 	$(call draw_spares,$(MASK_PNR)/final.def,$(MASK_PNR)/reports/used_spares.txt,$(MASK_PNR)/reports/new_nets.txt,$@,$(MASK_PNR)/change.png,mask_spares_picture)
@@ -120,7 +126,7 @@ $(MASK_PNR)/reports/overflow.rpt: $(MASK_PNR)/final.odb $(call content_stamp,flo
 $(MASK_PNR)/reports/spare_table.rst: $(MASK_PNR)/final.odb $(call content_stamp,metal/spare_table.py)
 	$(PYTHON) metal/spare_table.py --def $(MASK_PNR)/final.def --used $(MASK_PNR)/reports/used_spares.txt --output $@
 
-mask-layout: $(MASK_PNR)/final.gds $(MASK_PNR)/final.png $(MASK_PNR)/spares.png $(MASK_PNR)/reports/overflow.rpt \
+mask-layout: $(MASK_PNR)/final.gds $(MASK_PNR)/final.png $(MASK_PNR)/layout.png $(MASK_PNR)/spares.png $(MASK_PNR)/reports/overflow.rpt \
   $(MASK_PNR)/reports/spare_table.rst $(MASK_PNR)/reports/layers.txt
 
 # hand-off views and the project's checks on the changed layout

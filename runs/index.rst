@@ -53,6 +53,11 @@ stage at which they exist; a dash means not reached.
 42  1.2, halves by place, leaves by slack        sign-off    +30.3    0         +7.9    \-       \-    5,450       \-          Release 1.2: change on the spare cells
 43  1.2, accumulators at bounds in comparison    sign-off    +30.2    0         +7.8    6 (copy) 0     5,450       11.8/58.8   Release 1.2: change on the spare cells
 44  release 1.2 (fbfd7f7), clean checkout        sign-off    +30.2    0         +7.8    6 (copy) 0     5,450       11.8/58.8   Release 1.2
+45  1.2.1, untouched nets held, one round        routed      \-       \-        \-      \-       3     \-          \-          Release 1.2.1: change on V1 to M4
+46  1.2.1, two rounds, mapping for pin access    sign-off    +8.5     0         +7.2    \-       0     \-          \-          Release 1.2.1: change on V1 to M4
+47  1.2.1, repeaters, links and leaves by slack  sign-off    +28.9    0         +8.8    \-       0     \-          \-          Release 1.2.1: change on V1 to M4
+48  1.2.1 with clearance in both rounds, dropped sign-off    +29.0    0         +9.1    \-       0     \-          \-          Release 1.2.1: change on V1 to M4
+49  release 1.2.1 (make signoff)                 sign-off    +28.9    0         +8.8    8 (copy) 0     5,450       11.8/58.8   Release 1.2.1: change on V1 to M4
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it
@@ -70,3 +75,7 @@ that they touch as well, and give the sign-off's slacks; their overflow was
 measured by a global route of a copy of the final layout (``flow/overflow.tcl``),
 in gcell edges. Run 41 failed the equivalence checks and the setup goal, run
 42 the equivalence checks (record Release 1.2: change on the spare cells).
+Runs 45 to 49 make the change of release 1.2 again with every untouched wire
+held; runs 46 to 48 give the sign-off's slack, frozen and electrical checks
+alone, run 49 the whole sign-off run, which leaves the setup goal open by
+0.13 ps (record Release 1.2.1: change on V1 to M4).
