@@ -105,7 +105,7 @@ new V1 vias). Release 1.2.1 leaves its setup goal open by 0.13 ps
 | Idle power | at most 15% of full load | 11.8% | 11.8% (2.75 of 23.38 mW) | 11.6% | 11.6% (2.71 of 23.28 mW) | project checks |
 | Half-rate power | at most 60% of full load | 58.8% | 58.8% | 58.8% | 58.8% (13.68 of 23.28 mW) | project checks |
 | Leakage at SS | not set | 4.647 mW (SRAMs estimate) | 4.646 mW, of which the SRAMs 4.326 mW (estimate) | 4.642 mW | 4.637 mW | project checks |
-| Static IR drop | at most 3% per rail | as release 1.2 (grid unchanged), pass | 1.91% | 1.91% | 1.90% (13.3 mV) | Sign-off |
+| Static IR drop | at most 3% per rail | 1.91% | 1.91% | 1.91% | 1.90% (13.3 mV) | Sign-off |
 | Placed cells | about 48,000 (estimate) | 36,663, 344 of them unused spare cells | 36,663 besides fill and taps, 357 of them unused spare cells | 36,663, 440 of them spare cells | 36,207, 798 of them hold buffers | Sign-off |
 | Starting utilization | 54% | as release 1.0 | as release 1.0 | as release 1.0 | 53.9% at the floorplan, 62% routed | Read path and outline, Sign-off |
 | Outline | 1.4:1, long edges east and west | as release 1.0 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | die 91.152 x 127.710 um (1.401) | Read path and outline |
