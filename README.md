@@ -32,9 +32,10 @@ nets routed again are the 218 nets that the change touches, against 405 for
 `make signoff` (run 49, record Release 1.2.1: change on V1 to M4) gave every
 check of the sign-off run and every own check a pass but for one goal: the
 setup slack at SS is +28.87 ps, 0.13 ps under release 1.1's +29.0 ps, so the
-sign-off leaves the goal open and release 1.2.1 is **not signed off**. The
-commit of this README is its release commit; the limits of the specification
-are all met.
+sign-off leaves the goal open and release 1.2.1 is **not signed off**. Its
+layout comes from the flow of commit `e9c4474`; the commits after it add the
+legend to the picture, the documents and the record of run 49. The limits of
+the specification are all met.
 
 Release 1.2 is commit `fbfd7f7`. It adds a revision field to ID (bits
 [15:8] read `0x12`) and the sticky flag `saturated` to STATUS (bit 2), which
