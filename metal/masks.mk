@@ -15,7 +15,7 @@ MASK_STAGE_SETTINGS = NUM_CORES ROUTE_ITERATIONS HOLD_BOTTOM_LAYER HOLD_TOP_LAYE
   MAX_ROUTING_LAYER FILL_CELLS MASK_AVOID MASK_JOIN_PAIRS MASK_REPEAT_UM METAL_CRITICAL_PS
 $(eval $(call track_settings,mask_stages,$(MASK_STAGE_SETTINGS)))
 
-MASK_SCRIPTS = metal/hold.tcl metal/held_routes.py metal/join.tcl tools/route_hooks.tcl
+MASK_SCRIPTS = metal/hold.tcl metal/held_routes.py metal/join.tcl metal/mask_xor.py tools/route_hooks.tcl
 $(foreach input,$(MASK_SCRIPTS),$(eval $(call track_content,$(input))))
 
 MASK_PNR_RUN = mkdir -p $(MASK_PNR)/logs $(MASK_PNR)/reports && \
@@ -83,10 +83,31 @@ $(MASK_PNR)/2_low.def: $(MASK_PNR)/reports/low_nets.txt $(call content_stamp,met
 	  --touched $< --output $@.new
 	mv -f $@.new $@
 
-$(MASK_PNR)/2_route.def: $(MASK_PNR)/2_low.def
+$(MASK_PNR)/2_both.def: $(MASK_PNR)/2_low.def
 	$(call MASK_HOLD_RUN,2_high,$<,$(MASK_PNR)/reports/high_nets.txt,$(MASK_PNR)/2_high_routed.def,$(MAX_ROUTING_LAYER),HOLD_WINDOWS=$(MASK_PNR)/reports/high_windows.txt)
 	$(PYTHON) metal/held_routes.py splice --held $< --routed $(MASK_PNR)/2_high_routed.def \
 	  --touched $(MASK_PNR)/reports/high_nets.txt --output $@.new
+	mv -f $@.new $@
+
+# touched nets whose new wire couples to the nets of the path with the least
+# setup slack at the slow corner, by the table of metal/aggressors.py on the
+# sign-off parasitics (run record Release 1.2.1). They lose their new wire and
+# are routed once more with every other net held, a track or more away from
+# the nets of the paths with the least slack
+MASK_MOVE = clknet_leaf_67_clk metal_group_3_state_n metal_group_0_state_n_1 metal_rdata_9_inverted \
+  u_coefficient_bank._03116_ u_coefficient_bank._03119_ u_coefficient_bank._04311_
+$(eval $(call track_settings,mask_move,MASK_MOVE))
+$(MASK_PNR)/reports/move_nets.txt: $(PNR_STAMPS)/mask_move.settings
+	mkdir -p $(@D)
+	printf '%s\n' $(MASK_MOVE) > $@
+
+$(MASK_PNR)/2_route.def: $(MASK_PNR)/2_both.def $(MASK_PNR)/reports/move_nets.txt
+	$(PYTHON) metal/held_routes.py splice --held $< --routed $(MASK_PNR)/1_pruned.def \
+	  --touched $(MASK_PNR)/reports/move_nets.txt --output $(MASK_PNR)/2_unmoved.def
+	$(call MASK_HOLD_RUN,2_move,$(MASK_PNR)/2_unmoved.def,$(MASK_PNR)/reports/move_nets.txt,$(MASK_PNR)/2_move_routed.def,$(MAX_ROUTING_LAYER),\
+	  HOLD_WINDOWS=$(MASK_PNR)/reports/high_windows.txt HOLD_CRITICAL=$(MASK_PNR)/reports/critical_nets.txt)
+	$(PYTHON) metal/held_routes.py splice --held $(MASK_PNR)/2_unmoved.def --routed $(MASK_PNR)/2_move_routed.def \
+	  --touched $(MASK_PNR)/reports/move_nets.txt --output $@.new
 	mv -f $@.new $@
 
 $(MASK_PNR)/2_route.odb: $(MASK_PNR)/2_route.def $(call content_stamp,metal/join.tcl)
@@ -126,7 +147,52 @@ $(MASK_PNR)/reports/overflow.rpt: $(MASK_PNR)/final.odb $(call content_stamp,flo
 $(MASK_PNR)/reports/spare_table.rst: $(MASK_PNR)/final.odb $(call content_stamp,metal/spare_table.py)
 	$(PYTHON) metal/spare_table.py --def $(MASK_PNR)/final.def --used $(MASK_PNR)/reports/used_spares.txt --output $@
 
-mask-layout: $(MASK_PNR)/final.gds $(MASK_PNR)/final.png $(MASK_PNR)/layout.png $(MASK_PNR)/spares.png $(MASK_PNR)/reports/overflow.rpt \
+# masks remade: each layer's merged shapes, drawn and pin purposes together,
+# against release 1.1's, for release 1.2 and for this release
+MASK_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+mask_xor = $(PYTHON_EXE) metal/mask_xor.py --tech $(MASK_TECH) --before $(1) --after $(2) --output $(3) --boxes $(3:.txt=.boxes) > /dev/null
+$(MASK_PNR)/reports/mask_xor.txt: $(MASK_PNR)/final.gds $(ECO_PNR)/final.gds $(call content_stamp,metal/mask_xor.py)
+	$(call mask_xor,$(ECO_PNR)/final.gds,$<,$@)
+$(METAL_PNR)/reports/mask_xor.txt: $(METAL_PNR)/final.gds $(ECO_PNR)/final.gds $(call content_stamp,metal/mask_xor.py)
+	$(call mask_xor,$(ECO_PNR)/final.gds,$<,$@)
+
+.PHONY: mask-xor mask-xor-selftest
+mask-xor: $(MASK_PNR)/reports/mask_xor.txt $(METAL_PNR)/reports/mask_xor.txt
+	@tail -n 1 $(METAL_PNR)/reports/mask_xor.txt $(MASK_PNR)/reports/mask_xor.txt
+
+# release 1.1's layout against a copy with one M4 shape of the top cell moved
+# by half a micron: the comparison must find M4 alone
+MASK_XOR_BAD = $(MASK_DIR)/checks/xor_selftest
+mask-xor-selftest: $(ECO_PNR)/final.gds
+	mkdir -p $(MASK_XOR_BAD)
+	$(PYTHON_EXE) tests/cases/move_one_shape.py --input $< --output $(MASK_XOR_BAD)/moved.gds --layer 40
+	$(call mask_xor,$<,$(MASK_XOR_BAD)/moved.gds,$(MASK_XOR_BAD)/mask_xor.txt)
+	grep -qx "masks changed: 1 (M4)" $(MASK_XOR_BAD)/mask_xor.txt
+	@grep "^M4 " $(MASK_XOR_BAD)/mask_xor.txt
+	@echo "MASK XOR SELFTEST PASS: one moved M4 shape found"
+
+# the setup paths of this release at the slow corner within a picosecond of
+# the goal, against the same paths of release 1.1, from the parasitics that
+# the sign-off extracted for each
+MASK_AGGRESSORS = $(MASK_DIR)/aggressors
+MASK_GOAL_PS = 30.0
+PATHS_LIBS = $(foreach vt,$(ASAP7_VT_TAGS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*)) \
+  $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+paths_run = PATHS_LIBS='$(PATHS_LIBS)' PATHS_DB=$(1) PATHS_SPEF=$(2) PATHS_SDC=$(SDC_FILE) PATHS_OUTPUT=$(3) $(4) \
+  $(PNR) $(PNR_OPTIONS) -log $(3:.rpt=.log) metal/paths.tcl > /dev/null
+.PHONY: mask-aggressors
+mask-aggressors: $(MASK_PNR)/final.odb $(ECO_PNR)/final.odb build/signoff/tiznit_nlc-1.1/parasitics/SS.spef \
+    build/signoff/tiznit_nlc-1.2.1/parasitics/SS.spef
+	mkdir -p $(MASK_AGGRESSORS)
+	$(call paths_run,$(MASK_PNR)/final.odb,build/signoff/tiznit_nlc-1.2.1/parasitics/SS.spef,$(MASK_AGGRESSORS)/after.rpt,PATHS_SLACK_MAX=$(MASK_GOAL_PS))
+	$(PYTHON) metal/aggressors.py through --after $(MASK_AGGRESSORS)/after.rpt --through $(MASK_AGGRESSORS)/through.txt
+	$(call paths_run,$(ECO_PNR)/final.odb,build/signoff/tiznit_nlc-1.1/parasitics/SS.spef,$(MASK_AGGRESSORS)/before.rpt,PATHS_THROUGH=$(MASK_AGGRESSORS)/through.txt)
+	$(PYTHON) metal/aggressors.py table --after $(MASK_AGGRESSORS)/after.rpt --before $(MASK_AGGRESSORS)/before.rpt \
+	  --spef-before build/signoff/tiznit_nlc-1.1/parasitics/SS.spef --spef-after build/signoff/tiznit_nlc-1.2.1/parasitics/SS.spef \
+	  --def-before $(ECO_PNR)/final.def --def-after $(MASK_PNR)/final.def --touched $(MASK_PNR)/reports/metal_nets.txt \
+	  --output $(MASK_AGGRESSORS)/table.txt --aggressors $(MASK_AGGRESSORS)/aggressors.txt
+
+mask-layout: $(MASK_PNR)/reports/mask_xor.txt $(METAL_PNR)/reports/mask_xor.txt $(MASK_PNR)/final.gds $(MASK_PNR)/final.png $(MASK_PNR)/layout.png $(MASK_PNR)/spares.png $(MASK_PNR)/reports/overflow.rpt \
   $(MASK_PNR)/reports/spare_table.rst $(MASK_PNR)/reports/layers.txt
 
 # hand-off views and the project's checks on the changed layout
