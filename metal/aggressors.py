@@ -17,6 +17,7 @@ parser.add_argument("--least-ff", type=float, default=0.001,
                     help="smallest added coupling, in fF, that the table lists")
 parser.add_argument("--output")
 parser.add_argument("--aggressors", help="file that gets the touched aggressor nets")
+parser.add_argument("--victims", help="file that gets the launch clock, data and side input nets of the paths")
 args = parser.parse_args()
 
 NUMBER = r"-?\d+\.\d+"
@@ -421,3 +422,10 @@ print(text, end="")
 if args.aggressors:
     with open(args.aggressors, "w") as listing:
         listing.writelines(f"{name}\n" for name in sorted(aggressors))
+if args.victims:
+    with open(args.victims, "w") as listing:
+        # coupling on a capture clock alone delays the capture, which these
+        # paths gain by
+        capture_only = {row["net"] for entry, _ in pairs for row in entry["rows"] if row["section"] == "capture clock"}
+        capture_only -= {row["net"] for entry, _ in pairs for row in entry["rows"] if row["section"] != "capture clock"}
+        listing.writelines(f"{name}\n" for name in sorted(path_nets - capture_only))

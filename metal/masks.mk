@@ -175,22 +175,23 @@ mask-xor-selftest: $(ECO_PNR)/final.gds
 # the goal, against the same paths of release 1.1, from the parasitics that
 # the sign-off extracted for each
 MASK_AGGRESSORS = $(MASK_DIR)/aggressors
+AGGRESSORS_BEFORE = build/signoff/tiznit_nlc-1.1/parasitics/SS.spef
+AGGRESSORS_AFTER = build/signoff/tiznit_nlc-1.2.1/parasitics/SS.spef
 MASK_GOAL_PS = 30.0
 PATHS_LIBS = $(foreach vt,$(ASAP7_VT_TAGS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*)) \
   $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 paths_run = PATHS_LIBS='$(PATHS_LIBS)' PATHS_DB=$(1) PATHS_SPEF=$(2) PATHS_SDC=$(SDC_FILE) PATHS_OUTPUT=$(3) $(4) \
   $(PNR) $(PNR_OPTIONS) -log $(3:.rpt=.log) metal/paths.tcl > /dev/null
 .PHONY: mask-aggressors
-mask-aggressors: $(MASK_PNR)/final.odb $(ECO_PNR)/final.odb build/signoff/tiznit_nlc-1.1/parasitics/SS.spef \
-    build/signoff/tiznit_nlc-1.2.1/parasitics/SS.spef
+mask-aggressors: $(MASK_PNR)/final.odb $(ECO_PNR)/final.odb $(AGGRESSORS_BEFORE) $(AGGRESSORS_AFTER)
 	mkdir -p $(MASK_AGGRESSORS)
-	$(call paths_run,$(MASK_PNR)/final.odb,build/signoff/tiznit_nlc-1.2.1/parasitics/SS.spef,$(MASK_AGGRESSORS)/after.rpt,PATHS_SLACK_MAX=$(MASK_GOAL_PS))
+	$(call paths_run,$(MASK_PNR)/final.odb,$(AGGRESSORS_AFTER),$(MASK_AGGRESSORS)/after.rpt,PATHS_SLACK_MAX=$(MASK_GOAL_PS))
 	$(PYTHON) metal/aggressors.py through --after $(MASK_AGGRESSORS)/after.rpt --through $(MASK_AGGRESSORS)/through.txt
-	$(call paths_run,$(ECO_PNR)/final.odb,build/signoff/tiznit_nlc-1.1/parasitics/SS.spef,$(MASK_AGGRESSORS)/before.rpt,PATHS_THROUGH=$(MASK_AGGRESSORS)/through.txt)
+	$(call paths_run,$(ECO_PNR)/final.odb,$(AGGRESSORS_BEFORE),$(MASK_AGGRESSORS)/before.rpt,PATHS_THROUGH=$(MASK_AGGRESSORS)/through.txt)
 	$(PYTHON) metal/aggressors.py table --after $(MASK_AGGRESSORS)/after.rpt --before $(MASK_AGGRESSORS)/before.rpt \
-	  --spef-before build/signoff/tiznit_nlc-1.1/parasitics/SS.spef --spef-after build/signoff/tiznit_nlc-1.2.1/parasitics/SS.spef \
+	  --spef-before $(AGGRESSORS_BEFORE) --spef-after $(AGGRESSORS_AFTER) \
 	  --def-before $(ECO_PNR)/final.def --def-after $(MASK_PNR)/final.def --touched $(MASK_PNR)/reports/metal_nets.txt \
-	  --output $(MASK_AGGRESSORS)/table.txt --aggressors $(MASK_AGGRESSORS)/aggressors.txt
+	  --output $(MASK_AGGRESSORS)/table.txt --aggressors $(MASK_AGGRESSORS)/aggressors.txt --victims $(MASK_AGGRESSORS)/victims.txt
 
 mask-layout: $(MASK_PNR)/reports/mask_xor.txt $(METAL_PNR)/reports/mask_xor.txt $(MASK_PNR)/final.gds $(MASK_PNR)/final.png $(MASK_PNR)/layout.png $(MASK_PNR)/spares.png $(MASK_PNR)/reports/overflow.rpt \
   $(MASK_PNR)/reports/spare_table.rst $(MASK_PNR)/reports/layers.txt
