@@ -130,15 +130,37 @@ release 1.2.1 and its views in ``build/masks/views/``, signs them off with
 ``signoff/tiznit_nlc_1_2_1.toml`` and reads them back (``make
 mask-views-check``). ``make signoff RELEASE=1.2`` still builds release 1.2.
 
-Release 1.2.1 changes shapes on M1, V1, M2, V2, M3, V3 and M4 only. M1 gains
-nothing but the pads of the new V1 vias on the spare cells' pins, and V4 to M9
-keep every shape of release 1.1. The two mask sets of release 1.2 and 1.2.1
-give the same function and the same ID, so the chip team tells them apart by
-the masks: a die of release 1.2.1 has the V4 to M7 masks of release 1.1, and
-one of release 1.2 its own. The mask set's name, kept with the masks, is the
-only record of which one a part carries.
+Release 1.2.1 remakes six masks: V1, M2, V2, M3, V3 and M4. The comparison
+of the mask data (``make mask-xor``: each layer's merged shapes in the GDS
+against release 1.1's) finds no other layer changed, and M1 keeps its mask
+data because every new V1 pad lies inside M1 that was there. The sign-off's
+frozen check compares wires and vias with their pads and lists M1 as well
+(seven layers); the chip team orders masks by the comparison of the mask
+data, which is what the mask shop makes. Release 1.2 remakes twelve masks,
+V1 to V6 and M2 to M7, by the same comparison (thirteen layers by the frozen
+check).
 
-.. list-table:: What changed in each view (read-back of release 1.2.1)
+.. list-table:: Masks remade against release 1.1 (``make mask-xor``)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Release
+     - Masks remade
+     - Masks kept
+   * - 1.2.1
+     - V1, M2, V2, M3, V3, M4
+     - M1, V4 to V8, M5 to M9, the front-end layers
+   * - 1.2
+     - V1 to V6, M2 to M7
+     - M1, V7, V8, M8, M9, the front-end layers
+
+The two mask sets of release 1.2 and 1.2.1 give the same function and the
+same ID, so the chip team tells them apart by the masks: a die of release
+1.2.1 has the V4 to M7 masks of release 1.1, and one of release 1.2 its own.
+The mask set's name, kept with the masks, is the only record of which one a
+part carries.
+
+.. list-table:: What changed in each view (read-back of release 1.2.1, run 54)
    :header-rows: 1
    :widths: 18 41 41
 
@@ -152,8 +174,8 @@ only record of which one a part carries.
      - none: every cell, tap and fill cell in its place
      - none
    * - GDS, masks
-     - M1 (via pads), V1, M2, V2, M3, V3 and M4; the 218 touched nets and no
-       other changed shapes
+     - V1, M2, V2, M3, V3 and M4; the 218 touched nets and no other changed
+       shapes
      - V4 to M7 are release 1.1's again; M1 to M4 differ in the routes of
        the touched nets
    * - Liberty, SS
@@ -181,7 +203,7 @@ Release 1.2.1 uses 96 spare cells and leaves 344; ``make mask-layout`` writes
 the table of the groups used and left to
 ``build/masks/pnr/reports/spare_table.rst``.
 
-.. list-table:: Figures of release 1.2.1 (run 49)
+.. list-table:: Figures of release 1.2.1 (run 54)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -189,7 +211,7 @@ the table of the groups used and left to
      - Release 1.2.1
      - Release 1.2
    * - setup slack at SS, hold slack at FF
-     - +28.87 ps (goal +29.0 ps, open), +8.8 ps
+     - +28.95 ps (goal +29.0 ps, open), +7.6 ps
      - +30.2 ps, +7.8 ps
    * - idle and half-rate power of the cells
      - 11.8% and 58.8% of full load
@@ -198,7 +220,7 @@ the table of the groups used and left to
      - 96.7%
      - 96.7%
    * - leakage at SS, SRAMs estimated
-     - 4.647 mW (cells 0.321 mW)
+     - 4.646 mW (cells 0.321 mW)
      - 4.646 mW
    * - global-route overflow, on a copy
      - 8 tracks on 8 gcell edges

@@ -8,10 +8,11 @@ Release 1.2.1
 Release 1.2.1 is release 1.2's change made again on fewer masks. Its function,
 RTL, model, testbench and netlist are release 1.2's, and ID still reads
 ``0x12``, since software sees no difference. It starts from the routed
-database of release 1.1, like release 1.2, and changes shapes on seven masks,
-M1, V1, M2, V2, M3, V3 and M4, against thirteen for release 1.2: every wire
-that the change does not touch keeps its shapes, and V4 to M9 keep every shape
-of release 1.1. The README names the commit and its sign-off run.
+database of release 1.1, like release 1.2, and remakes six masks, V1, M2, V2,
+M3, V3 and M4, against twelve for release 1.2 (M1 keeps its mask data, since
+every new V1 pad lies inside M1 that was there). Every wire that the change
+does not touch keeps its shapes, and M1 and V4 to M9 keep every shape of
+release 1.1. The README names the commit and its sign-off run.
 
 Change
 ------
@@ -25,7 +26,9 @@ router kept to M4, then those with wire above M4, whose wire the router loads
 as it is and joins the new pins to on M2 to M4, with vias to M5 barred around
 their new pins. The routes are spliced into the held design, and the final
 stage of release 1.1 checks it. The nets whose shapes changed are exactly the
-218 touched nets.
+218 touched nets. A third round routes again the seven touched nets whose new
+wire slowed release 1.1's worst setup path most, a track or more away from
+the nets of the paths with the least slack.
 
 The mapping differs from release 1.2's in a few cells, each for a cause that a
 route showed (run record Release 1.2.1: change on V1 to M4): the XOR2 of group
@@ -53,12 +56,16 @@ release 1.1. The integration notes give how to tell the mask sets of 1.2 and
 Known limitations
 -----------------
 
-- The setup slack at SS is +28.87 ps, 0.13 ps under the goal of release 1.1's
-  +29.0 ps, on release 1.1's worst path, which the new wires' coupling slows.
-  The sign-off leaves the goal open (``signoff/pending``), so release 1.2.1
-  is not signed off; the limits of the specification are all met.
-- M1 changes by the pads of the new V1 vias on the spare cells' M1 pins. No
-  connection to a spare cell can avoid them.
+- The setup slack at SS is +28.95 ps, 0.05 ps under the goal of release
+  1.1's +29.0 ps, on release 1.1's worst path. The added ground capacitance
+  of its launch clock and the tap that group 3 needs on a side input of the
+  path limit it (run record Release 1.2.1: change on V1 to M4). The sign-off
+  leaves the goal open (``signoff/pending``), so release 1.2.1 is not signed
+  off and release 1.2 is the newest signed-off release. The limits of the
+  specification are all met.
+- The frozen check of the sign-off counts M1 among the changed layers, since
+  it compares each new V1 via with its pad; the mask data of M1 are
+  unchanged.
 - The limitations of release 1.2 below stand.
 
 Release 1.2
@@ -116,11 +123,12 @@ give what changed in the masks, the Liberty views and the netlist.
 Known limitations
 -----------------
 
-- The change altered shapes on thirteen masks, M1 to M7 and V1 to V6, because
-  the router loads every regular wire as movable and moved neighbours and the
-  upper wire of touched nets. (This note first counted twelve: M1 changes by
-  the pads of the new V1 vias, which the first comparison of wires alone
-  missed.) Release 1.2.1 makes the same change on seven masks.
+- The change remakes twelve masks, V1 to V6 and M2 to M7, because the router
+  loads every regular wire as movable and moved neighbours and the upper wire
+  of touched nets. A comparison of wires and vias counts M1 as well, for the
+  pads of the new V1 vias, but every pad lies inside M1 that was there and
+  the mask data of M1 are unchanged (``make mask-xor``). Release 1.2.1 makes
+  the same change on six masks.
 - Every read of STATUS clears ``saturated``, so two readers of STATUS must
   share bit 2. An AXI reset at ``a1`` of a read of STATUS, or while its
   response waits, loses the limits that the read cleared.

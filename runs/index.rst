@@ -58,6 +58,11 @@ stage at which they exist; a dash means not reached.
 47  1.2.1, repeaters, links and leaves by slack  sign-off    +28.9    0         +8.8    \-       0     \-          \-          Release 1.2.1: change on V1 to M4
 48  1.2.1 with clearance in both rounds, dropped sign-off    +29.0    0         +9.1    \-       0     \-          \-          Release 1.2.1: change on V1 to M4
 49  release 1.2.1 (make signoff)                 sign-off    +28.9    0         +8.8    8 (copy) 0     5,450       11.8/58.8   Release 1.2.1: change on V1 to M4
+50  1.2.1, third round, seven aggressors         sign-off    +28.95   0         +7.6    \-       0     \-          \-          Release 1.2.1: change on V1 to M4
+51  third round, twelve nets, side clearance     route       \-       \-        \-      \-       \-    \-          \-          Release 1.2.1: change on V1 to M4
+52  third round, eleven nets, side clearance     sign-off    +28.92   0         +7.6    \-       \-    \-          \-          Release 1.2.1: change on V1 to M4
+53  third round, seven nets, side clearance      sign-off    +28.90   0         +8.1    \-       \-    \-          \-          Release 1.2.1: change on V1 to M4
+54  release 1.2.1 (make signoff, record)         sign-off    +28.95   0         +7.6    8 (copy) 0     5,450       11.8/58.8   Release 1.2.1: change on V1 to M4
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it
@@ -78,4 +83,8 @@ in gcell edges. Run 41 failed the equivalence checks and the setup goal, run
 Runs 45 to 49 make the change of release 1.2 again with every untouched wire
 held; runs 46 to 48 give the sign-off's slack, frozen and electrical checks
 alone, run 49 the whole sign-off run, which leaves the setup goal open by
-0.13 ps (record Release 1.2.1: change on V1 to M4).
+0.13 ps (record Release 1.2.1: change on V1 to M4). Runs 50 to 53 route the
+nets that slow the worst setup path again in a third round and give the
+sign-off's slack and goals alone; run 51 moved wire above M4 and was not
+signed off. Run 54 is the whole sign-off run of run 50's layout, which
+leaves the goal open by 0.05 ps.

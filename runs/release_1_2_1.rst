@@ -2,14 +2,16 @@
 Release 1.2.1: change on V1 to M4
 ===================================
 
-Release 1.2 changed shapes on thirteen masks, M1 to M7 and V1 to V6, and
-routed 405 nets again for the 203 that its change touches, because the
-detailed router loads every regular wire as movable and moved about 200
-untouched neighbours and the upper wire of touched nets. Release 1.2.1 makes
-the same change again from the routed database of release 1.1, with every
-wire that the change does not touch held, so that only M1 to M4 and V1 to V3
-change. ``make signoff`` builds it with the stages of ``metal/masks.mk``
-(runs 45 to 49 of the table).
+Release 1.2 changed wires and vias on M1 to M7 and V1 to V6 and routed 405
+nets again for the 203 that its change touches, because the detailed router
+loads every regular wire as movable and moved about 200 untouched neighbours
+and the upper wire of touched nets. Release 1.2.1 makes the same change again
+from the routed database of release 1.1, with every wire that the change does
+not touch held, so that only V1 to M4 change. ``make signoff`` builds it with
+the stages of ``metal/masks.mk`` (runs 45 to 54 of the table). Runs 45 to 49
+made the change in two rounds and left the setup goal open by 0.13 ps; runs
+50 to 54 traced that loss to the new nets that cause it and routed them again
+in a third round.
 
 How the wires are held
 ======================
@@ -100,6 +102,147 @@ layer, against release 1.1) and by the sign-off's ``frozen``, ``slack`` and
      - frozen and electrical pass, setup +28.87 ps, hold +8.8 ps
      - kept
 
+The setup loss at its cause
+===========================
+
+Run 49 left the worst setup path of release 1.1 (``increment_valid`` of
+update lane 2 to bit 23 of the accumulator of sub-ADC 6, term 1) at +28.87 ps
+at SS against +29.03 ps, and no other path lay within a picosecond of the goal
+of +29.0 ps. ``make mask-aggressors`` times that path in both layouts from the
+parasitics that the sign-off extracted (``metal/paths.tcl``, whose timer reads
+both layouts 0.22 ps under the sign-off's, so that it lists every path under
++30.0 ps by its own reading) and compares, net by net, the capacitance that
+the extraction gives each net of the path, each side input of its cells and
+each of its clock nets (``metal/aggressors.py``). For every new coupling it
+names the touched net and where its new wire lies: beside the victim on one
+layer (length and spacing in tracks) or across it on the layer above or below.
+Its table for run 49, shortened to the rows that moved the path:
+
+.. list-table:: Aggressors of the worst setup path, run 49 against release 1.1
+   :header-rows: 1
+   :widths: 14 30 10 46
+
+   * - Part of path
+     - Net
+     - Delay, ps
+     - Added capacitance and its source
+   * - launch clock
+     - ``clknet_leaf_0_clk``
+     - +0.029
+     - +0.046 fF of ground capacitance; new wire near it only in short runs
+       of ``_03116_``, ``_03119_`` and ``metal_rdata_9_inverted`` (M3 and M4,
+       0.03 um at 2 to 3 tracks, under 0.002 fF each)
+   * - launch clock
+     - ``clknet_leaf_13_clk``, ``clknet_4_8__f_clk``
+     - +0.018
+     - none of their own: the slower slew from ``clknet_leaf_0_clk``
+   * - data
+     - ``_04425_`` (carry out of ``_12834_``)
+     - +0.085
+     - +0.011 fF from the new branch of ``clknet_leaf_67_clk`` (the clock
+       leaf of a new flop), M3 0.11 um on the next track
+   * - data
+     - ``_04290_``
+     - +0.010
+     - +0.007 fF from ``clknet_leaf_67_clk``
+   * - data
+     - ``_04439_``
+     - +0.017
+     - +0.002 fF from ``metal_group_0_state_n_1`` at a pin, M2 0.04 um
+   * - data
+     - ``_04443_``
+     - +0.035
+     - the slew of side input A1 of ``_12849_`` (net ``_04318_``) grows from
+       70.4 to 74.2 ps: 0.5 fF more, of it the pin and branch of
+       ``spare_engine_6_nand2`` that taps the net for group 3, and
+       ``metal_group_1_state_n`` (+0.11 fF, M3 0.72 um on the next track) and
+       ``clknet_leaf_67_clk`` (+0.07 fF, M3 at 2 to 3 tracks)
+   * - side inputs
+     - ``_04289_``, ``net2423``, ``net1827``
+     - (slew)
+     - +0.45 and +0.26 fF from ``metal_group_3_state_n`` and
+       ``clknet_leaf_67_clk`` (M4 4.2 and 2.4 um on the next track),
+       +0.20 fF from ``metal_group_1_state_n`` and +0.17 fF from
+       ``metal_group_0_state_n_1_2`` (M3 on the next track)
+   * - capture clock
+     - ``clknet_0_u_coefficient_bank__00011_``
+     - +0.044
+     - +0.13 fF from ``metal_group_3_state_n`` and +0.05 fF from
+       ``clknet_leaf_67_clk`` (M4 1.0 and 0.5 um on the next track); a later
+       capture gives this path time
+
+The data path lost 0.20 ps, the launch clock 0.05 ps, and the later capture
+clock and a shorter setup time gave 0.08 ps back. Within the data path the
+stages lose time both to coupling on their own nets and to slower slews at
+side inputs, since the timer carries the worst slew of a pin's arcs on.
+
+The third round (``MASK_MOVE`` of ``metal/masks.mk``) takes the touched nets
+that couple to the path's launch clock and data nets off their new wire
+(their entry of ``1_pruned.def``), holds every other net, and routes them
+again with the clearance of the first round: new wire keeps a track away from
+the M2 to M4 wires of the nets of the paths within 5 ps of the worst and of
+their clock nets. The nets are ``clknet_leaf_67_clk``,
+``metal_group_3_state_n``, ``metal_group_0_state_n_1``,
+``metal_rdata_9_inverted``, ``u_coefficient_bank._03116_``, ``_03119_`` and
+``_04311_``. The route took seconds and moved no wire above M4.
+
+.. list-table:: Tries of the third round (sign-off's slack and goals alone, but run 54)
+   :header-rows: 1
+   :widths: 8 46 22 24
+
+   * - Run
+     - Nets routed again, clearance around
+     - Setup at SS, hold at FF
+     - Result
+   * - 50
+     - the seven above; the nets of the paths within 5 ps
+     - +28.95, +7.6 ps
+     - kept; ``_04425_`` lost 0.019 ps in place of 0.085
+   * - 51
+     - twelve: the seven, the three other group state nets and the taps
+       ``_07210_`` and ``_07214_``; the same nets and the other nets on every
+       cell of those paths (187 nets)
+     - \-
+     - ``_07214_``, which has wire up to M7, had its upper wire moved (V4 to
+       M7): dropped
+   * - 52
+     - eleven, without ``_07214_``; as run 51
+     - +28.92, +7.6 ps
+     - ``metal_group_1_state_n`` moved onto ``net2425`` at a pin and the
+       capture clock lost coupling: dropped
+   * - 53
+     - the seven; as run 51
+     - +28.90, +8.1 ps
+     - dropped
+   * - \-
+     - twelve, without ``_07214_`` and with ``metal_group_3_adder_0``; the
+       launch clock, data and side input nets of the worst path alone
+       (83 nets)
+     - +28.91, +7.6 ps
+     - dropped
+
+Each try moved its coupling elsewhere on the same cluster of adders, whose
+nets lie within a few microns of the spare group engine_6 and of
+``clknet_leaf_67_clk``'s new branch. After run 50 the path loses 0.09 ps to
+release 1.1 by the table (``make mask-aggressors`` on run 54):
+
+- 0.05 ps on the launch clock, which gains 0.045 fF of ground capacitance on
+  ``clknet_leaf_0_clk``. No new wire lies beside it within three tracks or
+  crosses it but in four places on M4 under its M5 wire, and no coupling to
+  a new net reaches 0.002 fF; the extraction spreads the increase over many
+  nodes of its M5 to M7 wire. No cause that a route can move was found.
+- 0.035 ps at ``_04443_``, from the tap of ``_04318_``. The mapping finds no
+  other net that carries this input of group 3's first adder, so the pin and
+  its branch are load that the function needs.
+- 0.01 to 0.02 ps on each of five adder stages from slews at side inputs
+  and 0.002 to 0.005 fF of coupling at pins, partly recovered by the later
+  capture.
+
+The hold slack at FF fell from +8.8 to +7.6 ps without a hold path changing:
+the input delay of the west ports refers to the clock pin of the register
+whose arrival is nearest the mean, and with arrivals 0.1 ps apart another
+register was chosen, 1.2 ps earlier at FF. The goal of +7.6 ps still holds.
+
 Mapping and taps
 ================
 
@@ -169,87 +312,153 @@ V7..M9  0           0
 total   405         218
 ======= =========== =============
 
-M1 changes only by the pads of the new V1 vias on the spare cells' pins; no
-M1 wire was drawn. Release 1.2 also changed M1 that way, which its record had
-counted as unchanged because it compared wires alone. Release 1.2.1 changes
-seven masks (M1, V1, M2, V2, M3, V3, M4) against thirteen, and the sign-off
-holds V4 to M9 with ``[frozen] layers``. The nets rerouted equal the nets
-touched: 218 of 218 (``nets_rerouted`` of the frozen check), against 405 for
-203 touched in release 1.2. The change touches 15 nets more than release 1.2's
+M1 counts here by the pads of the new V1 vias on the spare cells' pins; no
+M1 wire was drawn. The sign-off's ``[frozen] layers`` compares wires and vias
+in the same way and counts M1 too. The nets rerouted equal the nets touched:
+218 of 218 (``nets_rerouted`` of the frozen check), against 405 for 203
+touched in release 1.2. The change touches 15 nets more than release 1.2's
 because of the 12 repeater nets and the other scan and enable nets.
+
+Masks
+=====
+
+A mask is remade when the merged geometry of its layer changes, and a via's
+pad that lies inside the M1 pin that it lands on leaves the M1 mask as it
+was. ``metal/mask_xor.py`` reads the GDS of release 1.1 and of the later
+release with KLayout, merges each layer's shapes (drawn and pin purposes
+together, labels left out) and takes their exclusive or (``make mask-xor``,
+reports ``build/metal/pnr/reports/mask_xor.txt`` and
+``build/masks/pnr/reports/mask_xor.txt`` with the box of every differing
+shape). The front-end layers, V0, V7 to V9, M8 and M9 differ in neither
+release:
+
+======= ====================== ======================
+Mask    Release 1.2            Release 1.2.1
+        (shapes, um2)          (shapes, um2)
+======= ====================== ======================
+M1      0                      0
+V1      544, 0.176             327, 0.106
+M2      1,060, 7.17            657, 4.13
+V2      1,490, 0.483           894, 0.290
+M3      1,203, 12.82           866, 18.51
+V3      1,047, 0.452           848, 0.366
+M4      814, 23.42             417, 20.85
+V4      629, 0.362             0
+M5      529, 13.76             0
+V5      429, 0.330             0
+M6      336, 17.92             0
+V6      289, 0.296             0
+M7      144, 16.71             0
+masks   12                     6
+======= ====================== ======================
+
+Release 1.2.1 changes six masks, V1, M2, V2, M3, V3 and M4, which is the
+target; release 1.2 changes twelve. Every new V1 pad of both releases lies
+inside the M1 of the pin below it, so no via had to be placed anew. The
+frozen check's count of seven layers for release 1.2.1 (thirteen for release
+1.2) includes M1 because it compares the via with its pad, not the merged
+mask. ``make mask-xor-selftest`` moves one M4 shape of release 1.1's top cell
+by 0.5 um in a copy of its GDS: the comparison reports M4 alone, with two
+differing shapes of 0.108 um2 together.
 
 Sign-off
 ========
 
-``make signoff`` (run 49) gave ``SIGNOFF FAIL tiznit_nlc-1.2.1: 28 passed;
-failed: record; open: goals``. The record check failed only because
-``runs/signoff.csv`` had no row for the new configuration yet; the row was
-then written with ``--record``. The one open item:
+``make signoff SIGNOFF_FLAGS=--record`` (run 54) on the layout of run 50 gave
+``SIGNOFF OPEN tiznit_nlc-1.2.1 (not signed off): 28 passed; open: goals``
+and wrote the figures to ``runs/signoff.csv``:
 
 .. code-block:: text
 
-   OPEN  goals        7 of 8 items passed
-         fail setup_slack_ns: 0.028868 (at least 0.029)
+   PASS  frozen       17 of 17 items passed, 44 s
+   PASS  slack        36 of 36 items passed, 62 s
+   OPEN  goals        7 of 8 items passed, 0 s
+         fail setup_slack_ns: 0.028947 (at least 0.029)
+   figures: ... setup_slack_ns=0.028947 hold_slack_ns=0.007647 nets_rerouted=218 router_violations=0 drc_violations=0
 
-The worst path is release 1.1's (``increment_valid`` of update lane 2 to bit
-23 of the accumulator of sub-ADC 6, term 1). Against release 1.1 its launch
-clock and data nets gained about 0.1 fF of coupling from the new wires, for
-0.13 ps; release 1.2 had passed it because its capture clock came 1.3 ps later.
+The goal stays listed in ``signoff/pending`` with +28.95 ps and what limits
+it. Release 1.2 remains the newest signed-off release.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 16 16 17 17
 
    * - Figure
      - Release 1.1
      - Release 1.2
-     - Release 1.2.1
+     - Release 1.2.1, run 49
+     - Release 1.2.1, run 54
    * - setup slack at SS, hold slack at FF
-     - +29.0, +7.6 ps
+     - +29.03, +7.6 ps
      - +30.2, +7.8 ps
      - +28.87, +8.8 ps
+     - +28.95, +7.6 ps
    * - idle and half-rate power
      - 11.6%, 58.8%
+     - 11.8%, 58.8%
      - 11.8%, 58.8%
      - 11.8%, 58.8%
    * - flops behind clock gates
      - 96.9%
      - 96.7%
+     - 96.7%
      - 96.7% (5,413 of 5,595)
+   * - leakage at SS (SRAMs estimated)
+     - 4.642 mW
+     - 4.646 mW
+     - 4.647 mW
+     - 4.646 mW
    * - worst clock slew at SS
      - 54.9 ps
      - 55.0 ps
+     - 54.9 ps
      - 54.9 ps
    * - global-route overflow on a copy
      - 7 tracks on 7 edges
      - 6 on 6
      - 8 on 8
+     - 8 on 8
    * - router violations, DRC, LVS
      - 0, clean, clean
      - 0, clean, clean
      - 0, clean, clean
+     - 0, clean, clean
+   * - nets rerouted, touched
+     - \-
+     - 405, 203
+     - 218, 218
+     - 218, 218
+   * - masks changed (mask data)
+     - \-
+     - 12
+     - 6
+     - 6
    * - spare cells used, left
      - 0, 440
      - 83, 357
+     - 96, 344
      - 96, 344
    * - scan chain 0
      - 600
      - 611
      - 611
+     - 611
 
-The project's own checks passed on the layout: scan shift through all ten
-chains (5,595 flops, longest 611), reset X on the RTL and the netlist, power
-ratios, gated share, SLVT share (4.9%), the clock trees at SS, TT and FF in
-both modes, leakage and the read-back of the views.
+The project's own checks passed on the layout of run 54: scan shift through
+all ten chains (5,595 flops, longest 611), reset X on the RTL and the
+netlist, power ratios, gated share, SLVT share (4.9%), the clock trees at SS,
+TT and FF in both modes (insertion 200.4 and 213.0 ps at SS, means 12.7 ps
+apart), leakage and the read-back of the views.
 
 Not done
 ========
 
-- The setup goal stays open by 0.13 ps. Clearance around the worst paths in
-  the round of the nets with wire above M4 reached +28.98 ps but moved the
-  upper wire of three nets, and the router runs without timing in the held
-  session, since the session reads no Liberty.
+- The setup goal stays open by 0.05 ps, for the causes above. The held
+  session routes without timing, since it reads no Liberty, so each try was
+  judged by a sign-off run after it.
+- The cause of the launch clock's added ground capacitance was not found in
+  the layout.
 - Taps were not moved to nets whose wire near the spare group lies on M2 to
   M4 where a function has several nets: a try that preferred such nets moved
-  the routes of the second round and made the same three nets change V4 to
-  M6, and was dropped.
+  the routes of the second round and made three coefficient-bank nets change
+  V4 to M6, and was dropped.

@@ -24,18 +24,19 @@ apart.
 ## Releases
 
 Release 1.2.1 is release 1.2's change made again on the routed database of
-release 1.1 with every untouched wire held: it changes shapes on seven masks
-(M1, by the pads of new V1 vias, and V1, M2, V2, M3, V3, M4) against
-thirteen for release 1.2, and V4 to M9 keep every shape of release 1.1. The
-nets routed again are the 218 nets that the change touches, against 405 for
-203 touched in release 1.2. Its function and ID (`0x12`) are release 1.2's.
-`make signoff` (run 49, record Release 1.2.1: change on V1 to M4) gave every
-check of the sign-off run and every own check a pass but for one goal: the
-setup slack at SS is +28.87 ps, 0.13 ps under release 1.1's +29.0 ps, so the
-sign-off leaves the goal open and release 1.2.1 is **not signed off**. Its
-layout comes from the flow of commit `e9c4474`; the commits after it add the
-legend to the picture, the documents and the record of run 49. The limits of
-the specification are all met.
+release 1.1 with every untouched wire held: it remakes six masks (V1, M2, V2,
+M3, V3, M4) against twelve for release 1.2, by a comparison of each layer's
+merged shapes in the GDS, and M1 and V4 to M9 keep every shape of release 1.1.
+The nets routed again are the 218 nets that the change touches, against 405
+for 203 touched in release 1.2. Its function and ID (`0x12`) are release
+1.2's. `make signoff` (run 54, record Release 1.2.1: change on V1 to M4) gave
+every check of the sign-off run and every own check a pass but for one goal:
+the setup slack at SS is +28.95 ps, 0.05 ps under release 1.1's +29.0 ps, so
+the sign-off leaves the goal open and release 1.2.1 is **not signed off**.
+Release 1.2 is the newest signed-off release. The layout of release 1.2.1
+comes from the flow of commit `ca41cef`, which routes the nets that slowed
+the worst path again in a third round; the record names what still limits
+the path. The limits of the specification are all met.
 
 Release 1.2 is commit `fbfd7f7`. It adds a revision field to ID (bits
 [15:8] read `0x12`) and the sticky flag `saturated` to STATUS (bit 2), which
@@ -70,27 +71,30 @@ chip's integrator how to use the views and what changed in them.
 ## Status
 
 Releases 1.2, 1.1 and 1.0 pass every check of the whole sign-off run, and the
-project's own checks pass on each. One item is open and listed in
-`signoff/pending`: global routing of release 1.0 ends 7 gcell edges one track
-over the derated capacity, all in the column of gcells that the east edge of
-the SRAM group cuts, while detailed routing is clean there. Three attempts
-recorded in runs/ moved it but did not remove it without breaking the clock
-trees. The same global route on copies of the final layouts gives 8, 7 and 6
-tracks on 7, 7 and 6 edges for releases 1.0, 1.1 and 1.2. Figures that
-involve the SRAMs rest on their typical-only timing view and on the
+project's own checks pass on each; release 1.2 is the newest signed-off
+release. Two items are open and listed in `signoff/pending`. Release 1.2.1's
+setup slack at SS is +28.95 ps against its goal of +29.0 ps, release 1.1's
+figure, so release 1.2.1 is not signed off. Global routing of release 1.0 ends
+7 gcell edges one track over the derated capacity, all in the column of gcells
+that the east edge of the SRAM group cuts, while detailed routing is clean
+there. Three attempts recorded in runs/ moved it but did not remove it
+without breaking the clock trees. The same global route on copies of the
+final layouts gives 8, 7, 6 and 8 tracks on 7, 7, 6 and 8 edges for releases
+1.0, 1.1, 1.2 and 1.2.1. Figures that involve the SRAMs rest on their
+typical-only timing view and on the
 specification's 2 mW per macro, and are estimates.
 
-The change of release 1.2 altered shapes on the masks M1 to M7, since the
-router moved neighbours and the upper wire of touched nets; only V7 to M9 are
-unchanged (its record first counted M1 as unchanged, missing the pads of the
-new V1 vias). Release 1.2.1 leaves its setup goal open by 0.13 ps
+The change of release 1.2 remade twelve masks, V1 to V6 and M2 to M7, since
+the router moved neighbours and the upper wire of touched nets; a comparison
+of wires and vias counts M1 as well, for the pads of new V1 vias that lie
+inside M1 that was there. Release 1.2.1 leaves its setup goal open by 0.05 ps
 (`signoff/pending`).
 
 ## Targets
 
 | Target | Specification | Release 1.2.1 | Release 1.2 | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|---|---|
-| Clock, SS | 941.176 ps (1.0625 GHz) | setup +28.87 ps at SS (goal +29.0 ps, open), hold +8.8 ps at FF, both modes | setup +30.2 ps at SS, hold +7.8 ps at FF, both modes | +29.0 ps, +7.6 ps | +24.2 ps, +7.6 ps | Sign-off of each release |
+| Clock, SS | 941.176 ps (1.0625 GHz) | setup +28.95 ps at SS (goal +29.0 ps, open), hold +7.6 ps at FF, both modes | setup +30.2 ps at SS, hold +7.8 ps at FF, both modes | +29.0 ps, +7.6 ps | +24.2 ps, +7.6 ps | Sign-off of each release |
 | Throughput | 8 samples per cycle | 8 | 8 | 8 | 8 | testbench `workload` |
 | Raw code to corrected sample | fixed, at most 8 cycles | 6 | 6 in every run | 6 | 6 | testbench, all runs |
 | Error to updated coefficient in use | at most 4 cycles | 4 | 4 | 4 | 4 | testbench `workload`, `acquire`, `single` |
@@ -105,18 +109,18 @@ new V1 vias). Release 1.2.1 leaves its setup goal open by 0.13 ps
 | SLVT share of cells | at most 32% | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 5.0% (1,804 cells) | project checks |
 | Idle power | at most 15% of full load | 11.8% | 11.8% (2.75 of 23.38 mW) | 11.6% | 11.6% (2.71 of 23.28 mW) | project checks |
 | Half-rate power | at most 60% of full load | 58.8% | 58.8% | 58.8% | 58.8% (13.68 of 23.28 mW) | project checks |
-| Leakage at SS | not set | 4.647 mW (SRAMs estimate) | 4.646 mW, of which the SRAMs 4.326 mW (estimate) | 4.642 mW | 4.637 mW | project checks |
+| Leakage at SS | not set | 4.646 mW (SRAMs estimate) | 4.646 mW, of which the SRAMs 4.326 mW (estimate) | 4.642 mW | 4.637 mW | project checks |
 | Static IR drop | at most 3% per rail | 1.91% | 1.91% | 1.91% | 1.90% (13.3 mV) | Sign-off |
 | Placed cells | about 48,000 (estimate) | 36,663, 344 of them unused spare cells | 36,663 besides fill and taps, 357 of them unused spare cells | 36,663, 440 of them spare cells | 36,207, 798 of them hold buffers | Sign-off |
 | Starting utilization | 54% | as release 1.0 | as release 1.0 | as release 1.0 | 53.9% at the floorplan, 62% routed | Read path and outline, Sign-off |
 | Outline | 1.4:1, long edges east and west | as release 1.0 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | die 91.152 x 127.710 um (1.401) | Read path and outline |
-| Signal and grid layers | signals on M1 to M7, grid on M8 and M9 | held by the sign-off routing check, V4 to M9 frozen | held by the sign-off routing check, V7 to M9 frozen | same | same | Sign-off |
+| Signal and grid layers | signals on M1 to M7, grid on M8 and M9 | held by the sign-off routing check, V4 to M9 frozen, six masks remade | held by the sign-off routing check, V7 to M9 frozen | same | same | Sign-off |
 | Router violations, DRC, LVS | none | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | same | same | Sign-off |
 | Global-route overflow | none | 8 tracks on 8 edges, on a copy | 6 tracks on 6 edges, on a copy | 7 on 7, on a copy | 7 edges one track over, 7 after repair (open) | Release 1.2, Global-route overflow, third attempt |
 
 Runs and their records are in [runs/](runs/index.rst); each row of the table
 names the record that holds it. The figures of release 1.2.1 were measured
-on the layout of run 49 (record Release 1.2.1: change on V1 to M4), those of
+on the layout of run 54 (record Release 1.2.1: change on V1 to M4), those of
 release 1.2 on the layout of run 43 (record Release 1.2: change on the spare cells), those of
 release 1.1 on the layout of run 39 (record Release 1.1: polarity ECO), and
 those of release 1.0 on the RTL and flow of commit `d0949c6`.
@@ -153,6 +157,8 @@ platform folder (`$FLOW_HOME/platforms/asap7`).
 | `make metal-views`, `make metal-views-check`, `make metal-checks` | the views of release 1.2 in `build/metal/views/`, their read-back, and the project's own checks on the changed layout |
 | `make mask-layout` | release 1.2.1: the change of release 1.2 on the routed database of release 1.1 with every untouched wire held, into `build/masks/pnr/`, with the large picture of the layout, the pictures of the spares, the changed layers and the global-route overflow on a copy |
 | `make mask-views`, `make mask-views-check`, `make mask-checks` | the views of release 1.2.1 in `build/masks/views/`, their read-back, and the project's own checks on its layout |
+| `make mask-xor`, `make mask-xor-selftest` | the masks that releases 1.2 and 1.2.1 remake, by an exclusive or of each layer's merged shapes against release 1.1's GDS, and a copy with one moved M4 shape that the comparison must find |
+| `make mask-aggressors` | after the sign-off runs of releases 1.1 and 1.2.1: the setup paths of release 1.2.1 within a picosecond of its goal against release 1.1, with the capacitance that each new net adds to their nets and side inputs (`build/masks/aggressors/table.txt`) |
 | `make metal-bench`, `make metal-equiv` | the 1.2 testbench in the four-state simulator, and the equivalence of the 1.2 synthesis with its RTL |
 
 The test command is `make ci`. `build/` holds every result and is never
