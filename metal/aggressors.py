@@ -350,6 +350,17 @@ def nearby(net, other):
             count = crossings(wires_after[net].get(f"M{level}", []), fresh)
             if count:
                 runs.append(f"{layer} across M{level} {count} times")
+        # parallel wire two layers apart, which the extraction sees through
+        # the gaps of the layer between
+        for level in (int(layer[1:]) - 2, int(layer[1:]) + 2):
+            length = 0
+            for kind, offset, low, high in fresh:
+                for v_kind, v_offset, v_low, v_high in wires_after[net].get(f"M{level}", []):
+                    if v_kind == kind and abs(v_offset - offset) <= 500:
+                        length += max(0, min(high, v_high) - max(low, v_low))
+            if length >= 10:
+                place = "under" if level > int(layer[1:]) else "over"
+                runs.append(f"{layer} {length / 1000:.2f} um {place} M{level}")
     return runs
 
 

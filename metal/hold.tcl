@@ -200,6 +200,28 @@ foreach box $critical_boxes {
   }
   incr kept_clear
 }
+
+# where asked, new wire also keeps out from under their wires two layers up
+# (M4 under M6, M3 under M5), which run parallel to it: the extraction counts
+# such wire as ground capacitance of the upper wire, which slows a clock
+# trunk on M6 along its whole length
+if {[info exists ::env(HOLD_CLEAR_BELOW)]} {
+  set reach [expr {round($::env(HOLD_CLEAR_BELOW) * $dbu)}]
+  foreach box $critical_boxes {
+    lassign $box layer x1 y1 x2 y2
+    set below [[ord::get_db_tech] findRoutingLayer [expr {[$layer getRoutingLevel] - 2}]]
+    if {$below eq "NULL" || [$below getRoutingLevel] < $bottom_level || [$below getRoutingLevel] > $top_level
+        || [$layer getRoutingLevel] <= $top_level} {
+      continue
+    }
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      odb::dbObstruction_create $block $below $x1 [expr {$y1 - $reach}] $x2 [expr {$y2 + $reach}]
+    } else {
+      odb::dbObstruction_create $block $below [expr {$x1 - $reach}] $y1 [expr {$x2 + $reach}] $y2
+    }
+    incr kept_clear
+  }
+}
 puts "critical nets: [dict size $critical]; wires kept clear: $kept_clear"
 
 # routing

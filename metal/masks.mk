@@ -89,25 +89,42 @@ $(MASK_PNR)/2_both.def: $(MASK_PNR)/2_low.def
 	  --touched $(MASK_PNR)/reports/high_nets.txt --output $@.new
 	mv -f $@.new $@
 
-# touched nets whose new wire couples to the nets of the path with the least
-# setup slack at the slow corner, by the table of metal/aggressors.py on the
-# sign-off parasitics (run record Release 1.2.1). They lose their new wire and
-# are routed once more with every other net held, a track or more away from
-# the nets of the paths with the least slack
-MASK_MOVE = clknet_leaf_67_clk metal_group_3_state_n metal_group_0_state_n_1 metal_rdata_9_inverted \
+# touched nets whose new wire slows the path with the least setup slack at
+# the slow corner, by the table of metal/aggressors.py on the sign-off's
+# parasitics (run record Release 1.2.1). They lose their new wire and are
+# routed once more with every other net held, in two rounds. The first takes
+# those beside the path's data nets and on its clock leaf, a track or more
+# away from the M2 to M4 wire of the nets of the paths with the least slack
+MASK_MOVE = clknet_leaf_67_clk metal_group_3_state_n metal_group_0_state_n_1 \
   u_coefficient_bank._03116_ u_coefficient_bank._03119_ u_coefficient_bank._04311_
-$(eval $(call track_settings,mask_move,MASK_MOVE))
+# the second takes those on M4 under the M6 wire of the launch clock's trunk
+# (clknet_leaf_0_clk), all of them on M4 and below, and keeps new M4 and M3
+# wire 0.5 um clear of the M6 and M5 wire of the same nets as well
+MASK_MOVE_UNDER = metal_rdata_9_inverted metal_rdata_9 metal_group_6_state_n net2475 \
+  metal_group_8_state_n metal_group_3_state_n_1
+HOLD_CLEAR_BELOW_UM = 0.5
+$(eval $(call track_settings,mask_move,MASK_MOVE MASK_MOVE_UNDER HOLD_CLEAR_BELOW_UM))
 $(MASK_PNR)/reports/move_nets.txt: $(PNR_STAMPS)/mask_move.settings
 	mkdir -p $(@D)
 	printf '%s\n' $(MASK_MOVE) > $@
+	printf '%s\n' $(MASK_MOVE_UNDER) > $(MASK_PNR)/reports/move_under_nets.txt
 
-$(MASK_PNR)/2_route.def: $(MASK_PNR)/2_both.def $(MASK_PNR)/reports/move_nets.txt
-	$(PYTHON) metal/held_routes.py splice --held $< --routed $(MASK_PNR)/1_pruned.def \
-	  --touched $(MASK_PNR)/reports/move_nets.txt --output $(MASK_PNR)/2_unmoved.def
-	$(call MASK_HOLD_RUN,2_move,$(MASK_PNR)/2_unmoved.def,$(MASK_PNR)/reports/move_nets.txt,$(MASK_PNR)/2_move_routed.def,$(MAX_ROUTING_LAYER),\
-	  HOLD_WINDOWS=$(MASK_PNR)/reports/high_windows.txt HOLD_CRITICAL=$(MASK_PNR)/reports/critical_nets.txt)
-	$(PYTHON) metal/held_routes.py splice --held $(MASK_PNR)/2_unmoved.def --routed $(MASK_PNR)/2_move_routed.def \
-	  --touched $(MASK_PNR)/reports/move_nets.txt --output $@.new
+# a round of its own for the nets listed in file 2: their wire of 1_pruned.def
+# in DEF 1, routed again among the held nets with the settings that follow,
+# spliced into DEF 3
+MASK_MOVE_RUN = $(PYTHON) metal/held_routes.py splice --held $(1) --routed $(MASK_PNR)/1_pruned.def \
+    --touched $(2) --output $(MASK_PNR)/$(4)_unmoved.def && \
+  $(call MASK_HOLD_RUN,$(4),$(MASK_PNR)/$(4)_unmoved.def,$(2),$(MASK_PNR)/$(4)_routed.def,$(5),\
+    HOLD_CRITICAL=$(MASK_PNR)/reports/critical_nets.txt $(6)) && \
+  $(PYTHON) metal/held_routes.py splice --held $(MASK_PNR)/$(4)_unmoved.def --routed $(MASK_PNR)/$(4)_routed.def \
+    --touched $(2) --output $(3)
+
+$(MASK_PNR)/2_moved.def: $(MASK_PNR)/2_both.def $(MASK_PNR)/reports/move_nets.txt
+	$(call MASK_MOVE_RUN,$<,$(MASK_PNR)/reports/move_nets.txt,$@.new,2_move,$(MAX_ROUTING_LAYER),HOLD_WINDOWS=$(MASK_PNR)/reports/high_windows.txt)
+	mv -f $@.new $@
+
+$(MASK_PNR)/2_route.def: $(MASK_PNR)/2_moved.def
+	$(call MASK_MOVE_RUN,$<,$(MASK_PNR)/reports/move_under_nets.txt,$@.new,2_move_under,$(HOLD_TOP_LAYER),HOLD_CLEAR_BELOW=$(HOLD_CLEAR_BELOW_UM))
 	mv -f $@.new $@
 
 $(MASK_PNR)/2_route.odb: $(MASK_PNR)/2_route.def $(call content_stamp,metal/join.tcl)

@@ -62,12 +62,12 @@ tiznit_nlc-1.2.1,core_area_um2,10714.2
 tiznit_nlc-1.2.1,die_area_um2,11641
 tiznit_nlc-1.2.1,excepted_endpoints,4
 tiznit_nlc-1.2.1,exceptions,6
-tiznit_nlc-1.2.1,hold_slack_ns,0.007647
+tiznit_nlc-1.2.1,hold_slack_ns,0.008742
 tiznit_nlc-1.2.1,max_delays_ns,0.941176
 tiznit_nlc-1.2.1,period_ns,0.941176
-tiznit_nlc-1.2.1,power_mw,54.0476
+tiznit_nlc-1.2.1,power_mw,54.0475
 tiznit_nlc-1.2.1,sample_latency_spread,0
-tiznit_nlc-1.2.1,setup_slack_ns,0.028947
+tiznit_nlc-1.2.1,setup_slack_ns,0.028988
 tiznit_nlc-1.2.1,synth_cells,32692
 tiznit_nlc-1.2.1,timed_endpoints,23432
-tiznit_nlc-1.2.1,wire_length_um,284019
+tiznit_nlc-1.2.1,wire_length_um,284020
