@@ -160,7 +160,7 @@ same ID, so the chip team tells them apart by the masks: a die of release
 The mask set's name, kept with the masks, is the only record of which one a
 part carries.
 
-.. list-table:: What changed in each view (read-back of release 1.2.1, run 54)
+.. list-table:: What changed in each view (read-back of release 1.2.1, run 60)
    :header-rows: 1
    :widths: 18 41 41
 
@@ -203,7 +203,7 @@ Release 1.2.1 uses 96 spare cells and leaves 344; ``make mask-layout`` writes
 the table of the groups used and left to
 ``build/masks/pnr/reports/spare_table.rst``.
 
-.. list-table:: Figures of release 1.2.1 (run 54)
+.. list-table:: Figures of release 1.2.1 (run 60)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -211,7 +211,7 @@ the table of the groups used and left to
      - Release 1.2.1
      - Release 1.2
    * - setup slack at SS, hold slack at FF
-     - +28.95 ps (goal +29.0 ps, open), +7.6 ps
+     - +28.99 ps (goal +29.0 ps, open), +8.7 ps
      - +30.2 ps, +7.8 ps
    * - idle and half-rate power of the cells
      - 11.8% and 58.8% of full load

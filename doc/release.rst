@@ -26,9 +26,11 @@ router kept to M4, then those with wire above M4, whose wire the router loads
 as it is and joins the new pins to on M2 to M4, with vias to M5 barred around
 their new pins. The routes are spliced into the held design, and the final
 stage of release 1.1 checks it. The nets whose shapes changed are exactly the
-218 touched nets. A third round routes again the seven touched nets whose new
-wire slowed release 1.1's worst setup path most, a track or more away from
-the nets of the paths with the least slack.
+218 touched nets. Two more rounds route again the touched nets whose new
+wire slowed release 1.1's worst setup path: six beside its data nets and
+clock leaf, a track or more away from the nets of the paths with the least
+slack, and six whose new M4 wire ran under the M6 trunk of its launch clock,
+0.5 um clear of it.
 
 The mapping differs from release 1.2's in a few cells, each for a cause that a
 route showed (run record Release 1.2.1: change on V1 to M4): the XOR2 of group
@@ -56,10 +58,10 @@ release 1.1. The integration notes give how to tell the mask sets of 1.2 and
 Known limitations
 -----------------
 
-- The setup slack at SS is +28.95 ps, 0.05 ps under the goal of release
-  1.1's +29.0 ps, on release 1.1's worst path. The added ground capacitance
-  of its launch clock and the tap that group 3 needs on a side input of the
-  path limit it (run record Release 1.2.1: change on V1 to M4). The sign-off
+- The setup slack at SS is +28.99 ps, 0.01 ps under the goal of release
+  1.1's +29.0 ps, on release 1.1's worst path. The tap that group 3 needs on
+  a side input of the path limits it (run record Release 1.2.1: change on V1
+  to M4). The sign-off
   leaves the goal open (``signoff/pending``), so release 1.2.1 is not signed
   off and release 1.2 is the newest signed-off release. The limits of the
   specification are all met.

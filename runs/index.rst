@@ -63,6 +63,12 @@ stage at which they exist; a dash means not reached.
 52  third round, eleven nets, side clearance     sign-off    +28.92   0         +7.6    \-       \-    \-          \-          Release 1.2.1: change on V1 to M4
 53  third round, seven nets, side clearance      sign-off    +28.90   0         +8.1    \-       \-    \-          \-          Release 1.2.1: change on V1 to M4
 54  release 1.2.1 (make signoff, record)         sign-off    +28.95   0         +7.6    8 (copy) 0     5,450       11.8/58.8   Release 1.2.1: change on V1 to M4
+55  fourth round, six nets under the trunk       sign-off    +28.99   0         +8.7    \-       \-    \-          \-          Release 1.2.1: change on V1 to M4
+56  fourth round, seven nets, side clearance     sign-off    +28.99   0         +8.7    \-       \-    \-          \-          Release 1.2.1: change on V1 to M4
+57  fourth round, ten nets, side clearance       sign-off    +28.91   0         +8.2    \-       \-    \-          \-          Release 1.2.1: change on V1 to M4
+58  third round with taps among the victims      sign-off    +28.98   0         +8.7    \-       \-    \-          \-          Release 1.2.1: change on V1 to M4
+59  third and fourth rounds as kept              sign-off    +28.99   0         +8.7    \-       0     \-          \-          Release 1.2.1: change on V1 to M4
+60  release 1.2.1 (make signoff, record)         sign-off    +28.99   0         +8.7    8 (copy) 0     5,450       11.8/58.8   Release 1.2.1: change on V1 to M4
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it
@@ -87,4 +93,6 @@ alone, run 49 the whole sign-off run, which leaves the setup goal open by
 nets that slow the worst setup path again in a third round and give the
 sign-off's slack and goals alone; run 51 moved wire above M4 and was not
 signed off. Run 54 is the whole sign-off run of run 50's layout, which
-leaves the goal open by 0.05 ps.
+leaves the goal open by 0.05 ps. Runs 55 to 59 add a fourth round for the
+nets whose new M4 wire runs under the launch clock's M6 trunk; run 60 is the
+whole sign-off run of run 59's layout, which leaves the goal open by 0.01 ps.

@@ -8,10 +8,10 @@ loads every regular wire as movable and moved about 200 untouched neighbours
 and the upper wire of touched nets. Release 1.2.1 makes the same change again
 from the routed database of release 1.1, with every wire that the change does
 not touch held, so that only V1 to M4 change. ``make signoff`` builds it with
-the stages of ``metal/masks.mk`` (runs 45 to 54 of the table). Runs 45 to 49
+the stages of ``metal/masks.mk`` (runs 45 to 60 of the table). Runs 45 to 49
 made the change in two rounds and left the setup goal open by 0.13 ps; runs
-50 to 54 traced that loss to the new nets that cause it and routed them again
-in a third round.
+50 to 60 traced that loss to the new nets that cause it and routed them again
+in a third and a fourth round, which leave it open by 0.01 ps.
 
 How the wires are held
 ======================
@@ -129,9 +129,10 @@ Its table for run 49, shortened to the rows that moved the path:
    * - launch clock
      - ``clknet_leaf_0_clk``
      - +0.029
-     - +0.046 fF of ground capacitance; new wire near it only in short runs
-       of ``_03116_``, ``_03119_`` and ``metal_rdata_9_inverted`` (M3 and M4,
-       0.03 um at 2 to 3 tracks, under 0.002 fF each)
+     - +0.046 fF of ground capacitance: 22 um of new M4 wire of seven nets
+       under its M6 wire (``metal_rdata_9`` 5.5 um, ``metal_group_8_state_n``
+       5.1 um, ``metal_rdata_9_inverted`` 4.5 um, ``metal_group_6_state_n``
+       4.0 um, ``net2475`` 2.8 um, two more 0.5 um each)
    * - launch clock
      - ``clknet_leaf_13_clk``, ``clknet_4_8__f_clk``
      - +0.018
@@ -177,16 +178,13 @@ stages lose time both to coupling on their own nets and to slower slews at
 side inputs, since the timer carries the worst slew of a pin's arcs on.
 
 The third round (``MASK_MOVE`` of ``metal/masks.mk``) takes the touched nets
-that couple to the path's launch clock and data nets off their new wire
+that couple to the path's data nets and its clock leaf off their new wire
 (their entry of ``1_pruned.def``), holds every other net, and routes them
 again with the clearance of the first round: new wire keeps a track away from
 the M2 to M4 wires of the nets of the paths within 5 ps of the worst and of
-their clock nets. The nets are ``clknet_leaf_67_clk``,
-``metal_group_3_state_n``, ``metal_group_0_state_n_1``,
-``metal_rdata_9_inverted``, ``u_coefficient_bank._03116_``, ``_03119_`` and
-``_04311_``. The route took seconds and moved no wire above M4.
+their clock nets. The route takes seconds and moves no wire above M4.
 
-.. list-table:: Tries of the third round (sign-off's slack and goals alone, but run 54)
+.. list-table:: Tries of the third round (the sign-off's slack and goals alone, but run 54)
    :header-rows: 1
    :widths: 8 46 22 24
 
@@ -195,9 +193,12 @@ their clock nets. The nets are ``clknet_leaf_67_clk``,
      - Setup at SS, hold at FF
      - Result
    * - 50
-     - the seven above; the nets of the paths within 5 ps
+     - seven: ``clknet_leaf_67_clk``, ``metal_group_3_state_n``,
+       ``metal_group_0_state_n_1``, ``metal_rdata_9_inverted``,
+       ``u_coefficient_bank._03116_``, ``_03119_`` and ``_04311_``; the nets
+       of the paths within 5 ps
      - +28.95, +7.6 ps
-     - kept; ``_04425_`` lost 0.019 ps in place of 0.085
+     - ``_04425_`` loses 0.019 ps in place of 0.085
    * - 51
      - twelve: the seven, the three other group state nets and the taps
        ``_07210_`` and ``_07214_``; the same nets and the other nets on every
@@ -214,34 +215,96 @@ their clock nets. The nets are ``clknet_leaf_67_clk``,
      - the seven; as run 51
      - +28.90, +8.1 ps
      - dropped
-   * - \-
-     - twelve, without ``_07214_`` and with ``metal_group_3_adder_0``; the
-       launch clock, data and side input nets of the worst path alone
-       (83 nets)
-     - +28.91, +7.6 ps
-     - dropped
+   * - 54
+     - the layout of run 50, whole sign-off run (below)
+     - +28.95, +7.6 ps
+     - recorded, goal open by 0.05 ps
 
-Each try moved its coupling elsewhere on the same cluster of adders, whose
-nets lie within a few microns of the spare group engine_6 and of
-``clknet_leaf_67_clk``'s new branch. After run 50 the path loses 0.09 ps to
-release 1.1 by the table (``make mask-aggressors`` on run 54):
+The launch clock was what run 50 left most of. Timed against release 1.1,
+``clknet_leaf_0_clk`` still carried 0.045 fF more ground capacitance, and the
+first version of the table, which looked for new wire on the same layer and
+the next, found none near it. Extracting both layouts again with OpenROAD,
+the extractor of the sign-off, and node coordinates put the increase at the nodes of
+three M6 segments of that net (at y = 85.4, 95.9 and 112.1 um), and with the
+wire of every touched net removed from both layouts the net's capacitance
+came out the same in both (19.205 fF). (The layout tool's own extractor gave
+the net only 0.008 fF more and refuses a layout with open nets, so OpenROAD
+stood in for these two extractions.) New M4 wire runs parallel under those
+M6 segments, within 0.35 um of their centre lines, and the extraction counts
+wire two layers down as ground for the upper wire through the gaps of M5.
+The table now lists such runs too (within 0.5 um), and for run 49 it names
+the nets in the first row above.
 
-- 0.05 ps on the launch clock, which gains 0.045 fF of ground capacitance on
-  ``clknet_leaf_0_clk``. No new wire lies beside it within three tracks or
-  crosses it but in four places on M4 under its M5 wire, and no coupling to
-  a new net reaches 0.002 fF; the extraction spreads the increase over many
-  nodes of its M5 to M7 wire. No cause that a route can move was found.
-- 0.035 ps at ``_04443_``, from the tap of ``_04318_``. The mapping finds no
-  other net that carries this input of group 3's first adder, so the pin and
-  its branch are load that the function needs.
-- 0.01 to 0.02 ps on each of five adder stages from slews at side inputs
-  and 0.002 to 0.005 fF of coupling at pins, partly recovered by the later
-  capture.
+A fourth round (``MASK_MOVE_UNDER``) routes the six that the node
+coordinates showed, all of them on M4 and below (the table's wider window
+adds ``metal_group_0_state_n_1_2_3``, 0.5 um under M6, which stays),
+again with the router kept to M4 and new M4 and M3 wire kept 0.5 um clear of
+the M6 and M5 wire of the same nets of the paths with the least slack
+(``HOLD_CLEAR_BELOW`` of ``metal/hold.tcl``).
 
-The hold slack at FF fell from +8.8 to +7.6 ps without a hold path changing:
-the input delay of the west ports refers to the clock pin of the register
-whose arrival is nearest the mean, and with arrivals 0.1 ps apart another
-register was chosen, 1.2 ps earlier at FF. The goal of +7.6 ps still holds.
+.. list-table:: Tries of the fourth round, on the third round of run 50 (the sign-off's slack alone)
+   :header-rows: 1
+   :widths: 8 46 22 24
+
+   * - Run
+     - Nets routed again, clearance around
+     - Setup at SS, hold at FF
+     - Result
+   * - 55
+     - the six; the nets of the paths within 5 ps, and 0.5 um under their
+       M5 and M6 wire
+     - +28.99, +8.7 ps
+     - the launch clock loses 0.010 ps in place of 0.051
+   * - 56
+     - the six and ``metal_group_1_state_n``; as run 55, and the side inputs
+       of the worst path (119 nets)
+     - +28.99, +8.7 ps
+     - ``_04443_`` gains 0.001 ps only: dropped for run 55
+   * - 57
+     - as run 56, with ``metal_group_3_state_n``, ``metal_group_2_state_n``
+       and ``metal_group_0_state_n_1_2``
+     - +28.91, +8.2 ps
+     - the capture clock lost its coupling and ``_04290_`` and ``_04421_``
+       lost more: dropped
+   * - 58
+     - the third round with ``_04318_``, and with ``_07214_``, ``_04189_``,
+       ``_04190_`` and ``_04419_`` among the nets kept clear, each followed by
+       run 56's fourth round
+     - +28.99 and +28.98 ps
+     - no gain: dropped
+   * - 59
+     - the third round of run 50 without ``metal_rdata_9_inverted``, which
+       moves to the fourth round as in run 55
+     - +28.99, +8.7 ps
+     - kept (``metal/masks.mk``); the same DEF from ``make mask-layout``
+
+After the fourth round the path loses 0.04 ps to release 1.1 by the table
+(``make mask-aggressors`` on run 60, which gives 0.046 ps by the timer of
+``metal/paths.tcl``):
+
+- 0.035 ps at ``_04443_``, from the tap of ``_04318_``: the slew at side
+  input A1 of ``_12849_`` grows from 70.4 to 74.2 ps with the pin of
+  ``spare_engine_6_nand2``, 0.27 fF of ground capacitance from its branch and
+  0.23 fF of coupling (0.11 fF of it from ``metal_group_1_state_n`` and
+  0.07 fF from ``clknet_leaf_67_clk``; moving the first away in run 56
+  gained 0.001 ps). The mapping finds no other net that carries this input
+  of group 3's first adder, so the pin and its branch are load that the
+  function needs.
+- 0.01 ps on the launch clock, and 0.01 to 0.02 ps on each of five adder
+  stages from slews at side inputs and 0.002 to 0.005 fF of coupling at
+  pins, which the later capture (0.047 ps) and the shorter setup time
+  (0.035 ps) make good.
+
+Moving more nets, or keeping new wire off the side inputs too, moved the
+coupling onto other nets of the same cluster of adders, within a few microns
+of the spare group engine_6 and of ``clknet_leaf_67_clk``'s new branch, or
+took away the capture clock's coupling; none of those tries gained.
+
+The hold slack at FF of runs 50 to 54 fell from +8.8 to +7.6 ps without a
+hold path changing: the input delay of the west ports refers to the clock pin
+of the register whose arrival is nearest the mean, and with arrivals 0.1 ps
+apart another register was chosen, 1.2 ps earlier at FF. From run 55 on it is
++8.7 ps again.
 
 Mapping and taps
 ================
@@ -364,42 +427,46 @@ differing shapes of 0.108 um2 together.
 Sign-off
 ========
 
-``make signoff SIGNOFF_FLAGS=--record`` (run 54) on the layout of run 50 gave
-``SIGNOFF OPEN tiznit_nlc-1.2.1 (not signed off): 28 passed; open: goals``
-and wrote the figures to ``runs/signoff.csv``:
+``make signoff SIGNOFF_FLAGS=--record`` ran on the layout of run 50 (run 54)
+and again on that of run 59 (run 60), and wrote the figures to
+``runs/signoff.csv``. Run 60 gave ``SIGNOFF OPEN tiznit_nlc-1.2.1 (not signed
+off): 28 passed; open: goals``:
 
 .. code-block:: text
 
    PASS  frozen       17 of 17 items passed, 44 s
    PASS  slack        36 of 36 items passed, 62 s
    OPEN  goals        7 of 8 items passed, 0 s
-         fail setup_slack_ns: 0.028947 (at least 0.029)
-   figures: ... setup_slack_ns=0.028947 hold_slack_ns=0.007647 nets_rerouted=218 router_violations=0 drc_violations=0
+         fail setup_slack_ns: 0.028988 (at least 0.029)
 
-The goal stays listed in ``signoff/pending`` with +28.95 ps and what limits
+The goal stays listed in ``signoff/pending`` with +28.99 ps and what limits
 it. Release 1.2 remains the newest signed-off release.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 17 17
+   :widths: 30 14 14 14 14 14
 
    * - Figure
      - Release 1.1
      - Release 1.2
-     - Release 1.2.1, run 49
-     - Release 1.2.1, run 54
+     - 1.2.1, run 49
+     - 1.2.1, run 54
+     - 1.2.1, run 60
    * - setup slack at SS, hold slack at FF
      - +29.03, +7.6 ps
      - +30.2, +7.8 ps
      - +28.87, +8.8 ps
      - +28.95, +7.6 ps
+     - +28.99, +8.7 ps
    * - idle and half-rate power
      - 11.6%, 58.8%
      - 11.8%, 58.8%
      - 11.8%, 58.8%
      - 11.8%, 58.8%
+     - 11.8%, 58.8%
    * - flops behind clock gates
      - 96.9%
+     - 96.7%
      - 96.7%
      - 96.7%
      - 96.7% (5,413 of 5,595)
@@ -408,9 +475,11 @@ it. Release 1.2 remains the newest signed-off release.
      - 4.646 mW
      - 4.647 mW
      - 4.646 mW
+     - 4.646 mW
    * - worst clock slew at SS
      - 54.9 ps
      - 55.0 ps
+     - 54.9 ps
      - 54.9 ps
      - 54.9 ps
    * - global-route overflow on a copy
@@ -418,7 +487,9 @@ it. Release 1.2 remains the newest signed-off release.
      - 6 on 6
      - 8 on 8
      - 8 on 8
+     - 8 on 8
    * - router violations, DRC, LVS
+     - 0, clean, clean
      - 0, clean, clean
      - 0, clean, clean
      - 0, clean, clean
@@ -428,9 +499,11 @@ it. Release 1.2 remains the newest signed-off release.
      - 405, 203
      - 218, 218
      - 218, 218
-   * - masks changed (mask data)
+     - 218, 218
+   * - masks remade (mask data)
      - \-
      - 12
+     - 6
      - 6
      - 6
    * - spare cells used, left
@@ -438,26 +511,21 @@ it. Release 1.2 remains the newest signed-off release.
      - 83, 357
      - 96, 344
      - 96, 344
-   * - scan chain 0
-     - 600
-     - 611
-     - 611
-     - 611
+     - 96, 344
 
-The project's own checks passed on the layout of run 54: scan shift through
+The project's own checks passed on the layout of run 60: scan shift through
 all ten chains (5,595 flops, longest 611), reset X on the RTL and the
 netlist, power ratios, gated share, SLVT share (4.9%), the clock trees at SS,
 TT and FF in both modes (insertion 200.4 and 213.0 ps at SS, means 12.7 ps
-apart), leakage and the read-back of the views.
+apart), leakage and the read-back of the views, whose interface figures are
+those of run 49.
 
 Not done
 ========
 
-- The setup goal stays open by 0.05 ps, for the causes above. The held
+- The setup goal stays open by 0.01 ps, for the causes above. The held
   session routes without timing, since it reads no Liberty, so each try was
   judged by a sign-off run after it.
-- The cause of the launch clock's added ground capacitance was not found in
-  the layout.
 - Taps were not moved to nets whose wire near the spare group lies on M2 to
   M4 where a function has several nets: a try that preferred such nets moved
   the routes of the second round and made three coefficient-bank nets change

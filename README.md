@@ -29,14 +29,15 @@ M3, V3, M4) against twelve for release 1.2, by a comparison of each layer's
 merged shapes in the GDS, and M1 and V4 to M9 keep every shape of release 1.1.
 The nets routed again are the 218 nets that the change touches, against 405
 for 203 touched in release 1.2. Its function and ID (`0x12`) are release
-1.2's. `make signoff` (run 54, record Release 1.2.1: change on V1 to M4) gave
+1.2's. `make signoff` (run 60, record Release 1.2.1: change on V1 to M4) gave
 every check of the sign-off run and every own check a pass but for one goal:
-the setup slack at SS is +28.95 ps, 0.05 ps under release 1.1's +29.0 ps, so
+the setup slack at SS is +28.99 ps, 0.01 ps under release 1.1's +29.0 ps, so
 the sign-off leaves the goal open and release 1.2.1 is **not signed off**.
 Release 1.2 is the newest signed-off release. The layout of release 1.2.1
-comes from the flow of commit `ca41cef`, which routes the nets that slowed
-the worst path again in a third round; the record names what still limits
-the path. The limits of the specification are all met.
+comes from the flow of commit `44c435b`, which routes the nets that
+slowed the worst path again in a third and a fourth round; the record names
+what still limits the path, the pin and branch of a spare gate's tap on a
+side input of the path, which the function needs. The limits of the specification are all met.
 
 Release 1.2 is commit `fbfd7f7`. It adds a revision field to ID (bits
 [15:8] read `0x12`) and the sticky flag `saturated` to STATUS (bit 2), which
@@ -73,7 +74,7 @@ chip's integrator how to use the views and what changed in them.
 Releases 1.2, 1.1 and 1.0 pass every check of the whole sign-off run, and the
 project's own checks pass on each; release 1.2 is the newest signed-off
 release. Two items are open and listed in `signoff/pending`. Release 1.2.1's
-setup slack at SS is +28.95 ps against its goal of +29.0 ps, release 1.1's
+setup slack at SS is +28.99 ps against its goal of +29.0 ps, release 1.1's
 figure, so release 1.2.1 is not signed off. Global routing of release 1.0 ends
 7 gcell edges one track over the derated capacity, all in the column of gcells
 that the east edge of the SRAM group cuts, while detailed routing is clean
@@ -87,14 +88,14 @@ specification's 2 mW per macro, and are estimates.
 The change of release 1.2 remade twelve masks, V1 to V6 and M2 to M7, since
 the router moved neighbours and the upper wire of touched nets; a comparison
 of wires and vias counts M1 as well, for the pads of new V1 vias that lie
-inside M1 that was there. Release 1.2.1 leaves its setup goal open by 0.05 ps
+inside M1 that was there. Release 1.2.1 leaves its setup goal open by 0.01 ps
 (`signoff/pending`).
 
 ## Targets
 
 | Target | Specification | Release 1.2.1 | Release 1.2 | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|---|---|
-| Clock, SS | 941.176 ps (1.0625 GHz) | setup +28.95 ps at SS (goal +29.0 ps, open), hold +7.6 ps at FF, both modes | setup +30.2 ps at SS, hold +7.8 ps at FF, both modes | +29.0 ps, +7.6 ps | +24.2 ps, +7.6 ps | Sign-off of each release |
+| Clock, SS | 941.176 ps (1.0625 GHz) | setup +28.99 ps at SS (goal +29.0 ps, open), hold +8.7 ps at FF, both modes | setup +30.2 ps at SS, hold +7.8 ps at FF, both modes | +29.0 ps, +7.6 ps | +24.2 ps, +7.6 ps | Sign-off of each release |
 | Throughput | 8 samples per cycle | 8 | 8 | 8 | 8 | testbench `workload` |
 | Raw code to corrected sample | fixed, at most 8 cycles | 6 | 6 in every run | 6 | 6 | testbench, all runs |
 | Error to updated coefficient in use | at most 4 cycles | 4 | 4 | 4 | 4 | testbench `workload`, `acquire`, `single` |
@@ -120,7 +121,7 @@ inside M1 that was there. Release 1.2.1 leaves its setup goal open by 0.05 ps
 
 Runs and their records are in [runs/](runs/index.rst); each row of the table
 names the record that holds it. The figures of release 1.2.1 were measured
-on the layout of run 54 (record Release 1.2.1: change on V1 to M4), those of
+on the layout of run 60 (record Release 1.2.1: change on V1 to M4), those of
 release 1.2 on the layout of run 43 (record Release 1.2: change on the spare cells), those of
 release 1.1 on the layout of run 39 (record Release 1.1: polarity ECO), and
 those of release 1.0 on the RTL and flow of commit `d0949c6`.
