@@ -203,7 +203,7 @@ Release 1.2.1 uses 96 spare cells and leaves 344; ``make mask-layout`` writes
 the table of the groups used and left to
 ``build/masks/pnr/reports/spare_table.rst``.
 
-.. list-table:: Figures of release 1.2.1 (run 60)
+.. list-table:: Figures of release 1.2.1 (commit ``44c435b``, run 60)
    :header-rows: 1
    :widths: 40 30 30
 

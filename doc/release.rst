@@ -12,7 +12,8 @@ database of release 1.1, like release 1.2, and remakes six masks, V1, M2, V2,
 M3, V3 and M4, against twelve for release 1.2 (M1 keeps its mask data, since
 every new V1 pad lies inside M1 that was there). Every wire that the change
 does not touch keeps its shapes, and M1 and V4 to M9 keep every shape of
-release 1.1. The README names the commit and its sign-off run.
+release 1.1. Its layout comes from the flow of commit ``44c435b`` and was
+signed off in run 60 (run record Release 1.2.1: change on V1 to M4).
 
 Change
 ------

@@ -520,6 +520,39 @@ TT and FF in both modes (insertion 200.4 and 213.0 ps at SS, means 12.7 ps
 apart), leakage and the read-back of the views, whose interface figures are
 those of run 49.
 
+Release runs
+============
+
+Commit ``25aaa89``, whose layout comes from the flow of ``44c435b``, was built
+in a fresh clone beside the locked limits, with an empty ``build/`` and an
+empty home folder, where these ran one after another on 8 threads:
+
+#. ``make signoff``: synthesis and layout of release 1.0, the ECO of release
+   1.1, the change of release 1.2.1 in four rounds, its views, the whole
+   sign-off run, the project's own checks and the read-back of the views, in
+   14 minutes. ``SIGNOFF OPEN tiznit_nlc-1.2.1 (not signed off): 29 passed;
+   open: goals``, with the lock and record checks passing and the setup goal
+   open at 0.028988; every own check passed (scan, reset X on RTL and
+   netlist, power, gated share, SLVT share, clock trees at SS, TT and FF in
+   both modes, leakage, views read-back);
+#. ``signoff run signoff/tiznit_nlc_1_2_1.toml --release``: ``SIGNOFF FAIL
+   tiznit_nlc-1.2.1 (not signed off): 29 passed; failed: goals``, since the
+   release bars fail an open item;
+#. ``make signoff RELEASE=1.2``: ``SIGNOFF PASS tiznit_nlc-1.2: 30 passed``,
+   record check 20 of 20, every own check passed;
+#. ``make signoff RELEASE=1.1``: ``SIGNOFF PASS tiznit_nlc-1.1: 30 passed``,
+   record check 20 of 20, every own check passed;
+#. ``make signoff RELEASE=1.0``: ``SIGNOFF PASS tiznit_nlc: 29 passed``,
+   record check 20 of 20, every own check passed;
+#. ``make mask-xor-selftest`` passed, and ``make mask-aggressors`` gave the
+   table of run 60.
+
+The routed DEF files of all four releases came out equal to the last byte to
+those of the working tree. A fresh clone of commit ``02da9ee`` (the layout of
+run 54) had given the same verdicts with +28.95 ps. The landing checks
+(``.ci/run``) passed in another fresh clone of ``25aaa89``: 13 steps, none
+failed.
+
 Not done
 ========
 
