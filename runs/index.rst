@@ -69,6 +69,7 @@ stage at which they exist; a dash means not reached.
 58  third round with taps among the victims      sign-off    +28.98   0         +8.7    \-       \-    \-          \-          Release 1.2.1: change on V1 to M4
 59  third and fourth rounds as kept              sign-off    +28.99   0         +8.7    \-       0     \-          \-          Release 1.2.1: change on V1 to M4
 60  release 1.2.1 (make signoff, record)         sign-off    +28.99   0         +8.7    8 (copy) 0     5,450       11.8/58.8   Release 1.2.1: change on V1 to M4
+61  clean clone, all four releases               sign-off    +28.99   0         +8.7    8 (copy) 0     5,450       11.8/58.8   Release 1.2.1: change on V1 to M4
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it
@@ -96,3 +97,5 @@ signed off. Run 54 is the whole sign-off run of run 50's layout, which
 leaves the goal open by 0.05 ps. Runs 55 to 59 add a fourth round for the
 nets whose new M4 wire runs under the launch clock's M6 trunk; run 60 is the
 whole sign-off run of run 59's layout, which leaves the goal open by 0.01 ps.
+Run 61 rebuilds all four releases in a fresh clone and signs them off; its
+figures are those of release 1.2.1.

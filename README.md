@@ -37,7 +37,10 @@ Release 1.2 is the newest signed-off release. The layout of release 1.2.1
 comes from the flow of commit `44c435b`, which routes the nets that
 slowed the worst path again in a third and a fourth round; the record names
 what still limits the path, the pin and branch of a spare gate's tap on a
-side input of the path, which the function needs. The limits of the specification are all met.
+side input of the path, which the function needs. A clean rebuild of commit
+`25aaa89` gave the same verdict for release 1.2.1, with every own check
+passing, and SIGNOFF PASS for releases 1.2, 1.1 and 1.0 with their recorded
+figures (run 61). The limits of the specification are all met.
 
 Release 1.2 is commit `fbfd7f7`. It adds a revision field to ID (bits
 [15:8] read `0x12`) and the sticky flag `saturated` to STATUS (bit 2), which
