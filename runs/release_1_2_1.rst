@@ -289,7 +289,10 @@ After the fourth round the path loses 0.04 ps to release 1.1 by the table
   0.07 fF from ``clknet_leaf_67_clk``; moving the first away in run 56
   gained 0.001 ps). The mapping finds no other net that carries this input
   of group 3's first adder, so the pin and its branch are load that the
-  function needs.
+  function needs. By their share of the added capacitance (1.2 of 1.4 fF)
+  they cost about 0.03 ps, which alone takes release 1.1's +29.03 ps to
+  about +29.00 ps; no route of the other nets can then reach the goal with
+  a margin.
 - 0.01 ps on the launch clock, and 0.01 to 0.02 ps on each of five adder
   stages from slews at side inputs and 0.002 to 0.005 fF of coupling at
   pins, which the later capture (0.047 ps) and the shorter setup time
