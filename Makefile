@@ -26,13 +26,15 @@ UPDATE_LANES ?=
 PARAMETERS = $(if $(UPDATE_LANES),UPDATE_LANES=$(UPDATE_LANES))
 
 # the sources of an earlier release are made first
-DESIGN_SOURCES = $(if $(filter releases/1.0.json,$(DESIGN)),$(SOURCES_1.0)/applied,$(if $(filter releases/1.1.json,$(DESIGN)),$(SOURCES_1.1)/applied))
+DESIGN_SOURCES = $(if $(filter releases/1.0.json,$(DESIGN)),$(SOURCES_1.0)/applied,$(if $(filter releases/1.1.json,$(DESIGN)),$(SOURCES_1.1)/applied,$(if $(filter releases/1.2.json,$(DESIGN)),$(SOURCES_1.2)/applied)))
 
 include tools/tools.mk
 include releases/releases.mk
 -include flow/stages.mk
 -include flow/overflow.mk
 -include flow/spares_picture.mk
+-include flow/release_1_3.mk
+-include tests/tests.mk
 -include scripts/checks.mk
 -include eco/eco.mk
 -include metal/metal.mk

@@ -1,7 +1,7 @@
 # release 1.2: the revision field and the saturation flag, made in the metal
 # layers alone on the spare cells of the routed database of release 1.1
 METAL_DIR = build/metal
-METAL_DESIGN = design.json
+METAL_DESIGN = releases/1.2.json
 METAL_SYN = $(METAL_DIR)/syn
 METAL_PNR = $(METAL_DIR)/pnr
 METAL_VIEWS = $(METAL_DIR)/views

@@ -1,6 +1,6 @@
 include = "signoff/tiznit_nlc.limits.toml"
 name = "tiznit_nlc-1.2"
-design = "design.json"
+design = "releases/1.2.json"
 related_clocks = [["clk", "axi_clk"]]
 
 # release 1.2: the routed database of release 1.1 with the revision field and

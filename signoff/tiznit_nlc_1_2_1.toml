@@ -1,6 +1,6 @@
 include = "signoff/tiznit_nlc.limits.toml"
 name = "tiznit_nlc-1.2.1"
-design = "design.json"
+design = "releases/1.2.json"
 related_clocks = [["clk", "axi_clk"]]
 
 # release 1.2.1: the change of release 1.2 made again on the routed database

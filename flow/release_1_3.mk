@@ -1,0 +1,38 @@
+# release 1.3: the RTL of rtl/ laid out anew with the stages of flow/, inside
+# the outline and pins of release 1.0, which releases 1.1 to 1.2.1 kept
+R13_DIR = build/r13
+R13_PNR = $(R13_DIR)/pnr
+R13_SYN = $(R13_DIR)/syn
+R13_VIEWS = $(R13_DIR)/views
+R13_CHECKS = $(R13_DIR)/checks
+
+# settings of the stages that differ from release 1.0
+# scan chains, spare cells and revision ties
+R13_BASE_SETTINGS =
+# clock tree, sizing and hold repair for power
+R13_POWER_SETTINGS =
+R13_FLOW_SETTINGS = $(R13_BASE_SETTINGS) $(R13_POWER_SETTINGS)
+
+R13_SETTINGS = DESIGN=design.json SYN_DIR=$(R13_SYN) PNR_DIR=$(R13_PNR) \
+  SYNTH_NETLIST_FILES=$(R13_SYN)/tiznit_nlc.v VIEWS_DIR=$(R13_VIEWS) CHECKS_DIR=$(R13_CHECKS) \
+  $(R13_FLOW_SETTINGS)
+R13_MAKE = $(MAKE) --no-print-directory $(R13_SETTINGS)
+
+.PHONY: synth-1.3 equiv-1.3 place-1.3 layout-1.3 views-1.3 views-check-1.3 checks-1.3 \
+  check-floorplan-1.3
+synth-1.3:
+	$(R13_MAKE) synth
+equiv-1.3:
+	$(R13_MAKE) equiv
+place-1.3:
+	$(R13_MAKE) place
+check-floorplan-1.3:
+	$(R13_MAKE) check-floorplan
+layout-1.3:
+	$(R13_MAKE) layout
+views-1.3:
+	$(R13_MAKE) views
+views-check-1.3:
+	$(R13_MAKE) views-check
+checks-1.3:
+	$(R13_MAKE) checks

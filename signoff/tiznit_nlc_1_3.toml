@@ -1,0 +1,93 @@
+include = "signoff/tiznit_nlc.limits.toml"
+name = "tiznit_nlc-1.3"
+design = "design.json"
+related_clocks = [["clk", "axi_clk"]]
+
+# release 1.3: the function of release 1.2 laid out anew for power, inside its
+# outline and pins; -D layout=build/r13/pnr/6_stitch judges the placed design
+[vars]
+layout = "build/r13/pnr/final"
+
+[files]
+synth = "build/r13/syn/tiznit_nlc.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Port budgets for the shift mode and the scan ports, which the specification's
+# limits leave open. Each keeps the share of its clock that the mode func has.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["raw_*"]
+modes = ["shift"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["err_*"]
+modes = ["shift"]
+input_pct = [0, 65]
+
+[[timing.port]]
+name = ["smp_*"]
+modes = ["shift"]
+output_pct = [0, 65]
+
+[[timing.port]]
+name = ["s_axi_*", "axi_rst_n"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and reaches only the two-flop reset synchronizer"
+
+[power]
+workload = "test=workload"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of a response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32 bits wide and word aligned, so the byte offset is ignored"
+
+# the base layers are laid out anew, while the interface that the chip sees
+# stays that of release 1.2
+[frozen]
+start = "build/metal/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 is a new layout of release 1.2's function, placed in the same outline with the same pins"
+
+# cells' power at full load a tenth below release 1.2, with the SRAMs' stated figure
+[[goal]]
+figure = "power_mw"
+max = 51.8
