@@ -55,6 +55,13 @@ set gates [get_cells -hierarchical *u_icg]
 puts "clock gates kept: [llength $gates]"
 set_dont_touch $gates
 
+# the revision ties stay one per bit, for a change in metal alone
+set ties [get_cells -hierarchical *u_revision*u_tie]
+puts "revision ties kept: [llength $ties]"
+if {[llength $ties] > 0} {
+  set_dont_touch $ties
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 write_netlist -flat -paths $out/$::env(SYNTH_TOP).v
