@@ -6,6 +6,7 @@ module coefficient_bank #(
   input  logic                          scan_en,
 
   input  logic [7:0]                    update_target,
+  input  logic [7:0]                    update_select,
   input  logic [UPDATE_LANES-1:0]       update_negative,
   input  logic [UPDATE_LANES*192-1:0]   update_increment,
 
@@ -25,16 +26,23 @@ module coefficient_bank #(
   logic [31:0] accumulator [8][6];
 
   // read, add and saturate, one adder per lane and term
+  // The operand comes from the lane's held select rather than its target, so
+  // that an idle lane's adders keep their inputs and do not switch.
   logic [31:0] selected [UPDATE_LANES][6];
   logic [31:0] updated [UPDATE_LANES][6];
+  logic [UPDATE_LANES-1:0] lane_valid;
   logic [6*UPDATE_LANES-1:0] limited;
 
   always_comb begin
     for (int lane = 0; lane < UPDATE_LANES; lane++) begin
+      lane_valid[lane] = 1'b0;
+      for (int sub_adc = lane; sub_adc < 8; sub_adc += UPDATE_LANES) begin
+        lane_valid[lane] |= update_target[sub_adc];
+      end
       for (int term = 0; term < 6; term++) begin
         selected[lane][term] = '0;
         for (int sub_adc = lane; sub_adc < 8; sub_adc += UPDATE_LANES) begin
-          selected[lane][term] |= {32{update_target[sub_adc]}} & accumulator[sub_adc][term];
+          selected[lane][term] |= {32{update_select[sub_adc]}} & accumulator[sub_adc][term];
         end
       end
     end
@@ -50,7 +58,7 @@ module coefficient_bank #(
       assign addend = {33{update_negative[lane]}} ^ 33'($signed(update_increment[192 * lane + 32 * term +: 32]));
       assign total = operand + addend + 33'(update_negative[lane]);
 
-      assign limited[6 * lane + term] = total[32] != total[31];
+      assign limited[6 * lane + term] = lane_valid[lane] && total[32] != total[31];
 
       always_comb begin
         if (total[32] != total[31]) begin
@@ -63,8 +71,9 @@ module coefficient_bank #(
   end
 
   // limit conditions, in groups of adders that lie together in the bank
-  // An adder without a grant adds an increment of at most 2^30 to zero and
-  // never limits. The groups have no reset, since no grant is made in reset.
+  // Between grants an adder still adds to the accumulator of the last grant
+  // and may limit, so its condition counts only in a cycle of its lane's
+  // update. The groups have no reset, since no grant is made in reset.
   localparam int GROUPS = 9;
   localparam logic [23:0] GROUP_ADDERS [GROUPS] = '{
     24'h0001A0,

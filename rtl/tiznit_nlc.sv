@@ -138,9 +138,11 @@ module tiznit_nlc #(
   logic [29:0]                  step_acquire;
   logic [29:0]                  step_track;
   logic [UPDATE_LANES-1:0][7:0] lane_target;
+  logic [UPDATE_LANES-1:0][7:0] lane_select;
   logic [UPDATE_LANES-1:0]      update_negative;
   logic [UPDATE_LANES*192-1:0]  update_increment;
   logic [7:0]                   update_target;
+  logic [7:0]                   update_select;
 
   for (genvar lane = 0; lane < UPDATE_LANES; lane++) begin : g_update
     update_lane #(
@@ -164,6 +166,7 @@ module tiznit_nlc #(
       .step_acquire     (step_acquire),
       .step_track       (step_track),
       .update_target    (lane_target[lane]),
+      .update_select    (lane_select[lane]),
       .update_negative  (update_negative[lane]),
       .update_increment (update_increment[192 * lane +: 192])
     );
@@ -171,8 +174,10 @@ module tiznit_nlc #(
 
   always_comb begin
     update_target = '0;
+    update_select = '0;
     for (int lane = 0; lane < UPDATE_LANES; lane++) begin
       update_target |= lane_target[lane];
+      update_select |= lane_select[lane];
     end
   end
 
@@ -192,6 +197,7 @@ module tiznit_nlc #(
     .core_reset        (core_reset),
     .scan_en           (scan_en),
     .update_target     (update_target),
+    .update_select     (update_select),
     .update_negative   (update_negative),
     .update_increment  (update_increment),
     .accumulator_write (accumulator_write),

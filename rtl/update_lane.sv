@@ -22,6 +22,7 @@ module update_lane #(
   input  logic [29:0]            step_track,
 
   output logic [7:0]             update_target,
+  output logic [7:0]             update_select,
   output logic                   update_negative,
   output logic [191:0]           update_increment
 );
@@ -270,10 +271,14 @@ module update_lane #(
   end
 
   // outputs to the accumulator bank
+  // The select keeps the last grant while the lane idles, so that the bank's
+  // adders see no new operand in a cycle without an update.
   always_comb begin
     update_target = '0;
+    update_select = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       update_target[position(slot)] = increment_valid & increment_slot[slot];
+      update_select[position(slot)] = increment_slot[slot];
     end
   end
 
