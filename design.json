@@ -11,6 +11,7 @@
     "rtl/coefficient_bank.sv",
     "rtl/error_monitor.sv",
     "rtl/read_holding.sv",
+    "rtl/revision_ties.sv",
     "rtl/axi_regs.sv",
     "rtl/tiznit_nlc.sv"
   ],

@@ -50,7 +50,8 @@ module axi_regs #(
 );
 
   localparam int GROUP_SIZE = (8 + UPDATE_LANES - 1) / UPDATE_LANES;
-  localparam logic [31:0] ID_VALUE = 32'h4E4C_1200 + 32'(UPDATE_LANES);
+  localparam logic [15:0] ID_PRODUCT = 16'h4E4C;
+  localparam logic [7:0]  REVISION = 8'h12;
   localparam logic [7:0]  DELAY_LIMIT = 8'd252;
   localparam logic [4:0]  STEP_LIMIT = 5'd23;
 
@@ -362,6 +363,18 @@ module axi_regs #(
     end
   end
 
+  // identification, with the revision field from tie cells
+  logic [7:0]  revision;
+  logic [31:0] identification;
+
+  revision_ties #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
+  assign identification = {ID_PRODUCT, revision, 8'(UPDATE_LANES)};
+
   // responses at a1
   logic        access_error;
   logic        write_error;
@@ -374,7 +387,7 @@ module axi_regs #(
 
   always_comb begin
     case (access_address[2:0])
-      ADDRESS_ID: register_data = ID_VALUE;
+      ADDRESS_ID: register_data = identification;
       ADDRESS_CONTROL: register_data = {23'd0, invert_error, 1'b0, track_div, 2'd0, mode};
       ADDRESS_DELAY: register_data = {24'd0, delay};
       ADDRESS_WINDOW: register_data = {28'd0, window};
