@@ -104,8 +104,42 @@ set groups [dict create]
 dict for {clock members} $flops {
   foreach inst $members {
     set ::where($inst) [location $inst]
+    set ::clock_of($inst) $clock
     dict lappend groups $clock [[[$inst findITerm CLK] getNet] getName] $inst
   }
+}
+
+# crossing of the clocks
+# with balanced chains the axi_clk flops close the last chain, and its one
+# crossing from clk links two flops on the clock nets themselves, whose trees
+# are matched at the pins, close to each other. Both paths start there, and
+# the path of clk is walked backwards
+set balanced [expr {[info exists ::env(SCAN_BALANCE)] && [string is true -strict $::env(SCAN_BALANCE)]}]
+if {$balanced} {
+  set roots [dict create]
+  foreach clock {clk axi_clk} {
+    set root_net [[$block findBTerm $clock] getNet]
+    dict set roots $clock {}
+    foreach inst [dict get $flops $clock] {
+      if {[[$inst findITerm CLK] getNet] eq $root_net} {
+        dict lappend roots $clock $inst
+      }
+    }
+    if {[dict get $roots $clock] eq {}} {
+      dict set roots $clock [dict get $flops $clock]
+    }
+  }
+  set crossing {}
+  foreach inst [dict get $roots clk] {
+    set partner [nearest $::where($inst) [dict get $roots axi_clk]]
+    set gap [distance $::where($inst) $::where($partner)]
+    if {$crossing eq {} || $gap < [lindex $crossing 2]} {
+      set crossing [list $inst $partner $gap]
+    }
+  }
+  lassign $crossing clk_end axi_start
+  puts "crossing from [$clk_end getName] to [$axi_start getName],\
+    [format %.2f [um [lindex $crossing 2]]] um apart"
 }
 
 # order of the groups
@@ -118,6 +152,9 @@ foreach clock {clk axi_clk} {
     dict lappend leaves $net $inst
   }
   set point [list [expr {[[$block getDieArea] xMin]}] [expr {[[$block getDieArea] yMin]}]]
+  if {$balanced} {
+    set point $::where([expr {$clock eq "clk" ? $clk_end : $axi_start}])
+  }
   set order {}
   while {[dict size $leaves] > 0} {
     set best_net ""
@@ -145,19 +182,41 @@ set total [expr {[llength [dict get $flops clk]] + [llength [dict get $flops axi
 set axi_chains [expr {max(1, round($chain_count * [llength [dict get $flops axi_clk]] / double($total)))}]
 set chains_of [dict create clk [expr {$chain_count - $axi_chains}] axi_clk $axi_chains]
 
+# balanced chains
+# one path through all flops is cut into chains whose lengths differ by one
+# flop at most
 set chains {}
-foreach clock {clk axi_clk} {
-  set members [dict get $chains_of_clock $clock]
-  set count [dict get $chains_of $clock]
-  set size [llength $members]
-  for {set part 0} {$part < $count} {incr part} {
-    set low [expr {$part * $size / $count}]
-    set high [expr {($part + 1) * $size / $count - 1}]
-    set chain [lrange $members $low $high]
+if {$balanced} {
+  set path [concat [lreverse [dict get $chains_of_clock clk]] [dict get $chains_of_clock axi_clk]]
+  set size [llength $path]
+  for {set part 0} {$part < $chain_count} {incr part} {
+    set chain [lrange $path [expr {$part * $size / $chain_count}] \
+      [expr {($part + 1) * $size / $chain_count - 1}]]
     if {[lindex $chain end] eq $first_stage} {
       set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
     }
-    lappend chains [list $clock $chain]
+    set clocks {}
+    foreach inst $chain {
+      if {$::clock_of($inst) ni $clocks} {
+        lappend clocks $::clock_of($inst)
+      }
+    }
+    lappend chains [list [join $clocks ,] $chain]
+  }
+} else {
+  foreach clock {clk axi_clk} {
+    set members [dict get $chains_of_clock $clock]
+    set count [dict get $chains_of $clock]
+    set size [llength $members]
+    for {set part 0} {$part < $count} {incr part} {
+      set low [expr {$part * $size / $count}]
+      set high [expr {($part + 1) * $size / $count - 1}]
+      set chain [lrange $members $low $high]
+      if {[lindex $chain end] eq $first_stage} {
+        set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
+      }
+      lappend chains [list $clock $chain]
+    }
   }
 }
 
@@ -237,6 +296,9 @@ foreach entry $chains {
   puts $report [format "%-6d %-8s %6d  %s %s" $index $clock [llength $chain] \
     [[lindex $chain 0] getName] [[lindex $chain end] getName]]
   incr index
+}
+if {$balanced} {
+  puts $report "balanced within 1 flop"
 }
 close $report
 

@@ -18,6 +18,8 @@ parser.add_argument("--models", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--chains", type=int, default=10)
 parser.add_argument("--spares", default="", help="names of spare flops, which no chain holds")
+parser.add_argument("--max-spread", type=int,
+                    help="most flops by which chains may differ, by default what the report asks")
 args = parser.parse_args()
 
 out = Path(args.out)
@@ -26,12 +28,18 @@ problems = []
 
 # expected lengths
 expected = {}
+spread = args.max_spread
 with open(args.report) as report:
     header = report.readline().split()
     if header[:3] != ["chain", "clock", "length"]:
         sys.exit(f"{args.report}: unexpected header {header}")
     for line in report:
         if not line.strip():
+            continue
+        balance = re.fullmatch(r"balanced within (\d+) flops?", line.strip())
+        if balance:
+            if spread is None:
+                spread = int(balance.group(1))
             continue
         fields = line.split()
         if len(fields) < 3 or not fields[0].isdigit() or not fields[2].isdigit():
@@ -116,6 +124,14 @@ for chain in range(args.chains):
         problems.append(f"chain {chain} holds {len(traced[chain])} flops, the report says {length}")
 print(f"scan flops: {len(scan_flops)}, in chains: {len(owner)}")
 
+# balance
+if spread is not None:
+    for source, lengths in (("report", [length for _, length in expected.values()]),
+                            ("trace", [len(members) for members in traced.values()])):
+        if max(lengths) - min(lengths) > spread:
+            problems.append(f"the chains of the {source} differ by {max(lengths) - min(lengths)} flops "
+                            f"({min(lengths)} to {max(lengths)}), more than {spread}")
+
 # shift simulation
 # the lengths come from the report, so a netlist whose links differ from it
 # shows at the scan outputs even where the trace above could be fooled
@@ -139,4 +155,5 @@ for problem in problems:
 if problems:
     sys.exit(1)
 longest = max(length for _, length in expected.values())
-print(f"SCAN PASS {args.chains} chains, {len(owner)} flops, longest {longest}")
+shortest = "" if spread is None else f", shortest {min(length for _, length in expected.values())}"
+print(f"SCAN PASS {args.chains} chains, {len(owner)} flops, longest {longest}{shortest}")
