@@ -302,7 +302,18 @@ if {$balanced} {
 }
 close $report
 
+# spare cells
+set spares [expr {[info exists ::env(BASE_SPARES)] && [string is true -strict $::env(BASE_SPARES)]}]
+if {$spares} {
+  source [file join [file dirname [info script]] spares.tcl]
+  spare_place
+}
 detailed_placement
+
+# spare table
+if {$spares} {
+  spare_check $results/reports/spares.rst
+}
 check_placement -verbose
 
 estimate_parasitics -placement

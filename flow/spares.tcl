@@ -1,0 +1,418 @@
+set spare_dbu [$::block getDbUnitsPerMicron]
+set spare_reach $::env(SPARE_REACH)
+set spare_vt $::env(SPARE_VT)
+
+# kinds of a group
+# inputs are tied to the level at which the slow Liberty gives the cell its
+# least leakage, which for the XOR2 is A high and B low. The flop's clock is
+# tied low, which keeps it off both trees. The clock buffer is the smallest
+# buffer of the trees, in their flavour, so that a change can add a leaf that
+# matches the tree's own buffers
+set spare_clock_buffer [lindex $::env(CTS_BUFFERS) 0]
+set spare_kinds [list \
+  flop   SDFHx1_ASAP7_75t_$spare_vt  {D lo SI lo SE lo CLK lo} \
+  xor2   XOR2x1_ASAP7_75t_$spare_vt  {A hi B lo} \
+  mux2   AO22x1_ASAP7_75t_$spare_vt  {A1 hi A2 hi B1 hi B2 hi} \
+  ao21   AO21x1_ASAP7_75t_$spare_vt  {A1 hi A2 hi B hi} \
+  nand2  NAND2x1_ASAP7_75t_$spare_vt {A lo B lo} \
+  nor2   NOR2x1_ASAP7_75t_$spare_vt  {A hi B hi} \
+  buf    BUFx2_ASAP7_75t_$spare_vt   {A hi} \
+  inv1   INVx1_ASAP7_75t_$spare_vt   {A lo} \
+  inv2   INVx1_ASAP7_75t_$spare_vt   {A lo} \
+  clkbuf $spare_clock_buffer         {A hi} \
+  tiehi  TIEHIx1_ASAP7_75t_$spare_vt {} \
+  tielo  TIELOx1_ASAP7_75t_$spare_vt {}]
+set spare_group_size [expr {[llength $spare_kinds] / 3}]
+
+# release 1.1's count of spare cells, which the base layer keeps at least
+set spare_minimum_cells 440
+
+proc spare_is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}
+                && ![string match spare_* [$inst getName]]}]
+}
+
+proc spare_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc spare_nearest {x y centres} {
+  set best Inf
+  foreach centre $centres {
+    set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+    if {$distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+proc spare_region_box {name} {
+  set box [lindex [[$::block findRegion $name] getBoundaries] 0]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# centres of count groups in a box, on nx by ny tiles of the shortest half
+# perimeter
+proc spare_tiles {box count} {
+  lassign $box lx ly ux uy
+  set width [expr {$ux - $lx}]
+  set height [expr {$uy - $ly}]
+  set best {}
+  for {set nx 1} {$nx <= $count} {incr nx} {
+    set ny [expr {int(ceil(double($count) / $nx))}]
+    set cost [expr {$width / double($nx) + $height / double($ny)}]
+    if {$best eq "" || $cost < [lindex $best 0] - 1e-9} {
+      set best [list $cost $nx $ny]
+    }
+  }
+  lassign $best cost nx ny
+  set centres {}
+  for {set j 0} {$j < $ny} {incr j} {
+    for {set i 0} {$i < $nx} {incr i} {
+      lappend centres [list [expr {round($lx + ($i + 0.5) * $width / $nx)}] \
+        [expr {round($ly + ($j + 0.5) * $height / $ny)}]]
+    }
+  }
+  return $centres
+}
+
+proc spare_plan_centres {plan open} {
+  set centres $open
+  dict for {region groups} $plan {
+    lappend centres {*}[spare_tiles [spare_region_box $region] $groups]
+  }
+  return $centres
+}
+
+# plan of the groups
+# every region, the AXI strip included, holds at least one group. Groups are
+# added where the logic per group is largest until the count of cells is
+# reached, and then where a logic cell is out of reach
+proc spare_plan {} {
+  set logic {}
+  set counts [dict create]
+  foreach region [$::block getRegions] {
+    dict set counts [$region getName] 0
+  }
+  foreach inst [$::block getInsts] {
+    if {![spare_is_logic $inst]} {
+      continue
+    }
+    set group [$inst getGroup]
+    set region [expr {$group eq "NULL" ? "" : [$group getName]}]
+    lappend logic [concat [spare_centre $inst] [list $region]]
+    if {$region ne ""} {
+      dict incr counts $region
+    }
+  }
+
+  set plan [dict create]
+  set total 0
+  dict for {region count} $counts {
+    set groups [expr {max(1, round($count * $::env(SPARE_SHARE) / 100.0 / $::spare_group_size))}]
+    dict set plan $region $groups
+    incr total $groups
+  }
+  while {$total * $::spare_group_size < $::spare_minimum_cells} {
+    set fullest ""
+    dict for {region groups} $plan {
+      set load [expr {double([dict get $counts $region]) / $groups}]
+      if {$fullest eq "" || $load > [lindex $fullest 1]} {
+        set fullest [list $region $load]
+      }
+    }
+    dict incr plan [lindex $fullest 0]
+    incr total
+  }
+
+  # the plan keeps a micrometre in hand for the legalizer, which moves the
+  # cells of a group and so its centre
+  set open {}
+  set reach [expr {($::spare_reach - 1) * $::spare_dbu}]
+  while {1} {
+    set centres [spare_plan_centres $plan $open]
+    set worst 0
+    set worst_cell {}
+    foreach cell $logic {
+      set distance [spare_nearest [lindex $cell 0] [lindex $cell 1] $centres]
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_cell $cell
+      }
+    }
+    if {$worst <= $reach} {
+      break
+    }
+    lassign $worst_cell x y region
+    if {$region ne ""} {
+      dict incr plan $region
+      continue
+    }
+    # logic outside the regions gets a group at the centroid of the cells
+    # out of reach around the worst one
+    set sum_x 0
+    set sum_y 0
+    set near 0
+    foreach cell $logic {
+      lassign $cell cell_x cell_y cell_region
+      if {$cell_region eq "" && abs($cell_x - $x) + abs($cell_y - $y) <= $reach
+          && [spare_nearest $cell_x $cell_y $centres] > $reach} {
+        incr sum_x $cell_x
+        incr sum_y $cell_y
+        incr near
+      }
+    }
+    lappend open [list [expr {$sum_x / $near}] [expr {$sum_y / $near}]]
+  }
+  return [list $plan $open]
+}
+
+# cells of a group
+# the cells are set side by side in the row nearest the centre, and the
+# legalizer that follows moves them to the nearest free sites inside their
+# region
+proc spare_make_group {name region x y} {
+  set group [expr {$region eq "" ? "NULL" : [$::block findGroup $region]}]
+  set ties [dict create]
+  foreach level {hi lo} {
+    dict set ties $level [odb::dbNet_create $::block spare_${name}_$level]
+  }
+  set row [lindex [$::block getRows] 0]
+  set site [[$row getSite] getWidth]
+  set height [[$row getSite] getHeight]
+  set origin_y [[$row getBBox] yMin]
+  set row_y [expr {$origin_y + int(round(double($y - $origin_y - $height / 2) / $height)) * $height}]
+  set width 0
+  foreach {kind cell pins} $::spare_kinds {
+    incr width [[[ord::get_db] findMaster $cell] getWidth]
+  }
+  set spot_x [expr {(($x - $width / 2) / $site) * $site}]
+  set made {}
+  foreach {kind cell pins} $::spare_kinds {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      error "the kit has no $cell"
+    }
+    set inst [odb::dbInst_create $::block $master spare_${name}_$kind]
+    $inst setLocation $spot_x $row_y
+    $inst setPlacementStatus PLACED
+    incr spot_x [$master getWidth]
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    }
+    foreach {pin level} $pins {
+      [$inst findITerm $pin] connect [dict get $ties $level]
+    }
+    lappend made $inst
+  }
+  [[$::block findInst spare_${name}_tiehi] findITerm H] connect [dict get $ties hi]
+  [[$::block findInst spare_${name}_tielo] findITerm L] connect [dict get $ties lo]
+  return $made
+}
+
+proc spare_group_name {region index} {
+  regsub {_(\d+)$} $region {\1} base
+  return ${base}_$index
+}
+
+proc spare_place {} {
+  lassign [spare_plan] plan open
+  set made {}
+  dict for {region groups} $plan {
+    set index 0
+    foreach centre [spare_tiles [spare_region_box $region] $groups] {
+      lappend made [spare_group_name $region $index] $region $centre
+      incr index
+    }
+  }
+  set index 0
+  foreach centre $open {
+    lappend made open_$index "" $centre
+    incr index
+  }
+
+  foreach {name region centre} $made {
+    foreach inst [spare_make_group $name $region {*}$centre] {
+      $inst setDoNotTouch 1
+    }
+    foreach level {hi lo} {
+      [$::block findNet spare_${name}_$level] setDoNotTouch 1
+    }
+  }
+  puts [format "spare cells: %d groups of %d cells, %d of them outside the regions" \
+    [expr {[llength $made] / 3}] $::spare_group_size [llength $open]]
+}
+
+# table and check of the spares
+# each group must hold every kind once, inside the region that it joined, with
+# inputs on its own ties, outputs open, the flop's clock low and nothing
+# released for repair, and every logic cell must lie within reach of a group
+# that holds each kind
+proc spare_check {file} {
+  set dbu $::spare_dbu
+  set cells [dict create]
+  set levels [dict create]
+  foreach {kind cell pins} $::spare_kinds {
+    dict set cells $kind $cell
+    dict set levels $kind $pins
+  }
+  set pattern "^spare_(.+_\[0-9\]+)_([join [dict keys $cells] |])\$"
+  set members [dict create]
+  set logic {}
+  set faults {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![regexp $pattern $name -> group kind]} {
+      if {[spare_is_logic $inst]} {
+        lappend logic $inst
+      }
+      continue
+    }
+    dict set members $group $kind $inst
+    if {[[$inst getMaster] getName] ne [dict get $cells $kind]} {
+      lappend faults "$name is a [[$inst getMaster] getName], not a [dict get $cells $kind]"
+    }
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      lappend faults "$name is unplaced"
+    }
+    if {![$inst isDoNotTouch]} {
+      lappend faults "$name is not dont_touch"
+    }
+    set box [$inst getBBox]
+    set region [$inst getGroup]
+    if {$region ne "NULL"} {
+      lassign [spare_region_box [$region getName]] lx ly ux uy
+      if {[$box xMin] < $lx || [$box yMin] < $ly || [$box xMax] > $ux || [$box yMax] > $uy} {
+        lappend faults "$name lies outside its region [$region getName]"
+      }
+    } else {
+      foreach other [$::block getRegions] {
+        lassign [spare_region_box [$other getName]] lx ly ux uy
+        if {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly} {
+          lappend faults "$name lies in region [$other getName] without joining it"
+        }
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        set expected [expr {$kind eq "tiehi" ? "spare_${group}_hi" : $kind eq "tielo" ? "spare_${group}_lo" : ""}]
+        if {$expected eq "" && $net ne "NULL"} {
+          lappend faults "$name drives [$net getName]"
+        } elseif {$expected ne "" && ($net eq "NULL" || [$net getName] ne $expected)} {
+          lappend faults "$name does not drive $expected"
+        }
+        continue
+      }
+      set level [expr {[dict exists [dict get $levels $kind] $pin] ? [dict get $levels $kind $pin] : ""}]
+      if {$level eq "" || $net eq "NULL" || [$net getName] ne "spare_${group}_$level"} {
+        lappend faults "pin $pin of $name is not tied [expr {$level eq "" ? "" : "$level "}]in its group"
+      }
+    }
+  }
+  foreach group [dict keys $members] {
+    foreach level {hi lo} {
+      set net [$::block findNet spare_${group}_$level]
+      if {$net eq "NULL"} {
+        lappend faults "spare_${group}_$level is missing"
+      } elseif {![$net isDoNotTouch]} {
+        lappend faults "spare_${group}_$level is not dont_touch"
+      }
+    }
+  }
+
+  # groups
+  set rows {}
+  set centres [dict create]
+  set regions_held {}
+  foreach group [lsort -dictionary [dict keys $members]] {
+    set insts [dict values [dict get $members $group]]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+      lassign [spare_centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+    foreach kind [dict keys [dict get $members $group]] {
+      dict lappend centres $kind $centre
+    }
+    set missing {}
+    foreach kind [dict keys $cells] {
+      if {![dict exists $members $group $kind]} {
+        lappend missing $kind
+      }
+    }
+    if {[llength $missing] > 0} {
+      lappend faults "group $group has no [join $missing {, }]"
+    }
+    set region [[lindex $insts 0] getGroup]
+    set region [expr {$region eq "NULL" ? "none" : [$region getName]}]
+    lappend regions_held $region
+    lappend rows [list $group $region [format %.2f [expr {double([lindex $centre 0]) / $dbu}]] \
+      [format %.2f [expr {double([lindex $centre 1]) / $dbu}]] [llength $insts]]
+  }
+  foreach region [$::block getRegions] {
+    if {[$region getName] ni $regions_held} {
+      lappend faults "region [$region getName] holds no spare group"
+    }
+  }
+  set count [tcl::mathop::+ 0 {*}[lmap row $rows {lindex $row 4}]]
+  if {$count < $::spare_minimum_cells} {
+    lappend faults "$count spare cells, fewer than $::spare_minimum_cells"
+  }
+
+  # reach of each kind
+  set kind_rows {}
+  foreach kind [dict keys $cells] {
+    set kind_centres [expr {[dict exists $centres $kind] ? [dict get $centres $kind] : {}}]
+    set worst 0
+    set worst_name ""
+    foreach inst $logic {
+      set distance [spare_nearest {*}[spare_centre $inst] $kind_centres]
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_name [$inst getName]
+      }
+    }
+    set worst [expr {double($worst) / $dbu}]
+    if {$worst > $::spare_reach} {
+      lappend faults [format "%s is %.2f um from the nearest %s, over %s um" $worst_name $worst $kind $::spare_reach]
+    }
+    lappend kind_rows [list $kind [dict get $cells $kind] [llength $kind_centres] [format %.2f $worst] \
+      [string map {\\ {}} $worst_name]]
+  }
+
+  set out [open $file w]
+  foreach {title widths header table} [list \
+      "Spare groups" {22 22 20 20 16} {Group Region {x, um} {y, um} Cells} $rows \
+      "Spare kinds" {12 26 12 16 34} {Kind Cell Count {Worst reach, um} {Farthest logic cell}} $kind_rows] {
+    puts $out ".. list-table:: $title"
+    puts $out "   :header-rows: 1"
+    puts $out "   :widths: $widths"
+    puts $out ""
+    foreach row [concat [list $header] $table] {
+      set first 1
+      foreach value $row {
+        puts $out [expr {$first ? "   * - $value" : "     - $value"}]
+        set first 0
+      }
+    }
+    puts $out ""
+  }
+  close $out
+
+  set worst_reach [tcl::mathfunc::max {*}[lmap row $kind_rows {lindex $row 3}]]
+  puts [format "spare cells: %d in %d groups, worst reach %.2f um" $count [llength $rows] $worst_reach]
+  if {[llength $faults] > 0} {
+    error "spare cells: [join [lrange $faults 0 9] {; }]"
+  }
+}
