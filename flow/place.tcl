@@ -4,6 +4,21 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set reports $results/reports
 
+# revision ties
+# the tie cells of the revision field are held, so that no repair merges them
+# or removes one
+if {[info exists ::env(REVISION_TIES)] && $::env(REVISION_TIES) ne ""} {
+  source [file join [file dirname [info script]] revision_ties.tcl]
+  dict for {bit tie} [revision_find] {
+    $tie setDoNotTouch 1
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # global placement
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \

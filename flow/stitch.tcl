@@ -310,6 +310,12 @@ if {$spares} {
 }
 detailed_placement
 
+# revision ties
+if {[info exists ::env(REVISION_TIES)] && $::env(REVISION_TIES) ne ""} {
+  source [file join [file dirname [info script]] revision_ties.tcl]
+  revision_pair [revision_find]
+}
+
 # spare table
 if {$spares} {
   spare_check $results/reports/spares.rst
