@@ -8,7 +8,7 @@ R13_CHECKS = $(R13_DIR)/checks
 
 # settings of the stages that differ from release 1.0
 # scan chains, spare cells and revision ties
-R13_BASE_SETTINGS =
+R13_BASE_SETTINGS = SCAN_BALANCE=1 BASE_SPARES=1 REVISION_TIES=required SPARE_FLOPS='spare_*_flop'
 # clock tree, sizing and hold repair for power
 R13_POWER_SETTINGS =
 R13_FLOW_SETTINGS = $(R13_BASE_SETTINGS) $(R13_POWER_SETTINGS)
