@@ -26,12 +26,18 @@ flow_source $platform/setRC.tcl
 # cells
 # Scan replaces every flop with its SDFH twin after the floorplan, so only
 # DFFHQN flops of one flavour are allowed. Clock gates come from the RTL alone.
-set_dont_use {
-  *x1p*_ASAP7* *xp*_ASAP7*
+set dont_use {
   SDF* DHL* DLL*
   DFFHQx4* DFFLQ* DFFASRHQN*
   DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
 }
+# the smallest sizes stay out unless a release lets them in
+if {[info exists ::env(SYNTH_SMALL_CELLS)] && $::env(SYNTH_SMALL_CELLS) ne ""} {
+  lappend dont_use {*}$::env(SYNTH_SMALL_CELLS)
+} else {
+  lappend dont_use *x1p*_ASAP7* *xp*_ASAP7*
+}
+set_dont_use $dont_use
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # design
@@ -56,7 +62,7 @@ puts "clock gates kept: [llength $gates]"
 set_dont_touch $gates
 
 # the revision ties stay one per bit, for a change in metal alone
-set ties [get_cells -hierarchical *u_revision*u_tie]
+set ties [get_cells -quiet -hierarchical *u_revision*u_tie]
 puts "revision ties kept: [llength $ties]"
 if {[llength $ties] > 0} {
   set_dont_touch $ties

@@ -11,6 +11,8 @@ THREADS ?= 4
 
 # synthesis
 SYNTH_EFFORT ?= high
+# small cells that stay barred, where a release lets the others in
+SYNTH_SMALL_CELLS ?=
 SYNTH_OPTIONS = $(foreach parameter,$(PARAMETERS),-parameter $(parameter)) \
                 $(foreach folder,$(RTL_INCLUDES),-include $(folder)) \
                 $(foreach define,$(RTL_DEFINES),-define $(define)) \
@@ -19,7 +21,7 @@ SYNTH_SCRIPTS = tools/synth.tcl tools/tools.mk
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null)
 SYNTH_RUN = SYNTH_OUT=$(SYN_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES='$(RTL_FILES)' \
             SYNTH_OPTIONS='$(SYNTH_OPTIONS)' SYNTH_SDC=$(SYNTH_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-            SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+            SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_SMALL_CELLS='$(SYNTH_SMALL_CELLS)' \
             $(SYNTH) --no-guess tools/synth.tcl
 
 # equivalence
