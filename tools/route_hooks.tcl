@@ -14,22 +14,3 @@ proc route_held_nets {nets bottom top detail_top drc_report iterations} {
   puts "router violations after mending: $left"
   check_wiring -verbose
 }
-
-# limits of the tree builder beyond OpenROAD's options, for the trees of the
-# stages that set them
-proc clock_tree_limits {} {
-  set options {}
-  if {[info exists ::env(CTS_MAX_SKEW)]} {
-    lappend options -max_skew $::env(CTS_MAX_SKEW)
-  }
-  return $options
-}
-
-# power as a price of placement and repair, with registers lined up for their
-# clocks, for the stages that set it
-proc price_power {} {
-  if {[info exists ::env(POWER_PRICE)]} {
-    set_opt_config -area_per_power $::env(POWER_PRICE)
-    set_power_test -vectorless
-  }
-}
