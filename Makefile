@@ -59,7 +59,8 @@ help:
 	@echo "  ci           the checks of every landing (scripts/ci.sh)"
 	@echo "  bench        every testbench run in the four-state simulator"
 	@echo "  signoff      the layouts to GDS, the whole sign-off run and the project's own checks of"
-	@echo "               release 1.2.1 (the change of 1.2 on V1 to M4 alone), or RELEASE=1.2, 1.1 or 1.0"
+	@echo "               release 1.3 (a new layout of 1.2's function for power), or RELEASE=1.2.1,"
+	@echo "               1.2, 1.1 or 1.0"
 	@echo "variables:"
 	@echo "  sources-1.0  sources of release 1.0 (and sources-1.1), from rtl/, model/, tb/ and sim/"
 	@echo "               and the patches of releases/"
@@ -72,7 +73,7 @@ check-design:
 
 # synthesis
 $(SYN_DIR)/inputs.sha256: FORCE $(DESIGN_SOURCES) | check-design
-	$(call stamp,$(DESIGN) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPTS),$(SYNTH_VERSION) $(SYNTH_OPTIONS) $(SYNTH_EFFORT))
+	$(call stamp,$(DESIGN) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPTS),$(SYNTH_VERSION) $(SYNTH_OPTIONS) $(SYNTH_EFFORT)$(if $(SYNTH_SMALL_CELLS), $(SYNTH_SMALL_CELLS)))
 
 $(SYN_DIR)/$(TOP).v: $(SYN_DIR)/inputs.sha256
 	rm -rf $@ $(SYN_DIR)/stages $(SYN_DIR)/counts.txt
@@ -111,14 +112,22 @@ ci:
 
 # sign-off: every stage to GDS and the hand-off views, the sign-off command,
 # then the own checks, which run even where the command fails so that every
-# verdict is recorded. Release 1.2.1, the default, is the change of release 1.2
-# made again on V1 to M4 alone, on the routed database of release 1.1, which
-# is the ECO on that of release 1.0
+# verdict is recorded. Release 1.3, the default, is a new layout of release
+# 1.2's function for power. Release 1.2.1 is the change of release 1.2 made
+# again on V1 to M4 alone, on the routed database of release 1.1, which is the
+# ECO on that of release 1.0
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-RELEASE ?= 1.2.1
+RELEASE ?= 1.3
 
-ifeq ($(RELEASE),1.0)
+ifeq ($(RELEASE),1.3)
+signoff: layout-1.3 views-1.3
+	status=0; \
+	signoff run signoff/tiznit_nlc_1_3.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks-1.3 || status=1; \
+	$(MAKE) views-check-1.3 || status=1; \
+	exit $$status
+else ifeq ($(RELEASE),1.0)
 signoff: layout views
 	status=0; \
 	signoff run signoff/tiznit_nlc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -148,5 +157,5 @@ signoff: mask-layout mask-views
 	exit $$status
 else
 signoff:
-	@echo "RELEASE must be 1.0, 1.1, 1.2 or 1.2.1"; exit 1
+	@echo "RELEASE must be 1.0, 1.1, 1.2, 1.2.1 or 1.3"; exit 1
 endif

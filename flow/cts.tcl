@@ -74,6 +74,14 @@ source $::env(SDC_FILE)
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
 estimate_parasitics -placement
+
+# power recovery
+# cells on paths with slack are made smaller or given a higher threshold, down
+# to a margin that the wires of the route will take
+if {[info exists ::env(RECOVER_POWER)]} {
+  repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin $::env(RECOVER_POWER_MARGIN)
+  estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_placement.rpt

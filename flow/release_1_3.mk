@@ -9,8 +9,13 @@ R13_CHECKS = $(R13_DIR)/checks
 # settings of the stages that differ from release 1.0
 # scan chains, spare cells and revision ties
 R13_BASE_SETTINGS = SCAN_BALANCE=1 BASE_SPARES=1 REVISION_TIES=required SPARE_FLOPS='spare_*_flop'
-# clock tree, sizing and hold repair for power
-R13_POWER_SETTINGS =
+# power: the kit's small cells in synthesis and layout, flops at RVT, and
+# power recovery on paths with slack down to a margin for the wires to come
+R13_POWER_SETTINGS = SYNTH_SMALL_CELLS='*x1p*_ASAP7*' DONT_USE_CELLS='*x1p*_ASAP7* SDF* ICG* DFFHQx4*' \
+  SCAN_FLOP_VT=R RECOVER_POWER=100 RECOVER_POWER_MARGIN=20
+# bounds of the checks: release 1.2's cells' power at TT (run 62) less a tenth
+# at full load and no more at half rate and idle, and its leakage at SS
+R13_CHECK_SETTINGS = POWER_MAX_MW='full=21.003 half=13.733 idle=2.745' LEAKAGE_MAX_MW='SS 0.3205'
 R13_FLOW_SETTINGS = $(R13_BASE_SETTINGS) $(R13_POWER_SETTINGS)
 
 R13_SETTINGS = DESIGN=design.json SYN_DIR=$(R13_SYN) PNR_DIR=$(R13_PNR) \
@@ -18,7 +23,7 @@ R13_SETTINGS = DESIGN=design.json SYN_DIR=$(R13_SYN) PNR_DIR=$(R13_PNR) \
   $(R13_FLOW_SETTINGS)
 R13_MAKE = $(MAKE) --no-print-directory $(R13_SETTINGS)
 
-.PHONY: synth-1.3 equiv-1.3 place-1.3 layout-1.3 views-1.3 views-check-1.3 checks-1.3 \
+.PHONY: power-breakdown-1.3 synth-1.3 equiv-1.3 place-1.3 layout-1.3 views-1.3 views-check-1.3 checks-1.3 \
   check-floorplan-1.3
 synth-1.3:
 	$(R13_MAKE) synth
@@ -35,4 +40,6 @@ views-1.3:
 views-check-1.3:
 	$(R13_MAKE) views-check
 checks-1.3:
-	$(R13_MAKE) checks
+	$(R13_MAKE) $(R13_CHECK_SETTINGS) checks
+power-breakdown-1.3:
+	$(R13_MAKE) power-breakdown

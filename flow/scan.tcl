@@ -29,6 +29,9 @@ foreach inst [$block getInsts] {
   }
   odb::dbInst_destroy $inst
 
+  if {[info exists ::env(SCAN_FLOP_VT)]} {
+    set vt $::env(SCAN_FLOP_VT)
+  }
   set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
   dict for {pin net} $nets {
     if {$net ne "NULL"} {

@@ -63,6 +63,11 @@ export CTS_BALANCE_TOLERANCE = 10
 export HOLD_MARGIN = 10
 CTS_SETTINGS = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_CELLS CTS_MAX_SLEW \
   CTS_DELAY_BUFFER CTS_BALANCE_TOLERANCE HOLD_MARGIN
+# settings that only later releases give, tracked once they are set
+OPTIONAL_SETTINGS = SCAN_FLOP_VT RECOVER_POWER RECOVER_POWER_MARGIN
+$(foreach name,$(OPTIONAL_SETTINGS),$(if $($(name)),$(eval export $(name))))
+SCAN_SETTINGS += $(if $(SCAN_FLOP_VT),SCAN_FLOP_VT)
+CTS_SETTINGS += $(foreach name,RECOVER_POWER RECOVER_POWER_MARGIN,$(if $($(name)),$(name)))
 
 # routing
 export MIN_CLOCK_LAYER = M4

@@ -132,3 +132,8 @@ metal-bench-selftest: $(CELL_MODELS)
 	  echo "$$case: $$(grep -c '^FAIL' $(METAL_BAD_RTL)/$$case.log) runs fail"; \
 	done
 	echo "the testbench failed on every broken RTL as it should"
+
+# power of release 1.2 by unit and kind, the baseline of release 1.3
+.PHONY: metal-power-breakdown
+metal-power-breakdown: metal-finish
+	$(MAKE) --no-print-directory power-breakdown PNR_DIR=$(METAL_PNR) CHECKS_DIR=$(METAL_CHECKS) DESIGN=$(METAL_DESIGN)

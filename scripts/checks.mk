@@ -16,6 +16,10 @@ GATED_MIN_PERCENT = 90
 SLVT_MAX_PERCENT = 32
 IDLE_MAX_PERCENT = 15
 HALF_MAX_PERCENT = 60
+# a release's own bounds on the cells' power in mW (full=, half=, idle=) and
+# on their leakage by corner (SS 0.321)
+POWER_MAX_MW ?=
+LEAKAGE_MAX_MW ?=
 INSERTION_MAX_PS = 350
 CLOCK_SLEW_MAX_PS = 60
 
@@ -65,10 +69,24 @@ check-reset: $(CELL_MODELS) $(DESIGN_SOURCES)
 power_check = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/func.sdc OPENROAD=$(OPENROAD) \
   $(PYTHON) scripts/power_ratios.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef "$(CHECK_SPEF)" \
   --bench $(BENCH_FILES) --models $(CELL_MODELS) --macro-mw $(MACRO_MW) \
-  --idle-max-percent $(IDLE_MAX_PERCENT) --half-max-percent $(HALF_MAX_PERCENT)
+  --idle-max-percent $(IDLE_MAX_PERCENT) --half-max-percent $(HALF_MAX_PERCENT) \
+  $(if $(POWER_MAX_MW),--max-mw $(POWER_MAX_MW))
 
 check-power: $(CELL_MODELS) $(DESIGN_SOURCES)
 	$(power_check) --out $(CHECKS_DIR)/power
+
+# power by unit and kind in each window, on the activity of check-power
+POWER_BREAKDOWN_DIR = $(CHECKS_DIR)/power_breakdown
+
+.PHONY: power-breakdown
+power-breakdown: check-power
+	mkdir -p $(POWER_BREAKDOWN_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/func.sdc POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) \
+	  POWER_LOADS="full half idle" POWER_ACTIVITY_DIR=$(CHECKS_DIR)/power POWER_SCOPE=tiznit_nlc_tb/dut/u_netlist \
+	  POWER_TABLE=$(POWER_BREAKDOWN_DIR)/instances.txt \
+	  $(OPENROAD) -no_init -exit -log $(POWER_BREAKDOWN_DIR)/split.log scripts/power_split.tcl > /dev/null
+	$(PYTHON) scripts/power_breakdown.py --table $(POWER_BREAKDOWN_DIR)/instances.txt --netlist $(CHECK_NETLIST) \
+	  --output $(POWER_BREAKDOWN_DIR)/breakdown.txt
 
 # flops behind clock gates and the share of SLVT cells
 check-gating:
@@ -99,7 +117,7 @@ check-clocks:
 # leakage at SS beside TT, a session for each corner
 # the SS session scales the SRAMs' typical figure by the cells' ratio that
 # the TT session wrote, so TT runs first
-leakage_check = PLATFORM_DIR=$(PLATFORM_DIR) LEAKAGE_CORNER=$(3) LEAKAGE_NETLIST=$(1) \
+leakage_check = PLATFORM_DIR=$(PLATFORM_DIR) LEAKAGE_CORNER=$(3) LEAKAGE_NETLIST=$(1) LEAKAGE_MAX_MW='$(LEAKAGE_MAX_MW)' \
   LEAKAGE_DEF=$(CHECK_DEF) LEAKAGE_SPEF="$(CHECK_SPEF)" LEAKAGE_REFERENCE=$(4) LEAKAGE_TABLE=$(5) \
   $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/leakage.tcl > $(2) 2>&1 && grep "^LEAKAGE PASS $(3)" $(2)
 

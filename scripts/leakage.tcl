@@ -192,4 +192,13 @@ if {$corner ne "TT"} {
     $corner $sram_liberty $ratio $corner]
 }
 close $stream
+
+# a release may bound the standard cells' leakage at a corner
+if {[info exists ::env(LEAKAGE_MAX_MW)] && [dict exists $::env(LEAKAGE_MAX_MW) $corner]} {
+  set most [dict get $::env(LEAKAGE_MAX_MW) $corner]
+  puts [format "LEAKAGE %s cells %.4f mW (limit %s mW)" $corner $cells $most]
+  if {$cells > $most} {
+    fail [format "the standard cells leak %.4f mW at %s, above %s mW" $cells $corner $most]
+  }
+}
 puts "LEAKAGE PASS $corner"

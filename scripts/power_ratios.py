@@ -21,6 +21,8 @@ parser.add_argument("--idle-max-percent", type=float, required=True)
 parser.add_argument("--half-max-percent", type=float, required=True)
 parser.add_argument("--macro-mw", type=float, default=0.0, help="stated power of one macro, listed apart")
 parser.add_argument("--idle-run", default="idle", help="the run whose window gives idle activity")
+parser.add_argument("--max-mw", nargs="*", default=[], metavar="LOAD=MW",
+                    help="highest cells' power of a load, such as full=21.0")
 args = parser.parse_args()
 
 out = Path(args.out)
@@ -170,6 +172,13 @@ idle = 100.0 * power["idle"] / power["full"]
 half = 100.0 * power["half"] / power["full"]
 print(f"idle/full {idle:.1f}% (limit {args.idle_max_percent:g}%), half/full {half:.1f}% (limit {args.half_max_percent:g}%)")
 problems = []
+for bound in args.max_mw:
+    load, _, value = bound.partition("=")
+    if load not in power or not value:
+        sys.exit(f"--max-mw {bound}: expected LOAD=MW with LOAD one of {', '.join(power)}")
+    print(f"{load} {1000 * power[load]:.3f} mW (limit {float(value):g} mW)")
+    if 1000 * power[load] > float(value):
+        problems.append(f"{load}-load power is {1000 * power[load]:.3f} mW, above {float(value):g} mW")
 if idle > args.idle_max_percent:
     problems.append(f"idle power is {idle:.1f}% of full load, above {args.idle_max_percent:g}%")
 if half > args.half_max_percent:

@@ -42,11 +42,11 @@ foreach load $::env(POWER_LOADS) {
   foreach cell $cells {
     puts $table "$load [get_full_name $cell] [get_property $cell ref_name] [sta::instance_power $cell [sta::cmd_scene]]"
   }
+  puts "POWER $load [sta::design_power [sta::cmd_scene]]"
   set_power_activity -pins $flop_data_pins -activity 0 -duty 0.5
   foreach cell $flops {
     puts $table "$load/clock [get_full_name $cell] [get_property $cell ref_name] [sta::instance_power $cell [sta::cmd_scene]]"
   }
   unset_power_activity -pins $flop_data_pins
-  puts "POWER $load [sta::design_power [sta::cmd_scene]]"
 }
 close $table
