@@ -91,3 +91,12 @@ reason = "release 1.3 is a new layout of release 1.2's function, placed in the s
 [[goal]]
 figure = "power_mw"
 max = 51.8
+
+# the bank's held select: lanes idle after a grant, writes of the held
+# accumulators, adders at their bounds while idle, alternating grants, every
+# step, reset
+[[extra_bench]]
+top = "bank_select_tb"
+files = ["sim/fakeregfile_128x64.sv", "tests/bank_select_tb.sv"]
+plusargs = ["+test=idle_after_grant", "+test=write_held", "+test=limit_idle", "+test=alternate", "+test=steps",
+            "+test=reset"]

@@ -60,6 +60,15 @@ CASES = {
     "revision_swapped": [("axi_regs.sv",
                           "32'h4E4C_1200",
                           "32'h4E4C_2100")],
+    "limit_unqualified": [("coefficient_bank.sv",
+                           "assign limited[6 * lane + term] = lane_valid[lane] && total[32] != total[31];",
+                           "assign limited[6 * lane + term] = total[32] != total[31];")],
+    "limit_first_sub_adc": [("coefficient_bank.sv",
+                             "lane_valid[lane] |= update_target[sub_adc];",
+                             "lane_valid[lane] = update_target[lane];")],
+    "select_swapped": [("update_lane.sv",
+                        "update_select[position(slot)] = increment_slot[slot];",
+                        "update_select[position(slot)] = increment_slot[SLOTS - 1 - slot];")],
 }
 
 
