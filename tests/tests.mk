@@ -34,7 +34,7 @@ define select_bench
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: sources-1.2-check select-bench select-bench-selftest
+.PHONY: sources-1.2-check equiv-1.3-1.2 equiv-1.3-1.2-selftest select-bench select-bench-selftest
 
 # the patched copies hold the sources of release 1.2 exactly, and those of 1.1
 # and 1.0 as their patches make them from it
@@ -52,6 +52,30 @@ sources-1.2-check: sources-1.0
 	  done; \
 	  echo "release $${pair%%:*}: $${pair#*:} as built from $(RELEASE_1_2_COMMIT)"; \
 	done
+
+# The netlist of release 1.3 against the RTL of release 1.2. Its synthesis
+# folder is left out, so that no stage of the 1.3 synthesis guides the proof
+# and no rule can make that netlist again from the 1.2 sources.
+equiv-1.3-1.2: synth-1.3 sources-1.2
+	$(MAKE) --no-print-directory equiv DESIGN=releases/1.2.json SYN_DIR=$(SELECT_DIR)/no_stages \
+	  EQ_NETLIST=$(R13_SYN)/tiznit_nlc.v EQ_DIR=$(R13_DIR)/equiv_1.2
+
+# the same proof must find the difference in a netlist whose adders limit
+# between grants, which sets the saturation flag while a lane idles
+SELECT_BAD_EQUIV = $(SELECT_DIR)/bad_equiv
+
+equiv-1.3-1.2-selftest: sources-1.2
+	rm -rf $(SELECT_BAD_EQUIV)
+	$(SELECT_PYTHON) tests/cases/make_bad_rtl.py --out $(SELECT_BAD_EQUIV)/rtl limit_unqualified
+	$(call select_design,design.json,$(SELECT_BAD_EQUIV)/rtl/limit_unqualified,$(SELECT_BAD_EQUIV)/design.json)
+	$(MAKE) --no-print-directory synth DESIGN=$(SELECT_BAD_EQUIV)/design.json SYN_DIR=$(SELECT_BAD_EQUIV)/syn
+	if $(MAKE) --no-print-directory equiv DESIGN=releases/1.2.json SYN_DIR=$(SELECT_DIR)/no_stages \
+	    EQ_NETLIST=$(SELECT_BAD_EQUIV)/syn/tiznit_nlc.v EQ_DIR=$(SELECT_BAD_EQUIV)/equiv; then \
+	  echo "the proof passed a netlist whose adders limit between grants"; exit 1; fi
+	$(SELECT_PYTHON) -c "import json, sys; d = json.load(open('$(SELECT_BAD_EQUIV)/equiv/report.json')); \
+	  print(d['verdict'] + ': ' + d['why']); sys.exit(d['verdict'] != 'NOT-EQUIVALENT')" || \
+	  { echo "the proof ended without finding the difference"; exit 1; }
+	echo "the proof found the difference, as it should"
 
 # the bench on release 1.3, and on release 1.2, whose function is the same
 select-bench: sources-1.2
