@@ -5,3 +5,11 @@
 measure_overflow = mkdir -p $(PNR_LOGS) $(dir $(2)) && \
   OVERFLOW_DB=$(1) OVERFLOW_REPORT=$(2) RESULTS_DIR=$(dir $(2)) NUM_CORES=$(THREADS) \
   $(PNR_RUN) -log $(PNR_LOGS)/$(3).log flow/overflow.tcl
+
+# overflow of the layout of the stages, on a copy
+$(PNR_DIR)/reports/overflow.rpt: $(PNR_DIR)/final.odb $(call content_stamp,flow/overflow.tcl)
+	$(call measure_overflow,$<,$@,overflow)
+
+.PHONY: overflow
+overflow: $(PNR_DIR)/reports/overflow.rpt
+	cat $<

@@ -88,6 +88,19 @@ power-breakdown: check-power
 	$(PYTHON) scripts/power_breakdown.py --table $(POWER_BREAKDOWN_DIR)/instances.txt --netlist $(CHECK_NETLIST) \
 	  --output $(POWER_BREAKDOWN_DIR)/breakdown.txt
 
+# setup endpoints within 10 ps of zero slack at SS, on the sign-off's parasitics
+NEAR_SPEF ?= build/signoff/tiznit_nlc-1.3/parasitics/SS.spef
+NEAR_LIBS = $(foreach vt,$(ASAP7_VT_TAGS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*)) \
+  $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+.PHONY: near-endpoints
+near-endpoints:
+	mkdir -p $(CHECKS_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) PATHS_LIBS='$(NEAR_LIBS)' PATHS_DEF=$(CHECK_DEF) PATHS_SPEF=$(NEAR_SPEF) PATHS_SDC=constraints/func.sdc \
+	  PATHS_SLACK_MAX=10 PATHS_OUTPUT=$(CHECKS_DIR)/near_endpoints.rpt \
+	  $(OPENROAD) -no_init -exit -log $(CHECKS_DIR)/near_endpoints.log scripts/near_endpoints.tcl > /dev/null
+	grep "^endpoints under" $(CHECKS_DIR)/near_endpoints.log
+
 # flops behind clock gates and the share of SLVT cells
 check-gating:
 	$(PYTHON) scripts/gated_flops.py --netlist $(CHECK_NETLIST) --min-percent $(GATED_MIN_PERCENT) \

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 config=signoff/tiznit_nlc.toml
 eco_config=signoff/tiznit_nlc_1_1.toml
 metal_config=signoff/tiznit_nlc_1_2.toml
+power_config=signoff/tiznit_nlc_1_3.toml
 out=build/ci
 cores=${CI_CORES:-8}
 mkdir -p "$out"
@@ -42,11 +43,24 @@ metal_signoff_step() {
   config=$metal_config signoff_step "$@"
 }
 
-# rtl/, model/ and tb/ hold the newest release, 1.2, and each earlier one is
+power_signoff_step() {
+  config=$power_config signoff_step "$@"
+}
+
+# rtl/, model/ and tb/ hold the newest release, 1.3, and each earlier one is
 # rebuilt from them by the patches of releases/
-step sources make sources-1.0 sources-1.1
-step metal-function metal_signoff_step --only lock,design,bench,mutants,coverage --out "$out/metal_function"
+step sources make sources-1.0 sources-1.1 sources-1.2
+
+# release 1.3, a new layout of release 1.2's function
+step power-function power_signoff_step --only lock,design,bench,mutants,coverage --out "$out/power_function"
 step four-state make bench
+step power-layout make place-1.3
+step power-floorplan make check-floorplan-1.3
+step power-equivalence make equiv-1.3 EQ_NETLIST=build/r13/pnr/6_stitch.v
+step power-early power_signoff_step --early build/r13/pnr/6_stitch.def --out "$out/power_early"
+
+# release 1.2, the change of release 1.1 in metal alone
+step metal-function metal_signoff_step --only lock,design,bench,mutants,coverage --out "$out/metal_function"
 step metal-equivalence make metal-equiv
 
 # release 1.0, whose layout the later releases change
