@@ -136,6 +136,9 @@ by field: the block is recognized by ID bits [31:16] alone, and a test of a
 whole word, such as ``ID == 0x4E4C_0004`` or a wait for ``STATUS[7:0] == 2``,
 fails on release 1.2 and must be changed.
 
+Release 1.3 has release 1.2's function and reads the same ID, ``0x4E4C_1204``,
+so software cannot tell the two apart by ID or by any other register.
+
 STATUS reads the core's flags directly, so it answers in every state. The
 value returned with ``rvalid`` at edge ``a1`` is that of cycle ``a1``: bit 0
 tells whether the core is in reset at edge ``a1``, bit 1 whether an error

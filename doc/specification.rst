@@ -240,11 +240,14 @@ its sum, at either bound, in any of the ``6 * UPDATE_LANES`` saturating adders
 of the accumulator bank. The flag is set at the edge after the limited write,
 that is at edge ``n + 4`` for an error sampled at edge ``n``.
 
-An adder adds the increment to the OR of the accumulators that the lane's
-registered grant selects, and the grant is 0 in a cycle without an update. An
-increment is at most ``128 << 23 = 2^30`` in size (the regressors lie between
--128 and 128), so an adder without a grant never limits, and the flag needs no
-other term than the adders' limit conditions. The limit conditions are taken
+An adder adds the increment to the accumulator that the lane's increment
+slot selects, which is held between grants (`Operands of the bank's
+adders`_), so an adder without a grant may overflow. Its limit condition
+therefore counts only in a cycle in which its lane updates, and the flag needs
+no other term than these qualified conditions. Up to release 1.2 the operand
+was the OR of the accumulators that the lane's update target selects, which is
+0 in a cycle without an update, and an increment of at most
+``128 << 23 = 2^30`` never limits there. The limit conditions are taken
 into nine group registers at the edge of the write, each holding the OR of the
 adders that lie together in the bank, and the flag takes the OR of the groups
 at the next edge. The groups have no reset: in reset no grant is made, so they
@@ -577,3 +580,51 @@ branch off after a buffer, so that no critical sink sees more load.
 From release 1.2 on, the RTL, the model, the testbench and the documents hold
 the newest release, and the sources of each earlier release are rebuilt from
 them by patches that the build applies to a copy.
+
+Release 1.3
+===========
+
+Release 1.3 has the function, registers and ID of release 1.2 (``0x4E4C_1204``)
+and is laid out anew, inside release 1.2's outline and with its pins, for
+less power. It is the first base-layer release since 1.0, so it also carries
+the base-layer changes that the metal releases could not make: balanced scan
+chains, spare cells placed with the logic, and a revision field that a
+change in metal alone can set.
+
+Operands of the bank's adders
+-----------------------------
+
+Each update lane has one adder per term in the accumulator bank, whose
+operand is the accumulator of the sub-ADC that the lane updates. Up to
+release 1.2 the operand was selected by the lane's update target, which is 0
+in every cycle without a grant, so at half load the operands fell to zero
+and rose again with every grant, and the adders and saturation logic switched
+in cycles that update nothing. From release 1.3 the operand is selected by
+the lane's increment slot, which its gated register holds between grants, so
+an idle lane's adders keep their inputs. An adder between grants thus adds
+the held increment to the accumulator of the last grant and may overflow, so
+its limit condition counts only in a cycle in which its lane updates. The
+accumulators, their enables and the saturation flag behave exactly as in
+release 1.2.
+
+Revision field
+--------------
+
+ID bits [15:8] come from eight tie cells, one per bit, each a tie-high or
+tie-low cell of the kit, held through synthesis and layout. Beside each the
+layout places a tie cell of the other level with its output open, so that a
+later change in the metal layers sets a bit by moving its net from one cell of
+the pair to the other. The field reads ``0x12``.
+
+Power
+-----
+
+The limits are those of `Power`_ and of the specification's targets; release
+1.3 also keeps the cells' power at TT in the full-load window (the workload
+run) at or under 90% of release 1.2's, the half-rate and idle windows at or
+under release 1.2's in mW, and the cells' leakage at SS at or under release
+1.2's. Release 1.2's figures, from its routed layout and parasitics with the
+testbench's activity, are 23.337 mW at full load, 13.733 mW at half rate and
+2.745 mW idle, and 0.3205 mW of leakage at SS, so the bounds are 21.003 mW,
+13.733 mW, 2.745 mW and 0.3205 mW.
+

@@ -119,12 +119,12 @@ METAL_BAD_RTL = $(METAL_CHECKS)/bad_rtl
 METAL_BAD_CASES = flag_cleared_early flag_clear_wins flag_read_in_reset group_missing_adder revision_swapped
 
 .PHONY: metal-bench-selftest
-metal-bench-selftest: $(CELL_MODELS)
+metal-bench-selftest: $(CELL_MODELS) $(SOURCES_1.2)/applied
 	rm -rf $(METAL_BAD_RTL)
-	$(PYTHON) tests/cases/make_bad_rtl.py --source rtl --out $(METAL_BAD_RTL) $(METAL_BAD_CASES)
+	$(PYTHON) tests/cases/make_bad_rtl.py --source $(SOURCES_1.2)/rtl --out $(METAL_BAD_RTL) $(METAL_BAD_CASES)
 	for case in $(METAL_BAD_CASES); do \
 	  $(PYTHON) -c "import json; d = json.load(open('$(METAL_DESIGN)')); \
-	    d['files'] = [f.replace('rtl/', '$(METAL_BAD_RTL)/$$case/') for f in d['files']]; \
+	    d['files'] = [f.replace('$(SOURCES_1.2)/rtl/', '$(METAL_BAD_RTL)/$$case/') for f in d['files']]; \
 	    json.dump(d, open('$(METAL_BAD_RTL)/$$case.json', 'w'))" && \
 	  if scripts/bench.sh $(CELL_MODELS) $(METAL_BAD_RTL)/$$case.bench $(METAL_BAD_RTL)/$$case.json \
 	      > $(METAL_BAD_RTL)/$$case.log 2>&1; then \
