@@ -111,30 +111,29 @@ dict for {clock members} $flops {
 
 # crossing of the clocks
 # with balanced chains the axi_clk flops close the last chain, and its one
-# crossing from clk links two flops on the clock nets themselves, whose trees
-# are matched at the pins, close to each other. Both paths start there, and
-# the path of clk is walked backwards
+# crossing from clk links the nearest pair of an axi_clk flop and a clk flop
+# behind a clock gate. The tree of axi_clk is delayed to the mean arrival of
+# the clk registers, nearly all of which are gated, while the flops on the
+# clk net itself arrive early and would need hold buffers on the link. Both
+# paths start there, and the path of clk is walked backwards
 set balanced [expr {[info exists ::env(SCAN_BALANCE)] && [string is true -strict $::env(SCAN_BALANCE)]}]
 if {$balanced} {
-  set roots [dict create]
-  foreach clock {clk axi_clk} {
-    set root_net [[$block findBTerm $clock] getNet]
-    dict set roots $clock {}
-    foreach inst [dict get $flops $clock] {
-      if {[[$inst findITerm CLK] getNet] eq $root_net} {
-        dict lappend roots $clock $inst
-      }
-    }
-    if {[dict get $roots $clock] eq {}} {
-      dict set roots $clock [dict get $flops $clock]
+  set root_net [[$block findBTerm clk] getNet]
+  set gated {}
+  foreach inst [dict get $flops clk] {
+    if {[[$inst findITerm CLK] getNet] ne $root_net} {
+      lappend gated $inst
     }
   }
+  if {$gated eq {}} {
+    set gated [dict get $flops clk]
+  }
   set crossing {}
-  foreach inst [dict get $roots clk] {
-    set partner [nearest $::where($inst) [dict get $roots axi_clk]]
+  foreach inst [dict get $flops axi_clk] {
+    set partner [nearest $::where($inst) $gated]
     set gap [distance $::where($inst) $::where($partner)]
     if {$crossing eq {} || $gap < [lindex $crossing 2]} {
-      set crossing [list $inst $partner $gap]
+      set crossing [list $partner $inst $gap]
     }
   }
   lassign $crossing clk_end axi_start
