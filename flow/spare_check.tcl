@@ -23,4 +23,4 @@ if {$revision && [catch revision_check message]} {
 if {$failed} {
   exit 1
 }
-puts "SPARES PASS $::env(SPARE_TABLE)"
+puts "SPARES PASS"
