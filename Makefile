@@ -39,6 +39,7 @@ include releases/releases.mk
 -include eco/eco.mk
 -include metal/metal.mk
 -include metal/masks.mk
+-include flow/base13.mk
 
 # Stamps hold a hash of their inputs' content and settings, and are only
 # rewritten when it changes, so a stage redoes for a new content and never

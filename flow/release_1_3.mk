@@ -8,7 +8,8 @@ R13_CHECKS = $(R13_DIR)/checks
 
 # settings of the stages that differ from release 1.0
 # scan chains, spare cells and revision ties
-R13_BASE_SETTINGS = SCAN_BALANCE=1 BASE_SPARES=1 REVISION_TIES=required SPARE_FLOPS='spare_*_flop'
+R13_BASE_SETTINGS = SCAN_BALANCE=1 BASE_SPARES=1 REVISION_TIES=required SPARE_FLOPS='spare_*_flop' \
+  FROZEN_OUTLINE=1.0
 # power: the kit's small cells in synthesis and layout, flops at RVT, and
 # power recovery on paths with slack down to a margin for the wires to come
 R13_POWER_SETTINGS = SYNTH_SMALL_CELLS='*x1p*_ASAP7*' DONT_USE_CELLS='*x1p*_ASAP7* SDF* ICG* DFFHQx4*' \

@@ -90,6 +90,10 @@ foreach pin [all_registers -clock_pins] {
   if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
     continue
   }
+  # spare flops have their clocks tied low
+  if {[get_property $pin clocks] eq ""} {
+    continue
+  }
   set clock [get_name [lindex [get_property $pin clocks] 0]]
   set middle [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
   dict set arrival $clock [get_full_name $pin] $middle

@@ -75,6 +75,11 @@ if {[llength $sdc_misses] > 0} {
 # an endpoint counts as unconstrained only if it has no setup check, because a
 # pin that is cut from hold alone on purpose (the reset synchronizer) is listed
 # by the timer as well
+# spare flops of the base layer have their clocks tied low
+if {[info exists ::env(BASE_SPARES)] && [string is true -strict $::env(BASE_SPARES)]} {
+  source [file join [file dirname [info script]] .. eco allowances.tcl]
+}
+
 set checks_report $results/reports/timing_checks.rpt
 file mkdir [file dirname $checks_report]
 check_setup -verbose -no_clock -loops -generated_clocks > $checks_report

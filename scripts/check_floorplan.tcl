@@ -75,9 +75,17 @@ set core_area [expr {$core_width * $core_height}]
 set start_utilization [expr {100.0 * $start_area / $core_area}]
 set placed_utilization [expr {100.0 * $placed_area / $core_area}]
 note [format "utilization %.1f%% without taps and scan, %.1f%% in all, at stage %s" $start_utilization $placed_utilization $stage]
+# A release laid out again in an outline frozen earlier starts where its
+# cells leave it, and the start is reported as not held to the target.
+set frozen_outline [expr {[info exists ::env(FROZEN_OUTLINE)] && $::env(FROZEN_OUTLINE) ne ""}]
 if {$stage eq "floorplan" && abs($start_utilization - $::env(CORE_UTILIZATION)) > $::env(UTILIZATION_TOLERANCE)} {
-  fail [format "utilization %.1f%% is more than %s points from %s%%" $start_utilization \
+  set miss [format "utilization %.1f%% is more than %s points from %s%%" $start_utilization \
     $::env(UTILIZATION_TOLERANCE) $::env(CORE_UTILIZATION)]
+  if {$frozen_outline} {
+    note "NOT HELD: $miss, in the outline frozen with release $::env(FROZEN_OUTLINE)"
+  } else {
+    fail $miss
+  }
 }
 if {$placed_utilization > $::env(PLACED_UTILIZATION_MAX)} {
   fail [format "placed utilization %.1f%% is over %s%%" $placed_utilization $::env(PLACED_UTILIZATION_MAX)]
@@ -334,8 +342,15 @@ if {$stage eq "placed"} {
 
   set clock_lengths [dict create]
   set flops {}
+  set spare_flops [expr {[info exists ::env(SPARE_FLOPS)] ? $::env(SPARE_FLOPS) : ""}]
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set spare 0
+    foreach pattern $spare_flops {
+      if {[string match $pattern [$inst getName]]} {
+        set spare 1
+      }
+    }
+    if {[string match SDFH* [[$inst getMaster] getName]] && !$spare} {
       lappend flops $inst
     }
   }
