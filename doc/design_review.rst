@@ -4,7 +4,11 @@ Design review
 
 The plan was read against the requirements by reviewers who had no part in
 it, each working concrete cases by hand. A second reading of the plan followed
-with five more cases. Every fault that could be shown is listed below with its
+with five more cases. The change of release 1.3 (the bank's adder operands held between grants
+and the revision field from tie cells) was read the same way against the
+requirements and the changed sections, with twelve cases worked by hand and
+by simulation of release 1.2's RTL beside the new one; it gave the fault P1.
+Every fault that could be shown is listed below with its
 failing case, its severity, the fix that the specification now carries, and
 the testbench run or flow step that covers it. Testbench runs are named by
 their ``+test=`` argument.
@@ -258,3 +262,8 @@ documents said. The fourth column gives the fix that the documents now carry.
      - Two readers of STATUS, one polling the monitor toggles and one the flag. The first one's reads clear the flag, and the second one never sees it.
      - The documents say that every read of STATUS clears the flag, so every reader must keep bit 2 of what it reads.
      - none: a rule for software
+   * - P1
+     - low
+     - Release 1.3: a lane's last granted accumulator at ``0x7FFF_FFFF`` with a positive held increment and no grant. The adder's sum overflows in every idle cycle, while the saturation flag section still said that an adder without a grant never limits, so a checker written from it fails although STATUS is right.
+     - The section now says that the operand is held between grants, that an idle adder may overflow, and that its limit condition counts only in a cycle of its lane's update; the text of release 1.2 is kept as its history. W8's case is met by that qualification.
+     - ``limit_idle`` of the bank's own bench (``tests/bank_select_tb.sv``), the saturation cases of ``single``, and the proof of release 1.3's netlist against release 1.2's RTL (``make equiv-1.3-1.2``)

@@ -257,7 +257,7 @@ proc remove_unloaded {net} {
         incr loads
       }
     }
-    if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} {
+    if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|INV|TIE|HB)} [[$driver getMaster] getName]]} {
       return
     }
     set input "NULL"
