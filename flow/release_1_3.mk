@@ -24,7 +24,7 @@ R13_SETTINGS = DESIGN=design.json SYN_DIR=$(R13_SYN) PNR_DIR=$(R13_PNR) \
   $(R13_FLOW_SETTINGS)
 R13_MAKE = $(MAKE) --no-print-directory $(R13_SETTINGS)
 
-.PHONY: overflow-1.3 power-breakdown-1.3 synth-1.3 equiv-1.3 place-1.3 layout-1.3 views-1.3 views-check-1.3 checks-1.3 \
+.PHONY: clock-picture-1.3 overflow-1.3 power-breakdown-1.3 synth-1.3 equiv-1.3 place-1.3 layout-1.3 views-1.3 views-check-1.3 checks-1.3 \
   check-floorplan-1.3
 synth-1.3:
 	$(R13_MAKE) synth
@@ -46,3 +46,5 @@ power-breakdown-1.3:
 	$(R13_MAKE) power-breakdown
 overflow-1.3:
 	$(R13_MAKE) overflow
+clock-picture-1.3:
+	$(R13_MAKE) clock-picture

@@ -225,6 +225,15 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/6_stitch.odb $(call content_stamp,flow/picture
 $(PNR_DIR)/final.png: $(PNR_DIR)/final.odb $(call content_stamp,flow/picture.tcl)
 	$(call draw_picture,$(PNR_DIR)/final.def,$@,final_picture)
 
+# the clock trees of the routed layout, trunk and leaves apart
+$(PNR_DIR)/clock_tree.png: $(PNR_DIR)/final.odb flow/clock_picture.tcl
+	mkdir -p $(PNR_LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(OPENROAD) -no_init -exit -log $(PNR_LOGS)/clock_picture.log flow/clock_picture.tcl
+
+.PHONY: clock-picture
+clock-picture: $(PNR_DIR)/clock_tree.png
+
 .PHONY: pnr-setup pnr-floorplan pnr-scan pnr-pdn pnr-place pnr-stitch pnr-picture place cts route eco finish gds layout FORCE
 pnr-setup: $(PNR_DIR)/1_setup.odb
 pnr-floorplan: $(PNR_DIR)/2_floorplan.odb

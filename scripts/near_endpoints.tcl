@@ -18,8 +18,14 @@ with_output_to_variable listing {
   report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $::env(PATHS_SLACK_MAX) -format end -digits 1
 }
+with_output_to_variable worst {
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+}
 set output [open $::env(PATHS_OUTPUT) w]
+puts $output "endpoints within $::env(PATHS_SLACK_MAX) ps of zero slack"
 puts $output $listing
+puts $output "the ten worst endpoints of each clock"
+puts $output $worst
 close $output
 set count [regexp -all -line {^\S+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(MET\)|\(VIOLATED\)} $listing]
 puts "endpoints under $::env(PATHS_SLACK_MAX) ps: $count, worst [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps"
