@@ -76,7 +76,8 @@ if {[llength $sdc_misses] > 0} {
 # pin that is cut from hold alone on purpose (the reset synchronizer) is listed
 # by the timer as well
 # spare flops of the base layer have their clocks tied low
-if {[info exists ::env(BASE_SPARES)] && [string is true -strict $::env(BASE_SPARES)]} {
+if {[info exists ::env(BASE_SPARES)] && [string is true -strict $::env(BASE_SPARES)]
+    && [info commands check_setup_without_allowance] eq ""} {
   source [file join [file dirname [info script]] .. eco allowances.tcl]
 }
 

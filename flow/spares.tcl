@@ -108,6 +108,16 @@ proc spare_plan {} {
       dict incr counts $region
     }
   }
+  # the port buffers come with the clock trees, after the spares, and stand
+  # at their pins, so every signal pin counts as a cell outside the regions
+  foreach term [$::block getBTerms] {
+    if {[$term getSigType] ne "SIGNAL" || [$term getName] in {clk axi_clk}} {
+      continue
+    }
+    set box [$term getBBox]
+    lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] ""]
+  }
 
   set plan [dict create]
   set total 0
