@@ -126,6 +126,7 @@ signoff: layout-1.3 views-1.3
 	status=0; \
 	signoff run signoff/tiznit_nlc_1_3.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks-1.3 || status=1; \
+	$(MAKE) spares-1.3 || status=1; \
 	$(MAKE) views-check-1.3 || status=1; \
 	exit $$status
 else ifeq ($(RELEASE),1.0)

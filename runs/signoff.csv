@@ -75,17 +75,17 @@ tiznit_nlc-1.3,bench_sample_latency_cycles,6
 tiznit_nlc-1.3,bench_samples_per_cycle,8
 tiznit_nlc-1.3,bench_update_latency_cycles,4
 tiznit_nlc-1.3,bench_updates_per_cycle,4
-tiznit_nlc-1.3,cell_area_um2,4948.09
+tiznit_nlc-1.3,cell_area_um2,4951.7
 tiznit_nlc-1.3,core_area_um2,10714.2
 tiznit_nlc-1.3,die_area_um2,11641
 tiznit_nlc-1.3,excepted_endpoints,4
 tiznit_nlc-1.3,exceptions,6
-tiznit_nlc-1.3,hold_slack_ns,0.009705
+tiznit_nlc-1.3,hold_slack_ns,0.008534
 tiznit_nlc-1.3,max_delays_ns,0.941176
 tiznit_nlc-1.3,period_ns,0.941176
-tiznit_nlc-1.3,power_mw,50.7721
+tiznit_nlc-1.3,power_mw,50.7211
 tiznit_nlc-1.3,sample_latency_spread,0
-tiznit_nlc-1.3,setup_slack_ns,0.038814
+tiznit_nlc-1.3,setup_slack_ns,0.042881
 tiznit_nlc-1.3,synth_cells,32757
 tiznit_nlc-1.3,timed_endpoints,23432
-tiznit_nlc-1.3,wire_length_um,257730
+tiznit_nlc-1.3,wire_length_um,254597
