@@ -13,7 +13,9 @@ Release 1.1 adds the field ``invert_error`` of CONTROL and spare cells to
 release 1.0 as an engineering change on its routed layout, which keeps every
 cell, pin and clock tree of release 1.0 in place. Release 1.2 adds the
 revision field of ID and the flag ``saturated`` of STATUS to release 1.1 in
-the metal layers alone, on those spare cells. The sections `Release 1.2`_ and
+the metal layers alone, on those spare cells. Release 1.3 lays release 1.2's
+function out anew for power in the same outline and with the same pins, with
+its own spare cells (section `Release 1.3`_). The sections `Release 1.2`_ and
 `Release 1.1`_ give what changed in each view and in the figures, and the
 section `Spare cells`_ the spares, which of them release 1.2 used, and the
 procedure of a change in metal alone. The other figures of this manual belong to release 1.0, the closed
@@ -118,6 +120,65 @@ Paths that touch the SRAMs rest on the SRAM's typical-only timing view, which
 the constraints derate twice as much as the cells (0.90 and 1.10), so their SS
 and FF figures are estimates. The kit has one set of RC rules for all
 corners, so the three SPEF files carry the same wires.
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.2's function laid out anew for power (run record
+Release 1.3). It reads the same ID as release 1.2, ``0x4E4C_1204``, and no
+register differs, so software cannot tell the two apart by ID or otherwise;
+the chip team tells them apart by the mask set. ``make signoff`` builds it
+(the default release) and its views in ``build/r13/views/``, signs it off
+with ``signoff/tiznit_nlc_1_3.toml``, whose frozen table holds the ports,
+pins, pin order and outline to release 1.2's layout, and reads the views back
+(``make views-check-1.3``). Every other release still builds with
+``make signoff RELEASE=1.2.1``, ``1.2``, ``1.1`` or ``1.0``.
+
+What changed for the chip:
+
+- Outline, pins, pin order and the LEF abstract are those of release 1.2;
+  the LEF is the same byte for byte, so the
+  obstructions over the block are unchanged. The GDS is new on every layer
+  below M8, and the power grid on M8 and M9 keeps its straps.
+- Every Liberty view is new. The interface figures at SS, read back from the
+  views (``build/r13/views/readback.txt`` against release 1.2's):
+
+  ==================================== ============== ============= =============
+  Ports                                Figure         Release 1.2   Release 1.3
+  ==================================== ============== ============= =============
+  west inputs (``raw_*``)              setup          15.1          46.0
+  west inputs                          hold           141.1         118.9
+  east inputs (``err_*``)              setup          1.5           30.4
+  east inputs                          hold           122.7         91.5
+  AXI inputs                           setup          267.4         378.2
+  AXI inputs                           hold           152.6         126.4
+  east outputs (``smp_*``)             clock to out   273.2 - 362.0 294.9 - 391.8
+  AXI outputs                          clock to out   297.8 - 484.3 351.9 - 577.8
+  ==================================== ============== ============= =============
+
+  Times are in ps from the clock pin, as the section Hand-off views defines
+  them. The outputs are later than in release 1.2 because the port buffers
+  are now the kit's small cells; every port still meets its budget at
+  sign-off (the port checks of run 85), and a chip timed against release
+  1.2's views must be timed again with these.
+- Power: the cells draw 19.866 mW at full load, 10.808 mW at half rate and
+  2.628 mW idle at TT with the testbench's activity (release 1.2: 23.337,
+  13.733 and 2.745 mW), and leak 0.115 mW at SS (0.321 mW). The sign-off's
+  figure with the SRAMs' typical-only estimate is 50.72 mW (54.05 mW). The
+  static IR drop is 1.98% (1.91%).
+- Scan: ten chains of 559 and 560 flops. Chain 9 holds the 176 flops of
+  ``axi_clk`` at its end, after one crossing from a ``clk`` flop behind a
+  clock gate, so the shift mode must keep both clocks running, as it already
+  did.
+- Spare cells: 47 groups of 12 cells (564), new in the base layout, listed in
+  ``build/r13/pnr/reports/spares_final.rst`` (``make spares-1.3``). Each group
+  holds a scan flop, XOR2, AO22, AO21, NAND2, NOR2, buffer, two inverters, a
+  clock buffer (BUFx4, LVT, as the tree's) and a tie cell of each level; the
+  other cells are RVT. Three groups stand in the AXI strip. The procedure of a
+  change is that of the section Spare cells.
+- Revision field: bits [15:8] of ID come from eight tie cells in the AXI
+  strip, each abutting a tie cell of the other level with its output open; a
+  later release sets a bit by moving its net to the other cell of its pair.
 
 Release 1.2.1
 =============

@@ -2,6 +2,78 @@
 Release note
 ============
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.2's function laid out anew for power. Its RTL,
+registers and ID (``0x4E4C_1204``) are release 1.2's, and the locked
+testbench runs on it unchanged and bit-exact, so software cannot tell the two
+apart. It is the first release since 1.0 that changes the base layers: the
+outline, the pins and their order are release 1.2's, and everything inside is
+new. Its layout comes from the flow of commit ``61f9c04`` and was signed off
+in run 85 (run record Release 1.3).
+
+Changes
+-------
+
+- The accumulator bank selects each lane's adder operands by the lane's held
+  increment slot, so an idle lane's adders keep their inputs; the limit
+  condition of an adder counts only in a cycle of its lane's update. No
+  register or enable changed, and the netlist is proved equal to release
+  1.2's RTL with the clock gates taken as enables (``make equiv-1.3-1.2``).
+- The revision field of ID comes from eight tie cells, each with a tie cell
+  of the other level abutting it, so that a later release in metal alone can
+  set each bit by moving its net to the other cell of its pair.
+- Synthesis and layout use the kit's small (xp) cells, the flops are the RVT
+  scan flop, and power is recovered on paths with more than 20 ps of slack
+  after the clock tree.
+- Ten scan chains of 559 and 560 flops, the 176 flops of ``axi_clk`` closing
+  chain 9 behind one crossing from a ``clk`` flop behind a clock gate.
+- 47 groups of 12 spare cells (564) in the base layout, three in the AXI strip,
+  each with two inverters and a clock buffer (the tree's BUFx4, LVT); every
+  logic cell and port buffer lies within 18.94 um of a group of each kind.
+
+Figures
+-------
+
+===================================== =============== ===============
+Figure                                Release 1.2     Release 1.3
+===================================== =============== ===============
+cells' power at TT, full load         23.337 mW       19.866 mW (85.1%)
+half rate                             13.733 mW, 58.8% 10.808 mW, 54.4%
+idle                                  2.745 mW, 11.8% 2.628 mW, 13.2%
+cells' leakage at SS                  0.3205 mW       0.1154 mW
+sign-off power (``power_mw``)         54.05 mW        50.72 mW
+setup at SS, hold at FF               +30.2, +7.8 ps  +42.9, +8.5 ps
+cell area                             5,450 um2       4,952 um2
+hold buffers                          798             546
+===================================== =============== ===============
+
+The cells' power is measured on the routed layout and parasitics at TT with
+the testbench's activity (``make checks``); the SRAMs' stated 2 mW each is
+apart. ``power_mw`` holds the SRAMs' typical-only figures, an estimate.
+
+Views
+-----
+
+``make signoff`` builds the views of release 1.3 into ``build/r13/views/``
+and reads them back. The LEF keeps the outline and pins of release 1.2, and
+the Liberty and SPEF views are new. The integration notes give what changed
+for the chip.
+
+Known limitations
+-----------------
+
+- In release 1.2's outline the smaller cells start at 49.5% utilization, 4.5
+  points under the target of 54% that sized the outline at RTL freeze; the
+  outline and pins were kept, as the release asks (``signoff/pending``).
+- The idle window is 2.628 mW against release 1.2's 2.745 mW, a margin of
+  0.12 mW; the monitors and the trunk of the tree hold 83% of it.
+- The spare groups' tie nets are routed where the router takes them, and no
+  tracks are reserved over the groups, so a later change in metal may need
+  V4 and up near a group, as release 1.2.1 found.
+- The limitations of release 1.2 below that concern the function stand.
+
 Release 1.2.1
 =============
 

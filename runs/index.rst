@@ -70,6 +70,30 @@ stage at which they exist; a dash means not reached.
 59  third and fourth rounds as kept              sign-off    +28.99   0         +8.7    \-       0     \-          \-          Release 1.2.1: change on V1 to M4
 60  release 1.2.1 (make signoff, record)         sign-off    +28.99   0         +8.7    8 (copy) 0     5,450       11.8/58.8   Release 1.2.1: change on V1 to M4
 61  clean clone, all four releases               sign-off    +28.99   0         +8.7    8 (copy) 0     5,450       11.8/58.8   Release 1.2.1: change on V1 to M4
+62  release 1.2, power by unit and kind          power       \-       \-        \-      \-       \-    \-          11.8/58.8   Release 1.3
+63  1.3 trial: 1.2's RTL, stages of 1.0          route       \-       \-        \-      \-       \-    \-          12.2/59.0   Release 1.3
+64  1.3 RTL (held operands, ties)                route       +16.3    0         +10.3   \-       \-    \-          12.5/54.1   Release 1.3
+65  64 with power recovery                       route       +23.5    0         +11.0   \-       \-    \-          12.5/54.1   Release 1.3
+66  68 with a skew limit of 20 ps                route       +25.2    0         +11.6   \-       \-    \-          12.2/53.6   Release 1.3
+67  66 with power priced in placement            route       +11.4    0         +10.0   \-       \-    \-          12.4/54.1   Release 1.3
+68  65 with RVT flops                            route       +14.4    0         +10.4   \-       \-    \-          12.2/53.7   Release 1.3
+69  66 with leaves of 32 sinks, 40 um            route       +35.1    0         +10.7   \-       \-    \-          12.2/53.7   Release 1.3
+70  66 with a clock slew aim of 100 ps           route       +12.8    0         +10.7   \-       \-    \-          12.1/53.7   Release 1.3
+71  70 with leaves of 64 sinks, 60 um            route       +12.5    0         +12.4   \-       \-    \-          13.0/54.2   Release 1.3
+72  66 with a clock slew aim of 150 ps           route       +11.4    0         +10.0   \-       \-    \-          11.9/53.5   Release 1.3
+73  68, gates drive up to 48 registers           route       -134.2   -97,189   +10.1   \-       \-    \-          11.9/53.6   Release 1.3
+74  66, gates drive up to 64 registers           route       -112.7   -74,260   +10.0   \-       \-    \-          11.5/53.6   Release 1.3
+75  68 with the kit's small cells                route       +11.0    0         +10.6   \-       \-    \-          13.3/54.4   Release 1.3
+76  68 with small cells of xp5 and up            route       +24.0    0         +11.5   \-       \-    \-          13.3/54.2   Release 1.3
+77  75 with a skew limit of 20 ps                route       +25.2    0         +10.5   \-       \-    \-          13.7/54.9   Release 1.3
+78  run 75, sign-off timing, layout, decks       sign-off    +32.7    0         +9.6    \-       0     4,893       \-          Release 1.3
+79  75 with RVT tree buffers                     route       +11.0    0         +10.8   \-       \-    \-          13.6/54.6   Release 1.3
+80  75 with hold margins of 5 and 3 ps           route       +13.2    0         +8.1    \-       \-    \-          13.3/54.4   Release 1.3
+81  75 with a 4.32 um SRAM channel               placement   \-       \-        \-      \-       \-    \-          \-          Release 1.3
+82  75 with an 8.64 um SRAM channel              route       +21.9    0         +11.2   \-       \-    \-          13.5/54.6   Release 1.3
+83  release 1.3 (make signoff)                   sign-off    +36.2    0         +11.0   \-       0     4,960       13.2/54.3   Release 1.3
+84  release 1.3 (make signoff, record)           sign-off    +38.8    0         +9.7    \-       0     4,948       13.2/54.3   Release 1.3
+85  1.3, spares planned for port buffers         sign-off    +42.9    0         +8.5    0 (copy) 0     4,952       13.2/54.4   Release 1.3
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it
@@ -99,3 +123,14 @@ nets whose new M4 wire runs under the launch clock's M6 trunk; run 60 is the
 whole sign-off run of run 59's layout, which leaves the goal open by 0.01 ps.
 Run 61 rebuilds all four releases in a fresh clone and signs them off; its
 figures are those of release 1.2.1.
+
+Runs 62 to 85 belong to release 1.3 (record Release 1.3). Run 62 splits
+release 1.2's power by unit and kind and gives no slack. Runs 63 to 82 are
+whole layouts from synthesis to GDS on four threads in folders of their own,
+each with the power check, and give the flow's slacks on extracted wires at
+the route stage; run 63's slacks were not kept, and run 81 stopped at
+placement. Run 78 is the sign-off's timing, layout and deck checks of run
+75's layout. Runs 83 to 85 are whole sign-off runs of release 1.3: run 83
+failed the structure check (two drivers on each scan output) and had no
+record, run 84 passed and recorded its figures, and run 85, after the spare
+plan counted the port buffers, passed with the figures now recorded.
