@@ -122,7 +122,8 @@ SIGNOFF_FLAGS ?=
 RELEASE ?= 1.3
 
 ifeq ($(RELEASE),1.3)
-signoff: layout-1.3 views-1.3
+# the frozen check holds the pins and outline to release 1.2's layout
+signoff: layout-1.3 views-1.3 metal-finish
 	status=0; \
 	signoff run signoff/tiznit_nlc_1_3.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks-1.3 || status=1; \
