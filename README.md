@@ -8,20 +8,37 @@ error that the lane equalizer returns. It is one flat ASAP7 hard macro,
 `tiznit_nlc`, for 1.0625 GHz at SS (0.63 V, 100 C), with four 1R1W 128x64
 SRAMs as a 256-cycle delay line.
 
-![Routed layout of release 1.2.1](doc/images/layout.png)
+![Routed layout of release 1.3](doc/images/layout_1_3.png)
 
 The die is 91.152 x 127.710 um (11,641 um2, 1.4:1 with the long edges east
 and west), with a core of 86.832 x 123.390 um. `tiznit_nlc` is the only
 level, so flat timing across a hierarchy does not apply. The picture shows
-the routed layout of release 1.2.1 with its legend: the lanes in alternating
-green and blue bands on the west side, the east port registers in yellow, the
-delay-line logic in cyan between the four pale green SRAMs, the update engine
-in purple and the AXI block in red along the north edge. The
-[spare groups](doc/images/spares.png) and a
-[close view of the change](doc/images/change.png) of release 1.2.1 are drawn
-apart.
+the routed layout of release 1.3: the lanes in alternating green and blue
+bands on the west side, the east port registers in yellow, the delay-line
+logic in cyan between the four pale green SRAMs, the update engine in purple
+and the AXI block in red along the north edge. Its
+[spare groups](doc/images/spares_1_3.png) and
+[clock trees](doc/images/clock_tree_1_3.png) are drawn apart, and so are the
+[layout](doc/images/layout.png), [spare groups](doc/images/spares.png) and
+[change](doc/images/change.png) of release 1.2.1.
 
 ## Releases
+
+Release 1.3 is release 1.2's function, registers and ID (`0x4E4C_1204`) laid
+out anew for power, inside release 1.2's outline and with its pins. The cells
+draw 19.866 mW at full load at TT with the testbench's activity, 85.1% of
+release 1.2's 23.337 mW, with half rate at 10.808 mW (54.4%) and idle at
+2.628 mW (13.2%), and leak 0.115 mW at SS against 0.321 mW; the sign-off's
+power with the SRAMs' estimate is 50.72 mW against 54.05 mW. The saving came
+from the kit's small cells in synthesis and layout, RVT flops and power
+recovery on paths with slack, and at half rate from the accumulator bank,
+whose adder operands are now held between grants (1.1 mW). It is also the
+first base-layer release since 1.0: ten scan chains of 559 and 560 flops,
+47 spare groups of 12 cells in the base layout, and the revision field of ID
+from eight tie cells, each beside a tie of the other level. `make signoff`
+(run 85, record Release 1.3) gave SIGNOFF PASS in both modes at SS, TT and
+FF with setup +42.9 ps and hold +8.5 ps, and every own check passed; the
+release commit is `6d18a03`, whose clean rebuild is run 86.
 
 Release 1.2.1 is release 1.2's change made again on the routed database of
 release 1.1 with every untouched wire held: it remakes six masks (V1, M2, V2,
@@ -55,9 +72,10 @@ its release run, and again for releases 1.1 and 1.0 with their recorded
 figures (run 44, record Release 1.2).
 
 From release 1.2 on, `rtl/`, `model/`, `tb/` and the documents hold the
-newest release. `releases/1.1.patch` and `releases/1.0.patch` rebuild the
-sources of the earlier releases on copies, and `make signoff RELEASE=1.1` and
-`RELEASE=1.0` build and sign them off.
+newest release. `releases/1.2.patch`, `releases/1.1.patch` and
+`releases/1.0.patch` rebuild the sources of the earlier releases on copies,
+and `make signoff RELEASE=1.2.1`, `1.2`, `1.1` and `1.0` build and sign them
+off.
 
 Release 1.1 is commit `90de393`. It adds the field `invert_error` (CONTROL
 bit 8), which reverses the direction of every update so that an equalizer
@@ -74,56 +92,54 @@ chip's integrator how to use the views and what changed in them.
 
 ## Status
 
-Releases 1.2, 1.1 and 1.0 pass every check of the whole sign-off run, and the
-project's own checks pass on each; release 1.2 is the newest signed-off
-release. Two items are open and listed in `signoff/pending`. Release 1.2.1's
+Release 1.3, the newest, passes every check of the whole sign-off run and of
+its release run, and the project's own checks pass on it. Releases 1.2, 1.1
+and 1.0 pass every check as well; release 1.2.1 is not signed off, since its
 setup slack at SS is +28.99 ps against its goal of +29.0 ps, release 1.1's
-figure, so release 1.2.1 is not signed off. Global routing of release 1.0 ends
-7 gcell edges one track over the derated capacity, all in the column of gcells
-that the east edge of the SRAM group cuts, while detailed routing is clean
-there. Three attempts recorded in runs/ moved it but did not remove it
-without breaking the clock trees. The same global route on copies of the
-final layouts gives 8, 7, 6 and 8 tracks on 7, 7, 6 and 8 edges for releases
-1.0, 1.1, 1.2 and 1.2.1. Figures that involve the SRAMs rest on their
-typical-only timing view and on the
-specification's 2 mW per macro, and are estimates.
-
-The change of release 1.2 remade twelve masks, V1 to V6 and M2 to M7, since
-the router moved neighbours and the upper wire of touched nets; a comparison
-of wires and vias counts M1 as well, for the pads of new V1 vias that lie
-inside M1 that was there. Release 1.2.1 leaves its setup goal open by 0.01 ps
-(`signoff/pending`).
+figure. Three items are listed in `signoff/pending`: that goal; the
+global-route overflow of releases 1.0 to 1.2.1 (8, 7, 6 and 8 tracks on a
+copy of each final layout, in the gcell column that the east edge of the SRAM
+group cuts, while detailed routing is clean there), which release 1.3's
+layout no longer has (0 tracks on a copy); and release 1.3's starting
+utilization of 49.5% against the target of 54%, since it keeps release 1.2's
+outline and pins with smaller cells. Figures that involve the SRAMs rest on
+their typical-only timing view and on the specification's 2 mW per macro,
+and are estimates.
 
 ## Targets
 
-| Target | Specification | Release 1.2.1 | Release 1.2 | Release 1.1 | Release 1.0 | Run |
-|---|---|---|---|---|---|---|
-| Clock, SS | 941.176 ps (1.0625 GHz) | setup +28.99 ps at SS (goal +29.0 ps, open), hold +8.7 ps at FF, both modes | setup +30.2 ps at SS, hold +7.8 ps at FF, both modes | +29.0 ps, +7.6 ps | +24.2 ps, +7.6 ps | Sign-off of each release |
-| Throughput | 8 samples per cycle | 8 | 8 | 8 | 8 | testbench `workload` |
-| Raw code to corrected sample | fixed, at most 8 cycles | 6 | 6 in every run | 6 | 6 | testbench, all runs |
-| Error to updated coefficient in use | at most 4 cycles | 4 | 4 | 4 | 4 | testbench `workload`, `acquire`, `single` |
-| Updates per cycle at full load | follows `UPDATE_LANES` | 4 | 4 at `UPDATE_LANES` = 4 | 4 | 4 | testbench `workload` |
-| Bit-exact against the model | acquire, track, freeze, half rate | 12 runs, as release 1.2 | 12 runs, every output bit in every cycle, RTL and both netlists | 12 runs | 12 runs | Sign-off (bench, gatesim) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | Sign-off |
-| RTL coverage | 90% of lines and branches | 100%, 99.3% | 100% of lines, 99.3% of branches | 100%, 99.3% | 100%, 99.3% | Sign-off |
-| Setup and hold uncertainty | 28 ps and 8 ps | same | in the constraints of both modes | same | same | `constraints/` |
-| Insertion delay | at most 350 ps, trees matched | clk 200 ps, axi_clk 213 ps mean at SS, means within 12.7 ps | clk 201 ps, axi_clk 211 ps mean at SS, means within 10.7 ps at every corner | clk 200, axi_clk 211 ps, within 10.9 ps | 200 and 211 ps, within 10.8 ps | project checks |
-| Clock slew | at most 60 ps on the clock paths | 54.9, 51.2, 51.5 ps | 55.0 ps at SS, 51.2 at TT, 51.5 at FF | 54.9, 51.2, 51.5 ps | 54.9, 51.1, 51.5 ps | project checks |
-| Clock-gated flops | at least 90% | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.9% (5,413 of 5,584) | 96.9% (5,408 of 5,579) | project checks |
-| SLVT share of cells | at most 32% | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 5.0% (1,804 cells) | project checks |
-| Idle power | at most 15% of full load | 11.8% | 11.8% (2.75 of 23.38 mW) | 11.6% | 11.6% (2.71 of 23.28 mW) | project checks |
-| Half-rate power | at most 60% of full load | 58.8% | 58.8% | 58.8% | 58.8% (13.68 of 23.28 mW) | project checks |
-| Leakage at SS | not set | 4.646 mW (SRAMs estimate) | 4.646 mW, of which the SRAMs 4.326 mW (estimate) | 4.642 mW | 4.637 mW | project checks |
-| Static IR drop | at most 3% per rail | 1.91% | 1.91% | 1.91% | 1.90% (13.3 mV) | Sign-off |
-| Placed cells | about 48,000 (estimate) | 36,663, 344 of them unused spare cells | 36,663 besides fill and taps, 357 of them unused spare cells | 36,663, 440 of them spare cells | 36,207, 798 of them hold buffers | Sign-off |
-| Starting utilization | 54% | as release 1.0 | as release 1.0 | as release 1.0 | 53.9% at the floorplan, 62% routed | Read path and outline, Sign-off |
-| Outline | 1.4:1, long edges east and west | as release 1.0 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | die 91.152 x 127.710 um (1.401) | Read path and outline |
-| Signal and grid layers | signals on M1 to M7, grid on M8 and M9 | held by the sign-off routing check, V4 to M9 frozen, six masks remade | held by the sign-off routing check, V7 to M9 frozen | same | same | Sign-off |
-| Router violations, DRC, LVS | none | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | same | same | Sign-off |
-| Global-route overflow | none | 8 tracks on 8 edges, on a copy | 6 tracks on 6 edges, on a copy | 7 on 7, on a copy | 7 edges one track over, 7 after repair (open) | Release 1.2, Global-route overflow, third attempt |
+| Target | Specification | Release 1.3 | Release 1.2.1 | Release 1.2 | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|---|---|---|
+| Clock, SS | 941.176 ps (1.0625 GHz) | setup +42.9 ps at SS, hold +8.5 ps at FF, both modes | setup +28.99 ps at SS (goal +29.0 ps, open), hold +8.7 ps at FF, both modes | setup +30.2 ps at SS, hold +7.8 ps at FF, both modes | +29.0 ps, +7.6 ps | +24.2 ps, +7.6 ps | Sign-off of each release |
+| Throughput | 8 samples per cycle | 8 | 8 | 8 | 8 | 8 | testbench `workload` |
+| Raw code to corrected sample | fixed, at most 8 cycles | 6 | 6 | 6 in every run | 6 | 6 | testbench, all runs |
+| Error to updated coefficient in use | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | testbench `workload`, `acquire`, `single` |
+| Updates per cycle at full load | follows `UPDATE_LANES` | 4 | 4 | 4 at `UPDATE_LANES` = 4 | 4 | 4 | testbench `workload` |
+| Bit-exact against the model | acquire, track, freeze, half rate | 12 runs, RTL and both netlists, locked testbench | 12 runs, as release 1.2 | 12 runs, every output bit in every cycle, RTL and both netlists | 12 runs | 12 runs | Sign-off (bench, gatesim) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | Sign-off |
+| RTL coverage | 90% of lines and branches | 100%, 99.3% | 100%, 99.3% | 100% of lines, 99.3% of branches | 100%, 99.3% | 100%, 99.3% | Sign-off |
+| Setup and hold uncertainty | 28 ps and 8 ps | same | same | in the constraints of both modes | same | same | `constraints/` |
+| Insertion delay | at most 350 ps, trees matched | clk 195 ps, axi_clk 198 ps mean at SS, within 3.4 ps | clk 200 ps, axi_clk 213 ps mean at SS, means within 12.7 ps | clk 201 ps, axi_clk 211 ps mean at SS, means within 10.7 ps at every corner | clk 200, axi_clk 211 ps, within 10.9 ps | 200 and 211 ps, within 10.8 ps | project checks |
+| Clock slew | at most 60 ps on the clock paths | 53.9, 42.7, 37.9 ps | 54.9, 51.2, 51.5 ps | 55.0 ps at SS, 51.2 at TT, 51.5 at FF | 54.9, 51.2, 51.5 ps | 54.9, 51.1, 51.5 ps | project checks |
+| Clock-gated flops | at least 90% | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.9% (5,413 of 5,584) | 96.9% (5,408 of 5,579) | project checks |
+| SLVT share of cells | at most 32% | 3.5% (1,305 cells) | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 5.0% (1,804 cells) | project checks |
+| Idle power | at most 15% of full load | 13.2% (2.628 of 19.866 mW) | 11.8% | 11.8% (2.75 of 23.38 mW) | 11.6% | 11.6% (2.71 of 23.28 mW) | project checks |
+| Half-rate power | at most 60% of full load | 54.4% (10.808 mW) | 58.8% | 58.8% | 58.8% | 58.8% (13.68 of 23.28 mW) | project checks |
+| Cells' power at full load, TT | release 1.3: at most 90% of release 1.2's 23.337 mW; half rate and idle no higher | 19.866 mW (85.1%); 10.808 and 2.628 mW | \- | 23.337, 13.733 and 2.745 mW | \- | \- | project checks, Release 1.3 |
+| Sign-off power | release 1.3: at most 51.8 mW | 50.72 mW (goal met) | \- | 54.05 mW | \- | \- | Sign-off |
+| Leakage at SS | release 1.3: cells no higher than release 1.2's 0.321 mW | 4.587 mW, of which the cells 0.115 mW (SRAMs estimate) | 4.646 mW (SRAMs estimate) | 4.646 mW, of which the SRAMs 4.326 mW (estimate) | 4.642 mW | 4.637 mW | project checks |
+| Static IR drop | at most 3% per rail | 1.98% | 1.91% | 1.91% | 1.91% | 1.90% (13.3 mV) | Sign-off |
+| Placed cells | about 48,000 (estimate) | 36,940, 564 of them spare cells, 546 hold buffers | 36,663, 344 of them unused spare cells | 36,663 besides fill and taps, 357 of them unused spare cells | 36,663, 440 of them spare cells | 36,207, 798 of them hold buffers | Sign-off |
+| Starting utilization | 54% | 49.5% in release 1.2's outline (open), 57.4% routed | as release 1.0 | as release 1.0 | as release 1.0 | 53.9% at the floorplan, 62% routed | Read path and outline, Sign-off |
+| Outline | 1.4:1, long edges east and west | as release 1.2 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | die 91.152 x 127.710 um (1.401) | Read path and outline |
+| Signal and grid layers | signals on M1 to M7, grid on M8 and M9 | held by the sign-off routing check | held by the sign-off routing check, V4 to M9 frozen, six masks remade | held by the sign-off routing check, V7 to M9 frozen | same | same | Sign-off |
+| Router violations, DRC, LVS | none | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | same | same | Sign-off |
+| Global-route overflow | none | 0 tracks, on a copy | 8 tracks on 8 edges, on a copy | 6 tracks on 6 edges, on a copy | 7 on 7, on a copy | 7 edges one track over, 7 after repair (open) | Release 1.2, Global-route overflow, third attempt |
 
 Runs and their records are in [runs/](runs/index.rst); each row of the table
-names the record that holds it. The figures of release 1.2.1 were measured
+names the record that holds it. The figures of release 1.3 were measured on
+the layout of run 85 (record Release 1.3), its cells' power on that layout's
+parasitics at TT with the testbench's activity. The figures of release 1.2.1 were measured
 on the layout of run 60 (record Release 1.2.1: change on V1 to M4), those of
 release 1.2 on the layout of run 43 (record Release 1.2: change on the spare cells), those of
 release 1.1 on the layout of run 39 (record Release 1.1: polarity ECO), and
@@ -138,13 +154,19 @@ platform folder (`$FLOW_HOME/platforms/asap7`).
 
 | Command | Does |
 |---|---|
-| `make ci` | the checks of every landing: for release 1.2 its testbench, mutants and coverage, the testbench in the four-state simulator and the equivalence of its synthesis; for release 1.0 its testbench, mutants and coverage, synthesis, layout through placement, floorplan check, equivalence of the placed netlist and early sign-off of the placed design; for release 1.1 its testbench, mutants, coverage, four-state runs and the equivalence of its synthesis |
-| `make signoff` | release 1.2.1: synthesis and layout of release 1.0 to GDS, the ECO of release 1.1, the change of release 1.2.1, its hand-off views, the whole sign-off run, then the project's own checks and the read-back of the views (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make signoff RELEASE=1.2`, `RELEASE=1.1`, `RELEASE=1.0` | the same for release 1.2, 1.1 or 1.0 |
-| `make sources-1.1`, `make sources-1.0` | the sources of the earlier releases, from `rtl/`, `model/`, `tb/` and the patches of `releases/` |
-| `make bench` | every testbench run of release 1.2 in the four-state simulator, and the reset runs also from a random start |
+| `make ci` | the checks of every landing: for release 1.3 its testbench, mutants and coverage, the testbench in the four-state simulator, layout through placement, floorplan check, equivalence of the placed netlist and early sign-off; for release 1.2 its testbench, mutants, coverage and the equivalence of its synthesis; for release 1.0 the same steps as release 1.3; for release 1.1 its testbench, mutants, coverage, four-state runs and the equivalence of its synthesis |
+| `make signoff` | release 1.3: synthesis and layout of release 1.3 to GDS with its hand-off views, release 1.2's layout for the frozen check, the whole sign-off run, then the project's own checks, the spare check and the read-back of the views (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff RELEASE=1.2.1`, `RELEASE=1.2`, `RELEASE=1.1`, `RELEASE=1.0` | the same for release 1.2.1 (the synthesis and layout of release 1.0, the ECO of release 1.1 and the change of release 1.2.1), 1.2, 1.1 or 1.0 |
+| `make layout-1.3`, `make views-1.3`, `make views-check-1.3`, `make checks-1.3` | release 1.3 into `build/r13/`: the stages of `flow/` with the settings of `flow/release_1_3.mk`, its views, their read-back and the own checks with release 1.3's power and leakage bounds |
+| `make spares-1.3`, `make base-selftest-1.3` | the spare table and check of release 1.3's routed layout with its picture, and the self-tests of the chain balance and spare checks |
+| `make equiv-1.3`, `make equiv-1.3-1.2` | proves release 1.3's netlist equal to its RTL, and to release 1.2's RTL with the clock gates taken as enables |
+| `make select-bench`, `make select-bench-selftest` | the bank's own testbench (`tests/bank_select_tb.sv`) on releases 1.3 and 1.2, and on broken copies of the RTL |
+| `make power-breakdown-1.3`, `make metal-power-breakdown` | the cells' power of release 1.3 or 1.2 at TT by unit and kind in the three windows |
+| `make near-endpoints`, `make overflow-1.3`, `make clock-picture-1.3` | the setup endpoints within 10 ps of zero slack on the sign-off's parasitics, the global-route overflow of release 1.3 on a copy, and the picture of its clock trees |
+| `make sources-1.2`, `make sources-1.1`, `make sources-1.0` | the sources of the earlier releases, from `rtl/`, `model/`, `tb/` and the patches of `releases/` |
+| `make bench` | every testbench run of release 1.3 in the four-state simulator, and the reset runs also from a random start |
 | `make synth` | synthesis of release 1.0, whose layout the later releases change, into `build/syn/` |
-| `make place` | floorplan, scan swap, power grid, placement and scan stitching into `build/pnr/` |
+| `make place` | floorplan, scan swap, power grid, placement and scan stitching of release 1.0 into `build/pnr/` (`make place-1.3` for release 1.3) |
 | `make layout` | everything to `build/pnr/final.gds`, with the ECO stage |
 | `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make views-check` | reads the hand-off views back against the routed design and the kit, and writes the interface timing of the Liberty models to `build/views/readback.txt` |
@@ -173,16 +195,17 @@ committed.
 | Folder | Holds |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes, release note |
-| `rtl/` | the design of release 1.2, one module per file |
+| `rtl/` | the design of release 1.3, one module per file |
 | `model/` | the cycle-exact reference model |
 | `sim/` | the SRAM simulation model |
 | `tb/` | the self-checking testbench |
 | `constraints/` | timing constraints of the modes `func` and `shift` |
 | `flow/` | the layout flow, one stage per file |
 | `scripts/` | the project's own checks, the GDS merge and the landing checks |
-| `signoff/` | the sign-off configurations of the four releases, the specification's locked limits and the open items |
-| `releases/` | the patches and design descriptions that rebuild the sources of releases 1.1 and 1.0 |
+| `signoff/` | the sign-off configurations of the five releases, the specification's locked limits and the open items |
+| `releases/` | the patches and design descriptions that rebuild the sources of releases 1.2, 1.1 and 1.0 |
 | `eco/` | release 1.1: the ECO stages on release 1.0 with their settings |
 | `metal/` | releases 1.2 and 1.2.1: the mapping of the change onto spare cells and its stages, and the routing with every untouched wire held |
 | `tools/` | everything that is particular to the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs and a record of each that decided something |
+| `tests/` | the accumulator bank's own testbench and the inputs that the self-tests write (`tests/cases/`) |
