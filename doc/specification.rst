@@ -616,6 +616,25 @@ layout places a tie cell of the other level with its output open, so that a
 later change in the metal layers sets a bit by moving its net from one cell of
 the pair to the other. The field reads ``0x12``.
 
+Scan chains and spare cells
+---------------------------
+
+The ten chains hold 559 or 560 flops each. The chains run through the flops
+of one clock leaf after another, as before, in one path through both clocks
+that is cut into ten; the 176 flops of ``axi_clk`` close chain 9, which they
+enter from a ``clk`` flop behind a clock gate, whose clock arrives with
+theirs. No chain ends on the first stage of the reset synchronizer.
+
+The spare cells stand in the base layout, placed with the logic before the
+clock trees: groups of twelve cells (a scan flop, an XOR2, an AO22, an AO21,
+a NAND2, a NOR2, a buffer, two inverters, a clock buffer and a tie cell of
+each level), about 1% of the cells and at least the 440 of release 1.1, so
+that every logic cell and every port's buffer lies within 20 um of a group
+of each kind. The clock buffer is the tree's own cell (BUFx4, LVT), so that a
+change can add a leaf that matches the tree; the other cells are RVT. Ties,
+open outputs, held cells and the spare flops' tied clocks are as in release
+1.1.
+
 Power
 -----
 
