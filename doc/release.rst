@@ -69,6 +69,9 @@ Known limitations
   outline and pins were kept, as the release asks (``signoff/pending``).
 - The idle window is 2.628 mW against release 1.2's 2.745 mW, a margin of
   0.12 mW; the monitors and the trunk of the tree hold 83% of it.
+- A revision bit is set by moving its net's V1 and the end of its M2 wire to
+  the abutting tie cell of the other level, a change on two masks rather
+  than one via, and no such change has been made yet.
 - The spare groups' tie nets are routed where the router takes them, and no
   tracks are reserved over the groups, so a later change in metal may need
   V4 and up near a group, as release 1.2.1 found.

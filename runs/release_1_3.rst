@@ -388,6 +388,25 @@ revision field's eight tie cells each abut a tie cell of the other level; all
 eight pairs sit in the AXI strip and were found abutting, fixed and held on
 the routed layout.
 
+=========== ==================== ====== ================= ==================
+Kind        Cell                 Cells  Worst reach, um   Farthest cell
+=========== ==================== ====== ================= ==================
+flop        SDFHx1 (RVT)         47     18.94             u_input_stage._218_
+xor2        XOR2x1 (RVT)         47     18.94             the same
+mux2        AO22x1 (RVT)         47     18.94             the same
+ao21        AO21x1 (RVT)         47     18.94             the same
+nand2       NAND2x1 (RVT)        47     18.94             the same
+nor2        NOR2x1 (RVT)         47     18.94             the same
+buf         BUFx2 (RVT)          47     18.94             the same
+inv1, inv2  INVx1 (RVT)          94     18.94             the same
+clkbuf      BUFx4 (LVT)          47     18.94             the same
+tiehi       TIEHIx1 (RVT)        47     18.94             the same
+tielo       TIELOx1 (RVT)        47     18.94             the same
+=========== ==================== ====== ================= ==================
+
+The table is that of ``build/r13/pnr/reports/spares_final.rst``, which
+``make spares-1.3`` writes with the place of every group.
+
 Pictures
 --------
 
@@ -411,6 +430,10 @@ Not done
   equivalence proof against release 1.2 relies on.
 - The spare groups' tie nets and the tracks over the groups are left to the
   router, as in release 1.1.
+- A revision bit's net lands on its tie cell's pin by a V1 from M2 that the
+  router places, and the tie cell of the other level abuts it; setting the
+  bit moves that via and the end of the M2 wire onto the neighbour's pin, a
+  change on V1 and M2, not a single via. No change was made to show it.
 - The trials ran on four threads and the release on eight; their layouts
   differ by that alone, and the figures of different thread counts differ by
   up to 0.05 mW at full load (runs 63 and 64).
