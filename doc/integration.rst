@@ -1126,6 +1126,16 @@ as follows:
   the spare flops into the chains at that time, so that a change on spares
   lengthens no chain.
 
+Release 1.3 took this plan in part. Every group has two inverters and a
+clock buffer, whose input is tied rather than on a leaf, so that a change
+joins it to the nearest leaf; three groups stand in the AXI strip, with one
+NOR2 each. The revision field comes from eight tie cells, each abutting a
+tie cell of the other level, and a change moves the bit's V1 and the end of
+its M2 wire rather than a single via. The chains hold 559 or 560 flops, with
+the ``axi_clk`` flops at the end of chain 9 after a crossing whose clocks
+arrive together, and no lockup latch; the spare flops stay out of the chains.
+The tie nets and the tracks over the groups are still left to the router.
+
 Outline and pins
 ================
 
