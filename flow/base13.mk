@@ -41,7 +41,7 @@ BASE_UNBALANCED = $(BUILD)/pnr
 .PHONY: base-selftest-1.3 scan-balance-selftest-1.3 spares-selftest-1.3
 base-selftest-1.3: scan-balance-selftest-1.3 spares-selftest-1.3
 
-scan-balance-selftest-1.3: $(CELL_MODELS)
+scan-balance-selftest-1.3: $(CELL_MODELS) $(BASE_UNBALANCED)/final.odb
 	mkdir -p $(BASE_BAD)
 	{ cat $(BASE_UNBALANCED)/reports/scan_chains.rpt; echo "balanced within 1 flop"; } > $(BASE_BAD)/scan_chains.rpt
 	$(call expect_failure,$(PYTHON) scripts/scan_chains.py --netlist $(BASE_UNBALANCED)/final.v \
@@ -50,7 +50,7 @@ scan-balance-selftest-1.3: $(CELL_MODELS)
 	grep -q "SCAN SHIFT PASS" $(BASE_BAD)/scan/shift.log
 	echo "the scan check refused the unbalanced chains as it should"
 
-spares-selftest-1.3:
+spares-selftest-1.3: place-1.3
 	mkdir -p $(BASE_BAD)
 	$(call expect_failure,SPARE_DB=$(R13_PNR)/6_stitch.odb SPARE_TABLE=$(BASE_BAD)/spares.rst \
 	  SPARE_SPOIL=tests/cases/spoiled_base_spares.tcl REVISION_TIES=required \
