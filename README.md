@@ -38,7 +38,7 @@ first base-layer release since 1.0: ten scan chains of 559 and 560 flops,
 from eight tie cells, each beside a tie of the other level. `make signoff`
 (run 85, record Release 1.3) gave SIGNOFF PASS in both modes at SS, TT and
 FF with setup +42.9 ps and hold +8.5 ps, and every own check passed; the
-release commit is `6d18a03`, whose clean rebuild is run 86.
+release commit is `4692126`, whose clean rebuild is run 86.
 
 Release 1.2.1 is release 1.2's change made again on the routed database of
 release 1.1 with every untouched wire held: it remakes six masks (V1, M2, V2,
