@@ -94,6 +94,7 @@ stage at which they exist; a dash means not reached.
 83  release 1.3 (make signoff)                   sign-off    +36.2    0         +11.0   \-       0     4,960       13.2/54.3   Release 1.3
 84  release 1.3 (make signoff, record)           sign-off    +38.8    0         +9.7    \-       0     4,948       13.2/54.3   Release 1.3
 85  1.3, spares planned for port buffers         sign-off    +42.9    0         +8.5    0 (copy) 0     4,952       13.2/54.4   Release 1.3
+86  clean clones, all five releases              sign-off    +42.9    0         +8.5    0 (copy) 0     4,952       13.2/54.4   Release 1.3
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it
@@ -134,3 +135,9 @@ placement. Run 78 is the sign-off's timing, layout and deck checks of run
 failed the structure check (two drivers on each scan output) and had no
 record, run 84 passed and recorded its figures, and run 85, after the spare
 plan counted the port buffers, passed with the figures now recorded.
+Run 86 rebuilds every release from fresh clones of the release commit of
+release 1.3 with an empty build folder and home folder, and its figures are
+those of release 1.3. Releases 1.3 and 1.2 were signed off in one clone;
+releases 1.2.1, 1.1 and 1.0 stopped in that clone when the disk filled, and
+were signed off again in a second clone of the same code.
+

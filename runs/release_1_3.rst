@@ -407,6 +407,35 @@ tielo       TIELOx1 (RVT)        47     18.94             the same
 The table is that of ``build/r13/pnr/reports/spares_final.rst``, which
 ``make spares-1.3`` writes with the place of every group.
 
+Release runs
+------------
+
+Run 86 rebuilt every release from fresh clones of commit ``4692126`` (and of
+``ab24966``, which changes the README alone), each beside the locked limits
+with an empty build folder and home folder, on eight threads:
+
+======================================== ==========================================
+Run                                      Verdict
+======================================== ==========================================
+``make signoff`` (release 1.3)           SIGNOFF PASS, 30 passed; every own check passed
+``signoff run ... --release`` (1.3)      SIGNOFF PASS, 30 passed
+release 1.3's self-tests                 chain balance and spare checks refuse their bad
+                                         inputs; the bank's bench passes on releases 1.3
+                                         and 1.2 and fails on three broken copies; release
+                                         1.3's netlist is equivalent to release 1.2's RTL,
+                                         and a broken netlist is not
+``make signoff RELEASE=1.2.1``           SIGNOFF OPEN (setup goal, +28.99 ps), record 20/20
+``make signoff RELEASE=1.2``             SIGNOFF PASS, 30 passed, record 20/20
+``make signoff RELEASE=1.1``             SIGNOFF PASS, 30 passed
+``make signoff RELEASE=1.0``             SIGNOFF PASS, 29 passed
+======================================== ==========================================
+
+Release 1.3's routed DEF is the same byte for byte as run 85's, and those of
+releases 1.0, 1.1, 1.2 and 1.2.1 as before release 1.3's work began. The own
+checks passed on every release. Releases 1.2.1, 1.1 and 1.0 first stopped in
+the clone of ``4692126`` when the disk filled with the trials' folders, and
+were run again in the clone of ``ab24966``.
+
 Pictures
 --------
 
