@@ -139,7 +139,7 @@ Known limitations
   a side input of the path limits it (run record Release 1.2.1: change on V1
   to M4). The sign-off
   leaves the goal open (``signoff/pending``), so release 1.2.1 is not signed
-  off and release 1.2 is the newest signed-off release. The limits of the
+  off, and release 1.2 was then the newest signed-off release. The limits of the
   specification are all met.
 - The frozen check of the sign-off counts M1 among the changed layers, since
   it compares each new V1 via with its pad; the mask data of M1 are

@@ -50,7 +50,7 @@ for 203 touched in release 1.2. Its function and ID (`0x12`) are release
 every check of the sign-off run and every own check a pass but for one goal:
 the setup slack at SS is +28.99 ps, 0.01 ps under release 1.1's +29.0 ps, so
 the sign-off leaves the goal open and release 1.2.1 is **not signed off**.
-Release 1.2 is the newest signed-off release. The layout of release 1.2.1
+Release 1.2 was then the newest signed-off release. The layout of release 1.2.1
 comes from the flow of commit `44c435b`, which routes the nets that
 slowed the worst path again in a third and a fourth round; the record names
 what still limits the path, the pin and branch of a spare gate's tap on a
