@@ -33,7 +33,9 @@ include releases/releases.mk
 -include flow/stages.mk
 -include flow/overflow.mk
 -include flow/spares_picture.mk
+include flow/layout_release.mk
 -include flow/release_1_3.mk
+-include flow/release_1_4.mk
 -include tests/tests.mk
 -include scripts/checks.mk
 -include eco/eco.mk
@@ -74,7 +76,7 @@ check-design:
 
 # synthesis
 $(SYN_DIR)/inputs.sha256: FORCE $(DESIGN_SOURCES) | check-design
-	$(call stamp,$(DESIGN) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPTS),$(SYNTH_VERSION) $(SYNTH_OPTIONS) $(SYNTH_EFFORT)$(if $(SYNTH_SMALL_CELLS), $(SYNTH_SMALL_CELLS)))
+	$(call stamp,$(DESIGN) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPTS),$(SYNTH_VERSION) $(SYNTH_OPTIONS) $(SYNTH_EFFORT)$(if $(SYNTH_SMALL_CELLS), $(SYNTH_SMALL_CELLS))$(if $(CLK_PERIOD), CLK_PERIOD=$(CLK_PERIOD)))
 
 $(SYN_DIR)/$(TOP).v: $(SYN_DIR)/inputs.sha256
 	rm -rf $@ $(SYN_DIR)/stages $(SYN_DIR)/counts.txt

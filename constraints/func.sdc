@@ -3,7 +3,11 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # clocks
+# a speed grade sets its own core period in ps through CLK_PERIOD
 set clk_period 941.176
+if {[info exists ::env(CLK_PERIOD)]} {
+  set clk_period $::env(CLK_PERIOD)
+}
 create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2}]] [get_ports clk]
 
 # axi_clk is written as exactly twice clk so that the timer aligns every second

@@ -6,6 +6,12 @@ if {![info exists ::clock_tree_built]} {
 # The tester drives both clock pins with the same 5 ns shift clock, so both
 # clocks share one period and one waveform.
 set shift_period 5000
+
+# the core period of the speed grade, for the bound on rst_n
+set clk_period 941.176
+if {[info exists ::env(CLK_PERIOD)]} {
+  set clk_period $::env(CLK_PERIOD)
+}
 create_clock -name clk -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports clk]
 create_clock -name axi_clk -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports axi_clk]
 
@@ -73,7 +79,7 @@ set reset_input [get_ports rst_n]
 
 # rst_n is asynchronous at the pin and reaches only the first flop of the
 # reset synchronizer, so its wire gets the same bound as in function mode
-set_max_delay -ignore_clock_latency -from $reset_input 941.176
+set_max_delay -ignore_clock_latency -from $reset_input $clk_period
 
 # the synchronizer's first flop may go metastable, so rst_n has no hold check
 set_false_path -hold -from $reset_input

@@ -19,32 +19,13 @@ R13_POWER_SETTINGS = SYNTH_SMALL_CELLS='*x1p*_ASAP7*' DONT_USE_CELLS='*x1p*_ASAP
 R13_CHECK_SETTINGS = POWER_MAX_MW='full=21.003 half=13.733 idle=2.745' LEAKAGE_MAX_MW='SS 0.3205'
 R13_FLOW_SETTINGS = $(R13_BASE_SETTINGS) $(R13_POWER_SETTINGS)
 
-R13_SETTINGS = DESIGN=design.json SYN_DIR=$(R13_SYN) PNR_DIR=$(R13_PNR) \
+# the thread counts that built the recorded layout, which the stages repeat
+# byte for byte only on these
+R13_THREADS = NUM_CORES=8 THREADS=4
+
+R13_SETTINGS = DESIGN=releases/1.3.json SYN_DIR=$(R13_SYN) PNR_DIR=$(R13_PNR) \
   SYNTH_NETLIST_FILES=$(R13_SYN)/tiznit_nlc.v VIEWS_DIR=$(R13_VIEWS) CHECKS_DIR=$(R13_CHECKS) \
-  $(R13_FLOW_SETTINGS)
+  $(R13_THREADS) $(R13_FLOW_SETTINGS)
 R13_MAKE = $(MAKE) --no-print-directory $(R13_SETTINGS)
 
-.PHONY: clock-picture-1.3 overflow-1.3 power-breakdown-1.3 synth-1.3 equiv-1.3 place-1.3 layout-1.3 views-1.3 views-check-1.3 checks-1.3 \
-  check-floorplan-1.3
-synth-1.3:
-	$(R13_MAKE) synth
-equiv-1.3:
-	$(R13_MAKE) equiv
-place-1.3:
-	$(R13_MAKE) place
-check-floorplan-1.3:
-	$(R13_MAKE) check-floorplan
-layout-1.3:
-	$(R13_MAKE) layout
-views-1.3:
-	$(R13_MAKE) views
-views-check-1.3:
-	$(R13_MAKE) views-check
-checks-1.3:
-	$(R13_MAKE) $(R13_CHECK_SETTINGS) checks
-power-breakdown-1.3:
-	$(R13_MAKE) power-breakdown
-overflow-1.3:
-	$(R13_MAKE) overflow
-clock-picture-1.3:
-	$(R13_MAKE) clock-picture
+$(eval $(call layout_release,1.3,R13))

@@ -11,13 +11,14 @@ mkdir -p "$out"
 mapfile -t runs < <(python3 -c "import json; [print(p) for p in json.load(open('$design'))['bench']['plusargs']]")
 read -r -a rtl < <(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 read -r -a bench < <(python3 -c "import json; print(' '.join(json.load(open('$design'))['bench']['files']))")
+period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])")
 
 # the simulator's own random start replaces the other simulator's plusargs
 passed=0
 failed=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+test=//; s/ .*//')
-  plusargs=$(echo "$run" | tr ' ' '\n' | grep -v '^+verilator' | tr '\n' ' ')
+  plusargs="$(echo "$run" | tr ' ' '\n' | grep -v '^+verilator' | tr '\n' ' ') +period_ns=$period"
   log=$out/$name.log
   if tools/netsim.sh "$log" tiznit_nlc_tb "$models" "${rtl[@]}" "${bench[@]}" $plusargs \
       && [ "$(grep -v '^\s*$' "$log" | tail -1)" = "BENCH PASS" ]; then

@@ -31,6 +31,9 @@ CLOCK_MODES = func shift
 MACRO_MW = 2.0
 SPARE_FLOPS ?=
 
+# the bench runs at the release's core period
+PERIOD_NS ?= $(call design,d['clocks'][0]['period_ns'])
+
 CELL_MODELS = $(CHECKS_DIR)/cells.v
 MEMORY_MODEL = $(filter %fakeregfile_128x64.sv,$(BENCH_FILES))
 BENCH_FILES ?= $(call design,d['bench']['files'])
@@ -70,7 +73,7 @@ power_check = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/func.sdc OPENROA
   $(PYTHON) scripts/power_ratios.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef "$(CHECK_SPEF)" \
   --bench $(BENCH_FILES) --models $(CELL_MODELS) --macro-mw $(MACRO_MW) \
   --idle-max-percent $(IDLE_MAX_PERCENT) --half-max-percent $(HALF_MAX_PERCENT) \
-  $(if $(POWER_MAX_MW),--max-mw $(POWER_MAX_MW))
+  $(if $(POWER_MAX_MW),--max-mw $(POWER_MAX_MW)) --period-ns $(PERIOD_NS)
 
 check-power: $(CELL_MODELS) $(DESIGN_SOURCES)
 	$(power_check) --out $(CHECKS_DIR)/power
@@ -101,6 +104,25 @@ near-endpoints:
 	  $(OPENROAD) -no_init -exit -log $(CHECKS_DIR)/near_endpoints.log scripts/near_endpoints.tcl > /dev/null
 	grep "^endpoints under" $(CHECKS_DIR)/near_endpoints.log
 
+# failing and near-zero endpoints by class, setup and hold, at every corner and
+# mode, each in a session of its own on the sign-off's parasitics
+CLASSES_SPEF_DIR ?= build/signoff/tiznit_nlc-1.4/parasitics
+CLASSES_DIR ?= $(CHECKS_DIR)/classes
+CLASSES_CORNERS = SS TT FF
+class_libs = $(filter-out %_FAKE.lib %_250407.lib.gz,$(foreach vt,$(ASAP7_VT_TAGS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_*.lib*))) \
+  $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+class_run = PLATFORM_DIR=$(PLATFORM_DIR) PATHS_LIBS='$(call class_libs,$(1))' PATHS_DEF=$(CHECK_DEF) \
+  PATHS_SPEF=$(CLASSES_SPEF_DIR)/$(1).spef PATHS_SDC=constraints/$(2).sdc PATHS_SLACK_MAX=100 \
+  PATHS_OUTPUT=$(CLASSES_DIR)/$(2)_$(1) $(OPENROAD) -no_init -exit -log $(CLASSES_DIR)/$(2)_$(1).log \
+  scripts/endpoint_classes.tcl > /dev/null
+
+.PHONY: endpoint-classes
+endpoint-classes:
+	mkdir -p $(CLASSES_DIR)
+	@$(foreach corner,$(CLASSES_CORNERS),$(foreach mode,func shift,$(call class_run,$(corner),$(mode)) && )) true
+	$(PYTHON) scripts/endpoint_classes.py --output $(CLASSES_DIR)/classes.txt \
+	  --runs $(foreach corner,$(CLASSES_CORNERS),$(foreach mode,func shift,$(mode):$(corner):$(CLASSES_DIR)/$(mode)_$(corner)))
+
 # flops behind clock gates and the share of SLVT cells
 check-gating:
 	$(PYTHON) scripts/gated_flops.py --netlist $(CHECK_NETLIST) --min-percent $(GATED_MIN_PERCENT) \
@@ -128,15 +150,17 @@ check-clocks:
 	test $$failed = 0
 
 # leakage at SS beside TT, a session for each corner
-# the SS session scales the SRAMs' typical figure by the cells' ratio that
-# the TT session wrote, so TT runs first
+# The SRAMs have a typical view alone. At SS each is taken as its typical
+# figure times 13.82, the SS/TT ratio of the kit's RVT inverter INVx1 (707.2 pW
+# against 51.16 pW), a stated factor that no cell mix moves
+LEAKAGE_SRAM_SCALE = SS 13.82
 leakage_check = PLATFORM_DIR=$(PLATFORM_DIR) LEAKAGE_CORNER=$(3) LEAKAGE_NETLIST=$(1) LEAKAGE_MAX_MW='$(LEAKAGE_MAX_MW)' \
-  LEAKAGE_DEF=$(CHECK_DEF) LEAKAGE_SPEF="$(CHECK_SPEF)" LEAKAGE_REFERENCE=$(4) LEAKAGE_TABLE=$(5) \
+  LEAKAGE_DEF=$(CHECK_DEF) LEAKAGE_SPEF="$(CHECK_SPEF)" LEAKAGE_SRAM_SCALE='$(LEAKAGE_SRAM_SCALE)' LEAKAGE_TABLE=$(5) \
   $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/leakage.tcl > $(2) 2>&1 && grep "^LEAKAGE PASS $(3)" $(2)
 
 leakage_run = rm -f $(2)/leakage.txt $(2)/TT.log $(2)/SS.log && mkdir -p $(2) && \
   $(call leakage_check,$(1),$(2)/TT.log,TT,,$(2)/leakage.txt) && \
-  $(call leakage_check,$(1),$(2)/SS.log,SS,$(2)/TT.log,$(2)/leakage.txt)
+  $(call leakage_check,$(1),$(2)/SS.log,SS,,$(2)/leakage.txt)
 
 check-leakage:
 	$(call leakage_run,$(CHECK_NETLIST),$(LEAKAGE_DIR)) || { grep -h "^FAIL\|ERROR" $(LEAKAGE_DIR)/*.log; exit 1; }

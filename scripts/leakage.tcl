@@ -157,26 +157,19 @@ foreach vt [lsort [dict keys $flavours]] {
 }
 
 # SRAMs away from the typical corner
-# their typical figure is scaled by the standard cells' own ratio of this
-# corner to the typical one, which the typical session has written
+# their typical figure is scaled by one stated factor of the corner, so that
+# the estimate does not move with the standard cells' threshold voltages
 set sram $sram_liberty
 set ratio 1.0
 if {$corner ne "TT"} {
-  set reference $::env(LEAKAGE_REFERENCE)
-  if {$reference eq "" || ![file readable $reference]} {
-    fail "no typical figures to scale the SRAMs by ('$reference')"
+  if {![dict exists $::env(LEAKAGE_SRAM_SCALE) $corner]} {
+    fail "no stated factor for the SRAMs at $corner (LEAKAGE_SRAM_SCALE '$::env(LEAKAGE_SRAM_SCALE)')"
   }
-  set stream [open $reference r]
-  set text [read $stream]
-  close $stream
-  if {![regexp -line {^LEAKAGE TT cells ([\d.]+) mW} $text -> typical] || $typical <= 0} {
-    fail "[file tail $reference] holds no leakage of the standard cells at TT"
-  }
-  set ratio [expr {$cells / $typical}]
+  set ratio [dict get $::env(LEAKAGE_SRAM_SCALE) $corner]
   set sram [expr {$sram_liberty * $ratio}]
 }
 set sum [expr {$cells + $sram}]
-puts [format "LEAKAGE %s cells %.4f mW SRAMs %.4f mW (Liberty %.4f mW, scaled by %.3f) total %.4f mW, %d SRAMs" \
+puts [format "LEAKAGE %s cells %.4f mW SRAMs %.4f mW (Liberty %.4f mW, scaled by %.2f) total %.4f mW, %d SRAMs" \
   $corner $cells $sram $sram_liberty $ratio $sum $macros]
 
 if {![file exists $table]} {
@@ -188,8 +181,8 @@ if {![file exists $table]} {
 set stream [open $table a]
 puts $stream [format "%-7s %-16s %20.3f %26.3f %12.3f" $corner [lindex $conditions 0] $cells $sram $sum]
 if {$corner ne "TT"} {
-  puts $stream [format "SRAMs at %s: the typical Liberty figure of %.3f mW times %.3f, the standard cells' %s/TT ratio" \
-    $corner $sram_liberty $ratio $corner]
+  puts $stream [format "SRAMs at %s: the typical Liberty figure of %.3f mW (%.4f mW a macro) times the stated %.2f" \
+    $corner $sram_liberty [expr {$sram_liberty / $macros}] $ratio]
 }
 close $stream
 

@@ -21,6 +21,7 @@ parser.add_argument("--idle-max-percent", type=float, required=True)
 parser.add_argument("--half-max-percent", type=float, required=True)
 parser.add_argument("--macro-mw", type=float, default=0.0, help="stated power of one macro, listed apart")
 parser.add_argument("--idle-run", default="idle", help="the run whose window gives idle activity")
+parser.add_argument("--period-ns", type=float, help="core clock period given to the bench")
 parser.add_argument("--max-mw", nargs="*", default=[], metavar="LOAD=MW",
                     help="highest cells' power of a load, such as full=21.0")
 args = parser.parse_args()
@@ -102,13 +103,16 @@ runs = {"full": ("workload", "steady window"),
         "half": ("half_rate", "half-load window"),
         "idle": (args.idle_run, {"workload": "steady window", "half_rate": "half-load window",
                                  "idle": "idle window"}[args.idle_run])}
+# cycles of each window, by which its length shows the period that the bench ran at
+window_cycles = {"steady window": 12000, "half-load window": 1200, "idle window": 5000}
+period = [f"+period_ns={args.period_ns}"] if args.period_ns else []
 windows = {}
 for load, (test, label) in runs.items():
     log = out / f"{test}.log"
     if load == "idle" and args.idle_run != "idle" and log.exists():
         text = log.read_text()
     else:
-        result = subprocess.run([simulator, str(log), "tiznit_nlc_tb", *sources, f"+test={test}"])
+        result = subprocess.run([simulator, str(log), "tiznit_nlc_tb", *sources, f"+test={test}", *period])
         text = log.read_text() if log.exists() else ""
         if result.returncode != 0 or not re.search(r"^BENCH PASS", text, re.M):
             sys.exit(f"the bench run {test} on the netlist did not pass, see {log}")
@@ -117,6 +121,12 @@ for load, (test, label) in runs.items():
         sys.exit(f"{log}: no line '{label} from ... ns to ... ns'")
     start, end = float(match.group(1)), float(match.group(2))
     windows[load] = (test, start, end)
+    if args.period_ns:
+        cycle_ns = (end - start) / window_cycles[label]
+        # the window's print rounds to 0.1 ns, and a window may end a cycle late
+        if abs(cycle_ns - args.period_ns) > 0.01 * args.period_ns:
+            sys.exit(f"{log}: the {label} runs at {cycle_ns:.4f} ns a cycle, not {args.period_ns} ns")
+        print(f"{load}: {window_cycles[label]} cycles of {cycle_ns:.4f} ns")
 
     # the window run stops at the end of the window, which counts as a failed run,
     # so only its activity is taken and the full run above judges the netlist
@@ -124,7 +134,7 @@ for load, (test, label) in runs.items():
     activity.unlink(missing_ok=True)
     environment = dict(os.environ, NETSIM_ACTIVITY=str(activity), NETSIM_ACTIVITY_SCOPE="tiznit_nlc_tb.dut.u_netlist",
                        NETSIM_ACTIVITY_FROM=str(round(start * 1000)), NETSIM_STOP_PS=str(round(end * 1000)))
-    subprocess.run([simulator, str(out / f"{load}_window.log"), "tiznit_nlc_tb", *sources, f"+test={test}"],
+    subprocess.run([simulator, str(out / f"{load}_window.log"), "tiznit_nlc_tb", *sources, f"+test={test}", *period],
                    env=environment)
     if not activity.exists():
         sys.exit(f"no activity written for {test}, see {out / f'{load}_window.log'}")

@@ -1,6 +1,6 @@
 include = "signoff/tiznit_nlc.limits.toml"
 name = "tiznit_nlc-1.3"
-design = "design.json"
+design = "releases/1.3.json"
 related_clocks = [["clk", "axi_clk"]]
 
 # release 1.3: the function of release 1.2 laid out anew for power, inside its

@@ -1,0 +1,24 @@
+# release 1.4: release 1.3's function at the 1.125 GHz speed grade, laid out
+# anew with the stages of flow/ inside release 1.3's outline and pins
+R14_DIR = build/r14
+R14_PNR = $(R14_DIR)/pnr
+R14_SYN = $(R14_DIR)/syn
+R14_VIEWS = $(R14_DIR)/views
+R14_CHECKS = $(R14_DIR)/checks
+
+# the grade's core period in ps, which the constraints take
+R14_GRADE_SETTINGS = CLK_PERIOD=888.889
+R14_BASE_SETTINGS = $(R13_BASE_SETTINGS)
+R14_POWER_SETTINGS = $(R13_POWER_SETTINGS)
+# bounds of the checks: release 1.3's cells' power at TT (run 85) scaled by
+# the clock at full load, and release 1.2's leakage at SS
+R14_CHECK_SETTINGS = POWER_MAX_MW='full=21.03' LEAKAGE_MAX_MW='SS 0.3205'
+R14_FLOW_SETTINGS = $(R14_GRADE_SETTINGS) $(R14_BASE_SETTINGS) $(R14_POWER_SETTINGS)
+R14_THREADS = NUM_CORES=8 THREADS=4
+
+R14_SETTINGS = DESIGN=design.json SYN_DIR=$(R14_SYN) PNR_DIR=$(R14_PNR) \
+  SYNTH_NETLIST_FILES=$(R14_SYN)/tiznit_nlc.v VIEWS_DIR=$(R14_VIEWS) CHECKS_DIR=$(R14_CHECKS) \
+  $(R14_THREADS) $(R14_FLOW_SETTINGS)
+R14_MAKE = $(MAKE) --no-print-directory $(R14_SETTINGS)
+
+$(eval $(call layout_release,1.4,R14))

@@ -1,0 +1,23 @@
+# worst path of every endpoint under a slack bound, setup and hold, at one
+# corner and mode of a routed layout, on the sign-off's parasitics
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+foreach library $::env(PATHS_LIBS) {
+  read_liberty $library
+}
+read_def $::env(PATHS_DEF)
+read_spef $::env(PATHS_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(PATHS_SDC)
+
+# in the kit's time unit, ps
+set bound $::env(PATHS_SLACK_MAX)
+foreach {check delay} {setup max hold min} {
+  report_checks -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $bound -format json > $::env(PATHS_OUTPUT).$check.json
+  puts "$check: worst [format %.1f [expr {1e12 * [sta::worst_slack_cmd $delay]}]] ps"
+}
