@@ -5,8 +5,14 @@ export ROUTE_HOOKS = $(CURDIR)/tools/route_hooks.tcl
 SIM = poppy
 EQUIV = eqcheck
 
-FLOW_HOME ?= /opt/orfs/flow
+# the open flow's folder comes from the environment, as the installed tools set it
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: it must name the installed open flow, whose platforms/asap7 holds the kit)
+endif
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ifeq ($(wildcard $(PLATFORM_DIR)/lef),)
+$(error $(PLATFORM_DIR) holds no kit: FLOW_HOME is $(FLOW_HOME))
+endif
 THREADS ?= 4
 
 # synthesis
