@@ -62,8 +62,8 @@ help:
 	@echo "  ci           the checks of every landing (scripts/ci.sh)"
 	@echo "  bench        every testbench run in the four-state simulator"
 	@echo "  signoff      the layouts to GDS, the whole sign-off run and the project's own checks of"
-	@echo "               release 1.3 (a new layout of 1.2's function for power), or RELEASE=1.2.1,"
-	@echo "               1.2, 1.1 or 1.0"
+	@echo "               release 1.4 (the 1.125 GHz grade of release 1.3), or RELEASE=1.3 (1.0625 GHz),"
+	@echo "               1.2.1, 1.2, 1.1 or 1.0"
 	@echo "variables:"
 	@echo "  sources-1.0  sources of release 1.0 (and sources-1.1), from rtl/, model/, tb/ and sim/"
 	@echo "               and the patches of releases/"
@@ -115,52 +115,68 @@ ci:
 
 # sign-off: every stage to GDS and the hand-off views, the sign-off command,
 # then the own checks, which run even where the command fails so that every
-# verdict is recorded. Release 1.3, the default, is a new layout of release
-# 1.2's function for power. Release 1.2.1 is the change of release 1.2 made
+# verdict is recorded. Release 1.4, the default, is release 1.3's function
+# laid out for 1.125 GHz. Release 1.3 is a new layout of release 1.2's
+# function for power. Release 1.2.1 is the change of release 1.2 made
 # again on V1 to M4 alone, on the routed database of release 1.1, which is the
 # ECO on that of release 1.0
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 
-ifeq ($(RELEASE),1.3)
+# every release's layout was built, and repeats byte for byte, on eight threads
+# in the layout stages and four in synthesis and the checks
+SIGNOFF_THREADS = NUM_CORES=8 THREADS=4
+signoff: override NUM_CORES = 8
+signoff: override THREADS = 4
+
+ifeq ($(RELEASE),1.4)
+# the frozen check holds the pins and outline to release 1.3's layout
+signoff: layout-1.4 views-1.4 layout-1.3
+	status=0; \
+	signoff run signoff/tiznit_nlc_1_4.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) checks-1.4 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) spares-1.4 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) views-check-1.4 || status=1; \
+	exit $$status
+else ifeq ($(RELEASE),1.3)
 # the frozen check holds the pins and outline to release 1.2's layout
 signoff: layout-1.3 views-1.3 metal-finish
 	status=0; \
 	signoff run signoff/tiznit_nlc_1_3.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks-1.3 || status=1; \
-	$(MAKE) spares-1.3 || status=1; \
-	$(MAKE) views-check-1.3 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) checks-1.3 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) spares-1.3 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) views-check-1.3 || status=1; \
 	exit $$status
 else ifeq ($(RELEASE),1.0)
 signoff: layout views
 	status=0; \
 	signoff run signoff/tiznit_nlc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) views-check || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) checks || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) views-check || status=1; \
 	exit $$status
 else ifeq ($(RELEASE),1.1)
 signoff: eco-layout eco-views
 	status=0; \
 	signoff run signoff/tiznit_nlc_1_1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) eco-views-check || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) eco-checks || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) eco-views-check || status=1; \
 	exit $$status
 else ifeq ($(RELEASE),1.2)
 signoff: metal-layout metal-views
 	status=0; \
 	signoff run signoff/tiznit_nlc_1_2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) metal-checks || status=1; \
-	$(MAKE) metal-views-check || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) metal-checks || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) metal-views-check || status=1; \
 	exit $$status
 else ifeq ($(RELEASE),1.2.1)
 signoff: mask-layout mask-views
 	status=0; \
 	signoff run signoff/tiznit_nlc_1_2_1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) mask-checks || status=1; \
-	$(MAKE) mask-views-check || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) mask-checks || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) mask-views-check || status=1; \
 	exit $$status
 else
 signoff:
-	@echo "RELEASE must be 1.0, 1.1, 1.2, 1.2.1 or 1.3"; exit 1
+	@echo "RELEASE must be 1.0, 1.1, 1.2, 1.2.1, 1.3 or 1.4"; exit 1
 endif

@@ -60,3 +60,40 @@ spares-selftest-1.3: place-1.3
 	grep -q "group engine_1 has no clkbuf" $(BASE_BAD)/spares.log
 	grep -q "revision_[0-9]_tie[a-z]* does not abut its tie" $(BASE_BAD)/spares.log
 	echo "the spare check refused the spoiled spares and revision ties as it should"
+
+# spare clock buffers on leaves of the clk tree, from release 1.4
+ifneq ($(SPARE_CLOCK_LEAF),)
+export SPARE_CLOCK_LEAF
+$(eval $(call track_settings,spare_clock,SPARE_CLOCK_LEAF))
+$(PNR_DIR)/7_cts.odb: $(PNR_STAMPS)/spare_clock.settings $(call content_stamp,flow/spares.tcl)
+endif
+
+# spares of release 1.4's routed layout
+R14_SPARE_MODE = $(filter REVISION_TIES=% SPARE_CLOCK_LEAF=% REVISION_VIAS=%,$(R14_BASE_SETTINGS))
+
+.PHONY: spares-1.4
+spares-1.4: $(R14_PNR)/reports/spares_final.rst $(R14_PNR)/spares.png
+
+$(R14_PNR)/reports/spares_final.rst: $(R14_PNR)/final.odb flow/spare_check.tcl $(BASE_SCRIPTS)
+	mkdir -p $(R14_PNR)/logs
+	SPARE_DB=$< SPARE_TABLE=$@.new $(R14_SPARE_MODE) $(PNR_RUN) -log $(R14_PNR)/logs/spare_check.log flow/spare_check.tcl
+	mv -f $@.new $@
+
+$(R14_PNR)/spares.png: PNR_LOGS = $(R14_PNR)/logs
+$(R14_PNR)/spares.png: $(R14_PNR)/final.odb flow/spares_picture.tcl
+	$(call draw_spares,$(R14_PNR)/final.def,,,$@,$(R14_PNR)/spares_close.png,spares_picture)
+
+# the spare clock buffers of release 1.4's tree, spoiled as
+# tests/cases/spoiled_clock_leaf.tcl tells, must be refused for each fault
+R14_BAD = $(R14_CHECKS)/bad_spares
+
+.PHONY: spares-selftest-1.4
+spares-selftest-1.4:
+	$(R14_MAKE) cts
+	mkdir -p $(R14_BAD)
+	$(call expect_failure,SPARE_DB=$(R14_PNR)/7_cts.odb SPARE_TABLE=$(R14_BAD)/spares.rst \
+	  SPARE_SPOIL=tests/cases/spoiled_clock_leaf.tcl $(R14_SPARE_MODE) \
+	  $(PNR_RUN) flow/spare_check.tcl,$(R14_BAD)/spares.log,"pin A of spare_engine_1_clkbuf is on spare_engine_1_hi")
+	grep -q "pin A of spare_lane2_0_clkbuf is on .*, not on an ungated leaf of clk" $(R14_BAD)/spares.log
+	grep -q "spare_east0_0_clkbuf drives spare_east0_0_clock" $(R14_BAD)/spares.log
+	echo "the spare check refused the spare clock buffers off their leaves as it should"

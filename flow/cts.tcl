@@ -34,6 +34,7 @@ set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
 unset_dont_use $::env(CTS_GATE_CELLS)
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
 set_dont_use $::env(CTS_GATE_CELLS)
+
 report_cts -out_file $reports/cts.rpt
 estimate_parasitics -placement
 report_check_types -max_slew -violators -digits 1 > $reports/cts_clock_slew.rpt
@@ -85,6 +86,15 @@ if {[info exists ::env(RECOVER_POWER)]} {
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_placement.rpt
+
+# spare clock buffers on leaves
+# they join the tree after its repairs, which their small load would only
+# have disturbed, and the route and ECO stages time them
+if {[info exists ::env(SPARE_CLOCK_LEAF)] && [string is true -strict $::env(SPARE_CLOCK_LEAF)]} {
+  source [file join [file dirname [info script]] spares.tcl]
+  spare_clock_connect
+  spare_check $reports/spares_cts.rst 1
+}
 
 # supplies of the new cells
 global_connect

@@ -11,8 +11,11 @@ if {[info exists ::env(SPARE_SPOIL)]} {
   source $::env(SPARE_SPOIL)
 }
 
+# spare clock buffers on leaves
+set clock_leaf [expr {[info exists ::env(SPARE_CLOCK_LEAF)] && [string is true -strict $::env(SPARE_CLOCK_LEAF)]}]
+
 set failed 0
-if {[catch {spare_check $::env(SPARE_TABLE)} message]} {
+if {[catch {spare_check $::env(SPARE_TABLE) $clock_leaf} message]} {
   puts "FAIL $message"
   set failed 1
 }

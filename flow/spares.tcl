@@ -256,13 +256,113 @@ proc spare_place {} {
     [expr {[llength $made] / 3}] $::spare_group_size [llength $open]]
 }
 
+# leaves of the clk tree
+# the walk runs from the port through buffers and stops at clock gates, so a
+# leaf is an ungated net of the tree that clocks flops directly
+proc spare_clock_leaves {} {
+  set leaves {}
+  set pending [list [[$::block findBTerm clk] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[$iterm isClocked] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        incr flops
+      }
+    }
+    if {$flops > 0 && [llength [$net getBTerms]] == 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# points of the leaves' own pins, spares left out
+proc spare_leaf_pins {leaves} {
+  set pins {}
+  foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      if {![string match spare_* [[$iterm getInst] getName]]} {
+        lappend pins [lrange [$iterm getAvgXY] 1 2] $net
+      }
+    }
+  }
+  return $pins
+}
+
+proc spare_nearest_leaf {iterm pins} {
+  lassign [$iterm getAvgXY] found x y
+  set best [list "" Inf]
+  foreach {point net} $pins {
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  return $best
+}
+
+# spare clock buffers on leaves
+# each group's clock buffer leaves its tie for the ungated leaf of clk with the
+# pin nearest to its input, so that a metal change can clock new flops from
+# its output. It runs once the tree stands and ahead of the repairs, which then
+# see its load
+proc spare_clock_connect {} {
+  set leaves [spare_clock_leaves]
+  if {[llength $leaves] == 0} {
+    error "the tree of clk has no ungated leaf that clocks flops"
+  }
+  set pins [spare_leaf_pins $leaves]
+  set used [dict create]
+  set count 0
+  set farthest 0
+  foreach inst [$::block getInsts] {
+    if {![string match spare_*_clkbuf [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    lassign [spare_nearest_leaf $input $pins] leaf distance
+    set tie [$input getNet]
+    $inst setDoNotTouch 0
+    if {$tie ne "NULL"} {
+      $tie setDoNotTouch 0
+      $input disconnect
+      $tie setDoNotTouch 1
+    }
+    $input connect $leaf
+    $inst setDoNotTouch 1
+    dict incr used [$leaf getName]
+    incr count
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  puts [format "spare clock buffers: %d on %d of %d leaves of clk, the farthest %.2f um from a pin of its leaf" \
+    $count [dict size $used] [llength $leaves] [expr {double($farthest) / $::spare_dbu}]]
+}
+
 # table and check of the spares
 # each group must hold every kind once, inside the region that it joined, with
 # inputs on its own ties, outputs open, the flop's clock low and nothing
 # released for repair, and every logic cell must lie within reach of a group
-# that holds each kind
-proc spare_check {file} {
+# that holds each kind. With clock_leaf the clock buffer's input must be on an
+# ungated leaf of clk instead of its tie
+proc spare_check {file {clock_leaf 0}} {
   set dbu $::spare_dbu
+  if {$clock_leaf} {
+    set leaves [spare_clock_leaves]
+    set leaf_of [dict create]
+  }
   set cells [dict create]
   set levels [dict create]
   foreach {kind cell pins} $::spare_kinds {
@@ -321,6 +421,16 @@ proc spare_check {file} {
         }
         continue
       }
+      if {$clock_leaf && $kind eq "clkbuf" && $pin eq "A"} {
+        if {$net eq "NULL" || $net ni $leaves} {
+          lappend faults "pin A of $name is on [expr {$net eq "NULL" ? "no net" : [$net getName]}],\
+            not on an ungated leaf of clk"
+        } else {
+          set distance [lindex [spare_nearest_leaf $iterm [spare_leaf_pins [list $net]]] 1]
+          dict set leaf_of $group [list [$net getName] [format %.2f [expr {double($distance) / $dbu}]]]
+        }
+        continue
+      }
       set level [expr {[dict exists [dict get $levels $kind] $pin] ? [dict get $levels $kind $pin] : ""}]
       if {$level eq "" || $net eq "NULL" || [$net getName] ne "spare_${group}_$level"} {
         lappend faults "pin $pin of $name is not tied [expr {$level eq "" ? "" : "$level "}]in its group"
@@ -367,8 +477,12 @@ proc spare_check {file} {
     set region [[lindex $insts 0] getGroup]
     set region [expr {$region eq "NULL" ? "none" : [$region getName]}]
     lappend regions_held $region
-    lappend rows [list $group $region [format %.2f [expr {double([lindex $centre 0]) / $dbu}]] \
+    set row [list $group $region [format %.2f [expr {double([lindex $centre 0]) / $dbu}]] \
       [format %.2f [expr {double([lindex $centre 1]) / $dbu}]] [llength $insts]]
+    if {$clock_leaf} {
+      lappend row {*}[expr {[dict exists $leaf_of $group] ? [dict get $leaf_of $group] : {none -}}]
+    }
+    lappend rows $row
   }
   foreach region [$::block getRegions] {
     if {[$region getName] ni $regions_held} {
@@ -401,9 +515,15 @@ proc spare_check {file} {
       [string map {\\ {}} $worst_name]]
   }
 
+  set group_widths {22 22 20 20 16}
+  set group_header {Group Region {x, um} {y, um} Cells}
+  if {$clock_leaf} {
+    set group_widths {16 14 10 10 8 28 14}
+    lappend group_header {Clock leaf} {Leaf distance, um}
+  }
   set out [open $file w]
   foreach {title widths header table} [list \
-      "Spare groups" {22 22 20 20 16} {Group Region {x, um} {y, um} Cells} $rows \
+      "Spare groups" $group_widths $group_header $rows \
       "Spare kinds" {12 26 12 16 34} {Kind Cell Count {Worst reach, um} {Farthest logic cell}} $kind_rows] {
     puts $out ".. list-table:: $title"
     puts $out "   :header-rows: 1"

@@ -6,6 +6,7 @@ config=signoff/tiznit_nlc.toml
 eco_config=signoff/tiznit_nlc_1_1.toml
 metal_config=signoff/tiznit_nlc_1_2.toml
 power_config=signoff/tiznit_nlc_1_3.toml
+grade_config=signoff/tiznit_nlc_1_4.toml
 out=build/ci
 cores=${CI_CORES:-8}
 mkdir -p "$out"
@@ -47,9 +48,20 @@ power_signoff_step() {
   config=$power_config signoff_step "$@"
 }
 
-# rtl/, model/ and tb/ hold the newest release, 1.3, and each earlier one is
-# rebuilt from them by the patches of releases/
+grade_signoff_step() {
+  config=$grade_config signoff_step "$@"
+}
+
+# rtl/, model/ and tb/ hold the newest function, that of releases 1.3 and 1.4,
+# and each earlier one is rebuilt from them by the patches of releases/
 step sources make sources-1.0 sources-1.1 sources-1.2
+
+# release 1.4, release 1.3's function at 1.125 GHz
+step grade-function grade_signoff_step --only lock,design,bench,mutants,coverage --out "$out/grade_function"
+step grade-layout make place-1.4
+step grade-floorplan make check-floorplan-1.4
+step grade-equivalence make equiv-1.4 EQ_NETLIST=build/r14/pnr/6_stitch.v
+step grade-early grade_signoff_step --early build/r14/pnr/6_stitch.def --out "$out/grade_early"
 
 # release 1.3, a new layout of release 1.2's function
 step power-function power_signoff_step --only lock,design,bench,mutants,coverage --out "$out/power_function"
