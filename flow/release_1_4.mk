@@ -8,8 +8,12 @@ R14_CHECKS = $(R14_DIR)/checks
 
 # the grade's core period in ps, which the constraints take
 R14_GRADE_SETTINGS = CLK_PERIOD=888.889
-R14_BASE_SETTINGS = $(R13_BASE_SETTINGS)
-R14_POWER_SETTINGS = $(R13_POWER_SETTINGS)
+# spare clock buffers on leaves of clk
+R14_BASE_SETTINGS = $(R13_BASE_SETTINGS) SPARE_CLOCK_LEAF=1
+# release 1.3's power settings, with the cells placed closer for shorter
+# wires and BUFx8 in place of BUFx16f at the root of each of the 92 gated clock
+# nets, whose load is a few leaf buffers
+R14_POWER_SETTINGS = $(R13_POWER_SETTINGS) PLACE_DENSITY=0.70 CTS_ROOT_BUFFER=BUFx8_ASAP7_75t_L
 # bounds of the checks: release 1.3's cells' power at TT (run 85) scaled by
 # the clock at full load, and release 1.2's leakage at SS
 R14_CHECK_SETTINGS = POWER_MAX_MW='full=21.03' LEAKAGE_MAX_MW='SS 0.3205'
