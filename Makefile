@@ -36,6 +36,7 @@ include releases/releases.mk
 include flow/layout_release.mk
 -include flow/release_1_3.mk
 -include flow/release_1_4.mk
+-include flow/revision.mk
 -include tests/tests.mk
 -include scripts/checks.mk
 -include eco/eco.mk
@@ -138,6 +139,7 @@ signoff: layout-1.4 views-1.4 layout-1.3
 	$(MAKE) $(SIGNOFF_THREADS) checks-1.4 || status=1; \
 	$(MAKE) $(SIGNOFF_THREADS) spares-1.4 || status=1; \
 	$(MAKE) $(SIGNOFF_THREADS) views-check-1.4 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) revision-copy-1.4 || status=1; \
 	exit $$status
 else ifeq ($(RELEASE),1.3)
 # the frozen check holds the pins and outline to release 1.2's layout

@@ -92,7 +92,7 @@ spares-selftest-1.4:
 	$(R14_MAKE) cts
 	mkdir -p $(R14_BAD)
 	$(call expect_failure,SPARE_DB=$(R14_PNR)/7_cts.odb SPARE_TABLE=$(R14_BAD)/spares.rst \
-	  SPARE_SPOIL=tests/cases/spoiled_clock_leaf.tcl $(R14_SPARE_MODE) \
+	  SPARE_SPOIL=tests/cases/spoiled_clock_leaf.tcl $(filter-out REVISION_VIAS=%,$(R14_SPARE_MODE)) \
 	  $(PNR_RUN) flow/spare_check.tcl,$(R14_BAD)/spares.log,"pin A of spare_engine_1_clkbuf is on spare_engine_1_hi")
 	grep -q "pin A of spare_lane2_0_clkbuf is on .*, not on an ungated leaf of clk" $(R14_BAD)/spares.log
 	grep -q "spare_east0_0_clkbuf drives spare_east0_0_clock" $(R14_BAD)/spares.log

@@ -14,6 +14,14 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
+# revision partners
+# the eco stage routed last, so each partner tie now leaves its bit net and
+# loses its V1, while the metal above stays for a later change
+if {[info exists ::env(REVISION_VIAS)] && $::env(REVISION_VIAS) ne ""} {
+  source [file join [file dirname [info script]] revision_vias.tcl]
+  revision_open $reports/revision_vias.rpt
+}
+
 # fill
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -8,8 +8,8 @@ R14_CHECKS = $(R14_DIR)/checks
 
 # the grade's core period in ps, which the constraints take
 R14_GRADE_SETTINGS = CLK_PERIOD=888.889
-# spare clock buffers on leaves of clk
-R14_BASE_SETTINGS = $(R13_BASE_SETTINGS) SPARE_CLOCK_LEAF=1
+# spare clock buffers on leaves of clk, and revision bits set by V1 alone
+R14_BASE_SETTINGS = $(R13_BASE_SETTINGS) SPARE_CLOCK_LEAF=1 REVISION_VIAS=1
 # release 1.3's power settings, with the cells placed closer for shorter
 # wires and BUFx8 in place of BUFx16f at the root of each of the 92 gated clock
 # nets, whose load is a few leaf buffers

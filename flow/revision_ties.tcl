@@ -1,4 +1,5 @@
 set revision_mode $::env(REVISION_TIES)
+set revision_folder [file dirname [info script]]
 if {$revision_mode ni {optional required}} {
   error "REVISION_TIES is '$revision_mode', not optional or required"
 }
@@ -157,8 +158,13 @@ proc revision_pair {ties} {
 
 # check of the pairs
 # each tie must still abut its partner of the other level in one row, both
-# fixed and held, with the partner's output open
+# fixed and held, with the partner's output open. With REVISION_VIAS the bit
+# net must also reach over the partner's pin in metal, short of one via
 proc revision_check {} {
+  set vias [expr {[info exists ::env(REVISION_VIAS)] && $::env(REVISION_VIAS) ne ""}]
+  if {$vias && [info commands revision_metal_faults] eq ""} {
+    uplevel #0 [list source [file join $::revision_folder revision_vias.tcl]]
+  }
   set faults {}
   dict for {bit tie} [revision_find] {
     set level [expr {[string match TIEHI* [[$tie getMaster] getName]] ? "lo" : "hi"}]
@@ -185,9 +191,19 @@ proc revision_check {} {
         lappend faults "[$partner getName] drives [[$iterm getNet] getName]"
       }
     }
+    if {$vias} {
+      lassign [revision_metal_faults $bit $tie] metal_faults rows
+      lappend faults {*}$metal_faults
+      foreach row $rows {
+        puts [revision_line $row]
+      }
+    }
   }
   if {[llength $faults] > 0} {
     error "revision ties: [join $faults {; }]"
   }
   puts "revision ties: 8 pairs abut, fixed and held"
+  if {$vias} {
+    puts "revision vias: each bit net reaches over both pins, with a via onto its tie alone"
+  }
 }

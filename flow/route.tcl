@@ -31,6 +31,14 @@ foreach inst [$block getInsts] {
   odb::dbObstruction_create $block $m5 $low [$box yMin] $high [$box yMax]
 }
 
+# revision partners
+# each partner tie drives its bit net too until the finish stage opens it
+# again, so that the router brings the net's metal over both tie pins
+if {[info exists ::env(REVISION_VIAS)] && $::env(REVISION_VIAS) ne ""} {
+  source [file join [file dirname [info script]] revision_vias.tcl]
+  revision_join
+}
+
 # global route
 # signals stay below the grid on M8 and M9
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
