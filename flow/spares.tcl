@@ -282,11 +282,41 @@ proc spare_clock_leaves {} {
         incr flops
       }
     }
-    if {$flops > 0 && [llength [$net getBTerms]] == 0} {
+    if {$flops > 0 && [llength [$net getBTerms]] == 0 && ![spare_port_leaf $net]} {
       lappend leaves $net
     }
   }
   return $leaves
+}
+
+# leaves of port registers and of the reset synchronizer
+# their clocks set the port budgets and the reset's timing, so no spare load
+# joins them
+proc spare_port_leaf {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isClocked] || [$inst isBlock]} {
+      continue
+    }
+    if {[string match *u_reset_sync* [$inst getName]]} {
+      return 1
+    }
+    foreach pin [$inst getITerms] {
+      set other [$pin getNet]
+      if {$pin eq $iterm || $other eq "NULL" || [$other getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[llength [$other getBTerms]] > 0} {
+        return 1
+      }
+      foreach neighbour [$other getITerms] {
+        if {[regexp {^(input|output)\d+$} [[$neighbour getInst] getName]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 # points of the leaves' own pins, spares left out
@@ -302,10 +332,13 @@ proc spare_leaf_pins {leaves} {
   return $pins
 }
 
-proc spare_nearest_leaf {iterm pins} {
+proc spare_nearest_leaf {iterm pins {full {}}} {
   lassign [$iterm getAvgXY] found x y
   set best [list "" Inf]
   foreach {point net} $pins {
+    if {[$net getName] in $full} {
+      continue
+    }
     set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
     if {$distance < [lindex $best 1]} {
       set best [list $net $distance]
@@ -317,8 +350,7 @@ proc spare_nearest_leaf {iterm pins} {
 # spare clock buffers on leaves
 # each group's clock buffer leaves its tie for the ungated leaf of clk with the
 # pin nearest to its input, so that a metal change can clock new flops from
-# its output. It runs once the tree stands and ahead of the repairs, which then
-# see its load
+# its output. A leaf takes at most four, so that no leaf's arrival moves far
 proc spare_clock_connect {} {
   set leaves [spare_clock_leaves]
   if {[llength $leaves] == 0} {
@@ -333,7 +365,11 @@ proc spare_clock_connect {} {
       continue
     }
     set input [$inst findITerm A]
-    lassign [spare_nearest_leaf $input $pins] leaf distance
+    set full [dict keys [dict filter $used value {[4-9]}]]
+    lassign [spare_nearest_leaf $input $pins $full] leaf distance
+    if {$leaf eq ""} {
+      error "no leaf of clk has room for [$inst getName]"
+    }
     set tie [$input getNet]
     $inst setDoNotTouch 0
     if {$tie ne "NULL"} {
