@@ -8,6 +8,10 @@ with five more cases. The change of release 1.3 (the bank's adder operands held 
 and the revision field from tie cells) was read the same way against the
 requirements and the changed sections, with twelve cases worked by hand and
 by simulation of release 1.2's RTL beside the new one; it gave the fault P1.
+The 1.125 GHz grade of release 1.4 was read against the requirements and the
+specification's clock, budget and release sections, with its budgets, reset
+lengths, latencies, power bounds and base-layer changes worked again at the
+new periods; it gave the faults Q1 to Q12.
 Every fault that could be shown is listed below with its
 failing case, its severity, the fix that the specification now carries, and
 the testbench run or flow step that covers it. Testbench runs are named by
@@ -267,3 +271,63 @@ documents said. The fourth column gives the fix that the documents now carry.
      - Release 1.3: a lane's last granted accumulator at ``0x7FFF_FFFF`` with a positive held increment and no grant. The adder's sum overflows in every idle cycle, while the saturation flag section still said that an adder without a grant never limits, so a checker written from it fails although STATUS is right.
      - The section now says that the operand is held between grants, that an idle adder may overflow, and that its limit condition counts only in a cycle of its lane's update; the text of release 1.2 is kept as its history. W8's case is met by that qualification.
      - ``limit_idle`` of the bank's own bench (``tests/bank_select_tb.sv``), the saturation cases of ``single``, and the proof of release 1.3's netlist against release 1.2's RTL (``make equiv-1.3-1.2``)
+   * - Q1
+     - medium
+     - The grade's budget table gave the time inside the block before the 28 ps setup uncertainty (east 311.1 ps), where the earlier budget subtracts it, so the east window seemed to shrink from 329 to 311 ps rather than from 301.4 to 283.1 ps.
+     - The table gives both, and states that the east window is 18.3 ps shorter.
+     - sign-off of release 1.4: port budgets and setup at SS (east inputs EASTIN ps and outputs EASTOUT ps at the worst, record Release 1.4)
+   * - Q2
+     - medium
+     - Port budgets kept as shares of the period shrink the neighbours' time, 612 to 577.8 ps at the east edge and 376 to 355.6 ps at the west, so an equalizer built to 612 ps would miss by 34 ps.
+     - The grade's neighbours are built to the same shares, as the grade is defined; the specification and the integration notes give the outside budgets in ps.
+     - integration notes, Release 1.4
+   * - Q3
+     - medium
+     - The grade was called an unchanged design, while release 1.3's netlist and layout miss 888.889 ps by 9.4 ps on the update loop and come within 10 ps on 14 endpoints.
+     - The specification says that the grade is synthesized and laid out again for its clock; the class table before and after names the endpoints.
+     - record Release 1.4, class table
+   * - Q4
+     - high
+     - A flop clocked from a spare clock buffer on a leaf is one BUFx4 (about 40 ps at SS) later than the flops of that leaf, more than the trees' 28 ps match, so a change that clocks a flop there can miss hold or lose setup.
+     - None in the base layer, where the buffer is asked for on a leaf; the specification states the extra delay, and a change that uses it is timed by its own sign-off.
+     - specification, Release 1.4, Base layer
+   * - Q5
+     - medium
+     - Connected by nearest pin after the tree was built, up to five spare buffers joined a leaf that clocks east port registers, and five the reset synchronizer's, moving the arrival that the port budgets count from.
+     - Leaves of port registers and of the reset synchronizer take no spare buffer, and a leaf takes at most four.
+     - ``make spares-1.4`` (leaf of each buffer), the clock checks and the sign-off's clocks check
+   * - Q6
+     - low
+     - The spare clock buffers on ungated leaves switch in every window, idle included, where release 1.1's spares drew no clock power.
+     - Counted in the cells' power of every window that the power bounds judge.
+     - ``make checks-1.4``, power check
+   * - Q7
+     - medium
+     - The bound on the sign-off's power, release 1.3's 50.72 mW times 1.125/1.0625 = 53.7 mW, also scales the SRAMs' flat 2 mW and the leakage, which do not follow the clock; the part that does gives 53.2 mW.
+     - The goal stays at 53.7 mW as the grade defines it; the specification states its basis, and the record gives the figure against 53.2 mW too.
+     - sign-off goal ``power_mw``, record Release 1.4
+   * - Q8
+     - low
+     - Half rate and idle are bounded only as shares of full load, so their energy per sample could grow unseen (release 1.3 scaled by the clock: 11.44 and 2.78 mW).
+     - No bound added, since the grade defines the shares alone; the record gives both windows in mW against release 1.3's scaled figures.
+     - record Release 1.4, power
+   * - Q9
+     - low
+     - The grade's reset length was given as 3.6 ns without "both clocks running", and the AXI reset and the exit from reset were not restated.
+     - 4 ``clk`` cycles (3.556 ns) with both clocks running, one ``axi_clk`` cycle (1.778 ns) for ``axi_rst_n``, exit after 1.78 to 2.67 ns.
+     - ``resets`` at the grade's period (sign-off bench)
+   * - Q10
+     - medium
+     - Figures of the 1.0625 GHz grade (941 ps budgets, 3.8 ns reset, insertion delays, pin-skew allowances, latencies in ns) stand in other sections and documents with no word of the other grade.
+     - The Release 1.4 section of the specification and the integration notes give the grade's own figures; the earlier sections stay those of the 1.0625 GHz grade and say so.
+     - integration notes, Release 1.4
+   * - Q11
+     - low
+     - Both grades read revision 0x12, so after a metal fix of either grade software could not tell the fixes apart.
+     - A metal fix of either grade takes a revision value of its own.
+     - specification, Release 1.4, Base layer
+   * - Q12
+     - low
+     - A one-via revision change needs the bit net's metal over the open tie to survive the repairs and later routing.
+     - The last layout stage checks the metal over each open partner's pin, and a copy with one bit flipped by V1 passes the layout-versus-schematic check.
+     - ``make revision-copy-1.4`` and ``make revision-selftest-1.4``

@@ -13,6 +13,16 @@ outline, the pins and their order are release 1.2's, and everything inside is
 new. Its layout comes from the flow of commit ``61f9c04`` and was signed off
 in run 85 (run record Release 1.3).
 
+Sign-off
+--------
+
+``make signoff`` (run 85) gave SIGNOFF PASS in both modes at SS, TT and FF
+with setup +42.9 ps and hold +8.5 ps, and every own check passed. The release
+commit is ``4692126``, whose clean rebuild is run 86. The cells draw 19.866 mW
+at full load at TT with the testbench's activity, 85.1% of release 1.2's
+23.337 mW, with half rate at 10.808 mW (54.4%) and idle at 2.628 mW (13.2%);
+the sign-off's power with the SRAMs' estimate is 50.72 mW against 54.05 mW.
+
 Changes
 -------
 
@@ -90,6 +100,18 @@ does not touch keeps its shapes, and M1 and V4 to M9 keep every shape of
 release 1.1. Its layout comes from the flow of commit ``44c435b`` and was
 signed off in run 60 (run record Release 1.2.1: change on V1 to M4).
 
+Sign-off
+--------
+
+``make signoff`` (run 60) gave every check of the sign-off run and every own
+check a pass but one goal: the setup slack at SS is +28.99 ps, 0.01 ps under
+release 1.1's +29.0 ps, so the sign-off leaves the goal open and release 1.2.1
+is not signed off. The nets routed again are the 218 nets that the change
+touches, against 405 for 203 touched in release 1.2. The record names what
+still limits the path, the pin and branch of a spare gate's tap on a side
+input of the path, which the function needs. A clean rebuild of commit
+``25aaa89`` gave the same verdict, with every own check passing (run 61).
+
 Change
 ------
 
@@ -156,6 +178,15 @@ update has limited an accumulator at either bound since the last read of
 STATUS, as a loop that runs away does. It was made in the metal layers alone,
 on the spare cells of release 1.1: no cell was added, removed, moved or
 resized. The README names the commit of the release and its sign-off run.
+
+Sign-off
+--------
+
+Release 1.2 is commit ``fbfd7f7``. It was made in the metal layers alone, on
+the spare cells of release 1.1 (runs 41 to 43, record Release 1.2: change on
+the spare cells). A clean rebuild of the release commit gave SIGNOFF PASS for
+release 1.2 (30 checks, both modes at SS, TT and FF), with its release run,
+and again for releases 1.1 and 1.0 with their recorded figures (run 44).
 
 Change
 ------
@@ -234,6 +265,13 @@ release 1.0 in place and routes only the nets that it touches, and it designs
 spare cells in for the next change. The README names the commit of the
 release and its sign-off run.
 
+Sign-off
+--------
+
+Release 1.1 is commit ``90de393``, made as a functional ECO on the routed
+layout of release 1.0 (runs 36 to 40, records Release 1.1: polarity ECO and
+Release 1.1).
+
 Change
 ------
 
@@ -300,6 +338,11 @@ Release 1.0 is the hard macro ``tiznit_nlc`` at four update lanes, routed,
 with the views that the chip integrator receives. The README names the
 commit of the release and the sign-off run that gave its figures, and the
 integration notes describe how the views are used.
+
+Sign-off
+--------
+
+Release 1.0 is commit ``fb0b459`` (runs 34 and 35, record Release 1.0).
 
 Contents
 --------

@@ -647,3 +647,79 @@ testbench's activity, are 23.337 mW at full load, 13.733 mW at half rate and
 2.745 mW idle, and 0.3205 mW of leakage at SS, so the bounds are 21.003 mW,
 13.733 mW, 2.745 mW and 0.3205 mW.
 
+
+Release 1.4
+===========
+
+Release 1.4 is the 1.125 GHz speed grade of release 1.3, for a DSP whose lanes
+sample at 72 GS/s. Its function, registers and ID (``0x4E4C_1204``) are
+release 1.3's, and so are its outline, pins and pin order. It is synthesized
+and laid out again for its own clock, with no change to the RTL. Software
+can't tell the two grades apart by ID; the part number tells them apart.
+Release 1.3 stays the 1.0625 GHz grade.
+
+Clocks of the grade
+-------------------
+
+``clk`` is 888.889 ps (1.125 GHz) and ``axi_clk`` 1777.778 ps (562.5 MHz),
+still ``clk`` divided by two with rising edges aligned. The shift mode keeps
+5 ns on both clocks. The uncertainties (28 ps setup, 8 ps hold), the port
+budgets as shares of the period, the insertion-delay limit of 350 ps and the
+match of the two trees within 28 ps are those of `Clocks`_ and of the targets.
+The neighbours of this grade are built to the same shares, so the time
+outside the block shrinks with the period as the time inside it does.
+
+======================= ============== ============ ============== ==============
+Interface               Share          Outside      Inside         Inside, less
+                                                                   uncertainty
+======================= ============== ============ ============== ==============
+west inputs             40% of ``clk`` 355.6 ps     533.3 ps       505.3 ps
+east inputs and outputs 65% of ``clk`` 577.8 ps     311.1 ps       283.1 ps
+AXI4-Lite               50% of         888.9 ps     888.9 ps       860.9 ps
+                        ``axi_clk``
+======================= ============== ============ ============== ==============
+
+The east window is 18.3 ps shorter than release 1.3's. The setup uncertainty
+and a 5% late derate leave about 730 ps of the period for logic and wire after
+clock-to-output and setup. The block takes eight samples per cycle, 9.0 GS/s,
+with release 1.3's sample latency of 6 cycles (5.333 ns) and update latency
+of 4 cycles (3.556 ns). The largest decision latency, 252 cycles, is 224 ns,
+and a monitor window of ``2^W`` errors lasts ``2^W`` cycles of 888.889 ps.
+
+``rst_n`` must stay low for at least four ``clk`` cycles (3.556 ns) with both
+clocks running, and the core leaves reset two or three edges (1.78 to
+2.67 ns) after ``rst_n`` rises. ``axi_rst_n`` must stay low for at least one
+``axi_clk`` cycle (1.778 ns). The bound on ``rst_n``'s wire is one ``clk``
+period, 888.9 ps, in both modes.
+
+Base layer
+----------
+
+The scan chains and spare groups are those of release 1.3, with two changes.
+The input of each spare group's clock buffer is on an ungated leaf of the
+``clk`` tree that clocks flops, at most four buffers a leaf, with its output
+open, so that a change can clock new flops from it. Leaves that clock port
+registers or the reset synchronizer take none, because their arrival sets the
+port budgets. A flop clocked from such a buffer is one BUFx4 later than the
+flops of its leaf (about 40 ps at SS), which a change must time.
+
+Each revision bit's net has metal over the output pins of both ties of its
+pair, and a V1 on one of them: a change sets a bit by moving that V1 alone.
+The layout's last stage checks that the metal over the open tie's pin is in
+place, and a copy with one bit flipped passes the layout-versus-schematic
+check. A metal fix of either grade takes a revision value of its own, so that
+software tells the fixes apart.
+
+Power of the grade
+------------------
+
+The energy per sample at full load is held. The cells' power at TT in the
+full-load window, clock trees and spare clock buffers included, is at most
+release 1.3's 19.866 mW times 1.125/1.0625, that is 21.03 mW; the half-rate
+and idle windows stay within 60% and 15% of the new full load; and the
+cells' leakage at SS is at most release 1.2's 0.3205 mW. The sign-off's
+power, which adds the SRAMs' stated 2 mW each and their Liberty figures to the
+cells, is at most 53.7 mW, release 1.3's 50.72 mW times the ratio of the
+clocks; the part that scales with the clock alone gives 53.2 mW. The
+testbench runs at the grade's period, so that each window's activity is taken
+at 1.125 GHz.

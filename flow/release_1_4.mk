@@ -20,9 +20,17 @@ R14_CHECK_SETTINGS = POWER_MAX_MW='full=21.03' LEAKAGE_MAX_MW='SS 0.3205'
 R14_FLOW_SETTINGS = $(R14_GRADE_SETTINGS) $(R14_BASE_SETTINGS) $(R14_POWER_SETTINGS)
 R14_THREADS = NUM_CORES=8 THREADS=4
 
-R14_SETTINGS = DESIGN=design.json SYN_DIR=$(R14_SYN) PNR_DIR=$(R14_PNR) \
+# pictures wide enough to show a cell row and the channels
+R14_PICTURES = PICTURE_WIDTH=1000
+
+R14_SETTINGS = DESIGN=design.json SYN_DIR=$(R14_SYN) PNR_DIR=$(R14_PNR) $(R14_PICTURES) \
   SYNTH_NETLIST_FILES=$(R14_SYN)/tiznit_nlc.v VIEWS_DIR=$(R14_VIEWS) CHECKS_DIR=$(R14_CHECKS) \
   $(R14_THREADS) $(R14_FLOW_SETTINGS)
 R14_MAKE = $(MAKE) --no-print-directory $(R14_SETTINGS)
 
 $(eval $(call layout_release,1.4,R14))
+
+# the class table of failing and near-zero endpoints, after the sign-off run
+.PHONY: endpoint-classes-1.4
+endpoint-classes-1.4:
+	$(R14_MAKE) endpoint-classes

@@ -89,3 +89,21 @@ tiznit_nlc-1.3,setup_slack_ns,0.042881
 tiznit_nlc-1.3,synth_cells,32757
 tiznit_nlc-1.3,timed_endpoints,23432
 tiznit_nlc-1.3,wire_length_um,254597
+tiznit_nlc-1.4,bench_sample_latency_cycles,6
+tiznit_nlc-1.4,bench_samples_per_cycle,8
+tiznit_nlc-1.4,bench_update_latency_cycles,4
+tiznit_nlc-1.4,bench_updates_per_cycle,4
+tiznit_nlc-1.4,cell_area_um2,4970.8
+tiznit_nlc-1.4,core_area_um2,10714.2
+tiznit_nlc-1.4,die_area_um2,11641
+tiznit_nlc-1.4,excepted_endpoints,4
+tiznit_nlc-1.4,exceptions,6
+tiznit_nlc-1.4,hold_slack_ns,0.009013
+tiznit_nlc-1.4,max_delays_ns,0.888889
+tiznit_nlc-1.4,period_ns,0.888889
+tiznit_nlc-1.4,power_mw,53.146
+tiznit_nlc-1.4,sample_latency_spread,0
+tiznit_nlc-1.4,setup_slack_ns,0.025085
+tiznit_nlc-1.4,synth_cells,33630
+tiznit_nlc-1.4,timed_endpoints,23432
+tiznit_nlc-1.4,wire_length_um,250745
