@@ -275,7 +275,7 @@ documents said. The fourth column gives the fix that the documents now carry.
      - medium
      - The grade's budget table gave the time inside the block before the 28 ps setup uncertainty (east 311.1 ps), where the earlier budget subtracts it, so the east window seemed to shrink from 329 to 311 ps rather than from 301.4 to 283.1 ps.
      - The table gives both, and states that the east window is 18.3 ps shorter.
-     - sign-off of release 1.4: port budgets and setup at SS (east inputs EASTIN ps and outputs EASTOUT ps at the worst, record Release 1.4)
+     - sign-off of release 1.4: port budgets and setup at SS (east inputs +59.9 ps and outputs +79.9 ps at the worst, record Release 1.4)
    * - Q2
      - medium
      - Port budgets kept as shares of the period shrink the neighbours' time, 612 to 577.8 ps at the east edge and 376 to 355.6 ps at the west, so an equalizer built to 612 ps would miss by 34 ps.

@@ -34,3 +34,12 @@ $(eval $(call layout_release,1.4,R14))
 .PHONY: endpoint-classes-1.4
 endpoint-classes-1.4:
 	$(R14_MAKE) endpoint-classes
+
+# the committed pictures of release 1.4, indexed so that they stay small
+R14_IMAGES = doc/images/layout_1_4.png doc/images/clock_tree_1_4.png doc/images/spares_1_4.png
+
+.PHONY: pictures-1.4
+pictures-1.4:
+	$(PYTHON) scripts/png_palette.py $(R14_PNR)/final.png doc/images/layout_1_4.png
+	$(PYTHON) scripts/png_palette.py $(R14_PNR)/clock_tree.png doc/images/clock_tree_1_4.png
+	$(PYTHON) scripts/png_palette.py $(R14_PNR)/spares.png doc/images/spares_1_4.png
