@@ -294,8 +294,8 @@ documents said. The fourth column gives the fix that the documents now carry.
    * - Q5
      - medium
      - Connected by nearest pin after the tree was built, up to five spare buffers joined a leaf that clocks east port registers, and five the reset synchronizer's, moving the arrival that the port budgets count from.
-     - Leaves of port registers and of the reset synchronizer take no spare buffer, and a leaf takes at most four.
-     - ``make spares-1.4`` (leaf of each buffer), the clock checks and the sign-off's clocks check
+     - The reset synchronizer's leaf takes no spare buffer, nor a leaf with a register on a port's net or its buffer's, and a leaf takes at most four. Registers behind hold buffers are not recognized, so the leaf of the first six east error registers still carries four; two stricter rules cost 0.08 mW and broke the power bound (runs 99 and 100).
+     - ``make spares-1.4`` (leaf of each buffer), the clock checks and the sign-off's clocks check (port registers within 14.6 ps of the mean at every corner)
    * - Q6
      - low
      - The spare clock buffers on ungated leaves switch in every window, idle included, where release 1.1's spares drew no clock power.

@@ -3,8 +3,9 @@ TIZNIT-NLC integration
 ======================
 
 ``tiznit_nlc`` is delivered to the chip as one flat ASAP7 hard macro of
-91.152 by 127.710 um, closed at 1.0625 GHz (941.176 ps) at the SS corner
-(0.63 V, 100 C). It has one supply pair on M8 and M9, two clocks from one
+91.152 by 127.710 um, in two speed grades at the SS corner (0.63 V, 100 C):
+1.0625 GHz (941.176 ps, releases 1.0 to 1.3) and 1.125 GHz (888.889 ps,
+release 1.4, section `Release 1.4`_). It has one supply pair on M8 and M9, two clocks from one
 source, a core reset and an AXI reset, and ten scan chains. Its function is
 given in the specification, and its ports, registers and cycle timing in the
 interface document.
@@ -120,6 +121,71 @@ Paths that touch the SRAMs rest on the SRAM's typical-only timing view, which
 the constraints derate twice as much as the cells (0.90 and 1.10), so their SS
 and FF figures are estimates. The kit has one set of RC rules for all
 corners, so the three SPEF files carry the same wires.
+
+Release 1.4
+===========
+
+Release 1.4 is the 1.125 GHz grade of release 1.3 (run record Release 1.4).
+Its pins, their order, the outline and the LEF abstract are release 1.3's
+(the LEF is the same byte for byte), and it reads the same ID,
+``0x4E4C_1204``, with the same registers, so software cannot tell the grades
+apart by ID or otherwise; the part number and the mask set tell them apart.
+``make signoff`` builds it (the default release) and its views in
+``build/r14/views/``, signs it off with ``signoff/tiznit_nlc_1_4.toml``,
+whose frozen table holds the ports, pins, pin order and outline to release
+1.3's layout, and reads the views back (``make views-check-1.4``).
+
+What changes for the chip:
+
+- Clocks: ``clk`` at 888.889 ps and ``axi_clk`` at 1777.778 ps, from the same
+  source with rising edges aligned; shift stays at 5 ns. The port budgets are
+  the same shares of the shorter periods, so the neighbours of this grade
+  are built to 355.6 ps (west inputs), 577.8 ps (east inputs and outputs) and
+  888.9 ps (AXI4-Lite) outside the block, and the scan ports to 444.4 ps. A
+  neighbour built to release 1.3's 376 ps and 612 ps does not fit this grade.
+- Timing views: every Liberty view is new and holds the grade's clocks.
+  The interface figures at SS, read back from the views
+  (``build/r14/views/readback.txt`` against release 1.3's):
+
+  ==================================== ============== ============= =============
+  Ports                                Figure         Release 1.3   Release 1.4
+  ==================================== ============== ============= =============
+  west inputs (``raw_*``)              setup          46.0          20.4
+  west inputs                          hold           118.9         135.3
+  east inputs (``err_*``)              setup          30.4          2.8
+  east inputs                          hold           91.5          120.8
+  AXI inputs                           setup          378.2         434.4
+  AXI inputs                           hold           126.4         156.3
+  east outputs (``smp_*``)             clock to out   294.9 - 391.8 323.9 - 396.3
+  AXI outputs                          clock to out   351.9 - 577.8 383.9 - 624.9
+  ==================================== ============== ============= =============
+
+  Times are in ps from the clock pin, as the section Hand-off views defines
+  them. Every port meets its budget at the grade's period at sign-off (run
+  98); a chip timed against release 1.3's views must be timed again with
+  these. The insertion delay at SS is 222 ps for ``clk`` and 226 ps for
+  ``axi_clk`` (release 1.3: 195 and 198 ps), matched within 4.1 ps.
+- Power: the cells draw 20.985 mW at full load, 11.556 mW at half rate and
+  2.796 mW idle at TT with the testbench's activity at 1.125 GHz (release
+  1.3 at 1.0625 GHz: 19.866, 10.808 and 2.628 mW), so the energy per sample
+  at full load is release 1.3's; they leak 0.127 mW at SS. The sign-off's
+  figure with the SRAMs' estimate is 53.15 mW (50.72 mW). The static IR drop
+  is 1.92%. The SRAMs are taken at the specification's 2 mW each for IR in
+  both grades.
+- Scan: ten chains of 559 and 560 flops, as release 1.3; chain 9 ends with the
+  flops of ``axi_clk``.
+- Spare cells: 49 groups of 12 cells (588), every logic cell within 19.1 um of
+  each kind (``make spares-1.4``). Each group's clock buffer (BUFx4, LVT)
+  takes its input from an ungated leaf of the ``clk`` tree, at most four on a
+  leaf, with its output open: a change can clock new flops from it, one
+  buffer later than the flops of that leaf (about 40 ps at SS), which the
+  change must time. The buffers draw 0.117 mW in every window.
+- Revision field: each of the eight bits of ID [15:8] has its net's metal over
+  both ties of its pair and one V1 on the tie that sets it; a later release
+  changes a bit by moving that V1 alone (``make revision-copy-1.4`` shows a
+  copy with bit 0 changed: V1 alone differs, and the copy passes the
+  layout-versus-schematic check). A metal fix of either grade takes a
+  revision value of its own.
 
 Release 1.3
 ===========
@@ -281,8 +347,8 @@ the table of the groups used and left to
      - 96.7%
      - 96.7%
    * - leakage at SS, SRAMs estimated
-     - 4.646 mW (cells 0.321 mW)
-     - 4.646 mW
+     - 7.447 mW (cells 0.321 mW)
+     - 7.447 mW
    * - global-route overflow, on a copy
      - 8 tracks on 8 gcell edges
      - 6 on 6
@@ -362,8 +428,8 @@ field. Release 1.2 changes nothing else at the ports.
      - 11.8% and 58.8% of full load
      - 11.6% and 58.8%
    * - leakage at SS, SRAMs estimated
-     - 4.646 mW (cells 0.321 mW)
-     - 4.642 mW (cells 0.320 mW)
+     - 7.447 mW (cells 0.321 mW)
+     - 7.446 mW (cells 0.320 mW)
    * - worst clock slew, SS / TT / FF
      - 55.0 / 51.2 / 51.5 ps
      - 54.9 / 51.2 / 51.5 ps
@@ -442,8 +508,8 @@ as release 1.0.
      - 0.554 mW
      - 0.554 mW
    * - leakage at SS, SRAMs estimated
-     - 4.642 mW (cells 0.320 mW)
-     - 4.637 mW (cells 0.320 mW)
+     - 7.446 mW (cells 0.320 mW)
+     - 7.446 mW (cells 0.320 mW)
    * - static IR drop
      - 1.91%
      - 1.90%
@@ -2031,14 +2097,17 @@ view and count as zero. The table is written to
    * - SS
      - 0.63 V, 100 C
      - 0.320
-     - 4.317 (estimate)
-     - 4.637 (estimate)
+     - 7.126 (estimate)
+     - 7.446 (estimate)
 
 The TT total agrees with the 0.55 mW of the whole sign-off run. The SRAMs
-have a typical view only, so their SS figure is an estimate. It is their
-Liberty figure at TT scaled by the standard cells' ratio of SS to TT leakage,
-which is 8.37. That ratio differs by flavour, so the estimate depends on
-which devices the arrays resemble.
+have a typical view only, so their SS figure is an estimate: each macro's
+Liberty figure at TT, 0.1289 mW, times 13.82, the ratio of SS to TT leakage of
+the kit's RVT inverter INVx1 (707.2 pW against 51.16 pW), that is 1.782 mW a
+macro. The factor is stated once and is the same in every release, so the
+SRAMs' estimate does not move with the standard cells' mix of threshold
+voltages; up to release 1.3 the tables scaled it by the standard cells' own
+ratio of SS to TT, 8.37 for release 1.0 and 8.67 for release 1.3.
 
 .. list-table:: Leakage of the standard cells by flavour (project checks)
    :header-rows: 1
@@ -2065,7 +2134,7 @@ which devices the arrays resemble.
      - 97.72
      - 6.1
 
-Scaled by the SL or the R ratio instead, the SRAMs would leak 3.2 or 7.2 mW
+Scaled by the SL or the L ratio instead, the SRAMs would leak 3.1 or 4.9 mW
 at SS. The SL cells are 5% of the cells and give 31% of their leakage at SS.
 
 Integration items

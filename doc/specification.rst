@@ -698,10 +698,13 @@ Base layer
 The scan chains and spare groups are those of release 1.3, with two changes.
 The input of each spare group's clock buffer is on an ungated leaf of the
 ``clk`` tree that clocks flops, at most four buffers a leaf, with its output
-open, so that a change can clock new flops from it. Leaves that clock port
-registers or the reset synchronizer take none, because their arrival sets the
-port budgets. A flop clocked from such a buffer is one BUFx4 later than the
-flops of its leaf (about 40 ps at SS), which a change must time.
+open, so that a change can clock new flops from it. The leaf of the reset
+synchronizer takes none, nor a leaf with a register that has a pin on a port's
+net or on the net of a port's own buffer; a port register that reaches its
+buffer through hold buffers is not recognized, and its leaf may take spare
+buffers, whose load the sign-off's check of the port registers' clock arrival
+judges. A flop clocked from a spare buffer is one BUFx4 later than the flops
+of its leaf (about 40 ps at SS), which a change must time.
 
 Each revision bit's net has metal over the output pins of both ties of its
 pair, and a V1 on one of them: a change sets a bit by moving that V1 alone.

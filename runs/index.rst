@@ -95,6 +95,21 @@ stage at which they exist; a dash means not reached.
 84  release 1.3 (make signoff, record)           sign-off    +38.8    0         +9.7    \-       0     4,948       13.2/54.3   Release 1.3
 85  1.3, spares planned for port buffers         sign-off    +42.9    0         +8.5    0 (copy) 0     4,952       13.2/54.4   Release 1.3
 86  clean clones, all five releases              sign-off    +42.9    0         +8.5    0 (copy) 0     4,952       13.2/54.4   Release 1.3
+87  1.3's layout timed at 888.889 ps             timing      -9.4     -36.5     +8.5    \-       \-    4,952       \-          Release 1.4
+88  1.4, release 1.3's settings                  timing      +36.6    0         +10.0   \-       0     4,979       13.0/54.9   Release 1.4
+89  88, power recovery to 10 ps                  timing      +29.4    0         +9.4    \-       0     4,980       12.9/54.8   Release 1.4
+90  88, placement density 0.70                   timing      +26.0    0         +7.8    \-       0     4,971       12.7/54.6   Release 1.4
+91  88 synthesized for 941 ps                    routed      \-       \-        \-      \-       0     4,978       13.7/54.8   Release 1.4
+92  88, BUFx8 tree roots                         timing      +20.3    0         +11.3   \-       0     4,976       12.8/54.9   Release 1.4
+93  88, BUFx6f tree roots                        detailed    \-       \-        \-      \-       29    \-          \-          Release 1.4
+94  88, spare clock buffers on leaves            routed      \-       \-        \-      \-       0     \-          13.5/55.1   Release 1.4
+95  94, joined after the repairs                 routed      \-       \-        \-      \-       0     \-          13.6/55.2   Release 1.4
+96  90, 92 and 95                                timing      +32.7    0         +8.9    \-       0     4,972       13.2/55.0   Release 1.4
+97  96, port and reset leaves, four a leaf       timing      +25.1    0         +9.0    \-       0     4,971       13.3/55.1   Release 1.4
+98  release 1.4 (make signoff, record)           sign-off    +25.1    0         +9.0    0 (copy) 0     4,971       13.3/55.1   Release 1.4
+99  98, port registers through buffers           routed      \-       \-        \-      \-       0     4,969       13.7/55.2   Release 1.4
+100 98, reset leaf alone                         routed      \-       \-        \-      \-       0     4,969       13.2/54.9   Release 1.4
+101 clean clones, all six releases               sign-off    CLEANWNS 0         CLEANHOLD 0 (copy) 0     4,971       13.3/55.1   Release 1.4
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it
@@ -140,4 +155,16 @@ release 1.3 with an empty build folder and home folder, and its figures are
 those of release 1.3. Releases 1.3 and 1.2 were signed off in one clone;
 releases 1.2.1, 1.1 and 1.0 stopped in that clone when the disk filled, and
 were signed off again in a second clone of the same code.
+
+Runs 87 to 101 belong to release 1.4 (record Release 1.4). Run 87 times
+release 1.3's routed layout with the constraints of the 1.125 GHz grade;
+its slacks are the sign-off's, at 888.889 ps. Runs 88 to 100 are whole
+layouts at 888.889 ps in folders of their own, on eight threads (runs 94 and
+95 on four), each with the power check; "timing" gives the sign-off's timing
+checks of the layout, and "routed" a layout whose timing was not run. Run 93
+stopped in detailed routing with 29 shorts. Run 98 is the whole sign-off run
+of release 1.4, whose layout gave run 97's figures to the last digit, and runs 99 and 100
+tried stricter rules for the spare clock buffers after it. Run 101 rebuilds
+every release from a fresh clone of release 1.4's release commit with an
+empty build folder and home folder, and its figures are those of release 1.4.
 

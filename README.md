@@ -1,143 +1,124 @@
 # TIZNIT-NLC
 
 TIZNIT-NLC is the nonlinear background calibrator of one slice of a 64-way
-time-interleaved receive ADC. A slice serves eight sub-ADCs of one 68 GS/s
-lane of a PAM4 optical DSP: it corrects each sub-ADC's raw stage codes with a
-memory polynomial and adapts the polynomial by sign-error LMS from the slicer
-error that the lane equalizer returns. It is one flat ASAP7 hard macro,
-`tiznit_nlc`, for 1.0625 GHz at SS (0.63 V, 100 C), with four 1R1W 128x64
-SRAMs as a 256-cycle delay line.
+time-interleaved receive ADC. A slice serves eight sub-ADCs of one lane of a
+PAM4 optical DSP: it corrects each sub-ADC's raw stage codes with a memory
+polynomial and adapts the polynomial by sign-error LMS from the slicer error
+that the lane equalizer returns. It is one flat ASAP7 hard macro,
+`tiznit_nlc`, with four 1R1W 128x64 SRAMs as a 256-cycle delay line, made in
+two speed grades at SS (0.63 V, 100 C): 1.0625 GHz for 68 GS/s lanes and
+1.125 GHz for 72 GS/s lanes.
 
-![Routed layout of release 1.3](doc/images/layout_1_3.png)
+## Releases
+
+| Release | Grade and clock | State | Release commit | Run |
+|---|---|---|---|---|
+| 1.4 | 1.125 GHz (888.889 ps), AXI 562.5 MHz | signed off | `9050d6b` | 98, clean rebuild 101 |
+| 1.3 | 1.0625 GHz (941.176 ps), AXI 531.25 MHz | signed off | `4692126` | 85, clean rebuilds 86 and 101 |
+| 1.2.1 | 1.0625 GHz | not signed off: setup goal +29.0 ps missed by 0.01 ps | `25aaa89` (layout from `44c435b`) | 60, 61, 101 |
+| 1.2 | 1.0625 GHz | signed off | `fbfd7f7` | 43, 44, 101 |
+| 1.1 | 1.0625 GHz | signed off | `90de393` | 39, 40, 101 |
+| 1.0 | 1.0625 GHz | signed off | `fb0b459` | 34, 35, 101 |
+
+The [release note](doc/release.rst) gives what each release holds, its
+sign-off and its known limitations; the [integration notes](doc/integration.rst)
+tell the chip's integrator how to use the views and what changed in them.
+
+## Release 1.4
+
+![Routed layout of release 1.4](doc/images/layout_1_4.png)
+
+Release 1.4 is the 1.125 GHz speed grade of release 1.3: the same RTL,
+registers, ID (`0x4E4C_1204`), outline, pins and pin order, synthesized and
+laid out again for an 888.889 ps core clock, with AXI4-Lite at 562.5 MHz
+from the same source and scan shift at 200 MHz. It takes eight samples per
+cycle (9.0 GS/s) with a fixed sample latency of 6 cycles and an update
+latency of 4. `make signoff` (run 98, record Release 1.4) gave SIGNOFF PASS
+in both modes at SS, TT and FF, with setup +25.1 ps at SS and hold +9.0 ps at
+FF, and every own check passed. The energy per sample is held: the cells
+draw 20.985 mW at full load at TT with the testbench run at the grade's
+period, under release 1.3's 19.866 mW scaled by the clock (21.03 mW), with
+half rate at 55.1% and idle at 13.3% of it; the cells leak 0.127 mW at SS,
+and the sign-off's power with the SRAMs' estimate is 53.15 mW against 53.7 mW.
+The base layer keeps release 1.3's ten chains of 559 and 560 flops and its
+spare groups (49 groups of 12 cells, every logic cell within 19.1 um of
+each kind), with each spare clock buffer's input on a leaf of the `clk` tree,
+and each revision bit of ID can be set by moving one V1: a copy with bit 0
+flipped differs from the release on V1 alone and passes the
+layout-versus-schematic check.
 
 The die is 91.152 x 127.710 um (11,641 um2, 1.4:1 with the long edges east
 and west), with a core of 86.832 x 123.390 um. `tiznit_nlc` is the only
 level, so flat timing across a hierarchy does not apply. The picture shows
-the routed layout of release 1.3: the lanes in alternating green and blue
+the routed layout of release 1.4: the lanes in alternating green and blue
 bands on the west side, the east port registers in yellow, the delay-line
 logic in cyan between the four pale green SRAMs, the update engine in purple
 and the AXI block in red along the north edge. Its
-[spare groups](doc/images/spares_1_3.png) and
-[clock trees](doc/images/clock_tree_1_3.png) are drawn apart, and so are the
+[spare groups](doc/images/spares_1_4.png) and
+[clock trees](doc/images/clock_tree_1_4.png) are drawn apart, as are release
+1.3's [layout](doc/images/layout_1_3.png), [spare groups](doc/images/spares_1_3.png)
+and [clock trees](doc/images/clock_tree_1_3.png) and release 1.2.1's
 [layout](doc/images/layout.png), [spare groups](doc/images/spares.png) and
-[change](doc/images/change.png) of release 1.2.1.
-
-## Releases
-
-Release 1.3 is release 1.2's function, registers and ID (`0x4E4C_1204`) laid
-out anew for power, inside release 1.2's outline and with its pins. The cells
-draw 19.866 mW at full load at TT with the testbench's activity, 85.1% of
-release 1.2's 23.337 mW, with half rate at 10.808 mW (54.4%) and idle at
-2.628 mW (13.2%), and leak 0.115 mW at SS against 0.321 mW; the sign-off's
-power with the SRAMs' estimate is 50.72 mW against 54.05 mW. The saving came
-from the kit's small cells in synthesis and layout, RVT flops and power
-recovery on paths with slack, and at half rate from the accumulator bank,
-whose adder operands are now held between grants (1.1 mW). It is also the
-first base-layer release since 1.0: ten scan chains of 559 and 560 flops,
-47 spare groups of 12 cells in the base layout, and the revision field of ID
-from eight tie cells, each beside a tie of the other level. `make signoff`
-(run 85, record Release 1.3) gave SIGNOFF PASS in both modes at SS, TT and
-FF with setup +42.9 ps and hold +8.5 ps, and every own check passed; the
-release commit is `4692126`, whose clean rebuild is run 86.
-
-Release 1.2.1 is release 1.2's change made again on the routed database of
-release 1.1 with every untouched wire held: it remakes six masks (V1, M2, V2,
-M3, V3, M4) against twelve for release 1.2, by a comparison of each layer's
-merged shapes in the GDS, and M1 and V4 to M9 keep every shape of release 1.1.
-The nets routed again are the 218 nets that the change touches, against 405
-for 203 touched in release 1.2. Its function and ID (`0x12`) are release
-1.2's. `make signoff` (run 60, record Release 1.2.1: change on V1 to M4) gave
-every check of the sign-off run and every own check a pass but for one goal:
-the setup slack at SS is +28.99 ps, 0.01 ps under release 1.1's +29.0 ps, so
-the sign-off leaves the goal open and release 1.2.1 is **not signed off**.
-Release 1.2 was then the newest signed-off release. The layout of release 1.2.1
-comes from the flow of commit `44c435b`, which routes the nets that
-slowed the worst path again in a third and a fourth round; the record names
-what still limits the path, the pin and branch of a spare gate's tap on a
-side input of the path, which the function needs. A clean rebuild of commit
-`25aaa89` gave the same verdict for release 1.2.1, with every own check
-passing, and SIGNOFF PASS for releases 1.2, 1.1 and 1.0 with their recorded
-figures (run 61). The limits of the specification are all met.
-
-Release 1.2 is commit `fbfd7f7`. It adds a revision field to ID (bits
-[15:8] read `0x12`) and the sticky flag `saturated` to STATUS (bit 2), which
-tells software that an update has limited an accumulator since the last read
-of STATUS, as a loop that runs away does. It was made in the metal layers
-alone, on the spare cells of release 1.1: no cell was added, removed, moved
-or resized, 83 spare cells were connected and 405 nets routed again (run
-record Release 1.2: change on the spare cells, runs 41 to 43 of the
-[table of runs](runs/index.rst)). A clean rebuild of the release commit gave
-SIGNOFF PASS for release 1.2 (30 checks, both modes at SS, TT and FF), with
-its release run, and again for releases 1.1 and 1.0 with their recorded
-figures (run 44, record Release 1.2).
+[change](doc/images/change.png).
 
 From release 1.2 on, `rtl/`, `model/`, `tb/` and the documents hold the
-newest release. `releases/1.2.patch`, `releases/1.1.patch` and
-`releases/1.0.patch` rebuild the sources of the earlier releases on copies,
-and `make signoff RELEASE=1.2.1`, `1.2`, `1.1` and `1.0` build and sign them
-off.
-
-Release 1.1 is commit `90de393`. It adds the field `invert_error` (CONTROL
-bit 8), which reverses the direction of every update so that an equalizer
-that delivers the error with the other sign is served, and 44 groups of spare
-cells for a later change in metal alone. It was made as a functional ECO on
-the routed layout of release 1.0 (runs 36 to 40, records Release 1.1: polarity
-ECO and Release 1.1).
-
-Release 1.0 is commit `fb0b459` (runs 34 and 35, record Release 1.0).
-
-The [release note](doc/release.rst) lists what each release holds and its
-known limitations, and the [integration notes](doc/integration.rst) tell the
-chip's integrator how to use the views and what changed in them.
+newest function, which releases 1.3 and 1.4 share. `releases/1.2.patch`,
+`releases/1.1.patch` and `releases/1.0.patch` rebuild the sources of the
+earlier releases on copies, and `make signoff RELEASE=1.3`, `1.2.1`, `1.2`,
+`1.1` and `1.0` build and sign them off, each on the thread counts that built
+its recorded layout.
 
 ## Status
 
-Release 1.3, the newest, passes every check of the whole sign-off run and of
-its release run, and the project's own checks pass on it. Releases 1.2, 1.1
-and 1.0 pass every check as well; release 1.2.1 is not signed off, since its
-setup slack at SS is +28.99 ps against its goal of +29.0 ps, release 1.1's
-figure. Three items are listed in `signoff/pending`: that goal; the
-global-route overflow of releases 1.0 to 1.2.1 (8, 7, 6 and 8 tracks on a
-copy of each final layout, in the gcell column that the east edge of the SRAM
-group cuts, while detailed routing is clean there), which release 1.3's
-layout no longer has (0 tracks on a copy); and release 1.3's starting
-utilization of 49.5% against the target of 54%, since it keeps release 1.2's
-outline and pins with smaller cells. Figures that involve the SRAMs rest on
-their typical-only timing view and on the specification's 2 mW per macro,
-and are estimates.
+Releases 1.4 and 1.3, the two grades, pass every check of the whole sign-off
+run and of their release runs, and the project's own checks pass on them.
+Releases 1.2, 1.1 and 1.0 pass every check as well; release 1.2.1 is not
+signed off, since its setup slack at SS is +28.99 ps against its goal of
++29.0 ps, release 1.1's figure. Three items are listed in `signoff/pending`:
+that goal; the global-route overflow of releases 1.0 to 1.2.1 (8, 7, 6 and
+8 tracks on a copy of each final layout, in the gcell column that the east
+edge of the SRAM group cuts, while detailed routing is clean there), which
+releases 1.3 and 1.4 no longer have; and the starting utilization of
+releases 1.3 and 1.4, 49.5% and 49.8% against the target of 54%, since they
+keep release 1.2's outline and pins with smaller cells. Figures that involve
+the SRAMs rest on their typical-only timing view and on the specification's
+2 mW per macro, and are estimates.
 
 ## Targets
 
-| Target | Specification | Release 1.3 | Release 1.2.1 | Release 1.2 | Release 1.1 | Release 1.0 | Run |
-|---|---|---|---|---|---|---|---|
-| Clock, SS | 941.176 ps (1.0625 GHz) | setup +42.9 ps at SS, hold +8.5 ps at FF, both modes | setup +28.99 ps at SS (goal +29.0 ps, open), hold +8.7 ps at FF, both modes | setup +30.2 ps at SS, hold +7.8 ps at FF, both modes | +29.0 ps, +7.6 ps | +24.2 ps, +7.6 ps | Sign-off of each release |
-| Throughput | 8 samples per cycle | 8 | 8 | 8 | 8 | 8 | testbench `workload` |
-| Raw code to corrected sample | fixed, at most 8 cycles | 6 | 6 | 6 in every run | 6 | 6 | testbench, all runs |
-| Error to updated coefficient in use | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | testbench `workload`, `acquire`, `single` |
-| Updates per cycle at full load | follows `UPDATE_LANES` | 4 | 4 | 4 at `UPDATE_LANES` = 4 | 4 | 4 | testbench `workload` |
-| Bit-exact against the model | acquire, track, freeze, half rate | 12 runs, RTL and both netlists, locked testbench | 12 runs, as release 1.2 | 12 runs, every output bit in every cycle, RTL and both netlists | 12 runs | 12 runs | Sign-off (bench, gatesim) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | Sign-off |
-| RTL coverage | 90% of lines and branches | 100%, 99.3% | 100%, 99.3% | 100% of lines, 99.3% of branches | 100%, 99.3% | 100%, 99.3% | Sign-off |
-| Setup and hold uncertainty | 28 ps and 8 ps | same | same | in the constraints of both modes | same | same | `constraints/` |
-| Insertion delay | at most 350 ps, trees matched | clk 195 ps, axi_clk 198 ps mean at SS, within 3.4 ps | clk 200 ps, axi_clk 213 ps mean at SS, means within 12.7 ps | clk 201 ps, axi_clk 211 ps mean at SS, means within 10.7 ps at every corner | clk 200, axi_clk 211 ps, within 10.9 ps | 200 and 211 ps, within 10.8 ps | project checks |
-| Clock slew | at most 60 ps on the clock paths | 53.9, 42.7, 37.9 ps | 54.9, 51.2, 51.5 ps | 55.0 ps at SS, 51.2 at TT, 51.5 at FF | 54.9, 51.2, 51.5 ps | 54.9, 51.1, 51.5 ps | project checks |
-| Clock-gated flops | at least 90% | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.9% (5,413 of 5,584) | 96.9% (5,408 of 5,579) | project checks |
-| SLVT share of cells | at most 32% | 3.5% (1,305 cells) | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 5.0% (1,804 cells) | project checks |
-| Idle power | at most 15% of full load | 13.2% (2.628 of 19.866 mW) | 11.8% | 11.8% (2.75 of 23.38 mW) | 11.6% | 11.6% (2.71 of 23.28 mW) | project checks |
-| Half-rate power | at most 60% of full load | 54.4% (10.808 mW) | 58.8% | 58.8% | 58.8% | 58.8% (13.68 of 23.28 mW) | project checks |
-| Cells' power at full load, TT | release 1.3: at most 90% of release 1.2's 23.337 mW; half rate and idle no higher | 19.866 mW (85.1%); 10.808 and 2.628 mW | \- | 23.337, 13.733 and 2.745 mW | \- | \- | project checks, Release 1.3 |
-| Sign-off power | release 1.3: at most 51.8 mW | 50.72 mW (goal met) | \- | 54.05 mW | \- | \- | Sign-off |
-| Leakage at SS | release 1.3: cells no higher than release 1.2's 0.321 mW | 4.587 mW, of which the cells 0.115 mW (SRAMs estimate) | 4.646 mW (SRAMs estimate) | 4.646 mW, of which the SRAMs 4.326 mW (estimate) | 4.642 mW | 4.637 mW | project checks |
-| Static IR drop | at most 3% per rail | 1.98% | 1.91% | 1.91% | 1.91% | 1.90% (13.3 mV) | Sign-off |
-| Placed cells | about 48,000 (estimate) | 36,940, 564 of them spare cells, 546 hold buffers | 36,663, 344 of them unused spare cells | 36,663 besides fill and taps, 357 of them unused spare cells | 36,663, 440 of them spare cells | 36,207, 798 of them hold buffers | Sign-off |
-| Starting utilization | 54% | 49.5% in release 1.2's outline (open), 57.4% routed | as release 1.0 | as release 1.0 | as release 1.0 | 53.9% at the floorplan, 62% routed | Read path and outline, Sign-off |
-| Outline | 1.4:1, long edges east and west | as release 1.2 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | die 91.152 x 127.710 um (1.401) | Read path and outline |
-| Signal and grid layers | signals on M1 to M7, grid on M8 and M9 | held by the sign-off routing check | held by the sign-off routing check, V4 to M9 frozen, six masks remade | held by the sign-off routing check, V7 to M9 frozen | same | same | Sign-off |
-| Router violations, DRC, LVS | none | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | same | same | Sign-off |
-| Global-route overflow | none | 0 tracks, on a copy | 8 tracks on 8 edges, on a copy | 6 tracks on 6 edges, on a copy | 7 on 7, on a copy | 7 edges one track over, 7 after repair (open) | Release 1.2, Global-route overflow, third attempt |
+| Target | Specification | Release 1.4 | Release 1.3 | Release 1.2.1 | Release 1.2 | Release 1.1 | Release 1.0 | Run |
+|---|---| --- |---|---|---|---|---|---|
+| Clock, SS | 941.176 ps (1.0625 GHz); release 1.4: 888.889 ps (1.125 GHz) | 888.889 ps (1.125 GHz), its grade: setup +25.1 ps at SS, hold +9.0 ps at FF, both modes | setup +42.9 ps at SS, hold +8.5 ps at FF, both modes | setup +28.99 ps at SS (goal +29.0 ps, open), hold +8.7 ps at FF, both modes | setup +30.2 ps at SS, hold +7.8 ps at FF, both modes | +29.0 ps, +7.6 ps | +24.2 ps, +7.6 ps | Sign-off of each release |
+| Throughput | 8 samples per cycle | 8 (9.0 GS/s) | 8 | 8 | 8 | 8 | 8 | testbench `workload` |
+| Raw code to corrected sample | fixed, at most 8 cycles | 6 | 6 | 6 | 6 in every run | 6 | 6 | testbench, all runs |
+| Error to updated coefficient in use | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | testbench `workload`, `acquire`, `single` |
+| Updates per cycle at full load | follows `UPDATE_LANES` | 4 | 4 | 4 | 4 at `UPDATE_LANES` = 4 | 4 | 4 | testbench `workload` |
+| Bit-exact against the model | acquire, track, freeze, half rate | 12 runs at 888.889 ps, RTL and both netlists, locked testbench | 12 runs, RTL and both netlists, locked testbench | 12 runs, as release 1.2 | 12 runs, every output bit in every cycle, RTL and both netlists | 12 runs | 12 runs | Sign-off (bench, gatesim) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | Sign-off |
+| RTL coverage | 90% of lines and branches | 100%, 99.3% | 100%, 99.3% | 100%, 99.3% | 100% of lines, 99.3% of branches | 100%, 99.3% | 100%, 99.3% | Sign-off |
+| Setup and hold uncertainty | 28 ps and 8 ps | same | same | same | in the constraints of both modes | same | same | `constraints/` |
+| Insertion delay | at most 350 ps, trees matched | clk 222 ps, axi_clk 226 ps mean at SS, within 4.1 ps | clk 195 ps, axi_clk 198 ps mean at SS, within 3.4 ps | clk 200 ps, axi_clk 213 ps mean at SS, means within 12.7 ps | clk 201 ps, axi_clk 211 ps mean at SS, means within 10.7 ps at every corner | clk 200, axi_clk 211 ps, within 10.9 ps | 200 and 211 ps, within 10.8 ps | project checks |
+| Clock slew | at most 60 ps on the clock paths | 51.9, 40.0, 36.0 ps | 53.9, 42.7, 37.9 ps | 54.9, 51.2, 51.5 ps | 55.0 ps at SS, 51.2 at TT, 51.5 at FF | 54.9, 51.2, 51.5 ps | 54.9, 51.1, 51.5 ps | project checks |
+| Clock-gated flops | at least 90% | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.9% (5,413 of 5,584) | 96.9% (5,408 of 5,579) | project checks |
+| SLVT share of cells | at most 32% | 4.8% (1,813 cells) | 3.5% (1,305 cells) | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 5.0% (1,804 cells) | project checks |
+| Idle power | at most 15% of full load | 13.3% (2.796 of 20.985 mW) | 13.2% (2.628 of 19.866 mW) | 11.8% | 11.8% (2.75 of 23.38 mW) | 11.6% | 11.6% (2.71 of 23.28 mW) | project checks |
+| Half-rate power | at most 60% of full load | 55.1% (11.556 mW) | 54.4% (10.808 mW) | 58.8% | 58.8% | 58.8% | 58.8% (13.68 of 23.28 mW) | project checks |
+| Cells' power at full load, TT | release 1.3: at most 90% of release 1.2's 23.337 mW, half rate and idle no higher; release 1.4: at most 21.03 mW | 20.985 mW against 21.03 mW (release 1.3 scaled by the clock); 11.556 and 2.796 mW | 19.866 mW (85.1%); 10.808 and 2.628 mW | \- | 23.337, 13.733 and 2.745 mW | \- | \- | project checks, Release 1.3 |
+| Sign-off power | release 1.3: at most 51.8 mW; release 1.4: at most 53.7 mW | 53.15 mW (goal 53.7 mW, met) | 50.72 mW (goal met) | \- | 54.05 mW | \- | \- | Sign-off |
+| Leakage at SS | release 1.3 and 1.4: cells no higher than release 1.2's 0.321 mW | 7.253 mW, of which the cells 0.127 mW and the SRAMs 7.126 mW (estimate, 1.782 mW a macro) | 7.241 mW, of which the cells 0.115 mW | 7.447 mW | 7.447 mW, of which the cells 0.321 mW | 7.446 mW | 7.446 mW | project checks |
+| Static IR drop | at most 3% per rail | 1.92% | 1.98% | 1.91% | 1.91% | 1.91% | 1.90% (13.3 mV) | Sign-off |
+| Placed cells | about 48,000 (estimate) | 37,738, 588 of them spare cells, 435 hold buffers | 36,940, 564 of them spare cells, 546 hold buffers | 36,663, 344 of them unused spare cells | 36,663 besides fill and taps, 357 of them unused spare cells | 36,663, 440 of them spare cells | 36,207, 798 of them hold buffers | Sign-off |
+| Starting utilization | 54% | 49.8% in release 1.3's outline (open), 57.6% routed | 49.5% in release 1.2's outline (open), 57.4% routed | as release 1.0 | as release 1.0 | as release 1.0 | 53.9% at the floorplan, 62% routed | Read path and outline, Sign-off |
+| Outline | 1.4:1, long edges east and west | as release 1.3 (frozen) | as release 1.2 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | die 91.152 x 127.710 um (1.401) | Read path and outline |
+| Signal and grid layers | signals on M1 to M7, grid on M8 and M9 | held by the sign-off routing check | held by the sign-off routing check | held by the sign-off routing check, V4 to M9 frozen, six masks remade | held by the sign-off routing check, V7 to M9 frozen | same | same | Sign-off |
+| Router violations, DRC, LVS | none | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | same | same | Sign-off |
+| Global-route overflow | none | 0 tracks, on a copy | 0 tracks, on a copy | 8 tracks on 8 edges, on a copy | 6 tracks on 6 edges, on a copy | 7 on 7, on a copy | 7 edges one track over, 7 after repair (open) | Release 1.2, Global-route overflow, third attempt |
 
 Runs and their records are in [runs/](runs/index.rst); each row of the table
-names the record that holds it. The figures of release 1.3 were measured on
+names the record that holds it. The figures of release 1.4 were measured on
+the layout of run 98 (record Release 1.4), its cells' power on that layout's
+parasitics at TT with the testbench's activity at 888.889 ps, and its leakage
+with the SRAMs taken at a stated 1.782 mW each at SS. The figures of release 1.3 were measured on
 the layout of run 85 (record Release 1.3), its cells' power on that layout's
 parasitics at TT with the testbench's activity. The figures of release 1.2.1 were measured
 on the layout of run 60 (record Release 1.2.1: change on V1 to M4), those of
@@ -149,14 +130,21 @@ those of release 1.0 on the RTL and flow of commit `d0949c6`.
 
 The project needs the installed sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
-OpenROAD, Verilator and KLayout. The ASAP7 kit is taken from the flow's
-platform folder (`$FLOW_HOME/platforms/asap7`).
+OpenROAD, Verilator and KLayout. The ASAP7 kit is taken from the open flow's
+platform folder, `$FLOW_HOME/platforms/asap7`, where `FLOW_HOME` comes from
+the environment that the installed tools set; make stops when it is unset or
+holds no kit.
 
 | Command | Does |
 |---|---|
-| `make ci` | the checks of every landing: for release 1.3 its testbench, mutants and coverage, the testbench in the four-state simulator, layout through placement, floorplan check, equivalence of the placed netlist and early sign-off; for release 1.2 its testbench, mutants, coverage and the equivalence of its synthesis; for release 1.0 the same steps as release 1.3; for release 1.1 its testbench, mutants, coverage, four-state runs and the equivalence of its synthesis |
-| `make signoff` | release 1.3: synthesis and layout of release 1.3 to GDS with its hand-off views, release 1.2's layout for the frozen check, the whole sign-off run, then the project's own checks, the spare check and the read-back of the views (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make signoff RELEASE=1.2.1`, `RELEASE=1.2`, `RELEASE=1.1`, `RELEASE=1.0` | the same for release 1.2.1 (the synthesis and layout of release 1.0, the ECO of release 1.1 and the change of release 1.2.1), 1.2, 1.1 or 1.0 |
+| `make ci` | the checks of every landing: for releases 1.4 and 1.3 their testbench, mutants and coverage, the testbench in the four-state simulator, layout through placement, floorplan check, equivalence of the placed netlist and early sign-off; for release 1.2 its testbench, mutants, coverage and the equivalence of its synthesis; for release 1.0 the same steps as release 1.3; for release 1.1 its testbench, mutants, coverage, four-state runs and the equivalence of its synthesis |
+| `make signoff` | release 1.4: synthesis and layout of release 1.4 to GDS with its hand-off views, release 1.3's layout for the frozen check, the whole sign-off run, then the project's own checks, the spare check, the read-back of the views and the revision copy (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff RELEASE=1.3`, `RELEASE=1.2.1`, `RELEASE=1.2`, `RELEASE=1.1`, `RELEASE=1.0` | the same for release 1.3 (with release 1.2's layout for its frozen check), 1.2.1 (the synthesis and layout of release 1.0, the ECO of release 1.1 and the change of release 1.2.1), 1.2, 1.1 or 1.0 |
+| `make layout-1.4`, `make views-1.4`, `make views-check-1.4`, `make checks-1.4` | release 1.4 into `build/r14/`: the stages of `flow/` with the settings of `flow/release_1_4.mk` at 888.889 ps, its views, their read-back and the own checks with its power and leakage bounds |
+| `make spares-1.4`, `make spares-selftest-1.4` | the spare table and check of release 1.4's routed layout, with each clock buffer's leaf, and a spoiled copy that the check must refuse |
+| `make revision-copy-1.4`, `make revision-selftest-1.4` | a copy of release 1.4's layout with one revision bit moved to its other tie by its V1, the layer comparison with the release (V1 alone) and the layout-versus-schematic check of the copy; and the copies that the comparison and the revision check must refuse |
+| `make endpoint-classes-1.4` | after the sign-off run: the failing and near-zero endpoints of release 1.4 by class, setup and hold, at every corner and mode, and the ten worst |
+| `make power-breakdown-1.4`, `make overflow-1.4`, `make clock-picture-1.4`, `make pictures-1.4` | release 1.4's power by unit and kind, its global-route overflow on a copy, the picture of its clock trees, and the committed pictures |
 | `make layout-1.3`, `make views-1.3`, `make views-check-1.3`, `make checks-1.3` | release 1.3 into `build/r13/`: the stages of `flow/` with the settings of `flow/release_1_3.mk`, its views, their read-back and the own checks with release 1.3's power and leakage bounds |
 | `make spares-1.3`, `make base-selftest-1.3` | the spare table and check of release 1.3's routed layout with its picture, and the self-tests of the chain balance and spare checks |
 | `make equiv-1.3`, `make equiv-1.3-1.2` | proves release 1.3's netlist equal to its RTL, and to release 1.2's RTL with the clock gates taken as enables |
@@ -164,7 +152,7 @@ platform folder (`$FLOW_HOME/platforms/asap7`).
 | `make power-breakdown-1.3`, `make metal-power-breakdown` | the cells' power of release 1.3 or 1.2 at TT by unit and kind in the three windows |
 | `make near-endpoints`, `make overflow-1.3`, `make clock-picture-1.3` | the setup endpoints within 10 ps of zero slack on the sign-off's parasitics, the global-route overflow of release 1.3 on a copy, and the picture of its clock trees |
 | `make sources-1.2`, `make sources-1.1`, `make sources-1.0` | the sources of the earlier releases, from `rtl/`, `model/`, `tb/` and the patches of `releases/` |
-| `make bench` | every testbench run of release 1.3 in the four-state simulator, and the reset runs also from a random start |
+| `make bench` | every testbench run of release 1.4 in the four-state simulator at its period, and the reset runs also from a random start |
 | `make synth` | synthesis of release 1.0, whose layout the later releases change, into `build/syn/` |
 | `make place` | floorplan, scan swap, power grid, placement and scan stitching of release 1.0 into `build/pnr/` (`make place-1.3` for release 1.3) |
 | `make layout` | everything to `build/pnr/final.gds`, with the ECO stage |
@@ -195,15 +183,15 @@ committed.
 | Folder | Holds |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes, release note |
-| `rtl/` | the design of release 1.3, one module per file |
+| `rtl/` | the design of releases 1.3 and 1.4, one module per file |
 | `model/` | the cycle-exact reference model |
 | `sim/` | the SRAM simulation model |
 | `tb/` | the self-checking testbench |
 | `constraints/` | timing constraints of the modes `func` and `shift` |
 | `flow/` | the layout flow, one stage per file |
 | `scripts/` | the project's own checks, the GDS merge and the landing checks |
-| `signoff/` | the sign-off configurations of the five releases, the specification's locked limits and the open items |
-| `releases/` | the patches and design descriptions that rebuild the sources of releases 1.2, 1.1 and 1.0 |
+| `signoff/` | the sign-off configurations of the six releases, the specification's locked limits and the open items |
+| `releases/` | the patches and design descriptions that rebuild the sources of releases 1.2, 1.1 and 1.0, and the design description of release 1.3's grade |
 | `eco/` | release 1.1: the ECO stages on release 1.0 with their settings |
 | `metal/` | releases 1.2 and 1.2.1: the mapping of the change onto spare cells and its stages, and the routing with every untouched wire held |
 | `tools/` | everything that is particular to the synthesis, layout, simulation and equivalence tools |
