@@ -46,18 +46,18 @@ Changes
 Figures
 -------
 
-===================================== =============== ===============
-Figure                                Release 1.2     Release 1.3
-===================================== =============== ===============
-cells' power at TT, full load         23.337 mW       19.866 mW (85.1%)
-half rate                             13.733 mW, 58.8% 10.808 mW, 54.4%
-idle                                  2.745 mW, 11.8% 2.628 mW, 13.2%
-cells' leakage at SS                  0.3205 mW       0.1154 mW
-sign-off power (``power_mw``)         54.05 mW        50.72 mW
-setup at SS, hold at FF               +30.2, +7.8 ps  +42.9, +8.5 ps
-cell area                             5,450 um2       4,952 um2
-hold buffers                          798             546
-===================================== =============== ===============
+===================================== ================= =================
+Figure                                Release 1.2       Release 1.3
+===================================== ================= =================
+cells' power at TT, full load         23.337 mW         19.866 mW (85.1%)
+half rate                             13.733 mW, 58.8%  10.808 mW, 54.4%
+idle                                  2.745 mW, 11.8%   2.628 mW, 13.2%
+cells' leakage at SS                  0.3205 mW         0.1154 mW
+sign-off power (``power_mw``)         54.05 mW          50.72 mW
+setup at SS, hold at FF               +30.2, +7.8 ps    +42.9, +8.5 ps
+cell area                             5,450 um2         4,952 um2
+hold buffers                          798               546
+===================================== ================= =================
 
 The cells' power is measured on the routed layout and parasitics at TT with
 the testbench's activity (``make checks``); the SRAMs' stated 2 mW each is

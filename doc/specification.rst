@@ -635,8 +635,8 @@ change can add a leaf that matches the tree; the other cells are RVT. Ties,
 open outputs, held cells and the spare flops' tied clocks are as in release
 1.1.
 
-Power
------
+Power bounds
+------------
 
 The limits are those of `Power`_ and of the specification's targets; release
 1.3 also keeps the cells' power at TT in the full-load window (the workload

@@ -27,19 +27,19 @@ that of their clock pins, plus the switching of their outputs.
 
 Full load (``workload``), mW:
 
-==================== ========== ========= ========= ============= ======== ======
-Unit                 Clock tree Reg. clock Reg. data Combinational Leakage  Total
-==================== ========== ========= ========= ============= ======== ======
-input stage          0.054      0.176     0.213     0.167         0.001    0.610
-correction lanes     0.217      2.387     2.045     5.036         0.009    9.694
-delay-line logic     0.025      0.345     0.307     0.553         0.001    1.231
-update lanes         0.101      1.057     0.554     0.808         0.004    2.522
-accumulator bank     0.176      0.934     0.429     3.121         0.015    4.675
-error monitors       0.050      0.450     0.236     0.438         0.004    1.178
-AXI block            0.002      0.010     0.002     0.019         0.004    0.037
-clock tree           3.389                                        0.001    3.390
-all                  4.013      5.360     3.785     10.141        0.039    23.337
-==================== ========== ========= ========= ============= ======== ======
+==================== ========== ========== ========= ============= ======= ======
+Unit                 Clock tree Reg. clock Reg. data Combinational Leakage Total
+==================== ========== ========== ========= ============= ======= ======
+input stage          0.054      0.176      0.213     0.167         0.001   0.610
+correction lanes     0.217      2.387      2.045     5.036         0.009   9.694
+delay-line logic     0.025      0.345      0.307     0.553         0.001   1.231
+update lanes         0.101      1.057      0.554     0.808         0.004   2.522
+accumulator bank     0.176      0.934      0.429     3.121         0.015   4.675
+error monitors       0.050      0.450      0.236     0.438         0.004   1.178
+AXI block            0.002      0.010      0.002     0.019         0.004   0.037
+clock tree           3.389                                         0.001   3.390
+all                  4.013      5.360      3.785     10.141        0.039   23.337
+==================== ========== ========== ========= ============= ======= ======
 
 Each unit's share of its full-load power in the other windows:
 
@@ -286,19 +286,19 @@ release.
 
 Power after, from run 85's layout (``make power-breakdown-1.3``), mW:
 
-==================== ========== ========= ========= ============= ======== ====== ======
-Unit                 Clock tree Reg. clock Reg. data Combinational Leakage  Total  Before
-==================== ========== ========= ========= ============= ======== ====== ======
-input stage          0.040      0.167     0.198     0.114         0.000    0.519  0.610
-correction lanes     0.199      2.271     1.763     3.884         0.003    8.119  9.694
-delay-line logic     0.021      0.328     0.291     0.504         0.000    1.144  1.231
-update lanes         0.112      1.008     0.522     0.556         0.001    2.198  2.522
-accumulator bank     0.145      0.900     0.406     2.060         0.006    3.518  4.675
-error monitors       0.039      0.423     0.202     0.323         0.001    0.988  1.178
-AXI block            0.002      0.011     0.002     0.014         0.001    0.030  0.037
-clock tree           3.349                                        0.001    3.350  3.390
-all                  3.905      5.108     3.384     7.455         0.014    19.866 23.337
-==================== ========== ========= ========= ============= ======== ====== ======
+==================== ========== ========== ========= ============= ======= ====== ======
+Unit                 Clock tree Reg. clock Reg. data Combinational Leakage Total  Before
+==================== ========== ========== ========= ============= ======= ====== ======
+input stage          0.040      0.167      0.198     0.114         0.000   0.519  0.610
+correction lanes     0.199      2.271      1.763     3.884         0.003   8.119  9.694
+delay-line logic     0.021      0.328      0.291     0.504         0.000   1.144  1.231
+update lanes         0.112      1.008      0.522     0.556         0.001   2.198  2.522
+accumulator bank     0.145      0.900      0.406     2.060         0.006   3.518  4.675
+error monitors       0.039      0.423      0.202     0.323         0.001   0.988  1.178
+AXI block            0.002      0.011      0.002     0.014         0.001   0.030  0.037
+clock tree           3.349                                         0.001   3.350  3.390
+all                  3.905      5.108      3.384     7.455         0.014   19.866 23.337
+==================== ========== ========== ========= ============= ======= ====== ======
 
 ================= ============ ============ ============ ============
 Window, cells, mW Release 1.2  Release 1.3  Bound        Ratio (1.3)

@@ -413,16 +413,50 @@ spare clock buffers                                  0.117                 0.117
 all                  4.057      5.407      3.518     7.987         0.017   20.985
 ==================== ========== ========== ========= ============= ======= ======
 
+Half rate, mW:
+
+==================== ========== ========== ========= ============= ======= ======
+Unit                 Clock tree Reg. clock Reg. data Combinational Leakage Total
+==================== ========== ========== ========= ============= ======= ======
+input stage          0.016      0.093      0.117     0.116         0.000   0.343
+correction lanes     0.107      1.236      0.936     2.071         0.004   4.354
+delay-line logic     0.025      0.349      0.179     0.267         0.000   0.821
+update lanes         0.085      0.586      0.303     0.311         0.001   1.286
+accumulator bank     0.112      0.482      0.200     0.807         0.009   1.609
+error monitors       0.030      0.241      0.142     0.310         0.002   0.726
+AXI block            0.002      0.012      0.002     0.013         0.001   0.031
+clock tree           2.267      0.000      0.000     0.000         0.001   2.269
+spare clock buffers  0.000      0.000      0.000     0.117         0.000   0.117
+all                  2.645      2.999      1.879     4.014         0.019   11.556
+==================== ========== ========== ========= ============= ======= ======
+
+Idle, mW:
+
+==================== ========== ========== ========= ============= ======= ======
+Unit                 Clock tree Reg. clock Reg. data Combinational Leakage Total
+==================== ========== ========== ========= ============= ======= ======
+input stage          0.004      0.010      0.028     0.114         0.000   0.156
+correction lanes     0.018      0.063      0.017     0.006         0.005   0.108
+delay-line logic     0.001      0.055      0.012     0.048         0.000   0.117
+update lanes         0.006      0.022      0.009     0.010         0.001   0.048
+accumulator bank     0.022      0.011      0.001     0.000         0.010   0.044
+error monitors       0.054      0.437      0.200     0.334         0.002   1.027
+AXI block            0.002      0.012      0.001     0.007         0.001   0.023
+clock tree           1.154      0.000      0.000     0.000         0.002   1.156
+spare clock buffers  0.000      0.000      0.000     0.117         0.000   0.117
+all                  1.260      0.609      0.269     0.635         0.022   2.796
+==================== ========== ========== ========= ============= ======= ======
+
 The three windows, against release 1.3 scaled by the clock (its figures times
 1.125/1.0625):
 
-================ ========== ============= ========================= ======
-Window           Release 1.4 Share of full Release 1.3 scaled       Change
-================ ========== ============= ========================= ======
-full load        20.985     100%          21.035 (bound 21.03)      -0.2%
-half rate        11.556     55.1%         11.444                    +1.0%
-idle             2.796      13.3%         2.783                     +0.5%
-================ ========== ============= ========================= ======
+============ =========== ============= ========================= ======
+Window       Release 1.4 Share of full Release 1.3 scaled        Change
+============ =========== ============= ========================= ======
+full load    20.985      100%          21.035 (bound 21.03)      -0.2%
+half rate    11.556      55.1%         11.444                    +1.0%
+idle         2.796       13.3%         2.783                     +0.5%
+============ =========== ============= ========================= ======
 
 Each unit keeps release 1.3's shares in the other windows (half rate: lanes
 50.5%, bank 42.6%, tree 66.6%; idle: monitors 99.8%, tree 33.9%). The spare
@@ -446,6 +480,65 @@ slew above 51.9 ps at SS (limit 60 ps). The leaf of east error registers 0 to
 5 carries four, since they reach their port buffers through hold buffers,
 which the leaf rule does not follow; the sign-off's clocks check holds every
 port register within 14.6 ps of the mean arrival.
+
+The spare groups of the routed layout, with each clock buffer's leaf and the
+wire from the buffer's input to the nearest pin of that leaf, as ``make
+spares-1.4`` writes them in ``build/r14/pnr/reports/spares_final.rst``; every
+kind reaches every logic cell within 19.10 um:
+
+============ ========== ===== ====== ===== ================== =================
+Group        Region     x, um y, um  Cells Clock leaf         Leaf distance, um
+============ ========== ===== ====== ===== ================== =================
+axi_0        axi        46.38 124.54 12    clknet_leaf_39_clk 16.64            
+delay_line_0 delay_line 42.11 44.01  12    clknet_leaf_33_clk 4.53             
+delay_line_1 delay_line 42.02 80.33  12    clknet_leaf_56_clk 3.13             
+east0_0      east_0     88.48 9.29   12    clknet_leaf_46_clk 1.73             
+east1_0      east_1     88.28 24.23  12    clknet_leaf_44_clk 4.69             
+east2_0      east_2     88.38 38.79  12    clknet_leaf_47_clk 1.99             
+east3_0      east_3     88.33 53.44  12    clknet_leaf_47_clk 2.69             
+east4_0      east_4     88.34 68.17  12    clknet_leaf_48_clk 2.53             
+east5_0      east_5     88.34 82.42  12    clknet_leaf_38_clk 2.97             
+east6_0      east_6     88.31 97.09  12    clknet_leaf_37_clk 3.70             
+east7_0      east_7     88.35 111.71 12    clknet_leaf_37_clk 1.54             
+engine_0     engine     59.74 11.88  12    clknet_leaf_46_clk 12.72            
+engine_1     engine     69.83 12.29  12    clknet_leaf_46_clk 16.58            
+engine_2     engine     79.79 12.06  12    clknet_leaf_46_clk 5.83             
+engine_3     engine     59.71 31.57  12    clknet_leaf_33_clk 19.10            
+engine_4     engine     69.66 31.43  12    clknet_leaf_45_clk 16.86            
+engine_5     engine     79.86 31.30  12    clknet_leaf_45_clk 7.88             
+engine_6     engine     59.93 50.85  12    clknet_leaf_53_clk 1.51             
+engine_7     engine     69.78 51.01  12    clknet_leaf_53_clk 11.50            
+engine_8     engine     79.97 51.05  12    clknet_leaf_52_clk 5.97             
+engine_9     engine     59.79 70.29  12    clknet_leaf_53_clk 15.57            
+engine_10    engine     69.94 70.27  12    clknet_leaf_48_clk 19.44            
+engine_11    engine     79.89 70.33  12    clknet_leaf_48_clk 8.70             
+engine_12    engine     59.87 89.84  12    clknet_leaf_54_clk 20.08            
+engine_13    engine     69.91 89.73  12    clknet_leaf_38_clk 15.53            
+engine_14    engine     80.09 89.84  12    clknet_leaf_38_clk 5.92             
+engine_15    engine     59.75 109.01 12    clknet_leaf_39_clk 11.39            
+engine_16    engine     69.78 109.26 12    clknet_leaf_39_clk 15.63            
+engine_17    engine     80.10 109.37 12    clknet_leaf_37_clk 8.38             
+lane0_0      lane_0     14.88 9.47   12    clknet_leaf_35_clk 9.99             
+lane1_0      lane_1     14.75 24.12  12    clknet_leaf_35_clk 10.26            
+lane2_0      lane_2     14.93 38.72  12    clknet_leaf_55_clk 13.29            
+lane3_0      lane_3     14.94 53.30  12    clknet_leaf_55_clk 12.87            
+lane4_0      lane_4     8.83  68.08  12    clknet_leaf_55_clk 16.52            
+lane4_1      lane_4     20.78 67.79  12    clknet_leaf_55_clk 4.97             
+lane5_0      lane_5     8.79  82.46  12    clknet_leaf_42_clk 19.17            
+lane5_1      lane_5     20.90 82.42  12    clknet_leaf_42_clk 7.45             
+lane6_0      lane_6     8.90  97.16  12    clknet_leaf_42_clk 15.77            
+lane6_1      lane_6     20.90 97.29  12    clknet_leaf_42_clk 3.51             
+lane7_0      lane_7     14.88 111.73 12    clknet_leaf_43_clk 36.72            
+open_0       none       40.04 2.32   12    clknet_leaf_35_clk 20.83            
+open_1       none       23.93 123.08 12    clknet_leaf_39_clk 37.27            
+open_2       none       42.14 100.26 12    clknet_leaf_60_clk 2.40             
+open_3       none       36.62 24.16  12    clknet_leaf_33_clk 11.56            
+open_4       none       70.62 123.05 12    clknet_leaf_37_clk 11.84            
+open_5       none       42.43 62.08  12    clknet_leaf_53_clk 8.94             
+open_6       none       26.50 31.39  12    clknet_leaf_35_clk 9.33             
+open_7       none       3.10  120.04 12    clknet_leaf_43_clk 56.91            
+open_8       none       26.50 3.22   12    clknet_leaf_33_clk 43.28            
+============ ========== ===== ====== ===== ================== =================
 
 Runs 99 and 100 tried stricter rules on the routed layout's inputs: following
 each register's nets through buffers excluded every leaf but ten, so each
