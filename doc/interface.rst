@@ -39,6 +39,12 @@ South  ``scan_in``        10    in   scan chain inputs                         m
 South  ``scan_out``       10    out  scan chain outputs                        mode ``shift``
 ====== ================== ===== ==== ========================================= ==================================
 
+The delays in ps are those of the 1.0625 GHz grade (releases 1.0 to 1.3).
+Release 1.4, the 1.125 GHz grade, keeps the same ports and shares:
+``clk`` is 888.889 ps, the west inputs take 355.6 ps, the east inputs and
+outputs 577.8 ps and AXI4-Lite 888.9 ps, and ``rst_n`` is bounded by
+888.9 ps (specification, section Release 1.4).
+
 ``err_data`` carries the decision minus the equalizer's input, and with
 ``invert_error`` at 0 a positive error says that the corrected sample was below
 the decision. An equalizer that delivers the opposite sign (``y - d``) is served
