@@ -347,8 +347,8 @@ the table of the groups used and left to
      - 96.7%
      - 96.7%
    * - leakage at SS, SRAMs estimated
-     - 7.447 mW (cells 0.321 mW)
-     - 7.447 mW
+     - 7.446 mW (cells 0.321 mW)
+     - 7.446 mW
    * - global-route overflow, on a copy
      - 8 tracks on 8 gcell edges
      - 6 on 6
@@ -428,7 +428,7 @@ field. Release 1.2 changes nothing else at the ports.
      - 11.8% and 58.8% of full load
      - 11.6% and 58.8%
    * - leakage at SS, SRAMs estimated
-     - 7.447 mW (cells 0.321 mW)
+     - 7.446 mW (cells 0.321 mW)
      - 7.446 mW (cells 0.320 mW)
    * - worst clock slew, SS / TT / FF
      - 55.0 / 51.2 / 51.5 ps
@@ -509,7 +509,7 @@ as release 1.0.
      - 0.554 mW
    * - leakage at SS, SRAMs estimated
      - 7.446 mW (cells 0.320 mW)
-     - 7.446 mW (cells 0.320 mW)
+     - 7.445 mW (cells 0.320 mW)
    * - static IR drop
      - 1.91%
      - 1.90%
@@ -2098,7 +2098,7 @@ view and count as zero. The table is written to
      - 0.63 V, 100 C
      - 0.320
      - 7.126 (estimate)
-     - 7.446 (estimate)
+     - 7.445 (estimate)
 
 The TT total agrees with the 0.55 mW of the whole sign-off run. The SRAMs
 have a typical view only, so their SS figure is an estimate: each macro's

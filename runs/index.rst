@@ -109,7 +109,7 @@ stage at which they exist; a dash means not reached.
 98  release 1.4 (make signoff, record)           sign-off    +25.1    0         +9.0    0 (copy) 0     4,971       13.3/55.1   Release 1.4
 99  98, port registers through buffers           routed      \-       \-        \-      \-       0     4,969       13.7/55.2   Release 1.4
 100 98, reset leaf alone                         routed      \-       \-        \-      \-       0     4,969       13.2/54.9   Release 1.4
-101 clean clones, all six releases               sign-off    CLEANWNS 0         CLEANHOLD 0 (copy) 0     4,971       13.3/55.1   Release 1.4
+101 clean clones, all six releases               sign-off    +25.1    0         +9.0    0 (copy) 0     4,971       13.3/55.1   Release 1.4
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it

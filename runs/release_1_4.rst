@@ -572,7 +572,39 @@ pictures-1.4`` from the layout's own pictures with their colours rounded.
 Clean rebuild
 =============
 
-CLEANTEXT
+Run 101 rebuilt every release from a fresh clone of commit ``9050d6b``
+beside the locked limits, with an empty build folder and home folder, one
+sign-off at a time on the pinned thread counts (eight in the layout stages,
+four in synthesis and the checks):
+
+======================================== ==========================================
+Run                                      Verdict
+======================================== ==========================================
+``make signoff`` (release 1.4)           SIGNOFF PASS, 30 passed; every own check and
+                                         the revision copy passed (753 s)
+``signoff run ... --release`` (1.4)      SIGNOFF PASS, 30 passed
+release 1.4's self-tests                 ``spares-selftest-1.4`` and
+                                         ``revision-selftest-1.4`` refuse their bad
+                                         copies
+``make signoff RELEASE=1.3``             SIGNOFF PASS, 30 passed, record included
+``make signoff RELEASE=1.2.1``           SIGNOFF OPEN (setup goal, +28.99 ps)
+``make signoff RELEASE=1.2``             SIGNOFF PASS, 30 passed, record 20/20
+``make signoff RELEASE=1.1``             SIGNOFF PASS, 30 passed, record 20/20
+``make signoff RELEASE=1.0``             SIGNOFF PASS, 29 passed
+``make base-selftest-1.3``               the chain balance and spare checks refuse
+                                         their bad inputs
+======================================== ==========================================
+
+Release 1.4's routed DEF is the same byte for byte as run 98's (MD5
+``7a42edb3``), and release 1.3's as the one kept from run 85 (``cde0ddac``),
+so release 1.3's pinned eight layout threads repeat its layout. Those of
+releases 1.0, 1.1, 1.2 and 1.2.1 are as before (``a84dc910``, ``badc195b``,
+``d789839a``, ``ae20b36d``). The own checks passed on every release; their
+leakage tables now give the SRAMs at 1.782 mW each at SS, so the totals at
+SS are 7.446 mW for releases 1.2.1, 1.2 and 1.1, 7.445 mW for release 1.0,
+7.241 mW for release 1.3 and 7.253 mW for release 1.4. ``.ci/run`` on a fresh
+clone of ``6253dd3`` (release 1.4 with documents after it) with an empty home
+folder and no ``FLOW_HOME`` in the environment passed its 23 steps in 595 s.
 
 Not done
 ========

@@ -105,7 +105,7 @@ the SRAMs rest on their typical-only timing view and on the specification's
 | Half-rate power | at most 60% of full load | 55.1% (11.556 mW) | 54.4% (10.808 mW) | 58.8% | 58.8% | 58.8% | 58.8% (13.68 of 23.28 mW) | project checks |
 | Cells' power at full load, TT | release 1.3: at most 90% of release 1.2's 23.337 mW, half rate and idle no higher; release 1.4: at most 21.03 mW | 20.985 mW against 21.03 mW (release 1.3 scaled by the clock); 11.556 and 2.796 mW | 19.866 mW (85.1%); 10.808 and 2.628 mW | \- | 23.337, 13.733 and 2.745 mW | \- | \- | project checks, Release 1.3 |
 | Sign-off power | release 1.3: at most 51.8 mW; release 1.4: at most 53.7 mW | 53.15 mW (goal 53.7 mW, met) | 50.72 mW (goal met) | \- | 54.05 mW | \- | \- | Sign-off |
-| Leakage at SS | release 1.3 and 1.4: cells no higher than release 1.2's 0.321 mW | 7.253 mW, of which the cells 0.127 mW and the SRAMs 7.126 mW (estimate, 1.782 mW a macro) | 7.241 mW, of which the cells 0.115 mW | 7.447 mW | 7.447 mW, of which the cells 0.321 mW | 7.446 mW | 7.446 mW | project checks |
+| Leakage at SS | release 1.3 and 1.4: cells no higher than release 1.2's 0.321 mW | 7.253 mW, of which the cells 0.127 mW and the SRAMs 7.126 mW (estimate, 1.782 mW a macro) | 7.241 mW, of which the cells 0.115 mW | 7.446 mW | 7.446 mW, of which the cells 0.321 mW | 7.446 mW | 7.445 mW | project checks |
 | Static IR drop | at most 3% per rail | 1.92% | 1.98% | 1.91% | 1.91% | 1.91% | 1.90% (13.3 mV) | Sign-off |
 | Placed cells | about 48,000 (estimate) | 37,738, 588 of them spare cells, 435 hold buffers | 36,940, 564 of them spare cells, 546 hold buffers | 36,663, 344 of them unused spare cells | 36,663 besides fill and taps, 357 of them unused spare cells | 36,663, 440 of them spare cells | 36,207, 798 of them hold buffers | Sign-off |
 | Starting utilization | 54% | 49.8% in release 1.3's outline (open), 57.6% routed | 49.5% in release 1.2's outline (open), 57.4% routed | as release 1.0 | as release 1.0 | as release 1.0 | 53.9% at the floorplan, 62% routed | Read path and outline, Sign-off |
