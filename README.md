@@ -87,7 +87,7 @@ the SRAMs rest on their typical-only timing view and on the specification's
 ## Targets
 
 | Target | Specification | Release 1.4 | Release 1.3 | Release 1.2.1 | Release 1.2 | Release 1.1 | Release 1.0 | Run |
-|---|---| --- |---|---|---|---|---|---|
+|---|---|---|---|---|---|---|---|---|
 | Clock, SS | 941.176 ps (1.0625 GHz); release 1.4: 888.889 ps (1.125 GHz) | 888.889 ps (1.125 GHz), its grade: setup +25.1 ps at SS, hold +9.0 ps at FF, both modes | setup +42.9 ps at SS, hold +8.5 ps at FF, both modes | setup +28.99 ps at SS (goal +29.0 ps, open), hold +8.7 ps at FF, both modes | setup +30.2 ps at SS, hold +7.8 ps at FF, both modes | +29.0 ps, +7.6 ps | +24.2 ps, +7.6 ps | Sign-off of each release |
 | Throughput | 8 samples per cycle | 8 (9.0 GS/s) | 8 | 8 | 8 | 8 | 8 | testbench `workload` |
 | Raw code to corrected sample | fixed, at most 8 cycles | 6 | 6 | 6 | 6 in every run | 6 | 6 | testbench, all runs |
