@@ -313,7 +313,9 @@ mean arrivals of the two trees at their registers differ by at most 28 ps, the
 setup uncertainty, because a port budget keeps no other margin for a clock that
 arrives away from the mean that it counts from. Every path between the two
 clocks is timed as a synchronous path, whose tightest pair of edges is one ``clk``
-period apart in either direction. No path has a synchronizer.
+period apart in either direction. No path has a synchronizer. The periods and
+times in ps and ns of this section and of `Timing budget`_ are those of the
+1.0625 GHz grade; section `Release 1.4`_ gives those of the 1.125 GHz grade.
 
 Core reset
 ----------
