@@ -1,6 +1,6 @@
 include = "signoff/tiznit_nlc.limits.toml"
 name = "tiznit_nlc-1.4"
-design = "design.json"
+design = "releases/1.4.json"
 related_clocks = [["clk", "axi_clk"]]
 
 # release 1.4: release 1.3's function at the 1.125 GHz speed grade, inside its
