@@ -49,6 +49,21 @@ proc slow_tree_drivers {aim} {
   return $slow
 }
 
+# nets that the route stage left with router violations are routed again in
+# the first pass
+set drc_nets {}
+set route_drc [open $reports/route_drc.rpt]
+foreach line [split [read $route_drc] \n] {
+  if {[string match *srcs:* $line]} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend drc_nets $name
+    }
+  }
+}
+close $route_drc
+set drc_nets [lsort -unique $drc_nets]
+puts "[llength $drc_nets] nets with router violations from the route stage"
+
 # passes
 # a pass grows the slow tree drivers, repairs what the extracted wires miss and
 # routes the touched nets again. The nets routed again can come out longer, so
@@ -87,7 +102,8 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
   set limits [count_limit_violations]
   puts [format "pass %d, before repair: setup %.1f ps, hold %.1f ps, %d limit violations" \
     $pass $setup_slack $hold_slack $limits]
-  if {$clock_resized == 0 && $setup_slack >= 0 && $hold_slack >= $::env(ECO_HOLD_MARGIN) && $limits == 0} {
+  if {$clock_resized == 0 && $setup_slack >= 0 && $hold_slack >= $::env(ECO_HOLD_MARGIN) && $limits == 0
+      && [llength $drc_nets] == 0} {
     break
   }
 
@@ -95,6 +111,7 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
   repair_limits
   repair_timing -setup -skip_pin_swap -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  join_regions
   detailed_placement
   check_placement -verbose -report_file_name $reports/eco_placement.rpt
 
@@ -114,6 +131,13 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
       }
     }
   }
+  foreach name $drc_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  set drc_nets {}
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -64,9 +64,57 @@ suppress_message PPL 70
 set axi_top $core_uy
 set axi_bottom [expr {$core_uy - $::env(AXI_STRIP_HEIGHT)}]
 set band_height [expr {($axi_bottom - $core_ly) / 8.0}]
+set band_edges {}
+for {set position 0} {$position <= 8} {incr position} {
+  lappend band_edges [expr {$core_ly + $position * $band_height}]
+}
+
+# delay line SRAMs
+# the group of four lies at the middle of the height below the AXI strip. Its
+# corners sit on a 2.16 um grid, a multiple of the row height and of the M4
+# pitch, so that every macro pin lies on a track
+if {[llength $macros] != 4} {
+  error "expected four SRAMs, found [llength $macros]"
+}
+set macros [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $macros]
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [um [$macro_master getWidth]]
+set macro_height [um [$macro_master getHeight]]
+set channel $::env(MACRO_CHANNEL)
+set halo $::env(MACRO_HALO)
+set group_width [expr {2 * $macro_width + $channel}]
+set group_height [expr {2 * $macro_height + $::env(MACRO_ROW_GAP)}]
+set group_ly [snap [expr {($core_ly + $axi_bottom - $group_height) / 2}] $grid_y]
+set upper_ly [snap [expr {$group_ly + $macro_height + $::env(MACRO_ROW_GAP)}] $grid_y]
+set group_uy [expr {$upper_ly + $macro_height}]
+
+# the tiled plan gives lanes 2 to 5 the height beside the group, and lanes 0
+# and 1, 6 and 7 the fields south and north of it, which reach east over the
+# group to the engine
+set tiled [expr {$::env(REGION_FILL) eq "tiled"}]
+
+# seams
+# the tiled plan leaves seams between the units' regions: west of the SRAM
+# group beside lanes 2 to 5, west and east of the engine, and south of the AXI
+# strip. The cells that two units share, the placer's and the repairs' buffers
+# and the trees' cells stand there, next to the wires that cross from one unit
+# to the next
+set seam [expr {$tiled ? $::env(REGION_SEAM) : 0.0}]
+
+if {$tiled} {
+  set field_low [expr {$group_ly - $halo}]
+  set field_high [expr {$group_uy + $halo}]
+  set band_edges {}
+  foreach {low high count} [list $core_ly $field_low 2 $field_low $field_high 4 $field_high [expr {$axi_bottom - $seam}] 2] {
+    for {set index 0} {$index < $count} {incr index} {
+      lappend band_edges [snap [expr {$low + $index * ($high - $low) / $count}] $row_height]
+    }
+  }
+  lappend band_edges [expr {$axi_bottom - $seam}]
+}
 
 proc band_bottom {position} {
-  return [expr {$::core_ly + $position * $::band_height}]
+  return [lindex $::band_edges $position]
 }
 
 # pins
@@ -210,6 +258,23 @@ for {set position 0} {$position < 8} {incr position} {
     }
   }
 }
+
+# with the tiled plan the clock gate of the sample port registers stands beside
+# them, so that its gated net stays short and the registers' clock arrives
+# with the tree's
+if {$tiled} {
+  dict for {inst name} $unit {
+    set clock [$inst findITerm CLK]
+    if {![string match east_* $name] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$clock getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        claim [$iterm getInst] $name
+      }
+    }
+  }
+}
 foreach inst [$block getInsts] {
   set name [name_of $inst]
   if {[[$inst getMaster] isBlock]} {
@@ -280,23 +345,10 @@ dict for {inst name} $unit {
 }
 puts "[dict size $unit] cells in units, [dict size $shared] shared between units"
 
-# delay line SRAMs
+# SRAM columns
 # the west column is mirrored (MY) so that the M4 pins of both columns face the
-# channel between them, and corners sit on a 2.16 um grid, a multiple of the row
-# height and of the M4 pitch, so that every macro pin lies on a track
-if {[llength $macros] != 4} {
-  error "expected four SRAMs, found [llength $macros]"
-}
-set macros [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $macros]
-set macro_master [[lindex $macros 0] getMaster]
-set macro_width [um [$macro_master getWidth]]
-set macro_height [um [$macro_master getHeight]]
-set channel $::env(MACRO_CHANNEL)
-set halo $::env(MACRO_HALO)
-set group_width [expr {2 * $macro_width + $channel}]
-set group_height [expr {2 * $macro_height + $::env(MACRO_ROW_GAP)}]
-# the group splits the width left and right of it in proportion to the cell area
-# of the lanes and of the update engine
+# channel between them. The group splits the width left and right of it in
+# proportion to the cell area of the lanes and of the update engine
 set west_area 0.0
 set east_area 0.0
 dict for {name area} $areas {
@@ -308,11 +360,33 @@ dict for {name area} $areas {
 }
 set west_share [expr {$west_area / ($west_area + $east_area)}]
 set group_lx [snap [expr {$core_lx + ($core_width - $group_width) * $west_share}] $grid_x]
-set group_ly [snap [expr {($core_ly + $axi_bottom - $group_height) / 2}] $grid_y]
+
+# the tiled plan leaves no core outside the regions. Lanes 2 to 5 beside the
+# group and the engine east of it take the width between them at one fill,
+# the east strip keeps its own width, and lanes 0, 1, 6 and 7 fill the fields
+set region_fill $::env(REGION_FILL)
+set engine_gap [expr {$tiled ? 0.0 : 1.0}]
+proc extent {name depth} {
+  set area [expr {[dict exists $::areas $name] ? [dict get $::areas $name] : 0.0}]
+  set length [expr {$area / ($depth * $::region_fill)}]
+  return [expr {max(ceil($length / $::grid_x) * $::grid_x, $::env(REGION_MIN_WIDTH))}]
+}
+if {$tiled} {
+  set east_width $::env(REGION_MIN_WIDTH)
+  set lane_area 0.0
+  foreach position {2 3 4 5} {
+    set lane_area [expr {max($lane_area, [dict get $areas lane_$position])}]
+  }
+  set lane_depth [expr {$lane_area / (($field_high - $field_low) / 4)}]
+  set engine_depth [expr {[dict get $areas engine] / ($axi_bottom - $core_ly)}]
+  set shared_width [expr {$core_width - $east_width - $engine_gap - $group_width - 2 * $halo - 3 * $seam}]
+  set region_fill [expr {($lane_depth + $engine_depth) / $shared_width}]
+  set lane_width [expr {ceil($shared_width * $lane_depth / ($lane_depth + $engine_depth) / $grid_x) * $grid_x}]
+  set group_lx [expr {ceil(($core_lx + $lane_width + $seam + $halo) / $grid_x) * $grid_x}]
+  puts [format "tiled regions at %.1f%% fill, lanes 2 to 5 %.3f um wide" [expr {100 * $region_fill}] $lane_width]
+}
 set right_lx [snap [expr {$group_lx + $macro_width + $channel}] $grid_x]
-set upper_ly [snap [expr {$group_ly + $macro_height + $::env(MACRO_ROW_GAP)}] $grid_y]
 set group_ux [expr {$right_lx + $macro_width}]
-set group_uy [expr {$upper_ly + $macro_height}]
 
 foreach inst $macros index {0 1 2 3} {
   set column [expr {$index % 2}]
@@ -327,6 +401,54 @@ foreach inst $macros index {0 1 2 3} {
     [expr {[$box xMin] - round($halo * $dbu)}] [expr {[$box yMin] - round($halo * $dbu)}] \
     [expr {[$box xMax] + round($halo * $dbu)}] [expr {[$box yMax] + round($halo * $dbu)}]
   puts [format "%s %s at %.3f %.3f" [$inst getName] $orientation [um [$box xMin]] [um [$box yMin]]]
+}
+
+# the gap between the SRAM rows holds no rows, the channel's part included,
+# so that the wires that cross the group there and those that run along the
+# channel keep the tracks of M2 to M4. The keep-out reaches 2.16 um past the
+# halos into the lanes and the engine at the gap's mouths, and 2.16 um wide
+# strips beside the halos reach as far past the group's outer corners, where
+# the wires that pass the group turn. The rows are cut rather than blocked, so
+# that the taps and endcaps of the next stage stand at the new row ends, and
+# the strips cut the rows beside the halo and beyond it alike, so that the
+# rail between them has one end
+proc cut_rows_in {lx ly ux uy} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $ly || [$box yMin] >= $uy || [$box xMax] <= $lx || [$box xMin] >= $ux} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set row_lx [$box xMin]
+    set row_ux [$box xMax]
+    set west_sites [expr {($lx - $row_lx) / $step}]
+    set east_lx [expr {$row_lx + (($ux - $row_lx + $step - 1) / $step) * $step}]
+    set east_sites [expr {($row_ux - $east_lx) / $step}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $::block ${name}_west $site $row_lx [$box yMin] $orient $direction $west_sites $step
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $::block ${name}_east $site $east_lx [$box yMin] $orient $direction $east_sites $step
+    }
+  }
+}
+
+if {$tiled} {
+  set mouth 2.16
+  set keep_outs [list [list [expr {$group_lx - $halo - $mouth}] [expr {$group_ly + $macro_height}] \
+    [expr {$group_ux + $halo + $mouth}] $upper_ly]]
+  foreach x [list [expr {$group_lx - $halo - $mouth}] [expr {$group_ux + $halo}]] {
+    lappend keep_outs [list $x [expr {$group_ly - $halo - $mouth}] [expr {$x + $mouth}] $group_ly] \
+      [list $x $group_uy [expr {$x + $mouth}] [expr {$group_uy + $halo + $mouth}]]
+  }
+  foreach box $keep_outs {
+    cut_rows_in {*}[lmap value $box {expr {round($value * $dbu)}}]
+  }
 }
 
 # macro legality
@@ -366,12 +488,6 @@ proc make_region {name lx ly ux uy} {
     [expr {$ux - $lx}] [expr {$uy - $ly}] $lx $ly]
 }
 
-proc extent {name depth} {
-  set area [expr {[dict exists $::areas $name] ? [dict get $::areas $name] : 0.0}]
-  set length [expr {$area / ($depth * $::env(REGION_FILL))}]
-  return [expr {max(ceil($length / $::grid_x) * $::grid_x, $::env(REGION_MIN_WIDTH))}]
-}
-
 set lane_limit [expr {$group_lx - $halo}]
 set engine_base [expr {$group_ux + $halo}]
 set east_width 0.0
@@ -382,15 +498,20 @@ for {set position 0} {$position < 8} {incr position} {
   set low [band_bottom $position]
   set high [band_bottom [expr {$position + 1}]]
   make_region east_$position [expr {$core_ux - $east_width}] $low $core_ux $high
-  set width [extent lane_$position $band_height]
-  make_region lane_$position $core_lx $low [expr {min($core_lx + $width, $lane_limit)}] $high
+  if {$tiled} {
+    set lane_ux [expr {$position in {0 1 6 7} ? $engine_base : $lane_limit - $seam}]
+  } else {
+    set lane_ux [expr {min($core_lx + [extent lane_$position $band_height], $lane_limit)}]
+  }
+  make_region lane_$position $core_lx $low $lane_ux $high
 }
 make_region delay_line [expr {$group_lx + $macro_width + $halo}] $group_ly \
   [expr {$right_lx - $halo}] $group_uy
 set engine_height [expr {$axi_bottom - $core_ly}]
-set engine_width [extent engine $engine_height]
-make_region engine $engine_base $core_ly \
-  [expr {min($engine_base + $engine_width, $core_ux - $east_width - 1.0)}] $axi_bottom
+set engine_limit [expr {$core_ux - $east_width - $engine_gap}]
+set engine_width [expr {$tiled ? $engine_limit - $engine_base : [extent engine $engine_height]}]
+make_region engine [expr {$engine_base + $seam}] $core_ly \
+  [expr {min($engine_base + $engine_width, $engine_limit) - $seam}] [expr {$axi_bottom - $seam}]
 set axi_height [expr {min([extent axi $core_width], $::env(AXI_STRIP_HEIGHT))}]
 make_region axi $core_lx [expr {$core_uy - $axi_height}] $core_ux $core_uy
 

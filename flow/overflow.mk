@@ -13,3 +13,12 @@ $(PNR_DIR)/reports/overflow.rpt: $(PNR_DIR)/final.odb $(call content_stamp,flow/
 .PHONY: overflow
 overflow: $(PNR_DIR)/reports/overflow.rpt
 	cat $<
+
+# the 2.x releases hold the final layout to no overflow
+OVERFLOW_REPORT ?= $(PNR_DIR)/reports/overflow.rpt
+
+.PHONY: overflow-check
+overflow-check: $(OVERFLOW_REPORT)
+	grep "^overflow " $<
+	grep -q "^overflow 0 tracks on 0 gcell edges" $< || { echo "FAIL global-route overflow on the final layout"; exit 1; }
+	echo "OVERFLOW PASS"

@@ -83,10 +83,22 @@ proc draw_floorplan {} {
     set area [list -area [list 0 0 [expr {$right + 42}] $top]]
   }
 
+  # a fixed scale draws the die and a margin of 2 um at so many pixels a
+  # micrometre, so that the pictures of two outlines compare
+  set width $::env(PICTURE_WIDTH)
+  if {[info exists ::env(PICTURE_SCALE)] && $::env(PICTURE_SCALE) ne "" && $area eq ""} {
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set right [expr {double([$die xMax]) / $dbu + 2}]
+    set top [expr {double([$die yMax]) / $dbu + 2}]
+    set area [list -area [list -2 -2 $right $top]]
+    set width [expr {round($::env(PICTURE_SCALE) * ($right + 2))}]
+  }
+
   # the viewer only warns when it cannot write the file. the old picture is
   # removed first and the new one is checked
   file delete -force $::env(PICTURE_FILE)
-  save_image {*}$area -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+  save_image {*}$area -width $width $::env(PICTURE_FILE)
   if {![file exists $::env(PICTURE_FILE)] || [file size $::env(PICTURE_FILE)] == 0} {
     error "no picture written to $::env(PICTURE_FILE)"
   }

@@ -29,6 +29,7 @@ estimate_parasitics -placement
 repair_limits
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
+join_regions
 detailed_placement
 check_placement -verbose -report_file_name $reports/placement.rpt
 

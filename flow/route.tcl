@@ -57,6 +57,7 @@ global_route -start_incremental
 repair_limits
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+join_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 check_placement -verbose -report_file_name $reports/route_placement.rpt

@@ -159,6 +159,44 @@ proc check_supplies {} {
   }
 }
 
+# regions of new cells
+# cells that the repairs and the trees add belong to no unit. The tiled plan
+# leaves little core outside the regions, so ahead of each legalization every
+# such cell that stands in a region joins it, and the others stay in the seams
+proc nearest_region {x y} {
+  set block [ord::get_db_block]
+  set best {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      set distance [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list [$block findGroup [$region getName]] $distance]
+      }
+    }
+  }
+  return $best
+}
+
+proc join_regions {} {
+  if {![info exists ::env(REGION_FILL)] || $::env(REGION_FILL) ne "tiled"} {
+    return
+  }
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set type [[$inst getMaster] getType]
+    if {[$inst getGroup] ne "NULL" || ![string match CORE* $type] || $type in {CORE_WELLTAP CORE_SPACER}
+        || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    lassign [nearest_region {*}[$inst getLocation]] group distance
+    if {$distance == 0} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "$joined new cells joined the regions where they stand"
+}
+
 if {![info exists input_db]} {
   write_db $results/1_setup.odb
 }

@@ -12,7 +12,7 @@ if {[info exists ::env(SPARE_SPOIL)]} {
 }
 
 # spare clock buffers on leaves
-set clock_leaf [expr {[info exists ::env(SPARE_CLOCK_LEAF)] && [string is true -strict $::env(SPARE_CLOCK_LEAF)]}]
+set clock_leaf [expr {[info exists ::env(SPARE_CLOCK_LEAF)] && $::env(SPARE_CLOCK_LEAF) in {1 traced}}]
 
 set failed 0
 if {[catch {spare_check $::env(SPARE_TABLE) $clock_leaf} message]} {

@@ -186,6 +186,9 @@ proc spare_plan {} {
 # region
 proc spare_make_group {name region x y} {
   set group [expr {$region eq "" ? "NULL" : [$::block findGroup $region]}]
+  if {$group eq "NULL" && [info exists ::env(REGION_FILL)] && $::env(REGION_FILL) eq "tiled"} {
+    set group [lindex [nearest_region $x $y] 0]
+  }
   set ties [dict create]
   foreach level {hi lo} {
     dict set ties $level [odb::dbNet_create $::block spare_${name}_$level]
@@ -258,7 +261,9 @@ proc spare_place {} {
 
 # leaves of the clk tree
 # the walk runs from the port through buffers and stops at clock gates, so a
-# leaf is an ungated net of the tree that clocks flops directly
+# leaf is an ungated net of the tree that clocks flops directly. With the
+# traced rule a spare clock buffer is a load of its leaf, which may clock
+# nothing else
 proc spare_clock_leaves {} {
   set leaves {}
   set pending [list [[$::block findBTerm clk] getNet]]
@@ -272,7 +277,9 @@ proc spare_clock_leaves {} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[string match BUF* [$master getName]]} {
+      if {$::spare_traced && [string match spare_*_clkbuf [$inst getName]]} {
+        incr flops
+      } elseif {[string match BUF* [$master getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
@@ -291,27 +298,42 @@ proc spare_clock_leaves {} {
 
 # leaves of port registers and of the reset synchronizer
 # their clocks set the port budgets and the reset's timing, so no spare load
-# joins them
-proc spare_port_leaf {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isClocked] || [$inst isBlock]} {
-      continue
-    }
-    if {[string match *u_reset_sync* [$inst getName]]} {
+# joins them. A register is a port register where a port, or a port's buffer,
+# is on a net of its own pins. The traced rule also follows each such net
+# through the buffers and inverters that the hold and timing repairs put
+# between a port and its register, from an input back to its driver and from
+# an output on to its loads, and leaves out the scan enable, which reaches
+# every flop through its buffer tree
+set spare_traced [expr {[info exists ::env(SPARE_CLOCK_LEAF)] && $::env(SPARE_CLOCK_LEAF) eq "traced"}]
+
+proc spare_is_repeater {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+proc spare_port_net {net output} {
+  set pending [list $net]
+  set seen [dict create $net 1]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[llength [$net getBTerms]] > 0} {
       return 1
     }
-    foreach pin [$inst getITerms] {
-      set other [$pin getNet]
-      if {$pin eq $iterm || $other eq "NULL" || [$other getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {[llength [$other getBTerms]] > 0} {
+    foreach neighbour [$net getITerms] {
+      set inst [$neighbour getInst]
+      if {[regexp {^(input|output)\d+$} [$inst getName]]} {
         return 1
       }
-      foreach neighbour [$other getITerms] {
-        if {[regexp {^(input|output)\d+$} [[$neighbour getInst] getName]]} {
-          return 1
+      if {!$::spare_traced || ![spare_is_repeater $inst]
+          || ($output ? ![$neighbour isInputSignal] : ![$neighbour isOutputSignal])} {
+        continue
+      }
+      foreach pin [$inst getITerms] {
+        set next [$pin getNet]
+        if {$next ne "NULL" && [$next getSigType] eq "SIGNAL" && [$pin isInputSignal] != $output
+            && ![dict exists $seen $next]} {
+          dict set seen $next 1
+          lappend pending $next
         }
       }
     }
@@ -319,17 +341,79 @@ proc spare_port_leaf {net} {
   return 0
 }
 
+proc spare_port_register {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isClocked] || [$inst isBlock]} {
+      continue
+    }
+    if {[string match *u_reset_sync* [$inst getName]]} {
+      return [$inst getName]
+    }
+    foreach pin [$inst getITerms] {
+      set other [$pin getNet]
+      if {$pin eq $iterm || $other eq "NULL" || [$other getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {$::spare_traced && [[$pin getMTerm] getName] eq "SE"} {
+        continue
+      }
+      if {[spare_port_net $other [$pin isOutputSignal]]} {
+        return [$inst getName]
+      }
+    }
+  }
+  return ""
+}
+
+proc spare_port_leaf {net} {
+  return [expr {[spare_port_register $net] ne ""}]
+}
+
 # points of the leaves' own pins, spares left out
-proc spare_leaf_pins {leaves} {
+# with the traced rule the pins of spare cells and the leaf's driver count too,
+# but never the pin that is measured
+proc spare_leaf_pins {leaves {measured ""}} {
   set pins {}
   foreach net $leaves {
     foreach iterm [$net getITerms] {
-      if {![string match spare_* [[$iterm getInst] getName]]} {
+      if {$::spare_traced ? $iterm ne $measured : ![string match spare_* [[$iterm getInst] getName]]} {
         lappend pins [lrange [$iterm getAvgXY] 1 2] $net
       }
     }
   }
   return $pins
+}
+
+# spare flops on the tree
+# with the traced rule few ungated leaves of the tree clock no port register,
+# so the tree is built with each group's spare flop as a sink of clk. Every
+# group then has a leaf beside it, for its clock buffer, and the flop's clock
+# is tied low again once the buffer is on. The tree builder stops on a
+# dont_touch flop, so the flops are free while it runs
+proc spare_flops_clock {on} {
+  set clock [[$::block findBTerm clk] getNet]
+  foreach inst [$::block getInsts] {
+    if {![regexp {^spare_(.+)_flop$} [$inst getName] -> group]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set tie [$::block findNet spare_${group}_lo]
+    $inst setDoNotTouch 0
+    $tie setDoNotTouch 0
+    $pin disconnect
+    $pin connect [expr {$on ? $clock : $tie}]
+    $tie setDoNotTouch 1
+    $inst setDoNotTouch [expr {!$on}]
+  }
+}
+
+proc spare_flops_keep {} {
+  foreach inst [$::block getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
 }
 
 proc spare_nearest_leaf {iterm pins {full {}}} {
@@ -350,23 +434,55 @@ proc spare_nearest_leaf {iterm pins {full {}}} {
 # spare clock buffers on leaves
 # each group's clock buffer leaves its tie for the ungated leaf of clk with the
 # pin nearest to its input, so that a metal change can clock new flops from
-# its output. A leaf takes at most four, so that no leaf's arrival moves far
+# its output. A leaf takes at most four, so that no leaf's arrival moves far.
+# The traced rule leaves fewer leaves, each spread over more of the core by the
+# spare flops that it was built for, and they take at most six
 proc spare_clock_connect {} {
   set leaves [spare_clock_leaves]
   if {[llength $leaves] == 0} {
     error "the tree of clk has no ungated leaf that clocks flops"
   }
+  set buffers {}
+  foreach inst [$::block getInsts] {
+    if {[string match spare_*_clkbuf [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  set most [expr {$::spare_traced ? 6 : 4}]
   set pins [spare_leaf_pins $leaves]
+
+  # the traced rule takes the pairs of buffer and leaf from the nearest on, so
+  # that a full leaf sends away the buffer that loses least
+  if {$::spare_traced} {
+    set pairs {}
+    foreach inst $buffers {
+      foreach net $leaves {
+        lappend pairs [list $inst $net [lindex [spare_nearest_leaf [$inst findITerm A] [spare_leaf_pins [list $net]]] 1]]
+      }
+    }
+    set placed [dict create]
+    set load [dict create]
+    foreach pair [lsort -real -index 2 $pairs] {
+      lassign $pair inst net distance
+      set name [$net getName]
+      if {![dict exists $placed $inst] && (![dict exists $load $name] || [dict get $load $name] < $most)} {
+        dict set placed $inst [list $net $distance]
+        dict incr load $name
+      }
+    }
+  }
+
   set used [dict create]
   set count 0
   set farthest 0
-  foreach inst [$::block getInsts] {
-    if {![string match spare_*_clkbuf [$inst getName]]} {
-      continue
-    }
+  foreach inst $buffers {
     set input [$inst findITerm A]
-    set full [dict keys [dict filter $used value {[4-9]}]]
-    lassign [spare_nearest_leaf $input $pins $full] leaf distance
+    if {$::spare_traced} {
+      lassign [expr {[dict exists $placed $inst] ? [dict get $placed $inst] : {"" Inf}}] leaf distance
+    } else {
+      set full [dict keys [dict filter $used script {leaf load} {expr {$load >= $most}}]]
+      lassign [spare_nearest_leaf $input $pins $full] leaf distance
+    }
     if {$leaf eq ""} {
       error "no leaf of clk has room for [$inst getName]"
     }
@@ -383,8 +499,8 @@ proc spare_clock_connect {} {
     incr count
     set farthest [expr {max($farthest, $distance)}]
   }
-  puts [format "spare clock buffers: %d on %d of %d leaves of clk, the farthest %.2f um from a pin of its leaf" \
-    $count [dict size $used] [llength $leaves] [expr {double($farthest) / $::spare_dbu}]]
+  puts [format "spare clock buffers: %d on %d of %d leaves of clk, at most %d a leaf, the farthest %.2f um from a pin of its leaf" \
+    $count [dict size $used] [llength $leaves] $most [expr {double($farthest) / $::spare_dbu}]]
 }
 
 # table and check of the spares
@@ -458,11 +574,14 @@ proc spare_check {file {clock_leaf 0}} {
         continue
       }
       if {$clock_leaf && $kind eq "clkbuf" && $pin eq "A"} {
-        if {$net eq "NULL" || $net ni $leaves} {
+        set register [expr {$net eq "NULL" ? "" : [spare_port_register $net]}]
+        if {$::spare_traced && $register ne ""} {
+          lappend faults "pin A of $name is on [$net getName], which clocks the port register $register"
+        } elseif {$net eq "NULL" || $net ni $leaves} {
           lappend faults "pin A of $name is on [expr {$net eq "NULL" ? "no net" : [$net getName]}],\
             not on an ungated leaf of clk"
         } else {
-          set distance [lindex [spare_nearest_leaf $iterm [spare_leaf_pins [list $net]]] 1]
+          set distance [lindex [spare_nearest_leaf $iterm [spare_leaf_pins [list $net] $iterm]] 1]
           dict set leaf_of $group [list [$net getName] [format %.2f [expr {double($distance) / $dbu}]]]
         }
         continue

@@ -307,6 +307,7 @@ if {$spares} {
   source [file join [file dirname [info script]] spares.tcl]
   spare_place
 }
+join_regions
 detailed_placement
 
 # revision ties

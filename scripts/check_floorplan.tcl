@@ -175,8 +175,29 @@ if {[llength $mirrored] != 2 || [llength $upright] != 2
 }
 
 # pins
-set band_low [$core yMin]
-set band_height [expr {([$core yMax] - round($::env(AXI_STRIP_HEIGHT) * $dbu) - [$core yMin]) / 8.0}]
+# the band of position i is the height of lane i's region
+set bands {}
+for {set position 0} {$position < 8} {incr position} {
+  set region [$block findRegion lane_$position]
+  if {$region eq "NULL"} {
+    fail "the floorplan has no region lane_$position"
+    lappend bands {0 0}
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  lappend bands [list [$box yMin] [$box yMax]]
+}
+proc band_of {y} {
+  set position 0
+  foreach band $::bands {
+    lassign $band low high
+    if {$y >= $low && $y < $high} {
+      return $position
+    }
+    incr position
+  }
+  return none
+}
 proc pin_side {box} {
   set die $::die
   if {[$box xMin] == [$die xMin]} { return west }
@@ -224,8 +245,8 @@ foreach term [$block getBTerms] {
       set width [llength [lsearch -all -glob [lmap other [$block getBTerms] {$other getName}] "${bus}\\\[*"]]
       set position [expr {$bit / ($width / 8)}]
       set middle [expr {([$shape yMin] + [$shape yMax]) / 2}]
-      set band [expr {int(floor(($middle - $band_low) / $band_height))}]
-      if {$band != $position} {
+      set band [band_of $middle]
+      if {$band ne $position} {
         fail "port $name of position $position lies in band $band"
       }
     }
