@@ -36,6 +36,7 @@ include releases/releases.mk
 include flow/layout_release.mk
 -include flow/release_1_3.mk
 -include flow/release_1_4.mk
+-include flow/release_2_0.mk
 -include flow/revision.mk
 -include tests/tests.mk
 -include scripts/checks.mk
@@ -63,8 +64,8 @@ help:
 	@echo "  ci           the checks of every landing (scripts/ci.sh)"
 	@echo "  bench        every testbench run in the four-state simulator"
 	@echo "  signoff      the layouts to GDS, the whole sign-off run and the project's own checks of"
-	@echo "               release 1.4 (the 1.125 GHz grade of release 1.3), or RELEASE=1.3 (1.0625 GHz),"
-	@echo "               1.2.1, 1.2, 1.1 or 1.0"
+	@echo "               release 2.0 (release 1.3's function in a smaller outline), or RELEASE=1.4"
+	@echo "               (the 1.125 GHz grade of release 1.3), 1.3, 1.2.1, 1.2, 1.1 or 1.0"
 	@echo "variables:"
 	@echo "  sources-1.0  sources of release 1.0 (and sources-1.1), from rtl/, model/, tb/ and sim/"
 	@echo "               and the patches of releases/"
@@ -116,14 +117,15 @@ ci:
 
 # sign-off: every stage to GDS and the hand-off views, the sign-off command,
 # then the own checks, which run even where the command fails so that every
-# verdict is recorded. Release 1.4, the default, is release 1.3's function
-# laid out for 1.125 GHz. Release 1.3 is a new layout of release 1.2's
+# verdict is recorded. Release 2.0, the default, is release 1.3's function in
+# a smaller outline. Release 1.4 is release 1.3's function laid out for
+# 1.125 GHz. Release 1.3 is a new layout of release 1.2's
 # function for power. Release 1.2.1 is the change of release 1.2 made
 # again on V1 to M4 alone, on the routed database of release 1.1, which is the
 # ECO on that of release 1.0
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-RELEASE ?= 1.4
+RELEASE ?= 2.0
 
 # every release's layout was built, and repeats byte for byte, on eight threads
 # in the layout stages and four in synthesis and the checks
@@ -131,7 +133,18 @@ SIGNOFF_THREADS = NUM_CORES=8 THREADS=4
 signoff: override NUM_CORES = 8
 signoff: override THREADS = 4
 
-ifeq ($(RELEASE),1.4)
+ifeq ($(RELEASE),2.0)
+signoff: layout-2.0 views-2.0
+	status=0; \
+	signoff run signoff/tiznit_nlc_2_0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) checks-2.0 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) check-floorplan-2.0 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) overflow-check-2.0 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) spares-2.0 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) views-check-2.0 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) revision-copy-2.0 || status=1; \
+	exit $$status
+else ifeq ($(RELEASE),1.4)
 # the frozen check holds the pins and outline to release 1.3's layout
 signoff: layout-1.4 views-1.4 layout-1.3
 	status=0; \
@@ -180,5 +193,5 @@ signoff: mask-layout mask-views
 	exit $$status
 else
 signoff:
-	@echo "RELEASE must be 1.0, 1.1, 1.2, 1.2.1, 1.3 or 1.4"; exit 1
+	@echo "RELEASE must be 1.0, 1.1, 1.2, 1.2.1, 1.3, 1.4 or 2.0"; exit 1
 endif

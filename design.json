@@ -19,13 +19,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.888889,
-      "target_ns": 0.888889
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
     },
     {
       "port": "axi_clk",
-      "period_ns": 1.777778,
-      "target_ns": 1.777778
+      "period_ns": 1.882353,
+      "target_ns": 1.882353
     }
   ],
   "reset": {
