@@ -107,3 +107,21 @@ tiznit_nlc-1.4,setup_slack_ns,0.025085
 tiznit_nlc-1.4,synth_cells,33630
 tiznit_nlc-1.4,timed_endpoints,23432
 tiznit_nlc-1.4,wire_length_um,250745
+tiznit_nlc-2.0,bench_sample_latency_cycles,6
+tiznit_nlc-2.0,bench_samples_per_cycle,8
+tiznit_nlc-2.0,bench_update_latency_cycles,4
+tiznit_nlc-2.0,bench_updates_per_cycle,4
+tiznit_nlc-2.0,cell_area_um2,4935.59
+tiznit_nlc-2.0,core_area_um2,9764.17
+tiznit_nlc-2.0,die_area_um2,10649.7
+tiznit_nlc-2.0,excepted_endpoints,4
+tiznit_nlc-2.0,exceptions,6
+tiznit_nlc-2.0,hold_slack_ns,0.00847
+tiznit_nlc-2.0,max_delays_ns,0.941176
+tiznit_nlc-2.0,period_ns,0.941176
+tiznit_nlc-2.0,power_mw,50.3501
+tiznit_nlc-2.0,sample_latency_spread,0
+tiznit_nlc-2.0,setup_slack_ns,0.022816
+tiznit_nlc-2.0,synth_cells,32757
+tiznit_nlc-2.0,timed_endpoints,23432
+tiznit_nlc-2.0,wire_length_um,234236
