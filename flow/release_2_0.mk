@@ -47,16 +47,14 @@ R20_MAKE = $(MAKE) --no-print-directory $(R20_SETTINGS)
 $(eval $(call layout_release,2.0,R20))
 
 # the class table of failing and near-zero endpoints, after the sign-off run,
-# and of the placed design on the sign-off's own extraction of it
+# and of the placed design with ideal clocks on the placement's wires
 .PHONY: endpoint-classes-2.0 endpoint-classes-placed-2.0
 endpoint-classes-2.0:
 	$(R20_MAKE) CLASSES_SPEF_DIR=build/signoff/tiznit_nlc-2.0/parasitics endpoint-classes
 
 endpoint-classes-placed-2.0:
-	signoff run signoff/tiznit_nlc_2_0.toml --only timing -j $(THREADS) -D layout=$(R20_PNR)/6_stitch \
-	  --out $(R20_DIR)/placed_timing
-	$(R20_MAKE) CLASSES_SPEF_DIR=$(R20_DIR)/placed_timing/parasitics CHECK_DEF=$(R20_PNR)/6_stitch.def \
-	  CLASSES_DIR=$(R20_CHECKS)/classes_placed endpoint-classes
+	$(R20_MAKE) CLASSES_PLACED=1 CHECK_DEF=$(R20_PNR)/6_stitch.def CLASSES_DIR=$(R20_CHECKS)/classes_placed \
+	  endpoint-classes
 
 # the final layout holds no global-route overflow, and the check must refuse
 # a report with one track over

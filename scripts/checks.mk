@@ -112,7 +112,7 @@ CLASSES_CORNERS = SS TT FF
 class_libs = $(filter-out %_FAKE.lib %_250407.lib.gz,$(foreach vt,$(ASAP7_VT_TAGS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_*.lib*))) \
   $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 class_run = PLATFORM_DIR=$(PLATFORM_DIR) PATHS_LIBS='$(call class_libs,$(1))' PATHS_DEF=$(CHECK_DEF) \
-  PATHS_SPEF=$(CLASSES_SPEF_DIR)/$(1).spef PATHS_SDC=constraints/$(2).sdc PATHS_SLACK_MAX=100 \
+  PATHS_SPEF=$(if $(CLASSES_PLACED),placement,$(CLASSES_SPEF_DIR)/$(1).spef) PATHS_SDC=constraints/$(2).sdc PATHS_SLACK_MAX=100 \
   PATHS_OUTPUT=$(CLASSES_DIR)/$(2)_$(1) $(OPENROAD) -no_init -exit -log $(CLASSES_DIR)/$(2)_$(1).log \
   scripts/endpoint_classes.tcl > /dev/null
 

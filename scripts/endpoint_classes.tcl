@@ -1,5 +1,6 @@
 # worst path of every endpoint under a slack bound, setup and hold, at one
-# corner and mode of a routed layout, on the sign-off's parasitics
+# corner and mode of a routed layout, on the sign-off's parasitics, or of a
+# placed one with ideal clocks on the wires that the placement estimates
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -10,9 +11,17 @@ foreach library $::env(PATHS_LIBS) {
   read_liberty $library
 }
 read_def $::env(PATHS_DEF)
-read_spef $::env(PATHS_SPEF)
-set ::clock_tree_built 1
+set placed [expr {$::env(PATHS_SPEF) eq "placement"}]
+if {$placed} {
+  source $platform/setRC.tcl
+} else {
+  read_spef $::env(PATHS_SPEF)
+}
+set ::clock_tree_built [expr {!$placed}]
 read_sdc $::env(PATHS_SDC)
+if {$placed} {
+  estimate_parasitics -placement
+}
 
 # in the kit's time unit, ps
 set bound $::env(PATHS_SLACK_MAX)
