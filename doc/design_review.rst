@@ -12,6 +12,21 @@ The 1.125 GHz grade of release 1.4 was read against the requirements and the
 specification's clock, budget and release sections, with its budgets, reset
 lengths, latencies, power bounds and base-layer changes worked again at the
 new periods; it gave the faults Q1 to Q12.
+Release 2.0's plan (outline, floorplan, channels at the SRAMs, pins, base
+layer, clock trees and power) was read against the requirements and the
+specification's Release 2.0 section, with its outline, pin pitches, track
+counts through and over the SRAM group, the east window, the insertion delay,
+the IR drop and the power worked again from two trial layouts; it gave the
+faults S1 to S6. The cases that held are these: the die (10,650 um2) lies
+within the limits at 1.3985:1, within a row of 1.4:1, and starts at 54.3%;
+every west and east pin lies in its band on M4 with at least 11 tracks
+between pins; the wires that cross the SRAM group (about 470 over the east
+column and 380 over the west one) use at most 40% of the tracks of M6 over
+it and of M2 and M4 in the gap; each SRAM's 210 pins face a channel of over
+6.3 um; the east window leaves 301 ps after the uncertainty, of which the
+worst east input path used 211 ps; the insertion delay stays near 250 ps;
+and the static IR drop, scaled by the smaller area from release 1.3's 1.98%,
+comes to about 2.2%.
 Every fault that could be shown is listed below with its
 failing case, its severity, the fix that the specification now carries, and
 the testbench run or flow step that covers it. Testbench runs are named by
@@ -331,3 +346,33 @@ documents said. The fourth column gives the fix that the documents now carry.
      - A one-via revision change needs the bit net's metal over the open tie to survive the repairs and later routing.
      - The last layout stage checks the metal over each open partner's pin, and a copy with one bit flipped by V1 passes the layout-versus-schematic check.
      - ``make revision-copy-1.4`` and ``make revision-selftest-1.4``
+   * - S1
+     - high
+     - The root of ``clk``'s tree stands at the middle of its sinks, which the tiled plan keeps free of cells, so it was legalized west of the SRAM gap, 83 um of wire from the pin, driven by the port's own BUFx4: 62.8 ps at its input at SS against the limit of 60 ps, which the ECO cannot mend since the port has no driver in the block.
+     - A BUFx8 at the ``clk`` pin drives that wire (setting ``CLOCK_PIN_BUFFER``).
+     - ``make checks-2.0``, clock slew at SS, TT and FF in both modes
+   * - S2
+     - high
+     - The trees were balanced before the stage's repairs and legalization, which moved cells by up to 82 um where the tree builder found no rows free (CTS-0951), so ``axi_clk`` ended 30.8 ps ahead of ``clk`` at SS against 28 ps.
+     - The tree builder works with the regions lifted, so its cells stand where it puts them, and the tiled plan balances the trees after the stage's last legalization.
+     - ``make checks-2.0``, match at SS, TT and FF, and the sign-off's clock arrivals
+   * - S3
+     - medium
+     - The spare clock buffers on live leaves, and the leaves built for them, draw 0.13 mW in every window, while the full-load bound is release 1.3's figure, which had none; the first trial measured 19.872 mW against 19.866 mW.
+     - Seams between the regions for the placer's and the repairs' buffers, and the tree built with the regions lifted, took the full load to about 19.6 mW; the spare clock buffers stay, as the base layer requires.
+     - ``make checks-2.0``, power check, and the power by unit in the record
+   * - S4
+     - medium
+     - The east strip's spare groups share their leaves with port registers, which the rule excludes, and the leaves nearby were full at four, so one group's clock buffer hung 36 um from its leaf's nearest pin.
+     - Buffers and leaves are paired from the nearest on, at most six a leaf. Where no allowed leaf lies near a group, its buffer still goes far; the spare table gives each distance.
+     - ``make spares-2.0`` (leaf and distance of every buffer), clock checks
+   * - S5
+     - low
+     - The outline took 453 rows, while the rule of the outline is the row count nearest 1.4 times the width, 452.
+     - 452 rows: 87.264 um by 122.04 um, 1.3985:1, a start of 54.3%.
+     - ``make check-floorplan-2.0``
+   * - S6
+     - low
+     - Taps inside the keep-outs were taken out, which left cells in the rows at the gap's mouths 34 um from a tap against the tap distance of 25 um.
+     - The keep-outs cut the rows instead of blocking them, so that the taps and endcaps stand at the new row ends.
+     - the sign-off's placement and DRC checks, ``make check-floorplan-2.0``

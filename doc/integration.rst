@@ -2,10 +2,12 @@
 TIZNIT-NLC integration
 ======================
 
-``tiznit_nlc`` is delivered to the chip as one flat ASAP7 hard macro of
-91.152 by 127.710 um, in two speed grades at the SS corner (0.63 V, 100 C):
-1.0625 GHz (941.176 ps, releases 1.0 to 1.3) and 1.125 GHz (888.889 ps,
-release 1.4, section `Release 1.4`_). It has one supply pair on M8 and M9, two clocks from one
+``tiznit_nlc`` is delivered to the chip as one flat ASAP7 hard macro, of
+87.264 by 122.040 um from release 2.0 (section `Release 2.0`_) and of 91.152
+by 127.710 um in releases 1.0 to 1.4, in two speed grades at the SS corner
+(0.63 V, 100 C): 1.0625 GHz (941.176 ps, releases 1.0 to 1.3 and 2.0) and
+1.125 GHz (888.889 ps, release 1.4, section `Release 1.4`_). It has one
+supply pair on M8 and M9, two clocks from one
 source, a core reset and an AXI reset, and ten scan chains. Its function is
 given in the specification, and its ports, registers and cycle timing in the
 interface document.
@@ -121,6 +123,223 @@ Paths that touch the SRAMs rest on the SRAM's typical-only timing view, which
 the constraints derate twice as much as the cells (0.90 and 1.10), so their SS
 and FF figures are estimates. The kit has one set of RC rules for all
 corners, so the three SPEF files carry the same wires.
+
+Release 2.0
+===========
+
+Release 2.0 is a new macro: release 1.3's function, registers and ID
+(``0x4E4C_1204``) at 1.0625 GHz in a smaller outline (run record Release
+2.0). ``make signoff`` builds it (the default release) and its views in
+``build/r20/views/``, signs it off with ``signoff/tiznit_nlc_2_0.toml``, runs
+the own checks and reads the views back (``make views-check-2.0``). A chip
+that took a 1.x release must take release 2.0's LEF and views anew: the
+pins keep their names, edges, layers, order and grouping, but their
+positions move with the smaller edges.
+
+What changes for the chip:
+
+- Outline: 87.264 by 122.040 um (10,650 um2, 1.3985:1), 8.5% less than the
+  1.x releases' 91.152 by 127.710 um, with the core 2.16 um inside each edge.
+  The LEF abstract is new; the supply pins stay on M8 and M9 over the whole
+  outline and the obstructions cover M1 to M9.
+- Pins: the positions below, which ``scripts/pin_table.py`` writes from the
+  final DEF (``python3 scripts/pin_table.py build/r20/pnr/final.def``). The
+  west and east pins of position ``i`` lie in band ``i``, whose height now
+  follows the SRAM group: positions 2 to 5 beside the group, 0 and 1 south of
+  it and 6 and 7 north of it.
+- Clocks: as release 1.3: ``clk`` at 941.176 ps and ``axi_clk`` at
+  1882.353 ps from one source with rising edges aligned, and the same port
+  budgets. A BUFx8 at the ``clk`` pin drives the tree's root. The insertion
+  delay at SS is 213.4 ps for ``clk`` and 223.7 ps for ``axi_clk`` (release
+  1.3: 195 and 198 ps), matched within 10.2 ps.
+- Timing views: every Liberty view is new. The interface figures at SS, read
+  back from the views (``build/r20/views/readback.txt`` against release
+  1.3's, in ps from the clock pin):
+
+  ==================================== ============== ============= =============
+  Ports                                Figure         Release 1.3   Release 2.0
+  ==================================== ============== ============= =============
+  west inputs (``raw_*``)              setup          46.0          31.2
+  west inputs                          hold           118.9         139.7
+  east inputs (``err_*``)              setup          30.4          5.3
+  east inputs                          hold           91.5          129.9
+  AXI inputs                           setup          378.2         414.8
+  AXI inputs                           hold           126.4         159.5
+  east outputs (``smp_*``)             clock to out   294.9 - 391.8 334.8 - 411.2
+  AXI outputs                          clock to out   351.9 - 577.8 385.9 - 616.7
+  ==================================== ============== ============= =============
+
+  Every port meets its budget at sign-off (run 124).
+- Power: the cells draw 19.499 mW at full load, 10.677 mW at half rate and
+  2.577 mW idle at TT with the testbench's activity (release 1.3: 19.866,
+  10.808 and 2.628 mW), and leak 0.116 mW at SS. The sign-off's figure with
+  the SRAMs' estimate is 50.35 mW (release 1.3: 50.72 mW). The static IR
+  drop is 1.68% on VDD and 1.41% on VSS, with the SRAMs at 2 mW each; the
+  power density is 7% higher than release 1.3's for the same function.
+- Scan: ten chains of 559 and 560 flops, as release 1.3.
+- Spare cells: 46 groups of 12 cells (552), every logic cell and port buffer
+  within 17.5 um of each kind. Each clock buffer takes its input from an
+  ungated leaf of the ``clk`` tree that clocks no port register, traced
+  through buffers and inverters, at most six on a leaf; such a leaf may clock
+  nothing but spare clock buffers. A flop clocked from one is a BUFx4 later
+  than the leaf (about 40 ps at SS), which the change must time.
+- Revision field: as release 1.4, each bit set by one V1.
+
+.. list-table:: West edge of release 2.0, y of the pins in um
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Position
+     - ``raw_valid[i]``
+     - ``raw_s1[5i+4:5i]``
+     - ``raw_s2[7i+6:7i]``
+   * - 0
+     - 2.892
+     - 3.612 to 6.540
+     - 7.308 to 11.676
+   * - 1
+     - 13.164
+     - 13.884 to 16.812
+     - 17.532 to 21.948
+   * - 2
+     - 24.060
+     - 25.404 to 30.876
+     - 32.268 to 40.476
+   * - 3
+     - 43.212
+     - 44.604 to 50.076
+     - 51.420 to 59.628
+   * - 4
+     - 62.412
+     - 63.756 to 69.228
+     - 70.620 to 78.828
+   * - 5
+     - 81.564
+     - 82.908 to 88.428
+     - 89.772 to 97.980
+   * - 6
+     - 99.996
+     - 100.572 to 103.068
+     - 103.692 to 107.388
+   * - 7
+     - 108.636
+     - 109.212 to 111.708
+     - 112.332 to 116.028
+
+.. list-table:: East edge of release 2.0, y of the pins in um
+   :header-rows: 1
+   :widths: 10 22 22 22 22
+
+   * - Position
+     - ``err_valid[i]``
+     - ``err_data[6i+5:6i]``
+     - ``smp_valid[i]``
+     - ``smp_data[8i+7:8i]``
+   * - 0
+     - 2.748
+     - 3.372 to 6.396
+     - 6.972
+     - 7.596 to 11.820
+   * - 1
+     - 13.020
+     - 13.644 to 16.668
+     - 17.244
+     - 17.868 to 22.092
+   * - 2
+     - 23.820
+     - 24.924 to 30.588
+     - 31.692
+     - 32.844 to 40.716
+   * - 3
+     - 42.972
+     - 44.124 to 49.740
+     - 50.892
+     - 51.996 to 59.916
+   * - 4
+     - 62.172
+     - 63.276 to 68.892
+     - 70.044
+     - 71.148 to 79.068
+   * - 5
+     - 81.324
+     - 82.428 to 88.092
+     - 89.196
+     - 90.348 to 98.220
+   * - 6
+     - 99.852
+     - 100.380 to 102.924
+     - 103.404
+     - 103.932 to 107.484
+   * - 7
+     - 108.492
+     - 109.020 to 111.564
+     - 112.044
+     - 112.572 to 116.124
+
+.. list-table:: North edge of release 2.0, from west to east, x of the pins in um
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ports
+     - x
+   * - ``s_axi_awaddr[11:0]``
+     - 11.004 to 17.244
+   * - ``s_axi_awready``
+     - 17.820
+   * - ``s_axi_awvalid``
+     - 18.396
+   * - ``s_axi_wdata[31:0]``
+     - 18.972 to 36.540
+   * - ``s_axi_wready``
+     - 37.116
+   * - ``s_axi_wstrb[3:0]``
+     - 37.644 to 39.372
+   * - ``s_axi_wvalid``
+     - 39.948
+   * - ``s_axi_bready``
+     - 40.476
+   * - ``s_axi_bresp[0]``
+     - 41.052
+   * - ``clk``
+     - 43.116
+   * - ``axi_clk``
+     - 44.124
+   * - ``s_axi_bresp[1]``
+     - 46.188
+   * - ``s_axi_bvalid``
+     - 46.764
+   * - ``axi_rst_n``
+     - 47.340
+   * - ``rst_n``
+     - 47.916
+   * - ``s_axi_araddr[11:0]``
+     - 48.444 to 54.684
+   * - ``s_axi_arready``
+     - 55.260
+   * - ``s_axi_arvalid``
+     - 55.836
+   * - ``s_axi_rdata[31:0]``
+     - 56.412 to 73.980
+   * - ``s_axi_rready``
+     - 74.556
+   * - ``s_axi_rresp[1:0]``
+     - 75.132 to 75.660
+   * - ``s_axi_rvalid``
+     - 76.236
+
+.. list-table:: South edge of release 2.0, from west to east, x of the pins in um
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ports
+     - x
+   * - ``scan_en``
+     - 28.572
+   * - ``scan_in[9:0]``
+     - 30.060 to 43.644
+   * - ``scan_out[9:0]``
+     - 45.132 to 58.716
+
 
 Release 1.4
 ===========

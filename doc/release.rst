@@ -2,6 +2,112 @@
 Release note
 ============
 
+Release 2.0
+===========
+
+Release 2.0 is release 1.3's function for new chips, at the 1.0625 GHz grade
+in a smaller outline. Its RTL, registers and ID (``0x4E4C_1204``) are release
+1.3's and the locked testbench runs on it unchanged and bit-exact; its
+outline is 87.264 by 122.040 um (10,650 um2) against the 1.x releases'
+11,641 um2, sized for 54% starting utilization of release 1.3's netlist, and
+its pins keep their names, edges and order at new positions. It is a new
+macro, not a drop-in replacement for a 1.x release. Its layout was signed off
+in run 124 (run record Release 2.0).
+
+Sign-off
+--------
+
+``make signoff`` (run 124) gave SIGNOFF PASS against the limits of the 2.x
+releases in both modes at SS, TT and FF with setup +22.8 ps and hold
++8.5 ps, and every own check passed, the floorplan's 54.3% and a final
+layout free of global-route overflow among them. The cells draw 19.499 mW at
+full load at TT with the testbench's activity, under release 1.3's
+19.866 mW, with half rate at 10.677 mW (54.8%) and idle at 2.577 mW (13.2%);
+the sign-off's power with the SRAMs' estimate is 50.35 mW against 50.72 mW.
+
+History
+-------
+
+- The outline of releases 1.0 to 1.4 was sized at RTL freeze for 53.9%, and
+  release 1.3's smaller cells started at 49.5% in it, with empty fields north
+  and south of the SRAMs; release 2.0 sizes the outline anew.
+- A first plan gave the fields to the engine; the bank's wiring then crossed
+  the SRAM channel and the global route overflowed by 699 tracks (runs 102
+  to 104). The fields went to lanes 0, 1, 6 and 7, the gap between the SRAM
+  rows and its mouths were kept for wires, and the channel widened (runs 105
+  to 108).
+- Seams between the regions gave the placer's and the repairs' buffers a
+  place, and the tree built with the regions lifted took the full load from
+  about 20.0 to 19.5 mW (runs 116 to 120); the sample registers' clock gates
+  moved beside them and the tree's skew was bounded to 30 ps, for a port
+  skew of 10.9 ps.
+- A corner keep-out that cut one row shorter than its neighbour left a rail
+  without its vias (IR drop 4.01%); keep-outs that cut both rows alike gave
+  1.68% (runs 121 to 123).
+
+Changes
+-------
+
+- The outline, pins and floorplan are new (specification, section Release
+  2.0): regions that tile the core, seams of 1.08 um, the SRAM rows 6.48 um
+  and columns 6.912 um apart, no rows in the gap between them or beside the
+  group's corners, and a BUFx8 at the ``clk`` pin.
+- A spare clock buffer takes no leaf that clocks a port register, traced
+  through buffers and inverters; the tree is built with the spare flops as
+  sinks so that such leaves lie near every group (46 groups, 552 cells, every
+  logic cell within 17.5 um of each kind).
+- Scan chains, revision vias, synthesis settings and the power settings are
+  release 1.4's.
+
+Figures
+-------
+
+===================================== ================= =================
+Figure                                Release 1.3       Release 2.0
+===================================== ================= =================
+die                                   11,641 um2        10,650 um2
+starting utilization                  49.5%             54.3%
+cells' power at TT, full load         19.866 mW         19.499 mW
+half rate                             10.808 mW, 54.4%  10.677 mW, 54.8%
+idle                                  2.628 mW, 13.2%   2.577 mW, 13.2%
+cells' leakage at SS                  0.1154 mW         0.1162 mW
+sign-off power (``power_mw``)         50.72 mW          50.35 mW
+setup at SS, hold at FF               +42.9, +8.5 ps    +22.8, +8.5 ps
+cell area                             4,952 um2         4,936 um2
+hold buffers                          546               599
+static IR drop                        1.98%             1.68%
+===================================== ================= =================
+
+Views
+-----
+
+``make signoff`` builds the views of release 2.0 into ``build/r20/views/``
+and reads them back. Every view is new, the LEF abstract included; the
+integration notes give the new pin positions and interface figures.
+
+Known limitations
+-----------------
+
+- Two spare clock buffers stand 25.8 and 36.7 um from the nearest other pin
+  of their leaf, where the nearest allowed leaf was full.
+- The full load has 0.37 mW of margin on this layout; layouts of the same
+  settings at other placement seeds differed by up to 0.2 mW.
+- The limitations of release 1.3 that concern the function stand.
+
+Release 1.4
+===========
+
+Release 1.4 is the 1.125 GHz grade of release 1.3: the same RTL, registers,
+ID, outline, pins and pin order, synthesized and laid out again for an
+888.889 ps core clock (run record Release 1.4). ``make signoff RELEASE=1.4``
+(run 98) gave SIGNOFF PASS with setup +25.1 ps and hold +9.0 ps at the
+grade's clocks, and every own check passed; its cells draw 20.985 mW at full
+load against release 1.3's 19.866 mW scaled by the clock (21.03 mW). Its
+spare clock buffers take their inputs from ungated leaves of the ``clk``
+tree; a port register behind a hold buffer is not recognized, so the leaf of
+the first six east error registers carries four of them. The integration
+notes give the grade's interface figures.
+
 Release 1.3
 ===========
 

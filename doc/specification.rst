@@ -728,3 +728,154 @@ cells, is at most 53.7 mW, release 1.3's 50.72 mW times the ratio of the
 clocks; the part that scales with the clock alone gives 53.2 mW. The
 testbench runs at the grade's period, so that each window's activity is taken
 at 1.125 GHz.
+
+Release 2.0
+===========
+
+Release 2.0 is release 1.3's function, registers and ID (``0x4E4C_1204``) at
+the specification's clock, 1.0625 GHz, laid out anew for new chips in a
+smaller outline. The outline of releases 1.0 to 1.4 was sized at RTL freeze
+for cells that the later syntheses with the kit's small cells replaced, so
+release 1.3's netlist started at 49.5% utilization in it, with two empty
+fields north and south of the SRAMs. Release 2.0 takes the area back. Its
+pins keep their names, edges and order, and their positions move with the
+edges, so release 2.0 is a new macro with a LEF of its own and no drop-in
+replacement for a 1.x release.
+
+Outline of release 2.0
+----------------------
+
+The die is 87.264 um by 122.040 um (10,650 um2, a ratio of 1.3985), 202
+steps of 0.432 um by the 452 rows nearest 1.4 times the width, and the core
+lies 2.16 um inside each edge, 82.944 um by 117.720 um (9,764 um2). Release
+1.3's netlist starts at 5,302 um2 (4,178 um2 of cells, scan flops at the area
+of the plain flops that they replace and taps left out, and 1,124 um2 of
+SRAMs), which is 54.3% of that core. The next widths on the grid give 54.8%
+and 53.7%.
+
+Floorplan of release 2.0
+------------------------
+
+The regions tile the core: no part of it is left outside a region but the
+SRAMs' halos, the keep-outs round the SRAM group and the seams that this
+section names. The AXI block takes the eight rows along the north edge, which
+it fills to 57%. The SRAM group lies at the middle of the height below them,
+its west column mirrored so that the pins of both columns face the channel
+between them, as in release 1.0, with the rows 6.48 um and the columns
+6.912 um apart before the corners are rounded to the 2.16 um grid. The bands
+of the lanes follow the group:
+
+================ ==================================== =========================
+Region           Extent                               Content
+================ ==================================== =========================
+lanes 2 to 5     the group's height with its halos,   correction lanes 2 to 5,
+                 four equal bands, from the west      with their raw port
+                 edge to the seam west of the group   registers at the west edge
+lanes 0 and 1    the field south of the group, two    correction lanes 0 and 1
+                 bands, from the west edge over the
+                 group's column to the engine's seam
+lanes 6 and 7    the field north of the group, two    correction lanes 6 and 7
+                 bands, likewise
+delay line       the channel between the SRAM         write, read and fill logic
+                 columns
+engine           from the seam east of the group to   update lanes, accumulator
+                 the seam west of the east strip,     bank, monitors, holding
+                 up to the seam below the AXI strip   register
+east strip       2.16 um along the east edge, in      sample and error port
+                 the bands of the lanes               registers of lane ``i``,
+                                                      and the clock gate of the
+                                                      sample registers
+AXI strip        eight rows along the north edge      AXI4-Lite slave and
+                                                      register block
+================ ==================================== =========================
+
+The lanes beside the group and the engine share the width between the west
+edge and the east strip at one fill, 63% of their regions, which places the
+group. The lanes of the fields fill their longer bands to 50 to 59%. The
+lanes of the fields take the fields because a lane's cells talk mostly to
+each other, to the west pins and to the coefficient bank, so that a lane that
+reaches the engine brings its coefficient wires short; logic of the engine in
+the fields would instead send the bank's wiring north and south through the
+channel, where it crosses the wires between the lanes and the engine. The
+clock gate of each lane's sample registers stands with them in the east strip,
+so that its gated net is short and the port registers' clock arrives with the
+tree's.
+
+Seams of 1.08 um run between the regions: west of the group beside lanes 2 to
+5, west and east of the engine, and south of the AXI strip. The cells that
+two units share, the placer's and the repairs' buffers and the trees' cells
+stand there, next to the wires that cross from one unit to the next. Each
+region is exclusive of the other units' cells; a cell that a repair or a tree
+adds inside a region joins it. The tree builder keeps its cells out of every
+region, so the regions are lifted while it works and put back with their
+groups after it.
+
+Channels and keep-outs
+----------------------
+
+Only M5 and above pass over an SRAM, so the wires between the lanes beside
+the group and the engine cross it on M6, through the gap between its rows
+on M2 and M4, or round its ends through the fields. The gap and the channel
+meet at the middle of the group, where the global routes of releases 1.0 to
+1.2.1 overflowed at its corners and at the mouths of the gap. Release 2.0
+keeps those places for wires:
+
+- the halo of 1.08 um round each SRAM holds no cells;
+- the gap between the rows, 7.44 um from SRAM to SRAM, holds no rows, its part
+  in the channel included, and the keep-out reaches 2.16 um past the halos
+  into the lanes and the engine at both mouths;
+- a keep-out of 2.16 um by 2.16 um stands outside the halo at each outer
+  corner of the group;
+- the delay line's region is the channel beside the SRAMs, 7.0 um wide, north
+  and south of the gap, so that its read and write registers lie next to the
+  pins of the SRAMs that they serve.
+
+The keep-outs cut the rows rather than block them, so that the taps and
+endcaps stand at the new row ends.
+
+Clock trees of release 2.0
+--------------------------
+
+The root of each tree stands at the middle of its sinks, which the keep-outs
+leave far from the ``clk`` pin, so a BUFx8 at the pin drives the wire to the
+root. The tree builder keeps the skew of each tree within 30 ps, so that the
+port registers, which the east strip's far corners make the latest, stay well
+within the 5% of the period that the port budgets allow them. The trees are
+balanced once the clock stage's repairs and legalization are done, with
+``axi_clk`` delayed at its pin to the mean arrival of ``clk``.
+
+Pins of release 2.0
+-------------------
+
+The pins keep release 1.3's edges, layers, order and grouping. The west and
+east pins of position ``i`` are spread evenly over band ``i``, so that those
+of positions 0, 1, 6 and 7 lie closer together than those of positions 2 to
+5. The north pins lie at 10% to 90% of the width, with the clock pins at the
+middle, and the scan pins at 30% to 70% of the south edge, as before. The
+integration notes give every pin's position.
+
+Base layer of release 2.0
+-------------------------
+
+The scan chains, spare groups and revision vias are those of release 1.4,
+with every spare group within 19.1 um (release 1.4's worst reach) of every
+logic cell and port buffer, and a stricter rule for the spare clock buffers.
+A register is a port register when a port, or the port's own buffer, can be
+reached from one of its pins through buffers and inverters alone: backward
+from an input pin to its driver and forward from its output to its loads, the
+scan enable left out. The leaf of a port register takes no spare clock
+buffer, nor does the leaf of the reset synchronizer. Few ungated leaves of
+the tree clock no port register, so the tree of ``clk`` is built with each
+group's spare flop as a sink. Every group then has a leaf near it; the clock
+buffers and the allowed leaves are paired from the nearest on, at most six
+buffers a leaf, and the spare flops' clocks are tied low again. A leaf may
+then clock only spare clock buffers.
+
+Power of release 2.0
+--------------------
+
+The cells' power at TT in the full-load window, clock trees and spare clock
+buffers included, is at most release 1.3's 19.866 mW; the half-rate and idle
+windows stay within 60% and 15% of the full load; the cells' leakage at SS is
+at most release 1.2's 0.3205 mW; and the sign-off's power, with the SRAMs'
+stated 2 mW each, is at most release 1.3's 50.72 mW.

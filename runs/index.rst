@@ -110,6 +110,30 @@ stage at which they exist; a dash means not reached.
 99  98, port registers through buffers           routed      \-       \-        \-      \-       0     4,969       13.7/55.2   Release 1.4
 100 98, reset leaf alone                         routed      \-       \-        \-      \-       0     4,969       13.2/54.9   Release 1.4
 101 clean clones, all six releases               sign-off    +25.1    0         +9.0    0 (copy) 0     4,971       13.3/55.1   Release 1.4
+102 2.0: engine across both fields               placement   -262.5   \-        \-      \-       \-    5,991       \-          Release 2.0
+103 102, shared cells kept                       routed      \-       \-        \-      699      48    \-          \-          Release 2.0
+104 2.0: field lanes by area                     ECO         +22.9    0         +20.4   73       0     4,987       \-          Release 2.0
+105 2.0: lanes across the fields                 timing      +51.5    0         +1.5    61       0     4,988       13.3/54.8   Release 2.0
+106 105, gap 6.48 um kept free                   timing      +32.2    0         +8.1    13       0     5,009       13.4/54.8   Release 2.0
+107 106, mouth and corner keep-outs              timing      +34.0    0         +0.6    1        0     5,009       13.3/54.8   Release 2.0
+108 107, channel 6.912 um                        timing      +43.4    0         +11.7   0        0     5,033       13.9/55.2   Release 2.0
+109 108, density 0.78                            routed      \-       \-        \-      1        0     5,019       13.7/55.1   Release 2.0
+110 108, placement seed 2                        timing      +5.0     0         +2.0    1        0     4,991       13.4/55.0   Release 2.0
+111 108, 452 rows, rows cut, pin buffer          timing      +46.8    0         +3.7    2        0     5,036       14.3/55.5   Release 2.0
+112 111, engine at 68%                           timing      +48.1    0         -0.3    3        0     5,050       14.2/55.3   Release 2.0
+113 112, placement seed 2                        timing      +48.1    0         +2.7    1        0     5,049       13.6/55.3   Release 2.0
+114 111, field lanes by area                     timing      +54.7    0         +6.4    1        0     5,048       13.9/55.0   Release 2.0
+115 114, density 0.78                            routed      \-       \-        \-      1        0     5,008       13.9/55.2   Release 2.0
+116 111, seams of 1.08 um                        timing      +25.0    0         +8.3    0        0     4,974       13.3/54.9   Release 2.0
+117 116, tree with regions lifted                timing      +13.4    0         +8.1    0        0     4,988       13.6/55.1   Release 2.0
+118 117, placement seed 2                        timing      +35.8    0         +9.3    0        0     4,969       13.6/55.1   Release 2.0
+119 117, sample gates east, skew 30 ps           timing      +27.5    0         +10.7   0        0     4,956       13.3/54.8   Release 2.0
+120 119, placement seed 2                        timing      +32.7    0         +10.1   0        0     4,969       13.4/54.9   Release 2.0
+121 make signoff of 119                          sign-off    +27.5    0         +10.7   0        0     4,956       13.3/54.8   Release 2.0
+122 119 without corner keep-outs                 detailed    \-       \-        \-      \-       1     \-          \-          Release 2.0
+123 119, corner strips by the halos              timing      +22.8    0         +8.5    0        0     4,936       13.2/54.8   Release 2.0
+124 release 2.0 (make signoff, record)           sign-off    +22.8    0         +8.5    0        0     4,936       13.2/54.8   Release 2.0
+125 clean clones, all seven releases             sign-off    +22.8    0         +8.5    0        0     4,936       13.2/54.8   Release 2.0
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it
@@ -168,3 +192,13 @@ tried stricter rules for the spare clock buffers after it. Run 101 rebuilds
 every release from a fresh clone of release 1.4's release commit with an
 empty build folder and home folder, and its figures are those of release 1.4.
 
+Runs 102 to 125 belong to release 2.0 (record Release 2.0). Runs 102 to 123
+are whole layouts in folders of their own on eight threads, each with the
+power check; "timing" gives the sign-off's timing checks of the layout, and
+the overflow from run 105 on is that of a global route of a copy of the final
+layout. Run 102 stopped after placement, run 103 in the ECO stage and run 122
+at the finish stage's router check. Run 121 is the whole sign-off run of run
+119's settings, which failed the IR drop, and run 124 the whole sign-off run
+of release 2.0, whose layout is run 123's to the byte. Run 125 rebuilds every
+release from a fresh clone of release 2.0's release commit with an empty
+build folder and home folder.

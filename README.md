@@ -7,14 +7,16 @@ polynomial and adapts the polynomial by sign-error LMS from the slicer error
 that the lane equalizer returns. It is one flat ASAP7 hard macro,
 `tiznit_nlc`, with four 1R1W 128x64 SRAMs as a 256-cycle delay line, made in
 two speed grades at SS (0.63 V, 100 C): 1.0625 GHz for 68 GS/s lanes and
-1.125 GHz for 72 GS/s lanes.
+1.125 GHz for 72 GS/s lanes. Release 2.0, for new chips, puts the 1.0625 GHz
+grade in a smaller outline.
 
 ## Releases
 
 | Release | Grade and clock | State | Release commit | Run |
 |---|---|---|---|---|
+| 2.0 | 1.0625 GHz (941.176 ps), AXI 531.25 MHz; outline 87.264 x 122.040 um | signed off | `84e3094` | 124, clean rebuild 125 |
 | 1.4 | 1.125 GHz (888.889 ps), AXI 562.5 MHz | signed off | `9050d6b` | 98, clean rebuild 101 |
-| 1.3 | 1.0625 GHz (941.176 ps), AXI 531.25 MHz | signed off | `4692126` | 85, clean rebuilds 86 and 101 |
+| 1.3 | 1.0625 GHz (941.176 ps), AXI 531.25 MHz; outline 91.152 x 127.710 um, as 1.0 to 1.4 | signed off | `4692126` | 85, clean rebuilds 86 and 101 |
 | 1.2.1 | 1.0625 GHz | not signed off: setup goal +29.0 ps missed by 0.01 ps | `25aaa89` (layout from `44c435b`) | 60, 61, 101 |
 | 1.2 | 1.0625 GHz | signed off | `fbfd7f7` | 43, 44, 101 |
 | 1.1 | 1.0625 GHz | signed off | `90de393` | 39, 40, 101 |
@@ -24,9 +26,44 @@ The [release note](doc/release.rst) gives what each release holds, its
 sign-off and its known limitations; the [integration notes](doc/integration.rst)
 tell the chip's integrator how to use the views and what changed in them.
 
+## Release 2.0
+
+![Routed layout of release 2.0](doc/images/layout_2_0.png)
+
+Release 2.0 is release 1.3's function, registers and ID (`0x4E4C_1204`) at
+1.0625 GHz, with AXI4-Lite at 531.25 MHz from the same source and scan shift
+at 200 MHz, in a new outline of 87.264 x 122.040 um (10,650 um2, 1.3985:1,
+the long edges east and west) sized for 54% starting utilization of its
+netlist: 54.3% of the core of 82.944 x 117.720 um, against 49.5% for release
+1.3 in the 1.x outline of 11,641 um2. Its pins keep their names, edges and
+order at new positions, so it is a new macro with a new LEF, not a drop-in
+for 1.x. It takes eight samples per cycle (8.5 GS/s) with a fixed sample
+latency of 6 cycles and an update latency of 4. `make signoff` (run 124,
+record Release 2.0) gave SIGNOFF PASS in both modes at SS, TT and FF, with
+setup +22.8 ps at SS and hold +8.5 ps at FF, no global-route overflow on the
+final layout, and every own check passed. The cells draw 19.499 mW at full
+load at TT, under release 1.3's 19.866 mW, with half rate at 54.8% and idle
+at 13.2% of it; they leak 0.116 mW at SS, and the sign-off's power with the
+SRAMs' estimate is 50.35 mW against 50.72 mW.
+
+The regions tile the core: the lanes in alternating green and blue bands,
+lanes 2 to 5 beside the four pale green SRAMs and lanes 0, 1, 6 and 7 across
+the fields north and south of them that the 1.x outline left empty, the
+delay-line logic in cyan in the channel, the update engine in purple, the
+east port registers in yellow and the AXI block in red along the north edge,
+with seams between them for the buffers and the shared cells and no rows in
+the gap between the SRAM rows. The base layer keeps ten chains of 559 and
+560 flops, 46 spare groups within 17.5 um of every logic cell, each spare
+clock buffer on a leaf of the `clk` tree that clocks no port register
+(traced through buffers and inverters), and revision bits set by one V1.
+Its [clock trees](doc/images/clock_tree_2_0.png),
+[spare groups](doc/images/spares_2_0.png), [density](doc/images/density_2_0.png)
+and [congestion](doc/images/congestion_2_0.png) are drawn apart, beside
+[release 1.4's layout at the same scale](doc/images/layout_1_4_beside_2_0.png).
+
 ## Release 1.4
 
-![Routed layout of release 1.4](doc/images/layout_1_4.png)
+[Routed layout of release 1.4](doc/images/layout_1_4.png).
 
 Release 1.4 is the 1.125 GHz speed grade of release 1.3: the same RTL,
 registers, ID (`0x4E4C_1204`), outline, pins and pin order, synthesized and
@@ -62,60 +99,65 @@ and [clock trees](doc/images/clock_tree_1_3.png) and release 1.2.1's
 [change](doc/images/change.png).
 
 From release 1.2 on, `rtl/`, `model/`, `tb/` and the documents hold the
-newest function, which releases 1.3 and 1.4 share. `releases/1.2.patch`,
+newest function, which releases 1.3, 1.4 and 2.0 share. `releases/1.2.patch`,
 `releases/1.1.patch` and `releases/1.0.patch` rebuild the sources of the
-earlier releases on copies, and `make signoff RELEASE=1.3`, `1.2.1`, `1.2`,
-`1.1` and `1.0` build and sign them off, each on the thread counts that built
-its recorded layout.
+earlier releases on copies, and `make signoff RELEASE=1.4`, `1.3`, `1.2.1`,
+`1.2`, `1.1` and `1.0` build and sign them off, each on the thread counts that
+built its recorded layout.
 
 ## Status
 
-Releases 1.4 and 1.3, the two grades, pass every check of the whole sign-off
-run and of their release runs, and the project's own checks pass on them.
-Releases 1.2, 1.1 and 1.0 pass every check as well; release 1.2.1 is not
-signed off, since its setup slack at SS is +28.99 ps against its goal of
-+29.0 ps, release 1.1's figure. Three items are listed in `signoff/pending`:
-that goal; the global-route overflow of releases 1.0 to 1.2.1 (8, 7, 6 and
-8 tracks on a copy of each final layout, in the gcell column that the east
-edge of the SRAM group cuts, while detailed routing is clean there), which
-releases 1.3 and 1.4 no longer have; and the starting utilization of
-releases 1.3 and 1.4, 49.5% and 49.8% against the target of 54%, since they
-keep release 1.2's outline and pins with smaller cells. Figures that involve
-the SRAMs rest on their typical-only timing view and on the specification's
-2 mW per macro, and are estimates.
+Release 2.0 passes every check of the whole sign-off run and of its release
+run against the limits of the 2.x outline, and the project's own checks pass
+on it, its 54% starting utilization and a final layout free of global-route
+overflow among them. Releases 1.4 and 1.3, the two grades in the 1.x
+outline, and releases 1.2, 1.1 and 1.0 pass every check as well; release
+1.2.1 is not signed off, since its setup slack at SS is +28.99 ps against its
+goal of +29.0 ps, release 1.1's figure. Three items are listed in
+`signoff/pending`: that goal; the global-route overflow of releases 1.0 to
+1.2.1 (8, 7, 6 and 8 tracks on a copy of each final layout, in the gcell
+column that the east edge of the SRAM group cuts, while detailed routing is
+clean there), which releases 1.3, 1.4 and 2.0 do not have; and the starting
+utilization of releases 1.3 and 1.4, 49.5% and 49.8% against the target of
+54%, since they keep release 1.2's outline and pins with smaller cells,
+which release 2.0 resizes. Figures that involve the SRAMs rest on their
+typical-only timing view and on the specification's 2 mW per macro, and are
+estimates.
 
 ## Targets
 
-| Target | Specification | Release 1.4 | Release 1.3 | Release 1.2.1 | Release 1.2 | Release 1.1 | Release 1.0 | Run |
-|---|---|---|---|---|---|---|---|---|
-| Clock, SS | 941.176 ps (1.0625 GHz); release 1.4: 888.889 ps (1.125 GHz) | 888.889 ps (1.125 GHz), its grade: setup +25.1 ps at SS, hold +9.0 ps at FF, both modes | setup +42.9 ps at SS, hold +8.5 ps at FF, both modes | setup +28.99 ps at SS (goal +29.0 ps, open), hold +8.7 ps at FF, both modes | setup +30.2 ps at SS, hold +7.8 ps at FF, both modes | +29.0 ps, +7.6 ps | +24.2 ps, +7.6 ps | Sign-off of each release |
-| Throughput | 8 samples per cycle | 8 (9.0 GS/s) | 8 | 8 | 8 | 8 | 8 | testbench `workload` |
-| Raw code to corrected sample | fixed, at most 8 cycles | 6 | 6 | 6 | 6 in every run | 6 | 6 | testbench, all runs |
-| Error to updated coefficient in use | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | testbench `workload`, `acquire`, `single` |
-| Updates per cycle at full load | follows `UPDATE_LANES` | 4 | 4 | 4 | 4 at `UPDATE_LANES` = 4 | 4 | 4 | testbench `workload` |
-| Bit-exact against the model | acquire, track, freeze, half rate | 12 runs at 888.889 ps, RTL and both netlists, locked testbench | 12 runs, RTL and both netlists, locked testbench | 12 runs, as release 1.2 | 12 runs, every output bit in every cycle, RTL and both netlists | 12 runs | 12 runs | Sign-off (bench, gatesim) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | Sign-off |
-| RTL coverage | 90% of lines and branches | 100%, 99.3% | 100%, 99.3% | 100%, 99.3% | 100% of lines, 99.3% of branches | 100%, 99.3% | 100%, 99.3% | Sign-off |
-| Setup and hold uncertainty | 28 ps and 8 ps | same | same | same | in the constraints of both modes | same | same | `constraints/` |
-| Insertion delay | at most 350 ps, trees matched | clk 222 ps, axi_clk 226 ps mean at SS, within 4.1 ps | clk 195 ps, axi_clk 198 ps mean at SS, within 3.4 ps | clk 200 ps, axi_clk 213 ps mean at SS, means within 12.7 ps | clk 201 ps, axi_clk 211 ps mean at SS, means within 10.7 ps at every corner | clk 200, axi_clk 211 ps, within 10.9 ps | 200 and 211 ps, within 10.8 ps | project checks |
-| Clock slew | at most 60 ps on the clock paths | 51.9, 40.0, 36.0 ps | 53.9, 42.7, 37.9 ps | 54.9, 51.2, 51.5 ps | 55.0 ps at SS, 51.2 at TT, 51.5 at FF | 54.9, 51.2, 51.5 ps | 54.9, 51.1, 51.5 ps | project checks |
-| Clock-gated flops | at least 90% | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.9% (5,413 of 5,584) | 96.9% (5,408 of 5,579) | project checks |
-| SLVT share of cells | at most 32% | 4.8% (1,813 cells) | 3.5% (1,305 cells) | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 5.0% (1,804 cells) | project checks |
-| Idle power | at most 15% of full load | 13.3% (2.796 of 20.985 mW) | 13.2% (2.628 of 19.866 mW) | 11.8% | 11.8% (2.75 of 23.38 mW) | 11.6% | 11.6% (2.71 of 23.28 mW) | project checks |
-| Half-rate power | at most 60% of full load | 55.1% (11.556 mW) | 54.4% (10.808 mW) | 58.8% | 58.8% | 58.8% | 58.8% (13.68 of 23.28 mW) | project checks |
-| Cells' power at full load, TT | release 1.3: at most 90% of release 1.2's 23.337 mW, half rate and idle no higher; release 1.4: at most 21.03 mW | 20.985 mW against 21.03 mW (release 1.3 scaled by the clock); 11.556 and 2.796 mW | 19.866 mW (85.1%); 10.808 and 2.628 mW | \- | 23.337, 13.733 and 2.745 mW | \- | \- | project checks, Release 1.3 |
-| Sign-off power | release 1.3: at most 51.8 mW; release 1.4: at most 53.7 mW | 53.15 mW (goal 53.7 mW, met) | 50.72 mW (goal met) | \- | 54.05 mW | \- | \- | Sign-off |
-| Leakage at SS | release 1.3 and 1.4: cells no higher than release 1.2's 0.321 mW | 7.253 mW, of which the cells 0.127 mW and the SRAMs 7.126 mW (estimate, 1.782 mW a macro) | 7.241 mW, of which the cells 0.115 mW | 7.446 mW | 7.446 mW, of which the cells 0.321 mW | 7.446 mW | 7.445 mW | project checks |
-| Static IR drop | at most 3% per rail | 1.92% | 1.98% | 1.91% | 1.91% | 1.91% | 1.90% (13.3 mV) | Sign-off |
-| Placed cells | about 48,000 (estimate) | 37,738, 588 of them spare cells, 435 hold buffers | 36,940, 564 of them spare cells, 546 hold buffers | 36,663, 344 of them unused spare cells | 36,663 besides fill and taps, 357 of them unused spare cells | 36,663, 440 of them spare cells | 36,207, 798 of them hold buffers | Sign-off |
-| Starting utilization | 54% | 49.8% in release 1.3's outline (open), 57.6% routed | 49.5% in release 1.2's outline (open), 57.4% routed | as release 1.0 | as release 1.0 | as release 1.0 | 53.9% at the floorplan, 62% routed | Read path and outline, Sign-off |
-| Outline | 1.4:1, long edges east and west | as release 1.3 (frozen) | as release 1.2 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | die 91.152 x 127.710 um (1.401) | Read path and outline |
-| Signal and grid layers | signals on M1 to M7, grid on M8 and M9 | held by the sign-off routing check | held by the sign-off routing check | held by the sign-off routing check, V4 to M9 frozen, six masks remade | held by the sign-off routing check, V7 to M9 frozen | same | same | Sign-off |
-| Router violations, DRC, LVS | none | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | same | same | Sign-off |
-| Global-route overflow | none | 0 tracks, on a copy | 0 tracks, on a copy | 8 tracks on 8 edges, on a copy | 6 tracks on 6 edges, on a copy | 7 on 7, on a copy | 7 edges one track over, 7 after repair (open) | Release 1.2, Global-route overflow, third attempt |
+| Target | Specification | Release 2.0 | Release 1.4 | Release 1.3 | Release 1.2.1 | Release 1.2 | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|---|---|---|---|---|
+| Clock, SS | 941.176 ps (1.0625 GHz); release 1.4: 888.889 ps (1.125 GHz) | 941.176 ps: setup +22.8 ps at SS, hold +8.5 ps at FF, both modes | 888.889 ps (1.125 GHz), its grade: setup +25.1 ps at SS, hold +9.0 ps at FF, both modes | setup +42.9 ps at SS, hold +8.5 ps at FF, both modes | setup +28.99 ps at SS (goal +29.0 ps, open), hold +8.7 ps at FF, both modes | setup +30.2 ps at SS, hold +7.8 ps at FF, both modes | +29.0 ps, +7.6 ps | +24.2 ps, +7.6 ps | Sign-off of each release |
+| Throughput | 8 samples per cycle | 8 (8.5 GS/s) | 8 (9.0 GS/s) | 8 | 8 | 8 | 8 | 8 | testbench `workload` |
+| Raw code to corrected sample | fixed, at most 8 cycles | 6 | 6 | 6 | 6 | 6 in every run | 6 | 6 | testbench, all runs |
+| Error to updated coefficient in use | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | 4 | testbench `workload`, `acquire`, `single` |
+| Updates per cycle at full load | follows `UPDATE_LANES` | 4 | 4 | 4 | 4 | 4 at `UPDATE_LANES` = 4 | 4 | 4 | testbench `workload` |
+| Bit-exact against the model | acquire, track, freeze, half rate | 12 runs, RTL and both netlists, locked testbench | 12 runs at 888.889 ps, RTL and both netlists, locked testbench | 12 runs, RTL and both netlists, locked testbench | 12 runs, as release 1.2 | 12 runs, every output bit in every cycle, RTL and both netlists | 12 runs | 12 runs | Sign-off (bench, gatesim) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | Sign-off |
+| RTL coverage | 90% of lines and branches | 100%, 99.3% | 100%, 99.3% | 100%, 99.3% | 100%, 99.3% | 100% of lines, 99.3% of branches | 100%, 99.3% | 100%, 99.3% | Sign-off |
+| Setup and hold uncertainty | 28 ps and 8 ps | same | same | same | same | in the constraints of both modes | same | same | `constraints/` |
+| Insertion delay | at most 350 ps, trees matched | clk 213 ps, axi_clk 224 ps mean at SS, within 10.2 ps | clk 222 ps, axi_clk 226 ps mean at SS, within 4.1 ps | clk 195 ps, axi_clk 198 ps mean at SS, within 3.4 ps | clk 200 ps, axi_clk 213 ps mean at SS, means within 12.7 ps | clk 201 ps, axi_clk 211 ps mean at SS, means within 10.7 ps at every corner | clk 200, axi_clk 211 ps, within 10.9 ps | 200 and 211 ps, within 10.8 ps | project checks |
+| Clock slew | at most 60 ps on the clock paths | 52.8, 40.5, 37.1 ps | 51.9, 40.0, 36.0 ps | 53.9, 42.7, 37.9 ps | 54.9, 51.2, 51.5 ps | 55.0 ps at SS, 51.2 at TT, 51.5 at FF | 54.9, 51.2, 51.5 ps | 54.9, 51.1, 51.5 ps | project checks |
+| Clock-gated flops | at least 90% | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.9% (5,413 of 5,584) | 96.9% (5,408 of 5,579) | project checks |
+| SLVT share of cells | at most 32% | 3.6% (1,319 cells) | 4.8% (1,813 cells) | 3.5% (1,305 cells) | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 5.0% (1,804 cells) | project checks |
+| Idle power | at most 15% of full load | 13.2% (2.577 of 19.499 mW) | 13.3% (2.796 of 20.985 mW) | 13.2% (2.628 of 19.866 mW) | 11.8% | 11.8% (2.75 of 23.38 mW) | 11.6% | 11.6% (2.71 of 23.28 mW) | project checks |
+| Half-rate power | at most 60% of full load | 54.8% (10.677 mW) | 55.1% (11.556 mW) | 54.4% (10.808 mW) | 58.8% | 58.8% | 58.8% | 58.8% (13.68 of 23.28 mW) | project checks |
+| Cells' power at full load, TT | release 1.3: at most 90% of release 1.2's 23.337 mW, half rate and idle no higher; release 1.4: at most 21.03 mW; release 2.0: at most 19.866 mW | 19.499 mW against release 1.3's 19.866 mW; 10.677 and 2.577 mW | 20.985 mW against 21.03 mW (release 1.3 scaled by the clock); 11.556 and 2.796 mW | 19.866 mW (85.1%); 10.808 and 2.628 mW | \- | 23.337, 13.733 and 2.745 mW | \- | \- | project checks, Release 1.3 |
+| Sign-off power | release 1.3: at most 51.8 mW; release 1.4: at most 53.7 mW; release 2.0: at most 50.72 mW | 50.35 mW (goal 50.72 mW, met) | 53.15 mW (goal 53.7 mW, met) | 50.72 mW (goal met) | \- | 54.05 mW | \- | \- | Sign-off |
+| Leakage at SS | release 1.3 and 1.4: cells no higher than release 1.2's 0.321 mW | 7.242 mW, of which the cells 0.116 mW and the SRAMs 7.126 mW (estimate) | 7.253 mW, of which the cells 0.127 mW and the SRAMs 7.126 mW (estimate, 1.782 mW a macro) | 7.241 mW, of which the cells 0.115 mW | 7.446 mW | 7.446 mW, of which the cells 0.321 mW | 7.446 mW | 7.445 mW | project checks |
+| Static IR drop | at most 3% per rail | 1.68% | 1.92% | 1.98% | 1.91% | 1.91% | 1.91% | 1.90% (13.3 mV) | Sign-off |
+| Placed cells | about 48,000 (estimate) | 36,924, 552 of them spare cells, 599 hold buffers | 37,738, 588 of them spare cells, 435 hold buffers | 36,940, 564 of them spare cells, 546 hold buffers | 36,663, 344 of them unused spare cells | 36,663 besides fill and taps, 357 of them unused spare cells | 36,663, 440 of them spare cells | 36,207, 798 of them hold buffers | Sign-off |
+| Starting utilization | 54% | 54.3% at the floorplan, 61.4% placed, 62.1% routed | 49.8% in release 1.3's outline (open), 57.6% routed | 49.5% in release 1.2's outline (open), 57.4% routed | as release 1.0 | as release 1.0 | as release 1.0 | 53.9% at the floorplan, 62% routed | Read path and outline, Sign-off |
+| Outline | 1.4:1, long edges east and west | die 87.264 x 122.040 um (1.3985), 10,650 um2 | as release 1.3 (frozen) | as release 1.2 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | die 91.152 x 127.710 um (1.401) | Read path and outline |
+| Signal and grid layers | signals on M1 to M7, grid on M8 and M9 | held by the sign-off routing check | held by the sign-off routing check | held by the sign-off routing check | held by the sign-off routing check, V4 to M9 frozen, six masks remade | held by the sign-off routing check, V7 to M9 frozen | same | same | Sign-off |
+| Router violations, DRC, LVS | none | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | same | same | Sign-off |
+| Global-route overflow | none | 0 tracks on the final layout (copy), held by the overflow check | 0 tracks, on a copy | 0 tracks, on a copy | 8 tracks on 8 edges, on a copy | 6 tracks on 6 edges, on a copy | 7 on 7, on a copy | 7 edges one track over, 7 after repair (open) | Release 1.2, Global-route overflow, third attempt |
 
 Runs and their records are in [runs/](runs/index.rst); each row of the table
-names the record that holds it. The figures of release 1.4 were measured on
+names the record that holds it. The figures of release 2.0 were measured on
+the layout of run 124 (record Release 2.0), its cells' power on that layout's
+parasitics at TT with the testbench's activity. The figures of release 1.4 were measured on
 the layout of run 98 (record Release 1.4), its cells' power on that layout's
 parasitics at TT with the testbench's activity at 888.889 ps, and its leakage
 with the SRAMs taken at a stated 1.782 mW each at SS. The figures of release 1.3 were measured on
@@ -137,9 +179,12 @@ holds no kit.
 
 | Command | Does |
 |---|---|
-| `make ci` | the checks of every landing: for releases 1.4 and 1.3 their testbench, mutants and coverage, the testbench in the four-state simulator, layout through placement, floorplan check, equivalence of the placed netlist and early sign-off; for release 1.2 its testbench, mutants, coverage and the equivalence of its synthesis; for release 1.0 the same steps as release 1.3; for release 1.1 its testbench, mutants, coverage, four-state runs and the equivalence of its synthesis |
-| `make signoff` | release 1.4: synthesis and layout of release 1.4 to GDS with its hand-off views, release 1.3's layout for the frozen check, the whole sign-off run, then the project's own checks, the spare check, the read-back of the views and the revision copy (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make signoff RELEASE=1.3`, `RELEASE=1.2.1`, `RELEASE=1.2`, `RELEASE=1.1`, `RELEASE=1.0` | the same for release 1.3 (with release 1.2's layout for its frozen check), 1.2.1 (the synthesis and layout of release 1.0, the ECO of release 1.1 and the change of release 1.2.1), 1.2, 1.1 or 1.0 |
+| `make ci` | the checks of every landing: for releases 2.0, 1.4 and 1.3 their testbench, mutants and coverage, layout through placement, floorplan check, equivalence of the placed netlist and early sign-off, and the testbench in the four-state simulator; for release 1.2 its testbench, mutants, coverage and the equivalence of its synthesis; for release 1.0 the same steps as release 1.3; for release 1.1 its testbench, mutants, coverage, four-state runs and the equivalence of its synthesis |
+| `make signoff` | release 2.0: synthesis and layout to GDS with its hand-off views, the whole sign-off run, then the project's own checks, the floorplan check at 54%, the overflow check, the spare check, the read-back of the views and the revision copy (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff RELEASE=1.4`, `RELEASE=1.3`, `RELEASE=1.2.1`, `RELEASE=1.2`, `RELEASE=1.1`, `RELEASE=1.0` | the same for release 1.4 (with release 1.3's layout for its frozen check), 1.3 (with release 1.2's layout for its frozen check), 1.2.1 (the synthesis and layout of release 1.0, the ECO of release 1.1 and the change of release 1.2.1), 1.2, 1.1 or 1.0 |
+| `make layout-2.0`, `make views-2.0`, `make views-check-2.0`, `make checks-2.0`, `make check-floorplan-2.0`, `make overflow-check-2.0` | release 2.0 into `build/r20/`: the stages of `flow/` with the settings of `flow/release_2_0.mk`, its views, their read-back, the own checks with its power and leakage bounds, the floorplan check and the overflow check of the final layout |
+| `make spares-2.0`, `make spares-selftest-2.0`, `make revision-copy-2.0`, `make revision-selftest-2.0`, `make overflow-check-selftest` | release 2.0's spare table and check, with each clock buffer's leaf, and the spoiled copies that the check must refuse (a clock buffer on a port register's leaf among them); its revision copy and the copies that the comparison and the revision check must refuse; and a report with one track of overflow that the overflow check must refuse |
+| `make endpoint-classes-2.0`, `make endpoint-classes-placed-2.0`, `make maps-2.0`, `make power-breakdown-2.0`, `make pictures-2.0` | release 2.0's endpoints by class at sign-off and at placement, the density and congestion maps of its placed design, its power by unit and kind, and the committed pictures (with release 1.4's layout at the same scale) |
 | `make layout-1.4`, `make views-1.4`, `make views-check-1.4`, `make checks-1.4` | release 1.4 into `build/r14/`: the stages of `flow/` with the settings of `flow/release_1_4.mk` at 888.889 ps, its views, their read-back and the own checks with its power and leakage bounds |
 | `make spares-1.4`, `make spares-selftest-1.4` | the spare table and check of release 1.4's routed layout, with each clock buffer's leaf, and a spoiled copy that the check must refuse |
 | `make revision-copy-1.4`, `make revision-selftest-1.4` | a copy of release 1.4's layout with one revision bit moved to its other tie by its V1, the layer comparison with the release (V1 alone) and the layout-versus-schematic check of the copy; and the copies that the comparison and the revision check must refuse |
@@ -152,7 +197,7 @@ holds no kit.
 | `make power-breakdown-1.3`, `make metal-power-breakdown` | the cells' power of release 1.3 or 1.2 at TT by unit and kind in the three windows |
 | `make near-endpoints`, `make overflow-1.3`, `make clock-picture-1.3` | the setup endpoints within 10 ps of zero slack on the sign-off's parasitics, the global-route overflow of release 1.3 on a copy, and the picture of its clock trees |
 | `make sources-1.2`, `make sources-1.1`, `make sources-1.0` | the sources of the earlier releases, from `rtl/`, `model/`, `tb/` and the patches of `releases/` |
-| `make bench` | every testbench run of release 1.4 in the four-state simulator at its period, and the reset runs also from a random start |
+| `make bench` | every testbench run of release 2.0 in the four-state simulator at its period, and the reset runs also from a random start |
 | `make synth` | synthesis of release 1.0, whose layout the later releases change, into `build/syn/` |
 | `make place` | floorplan, scan swap, power grid, placement and scan stitching of release 1.0 into `build/pnr/` (`make place-1.3` for release 1.3) |
 | `make layout` | everything to `build/pnr/final.gds`, with the ECO stage |
@@ -183,15 +228,15 @@ committed.
 | Folder | Holds |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes, release note |
-| `rtl/` | the design of releases 1.3 and 1.4, one module per file |
+| `rtl/` | the design of releases 1.3, 1.4 and 2.0, one module per file |
 | `model/` | the cycle-exact reference model |
 | `sim/` | the SRAM simulation model |
 | `tb/` | the self-checking testbench |
 | `constraints/` | timing constraints of the modes `func` and `shift` |
 | `flow/` | the layout flow, one stage per file |
-| `scripts/` | the project's own checks, the GDS merge and the landing checks |
-| `signoff/` | the sign-off configurations of the six releases, the specification's locked limits and the open items |
-| `releases/` | the patches and design descriptions that rebuild the sources of releases 1.2, 1.1 and 1.0, and the design description of release 1.3's grade |
+| `scripts/` | the project's own checks, the GDS merge, the pin table and the landing checks |
+| `signoff/` | the sign-off configurations of the seven releases, the specification's locked limits of the 1.x and 2.x outlines and the open items |
+| `releases/` | the patches and design descriptions that rebuild the sources of releases 1.2, 1.1 and 1.0, and the design descriptions of releases 1.3 and 1.4 |
 | `eco/` | release 1.1: the ECO stages on release 1.0 with their settings |
 | `metal/` | releases 1.2 and 1.2.1: the mapping of the change onto spare cells and its stages, and the routing with every untouched wire held |
 | `tools/` | everything that is particular to the synthesis, layout, simulation and equivalence tools |
