@@ -211,8 +211,20 @@ partial products unbuffered until the clock stage's repair, and the AXI
 window register's fan-out to the eight monitors misses by 70 ps; hold with
 ideal clocks is no guide. No class has a setup endpoint within 10 ps at
 sign-off, and none within 100 ps at TT and FF or in the mode ``shift``. The
-ten worst setup endpoints at SS are the two AXI crossings (+22.8 and
-+26.9 ps) and eight paths of the update loop (+47.6 to +50.6 ps).
+ten worst setup endpoints at SS::
+
+     22.8 ps  AXI block and crossings  u_axi_regs.threshold[2] -> g_update[2].u_lane.count[14]
+     26.9 ps  AXI block and crossings  u_axi_regs.threshold[2] -> g_update[2].u_lane.count[15]
+     47.6 ps  update loop              g_update[1].u_lane.increment_negative -> g_sub_adc[1].g_term[2].value[2]
+     47.8 ps  update loop              g_update[1].u_lane.increment_negative -> g_sub_adc[5].g_term[2].value[0]
+     47.9 ps  update loop              g_update[1].u_lane.increment_negative -> g_sub_adc[5].g_term[2].value[2]
+     48.2 ps  update loop              g_update[1].u_lane.increment_negative -> g_sub_adc[5].g_term[2].value[6]
+     48.4 ps  update loop              g_update[0].u_lane.grant_s2[3] -> g_update[0].u_lane.term5[8]
+     48.4 ps  update loop              g_update[1].u_lane.increment_negative -> g_sub_adc[5].g_term[2].value[24]
+     50.5 ps  update loop              g_update[1].u_lane.increment_negative -> g_sub_adc[1].g_term[2].value[0]
+     50.6 ps  update loop              g_update[0].u_lane.grant_s2[3] -> g_update[0].u_lane.term5[24]
+
+(``g_sub_adc`` stands for ``u_coefficient_bank.g_sub_adc``.)
 
 Cells and clocks
 ----------------
@@ -249,12 +261,22 @@ spare clock buffers 0.102  0.102  0.102  0.000
 total               19.499 10.677 2.577  19.866
 =================== ====== ====== ====== ================
 
-By kind at full load: clock trees 3.478 mW, registers' clock pins 5.120,
-registers' data 3.366, combinational 7.521 and leakage 0.014 (release 1.3:
-3.905, 5.108, 3.384, 7.455 and 0.014). The smaller core's shorter trees save
-0.43 mW, of which the spare clock buffers on their leaves take 0.10 mW
-back; half rate is 54.8% and idle 13.2% of the full load. The cells leak
-0.1162 mW at SS (LVT 32.4 uW, RVT 37.5 uW, SLVT 46.4 uW); with the SRAMs at
+By kind, in mW (release 1.3's full load beside it):
+
+=================== ====== ====== ====== ================
+Kind                Full   Half   Idle   Release 1.3 full
+=================== ====== ====== ====== ================
+clock trees         3.478  2.289  1.150  3.905
+registers' clocks   5.120  2.840  0.578  5.108
+registers' data     3.366  1.790  0.258  3.384
+combinational       7.521  3.742  0.572  7.455
+leakage             0.014  0.017  0.019  0.014
+=================== ====== ====== ====== ================
+
+The smaller core's shorter trees save 0.43 mW, of which the spare clock
+buffers on their leaves take 0.10 mW back (counted as combinational); half
+rate is 54.8% and idle 13.2% of the full load. The cells leak 0.1162 mW at
+SS (LVT 32.4 uW, RVT 37.5 uW, SLVT 46.4 uW); with the SRAMs at
 the stated 1.782 mW each the leakage at SS is 7.24 mW. The sign-off's power
 is 50.35 mW against 50.72 mW.
 
@@ -292,7 +314,415 @@ buffers and inverters; ``make spares-selftest-2.0`` spoils a copy so that one
 clock buffer clocks from the leaf of ``error_data[0]``, which its port
 reaches through a hold buffer, and the check refuses it ("which clocks the
 port register error_data\[0\]"), besides the three faults of release 1.4's
-self-test. The revision copy moves bit 0's V1 from
+self-test. The spare table of the routed layout, which ``make spares-2.0`` writes
+(``build/r20/pnr/reports/spares_final.rst``; each group's centre, and its
+clock buffer's leaf with the distance to that leaf's nearest other pin):
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 16 14 10 10 8 28 14
+
+   * - Group
+     - Region
+     - x, um
+     - y, um
+     - Cells
+     - Clock leaf
+     - Leaf distance, um
+   * - axi_0
+     - axi
+     - 44.60
+     - 118.78
+     - 12
+     - clknet_leaf_51_clk
+     - 13.62
+   * - delay_line_0
+     - delay_line
+     - 36.28
+     - 42.48
+     - 12
+     - clknet_leaf_65_clk
+     - 4.52
+   * - delay_line_1
+     - delay_line
+     - 36.22
+     - 79.76
+     - 12
+     - clknet_leaf_71_clk
+     - 2.47
+   * - east0_0
+     - east_0
+     - 84.42
+     - 7.65
+     - 12
+     - clknet_leaf_59_clk
+     - 11.07
+   * - east1_0
+     - east_1
+     - 84.40
+     - 17.91
+     - 12
+     - clknet_leaf_68_clk
+     - 14.31
+   * - east2_0
+     - east_2
+     - 84.41
+     - 32.29
+     - 12
+     - clknet_leaf_68_clk
+     - 14.31
+   * - east3_0
+     - east_3
+     - 84.41
+     - 51.46
+     - 12
+     - clknet_leaf_68_clk
+     - 9.83
+   * - east4_0
+     - east_4
+     - 84.41
+     - 70.63
+     - 12
+     - clknet_leaf_36_clk
+     - 36.69
+   * - east5_0
+     - east_5
+     - 84.42
+     - 89.78
+     - 12
+     - clknet_leaf_72_clk
+     - 13.82
+   * - east6_0
+     - east_6
+     - 84.38
+     - 103.84
+     - 12
+     - clknet_leaf_37_clk
+     - 8.64
+   * - east7_0
+     - east_7
+     - 84.38
+     - 112.48
+     - 12
+     - clknet_leaf_37_clk
+     - 8.64
+   * - engine_0
+     - engine
+     - 58.35
+     - 9.16
+     - 12
+     - clknet_leaf_59_clk
+     - 16.01
+   * - engine_1
+     - engine
+     - 74.57
+     - 9.20
+     - 12
+     - clknet_leaf_59_clk
+     - 11.07
+   * - engine_2
+     - engine
+     - 58.41
+     - 23.69
+     - 12
+     - clknet_leaf_66_clk
+     - 12.82
+   * - engine_3
+     - engine
+     - 74.54
+     - 23.60
+     - 12
+     - clknet_leaf_68_clk
+     - 14.58
+   * - engine_4
+     - engine
+     - 58.31
+     - 37.87
+     - 12
+     - clknet_leaf_66_clk
+     - 11.69
+   * - engine_5
+     - engine
+     - 74.66
+     - 37.94
+     - 12
+     - clknet_leaf_68_clk
+     - 5.32
+   * - engine_6
+     - engine
+     - 58.27
+     - 52.16
+     - 12
+     - clknet_leaf_72_clk
+     - 14.80
+   * - engine_7
+     - engine
+     - 74.41
+     - 52.20
+     - 12
+     - clknet_leaf_68_clk
+     - 9.83
+   * - engine_8
+     - engine
+     - 58.28
+     - 66.47
+     - 12
+     - clknet_leaf_72_clk
+     - 8.75
+   * - engine_9
+     - engine
+     - 74.52
+     - 66.69
+     - 12
+     - clknet_leaf_72_clk
+     - 0.86
+   * - engine_10
+     - engine
+     - 58.35
+     - 80.89
+     - 12
+     - clknet_leaf_70_clk
+     - 25.76
+   * - engine_11
+     - engine
+     - 74.42
+     - 80.84
+     - 12
+     - clknet_leaf_72_clk
+     - 3.35
+   * - engine_12
+     - engine
+     - 58.41
+     - 95.13
+     - 12
+     - clknet_leaf_36_clk
+     - 11.91
+   * - engine_13
+     - engine
+     - 74.53
+     - 95.29
+     - 12
+     - clknet_leaf_72_clk
+     - 12.60
+   * - engine_14
+     - engine
+     - 58.20
+     - 109.51
+     - 12
+     - clknet_leaf_51_clk
+     - 14.73
+   * - engine_15
+     - engine
+     - 74.71
+     - 109.35
+     - 12
+     - clknet_leaf_37_clk
+     - 7.56
+   * - lane0_0
+     - lane_0
+     - 14.43
+     - 7.38
+     - 12
+     - clknet_leaf_57_clk
+     - 1.68
+   * - lane0_1
+     - lane_0
+     - 37.59
+     - 7.51
+     - 12
+     - clknet_leaf_59_clk
+     - 6.89
+   * - lane1_0
+     - lane_1
+     - 14.47
+     - 17.59
+     - 12
+     - clknet_leaf_56_clk
+     - 2.48
+   * - lane1_1
+     - lane_1
+     - 37.58
+     - 17.68
+     - 12
+     - clknet_leaf_58_clk
+     - 14.77
+   * - lane2_0
+     - lane_2
+     - 12.69
+     - 32.20
+     - 12
+     - clknet_leaf_29_clk
+     - 9.96
+   * - lane3_0
+     - lane_3
+     - 7.84
+     - 51.55
+     - 12
+     - clknet_leaf_30_clk
+     - 10.40
+   * - lane3_1
+     - lane_3
+     - 17.63
+     - 51.59
+     - 12
+     - clknet_leaf_64_clk
+     - 2.59
+   * - lane4_0
+     - lane_4
+     - 12.71
+     - 70.56
+     - 12
+     - clknet_leaf_40_clk
+     - 3.06
+   * - lane5_0
+     - lane_5
+     - 12.72
+     - 89.71
+     - 12
+     - clknet_leaf_41_clk
+     - 16.44
+   * - lane6_0
+     - lane_6
+     - 14.62
+     - 103.91
+     - 12
+     - clknet_leaf_54_clk
+     - 8.66
+   * - lane6_1
+     - lane_6
+     - 37.59
+     - 103.79
+     - 12
+     - clknet_leaf_50_clk
+     - 6.91
+   * - lane7_0
+     - lane_7
+     - 14.48
+     - 112.45
+     - 12
+     - clknet_leaf_55_clk
+     - 4.51
+   * - lane7_1
+     - lane_7
+     - 37.58
+     - 112.45
+     - 12
+     - clknet_leaf_52_clk
+     - 14.26
+   * - open_0
+     - lane_6
+     - 2.74
+     - 102.78
+     - 12
+     - clknet_leaf_54_clk
+     - 9.32
+   * - open_1
+     - axi
+     - 66.10
+     - 119.45
+     - 12
+     - clknet_leaf_37_clk
+     - 7.18
+   * - open_2
+     - lane_4
+     - 2.62
+     - 77.02
+     - 12
+     - clknet_leaf_41_clk
+     - 6.73
+   * - open_3
+     - lane_2
+     - 2.59
+     - 29.27
+     - 12
+     - clknet_leaf_29_clk
+     - 6.03
+   * - open_4
+     - axi
+     - 26.25
+     - 119.59
+     - 12
+     - clknet_leaf_52_clk
+     - 3.67
+   * - open_5
+     - lane_0
+     - 47.56
+     - 2.45
+     - 12
+     - clknet_leaf_59_clk
+     - 7.42
+
+.. list-table:: Spare kinds
+   :header-rows: 1
+   :widths: 12 26 12 16 34
+
+   * - Kind
+     - Cell
+     - Count
+     - Worst reach, um
+     - Farthest logic cell
+   * - flop
+     - SDFHx1_ASAP7_75t_R
+     - 46
+     - 17.51
+     - u_delay_line._0872_
+   * - xor2
+     - XOR2x1_ASAP7_75t_R
+     - 46
+     - 17.51
+     - u_delay_line._0872_
+   * - mux2
+     - AO22x1_ASAP7_75t_R
+     - 46
+     - 17.51
+     - u_delay_line._0872_
+   * - ao21
+     - AO21x1_ASAP7_75t_R
+     - 46
+     - 17.51
+     - u_delay_line._0872_
+   * - nand2
+     - NAND2x1_ASAP7_75t_R
+     - 46
+     - 17.51
+     - u_delay_line._0872_
+   * - nor2
+     - NOR2x1_ASAP7_75t_R
+     - 46
+     - 17.51
+     - u_delay_line._0872_
+   * - buf
+     - BUFx2_ASAP7_75t_R
+     - 46
+     - 17.51
+     - u_delay_line._0872_
+   * - inv1
+     - INVx1_ASAP7_75t_R
+     - 46
+     - 17.51
+     - u_delay_line._0872_
+   * - inv2
+     - INVx1_ASAP7_75t_R
+     - 46
+     - 17.51
+     - u_delay_line._0872_
+   * - clkbuf
+     - BUFx4_ASAP7_75t_L
+     - 46
+     - 17.51
+     - u_delay_line._0872_
+   * - tiehi
+     - TIEHIx1_ASAP7_75t_R
+     - 46
+     - 17.51
+     - u_delay_line._0872_
+   * - tielo
+     - TIELOx1_ASAP7_75t_R
+     - 46
+     - 17.51
+     - u_delay_line._0872_
+
+The revision copy moves bit 0's V1 from
 ``u_axi_regs.u_revision.g_bit[0].g_tie.u_tie`` to ``revision_0_tiehi``:
 V1 alone differs (2 shapes, 0.0006 um2), and the copy passes LVS.
 
