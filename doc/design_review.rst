@@ -24,9 +24,11 @@ between pins; the wires that cross the SRAM group (about 470 over the east
 column and 380 over the west one) use at most 40% of the tracks of M6 over
 it and of M2 and M4 in the gap; each SRAM's 210 pins face a channel of over
 6.3 um; the east window leaves 301 ps after the uncertainty, of which the
-worst east input path used 211 ps; the insertion delay stays near 250 ps;
-and the static IR drop, scaled by the smaller area from release 1.3's 1.98%,
-comes to about 2.2%.
+worst east input path of a trial used 211 ps; the insertion delay of a trial
+was 237 ps at SS, well within 350 ps; and the static IR drop, scaled by the
+smaller area from release 1.3's 1.98%, comes to about 2.2%. The release's own
+layout measured 213 ps of insertion delay and 1.68% of IR drop (run record
+Release 2.0).
 Every fault that could be shown is listed below with its
 failing case, its severity, the fix that the specification now carries, and
 the testbench run or flow step that covers it. Testbench runs are named by
