@@ -86,8 +86,8 @@ layout-versus-schematic check.
 
 The die is 91.152 x 127.710 um (11,641 um2, 1.4:1 with the long edges east
 and west), with a core of 86.832 x 123.390 um. `tiznit_nlc` is the only
-level, so flat timing across a hierarchy does not apply. The picture shows
-the routed layout of release 1.4: the lanes in alternating green and blue
+level, so flat timing across a hierarchy does not apply. The linked picture
+shows the routed layout of release 1.4: the lanes in alternating green and blue
 bands on the west side, the east port registers in yellow, the delay-line
 logic in cyan between the four pale green SRAMs, the update engine in purple
 and the AXI block in red along the north edge. Its
