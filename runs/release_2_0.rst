@@ -744,6 +744,42 @@ and south of the SRAMs that release 1.4 left empty hold lanes 0, 1, 6 and 7.
 The `clock trees <../doc/images/clock_tree_2_0.png>`_ and the
 `spare groups <../doc/images/spares_2_0.png>`_ are drawn apart.
 
+Clean rebuild
+=============
+
+Run 125 rebuilt every release from a fresh clone of commit ``84e3094``
+beside the locked limits, with an empty build folder and home folder, one
+sign-off at a time on the pinned thread counts (eight in the layout stages,
+four in synthesis and the checks):
+
+======================================== ==========================================
+Run                                      Verdict
+======================================== ==========================================
+``make signoff`` (release 2.0)           SIGNOFF PASS, 29 passed with the record;
+                                         every own check, the floorplan and overflow
+                                         checks and the revision copy passed (610 s)
+``signoff run ... --release`` (2.0)      SIGNOFF PASS, 29 passed
+release 2.0's self-tests                 ``spares-selftest-2.0``,
+                                         ``revision-selftest-2.0`` and
+                                         ``overflow-check-selftest`` refuse their bad
+                                         inputs
+``make signoff RELEASE=1.4``             SIGNOFF PASS, 30 passed; own checks passed;
+                                         its self-tests refuse their bad inputs
+``make signoff RELEASE=1.3``             SIGNOFF PASS, 30 passed
+``make signoff RELEASE=1.2.1``           SIGNOFF OPEN on its listed setup goal
+                                         (+28.99 ps), 29 passed
+``make signoff RELEASE=1.2``, ``1.1``    SIGNOFF PASS, 30 passed each
+``make signoff RELEASE=1.0``             SIGNOFF PASS, 29 passed
+``make base-selftest-1.3``,              refuse their bad inputs
+``make check-floorplan-selftest``
+======================================== ==========================================
+
+Every final DEF is byte for byte that of the recorded layouts: release 2.0
+``6d29e9d6`` (run 124), 1.4 ``7a42edb3``, 1.3 ``cde0ddac``, 1.0
+``a84dc910``, 1.1 ``badc195b``, 1.2 ``d789839a`` and 1.2.1 ``ae20b36d``,
+so the flow's changes for release 2.0 leave the earlier releases as they
+were.
+
 Not done
 ========
 
