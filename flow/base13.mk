@@ -71,17 +71,7 @@ endif
 # spares of release 1.4's routed layout
 R14_SPARE_MODE = $(filter REVISION_TIES=% SPARE_CLOCK_LEAF=% REVISION_VIAS=%,$(R14_BASE_SETTINGS))
 
-.PHONY: spares-1.4
-spares-1.4: $(R14_PNR)/reports/spares_final.rst $(R14_PNR)/spares.png
-
-$(R14_PNR)/reports/spares_final.rst: $(R14_PNR)/final.odb flow/spare_check.tcl $(BASE_SCRIPTS)
-	mkdir -p $(R14_PNR)/logs
-	SPARE_DB=$< SPARE_TABLE=$@.new $(R14_SPARE_MODE) $(PNR_RUN) -log $(R14_PNR)/logs/spare_check.log flow/spare_check.tcl
-	mv -f $@.new $@
-
-$(R14_PNR)/spares.png: PNR_LOGS = $(R14_PNR)/logs
-$(R14_PNR)/spares.png: $(R14_PNR)/final.odb flow/spares_picture.tcl
-	$(call draw_spares,$(R14_PNR)/final.def,,,$@,$(R14_PNR)/spares_close.png,spares_picture)
+$(eval $(call spare_release,1.4,$(R14_PNR),$(R14_SPARE_MODE)))
 
 # the spare clock buffers of release 1.4's tree, spoiled as
 # tests/cases/spoiled_clock_leaf.tcl tells, must be refused for each fault

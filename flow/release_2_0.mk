@@ -69,18 +69,9 @@ overflow-check-selftest:
 # spares of the routed layout
 R20_SPARE_MODE = $(filter REVISION_TIES=% SPARE_CLOCK_LEAF=% REVISION_VIAS=% SPARE_REACH=%,$(R20_BASE_SETTINGS))
 
-.PHONY: spares-2.0 spares-selftest-2.0
-spares-2.0: $(R20_PNR)/reports/spares_final.rst $(R20_PNR)/spares.png
+$(eval $(call spare_release,2.0,$(R20_PNR),$(R20_SPARE_MODE)))
 
-$(R20_PNR)/reports/spares_final.rst: $(R20_PNR)/final.odb flow/spare_check.tcl $(BASE_SCRIPTS)
-	mkdir -p $(R20_PNR)/logs
-	SPARE_DB=$< SPARE_TABLE=$@.new $(R20_SPARE_MODE) $(PNR_RUN) -log $(R20_PNR)/logs/spare_check.log flow/spare_check.tcl
-	mv -f $@.new $@
-
-$(R20_PNR)/spares.png: PNR_LOGS = $(R20_PNR)/logs
-$(R20_PNR)/spares.png: $(R20_PNR)/final.odb flow/spares_picture.tcl
-	$(call draw_spares,$(R20_PNR)/final.def,,,$@,$(R20_PNR)/spares_close.png,spares_picture)
-
+.PHONY: spares-selftest-2.0
 # the spare clock buffers of the tree, spoiled as the two cases tell, must be
 # refused for each fault: off their leaves, and on the leaf of a port register
 # that its port's buffer reaches through a repair buffer
