@@ -36,9 +36,25 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the SRAM has only a typical timing view, so it gets twice the derate
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+# The SRAM has only a typical timing view, so its delays get twice the cells'
+# derate. A release that holds the SRAM to the kit's corner spread sets its own
+# factors on the delays and on the setup and hold requirements, which hold at
+# every corner.
+set sram_late 1.10
+set sram_early 0.90
+if {[info exists ::env(SRAM_DELAY_LATE)]} {
+  set sram_late $::env(SRAM_DELAY_LATE)
+  set sram_early $::env(SRAM_DELAY_EARLY)
+}
+set_timing_derate -early -cell_delay $sram_early [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay $sram_late [get_lib_cells */fakeregfile_128x64]
+
+# the timer scales a setup requirement by the late factor and a hold
+# requirement by the early one
+if {[info exists ::env(SRAM_SETUP)]} {
+  set_timing_derate -late -cell_check $::env(SRAM_SETUP) [get_lib_cells */fakeregfile_128x64]
+  set_timing_derate -early -cell_check $::env(SRAM_HOLD) [get_lib_cells */fakeregfile_128x64]
+}
 
 source /opt/signoff/sdc.tcl
 

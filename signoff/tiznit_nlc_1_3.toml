@@ -7,6 +7,13 @@ related_clocks = [["clk", "axi_clk"]]
 # outline and pins; -D layout=build/r13/pnr/6_stitch judges the placed design
 [vars]
 layout = "build/r13/pnr/final"
+# the SRAM's timing factors of this release: its delays at twice the cells'
+# derate and its requirements as its view gives them. -D with the values of a
+# later release analyses this layout under that release's factors
+sram_delay_late = "1.10"
+sram_delay_early = "0.90"
+sram_setup = "1.0"
+sram_hold = "1.0"
 
 [files]
 synth = "build/r13/syn/tiznit_nlc.v"
@@ -16,10 +23,12 @@ gds = "$layout.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SRAM_DELAY_LATE = "$sram_delay_late", SRAM_DELAY_EARLY = "$sram_delay_early", SRAM_SETUP = "$sram_setup", SRAM_HOLD = "$sram_hold" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { SRAM_DELAY_LATE = "$sram_delay_late", SRAM_DELAY_EARLY = "$sram_delay_early", SRAM_SETUP = "$sram_setup", SRAM_HOLD = "$sram_hold" }
 
 # Port budgets for the shift mode and the scan ports, which the specification's
 # limits leave open. Each keeps the share of its clock that the mode func has.

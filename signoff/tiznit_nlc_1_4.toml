@@ -7,6 +7,13 @@ related_clocks = [["clk", "axi_clk"]]
 # outline and pins; -D layout=build/r14/pnr/6_stitch judges the placed design
 [vars]
 layout = "build/r14/pnr/final"
+# the SRAM's timing factors of this release: its delays at twice the cells'
+# derate and its requirements as its view gives them. -D with the values of a
+# later release analyses this layout under that release's factors
+sram_delay_late = "1.10"
+sram_delay_early = "0.90"
+sram_setup = "1.0"
+sram_hold = "1.0"
 
 [files]
 synth = "build/r14/syn/tiznit_nlc.v"
@@ -17,12 +24,12 @@ gds = "$layout.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { CLK_PERIOD = "888.889" }
+vars = { CLK_PERIOD = "888.889", SRAM_DELAY_LATE = "$sram_delay_late", SRAM_DELAY_EARLY = "$sram_delay_early", SRAM_SETUP = "$sram_setup", SRAM_HOLD = "$sram_hold" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-vars = { CLK_PERIOD = "888.889" }
+vars = { CLK_PERIOD = "888.889", SRAM_DELAY_LATE = "$sram_delay_late", SRAM_DELAY_EARLY = "$sram_delay_early", SRAM_SETUP = "$sram_setup", SRAM_HOLD = "$sram_hold" }
 
 # the grade's clocks, 1.125 GHz and the bus at half of it
 [[timing.clock]]
