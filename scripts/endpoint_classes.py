@@ -17,7 +17,9 @@ args = parser.parse_args()
 CLASSES = [
     "update loop",
     "correction lanes",
-    "delay line and SRAMs",
+    "delay line",
+    "SRAM read paths",
+    "SRAM write paths",
     "east inputs",
     "east outputs",
     "west inputs",
@@ -29,6 +31,15 @@ CLASSES = [
 
 def unit(name):
     return re.split(r"[./]", name, maxsplit=1)[0]
+
+
+def on_sram(pins):
+    return any(pin.get("cell") == "fakeregfile_128x64" for pin in pins)
+
+
+def launch_pins(check):
+    """the startpoint's pins on the data path"""
+    return [pin for pin in check["source_path"] if pin["pin"] == check["startpoint"]]
 
 
 def classify(check):
@@ -44,14 +55,18 @@ def classify(check):
     if start.startswith("scan_") or end.startswith("scan_") or end.endswith("/SI") or start == "rst_n" \
             or "u_reset_sync" in end:
         return "scan and reset"
+    if on_sram(check["source_path"][-1:]):
+        return "SRAM write paths"
+    if on_sram(check["source_path"][:1]) or on_sram(launch_pins(check)):
+        return "SRAM read paths"
     names = {unit(start), unit(end)}
     if start.startswith(("s_axi", "axi_rst")) or end.startswith("s_axi") or len(clocks) > 1 \
             or names & {"u_axi_regs", "u_read_holding"}:
         return "AXI block and crossings"
     if any(n.startswith(("g_update", "u_coefficient_bank")) for n in names):
         return "update loop"
-    if names & {"u_delay_line"} or "fakeregfile" in json.dumps(check["source_path"][-1:]):
-        return "delay line and SRAMs"
+    if names & {"u_delay_line"}:
+        return "delay line"
     if any(n.startswith(("g_correction", "u_input_stage")) for n in names):
         return "correction lanes"
     if any(n.startswith("g_monitor") for n in names):
@@ -122,16 +137,23 @@ for run_index, run in enumerate(args.runs):
         by_class = {name: [] for name in CLASSES}
         for path in paths:
             by_class[classify(path)].append(path)
+        # the SRAMs' own reports give each SRAM class its worst path beyond the bound
+        unbounded = {}
+        for name, kind in (("SRAM read paths", "sram_read"), ("SRAM write paths", "sram_write")):
+            extra = load(f"{prefix}.{kind}", check)
+            if not extra:
+                sys.exit(f"{prefix}.{kind}.{check}.json holds no path")
+            unbounded[name] = min(extra, key=lambda p: p["slack"])
         lines.append(f"{check} {mode} {corner}")
         header = f"  {'class':<24} {'fail':>5} {'near':>5} {'worst ps':>9} {'lv':>3} {'cell':>6} {'wire':>6} " \
                  f"{'skew':>6} {'Vt':<14} {'xp':>3}  worst path"
         lines.append(header)
         for name in CLASSES:
             group = by_class[name]
-            if not group:
+            if not group and name not in unbounded:
                 lines.append(f"  {name:<24} {0:>5} {0:>5} {'> ' + format(args.bound_ps, 'g'):>9}")
                 continue
-            worst = min(group, key=lambda p: p["slack"])
+            worst = min(group or [unbounded[name]], key=lambda p: p["slack"])
             failing = sum(1 for p in group if p["slack"] < 0)
             near = sum(1 for p in group if 0 <= p["slack"] < args.near_ps * 1e-12)
             c = cause(worst)

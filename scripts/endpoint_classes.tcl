@@ -30,3 +30,22 @@ foreach {check delay} {setup max hold min} {
     -slack_max $bound -format json > $::env(PATHS_OUTPUT).$check.json
   puts "$check: worst [format %.1f [expr {1e12 * [sta::worst_slack_cmd $delay]}]] ps"
 }
+
+# the SRAMs' read paths, from their clock pins, and write paths, into their
+# other inputs, whatever their slack
+set srams [get_cells -filter "ref_name == fakeregfile_128x64" *]
+set sram_clocks {}
+set sram_inputs {}
+foreach pin [get_pins -of_objects $srams -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] in {rclk wclk}} {
+    lappend sram_clocks $pin
+  } else {
+    lappend sram_inputs $pin
+  }
+}
+foreach {check delay} {setup max hold min} {
+  report_checks -path_delay $delay -from $sram_clocks -group_path_count 10 -endpoint_path_count 1 \
+    -format json > $::env(PATHS_OUTPUT).sram_read.$check.json
+  report_checks -path_delay $delay -to $sram_inputs -group_path_count 10 -endpoint_path_count 1 \
+    -format json > $::env(PATHS_OUTPUT).sram_write.$check.json
+}
