@@ -38,6 +38,7 @@ include flow/layout_release.mk
 -include flow/release_1_4.mk
 -include flow/release_2_0.mk
 -include flow/revision.mk
+-include flow/release_2_0_1.mk
 -include tests/tests.mk
 -include scripts/checks.mk
 -include eco/eco.mk
@@ -64,8 +65,9 @@ help:
 	@echo "  ci           the checks of every landing (scripts/ci.sh)"
 	@echo "  bench        every testbench run in the four-state simulator"
 	@echo "  signoff      the layouts to GDS, the whole sign-off run and the project's own checks of"
-	@echo "               release 2.0 (release 1.3's function in a smaller outline), or RELEASE=1.4"
-	@echo "               (the 1.125 GHz grade of release 1.3), 1.3, 1.2.1, 1.2, 1.1 or 1.0"
+	@echo "               release 2.0.1 (release 2.0 with the SRAM held to the kit's corner spread),"
+	@echo "               or RELEASE=2.0 (release 1.3's function in a smaller outline), 1.4 (the"
+	@echo "               1.125 GHz grade of release 1.3), 1.3, 1.2.1, 1.2, 1.1 or 1.0"
 	@echo "variables:"
 	@echo "  sources-1.0  sources of release 1.0 (and sources-1.1), from rtl/, model/, tb/ and sim/"
 	@echo "               and the patches of releases/"
@@ -117,15 +119,16 @@ ci:
 
 # sign-off: every stage to GDS and the hand-off views, the sign-off command,
 # then the own checks, which run even where the command fails so that every
-# verdict is recorded. Release 2.0, the default, is release 1.3's function in
-# a smaller outline. Release 1.4 is release 1.3's function laid out for
+# verdict is recorded. Release 2.0.1, the default, is release 2.0's layout with
+# the SRAM's timing held to the kit's corner spread and an ECO for the paths
+# that this moves. Release 2.0 is release 1.3's function in a smaller outline. Release 1.4 is release 1.3's function laid out for
 # 1.125 GHz. Release 1.3 is a new layout of release 1.2's
 # function for power. Release 1.2.1 is the change of release 1.2 made
 # again on V1 to M4 alone, on the routed database of release 1.1, which is the
 # ECO on that of release 1.0
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-RELEASE ?= 2.0
+RELEASE ?= 2.0.1
 
 # every release's layout was built, and repeats byte for byte, on eight threads
 # in the layout stages and four in synthesis and the checks
@@ -133,7 +136,21 @@ SIGNOFF_THREADS = NUM_CORES=8 THREADS=4
 signoff: override NUM_CORES = 8
 signoff: override THREADS = 4
 
-ifeq ($(RELEASE),2.0)
+ifeq ($(RELEASE),2.0.1)
+# release 2.0's layout is the ECO's start, the frozen check holds the pins and
+# outline to it, and the floorplan is release 2.0's
+signoff: layout-2.0 views-2.0 layout-2.0.1 views-2.0.1
+	status=0; \
+	signoff run $(R201_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) checks-2.0.1 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) sram-margin-2.0.1 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) check-floorplan-2.0 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) overflow-check-2.0.1 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) spares-2.0.1 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) views-check-2.0.1 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) revision-copy-2.0.1 || status=1; \
+	exit $$status
+else ifeq ($(RELEASE),2.0)
 signoff: layout-2.0 views-2.0
 	status=0; \
 	signoff run signoff/tiznit_nlc_2_0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -193,5 +210,5 @@ signoff: mask-layout mask-views
 	exit $$status
 else
 signoff:
-	@echo "RELEASE must be 1.0, 1.1, 1.2, 1.2.1, 1.3, 1.4 or 2.0"; exit 1
+	@echo "RELEASE must be 1.0, 1.1, 1.2, 1.2.1, 1.3, 1.4, 2.0 or 2.0.1"; exit 1
 endif

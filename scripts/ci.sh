@@ -8,6 +8,7 @@ metal_config=signoff/tiznit_nlc_1_2.toml
 power_config=signoff/tiznit_nlc_1_3.toml
 grade_config=signoff/tiznit_nlc_1_4.toml
 outline_config=signoff/tiznit_nlc_2_0.toml
+margin_config=signoff/tiznit_nlc_2_0_1.toml
 out=build/ci
 cores=${CI_CORES:-8}
 mkdir -p "$out"
@@ -57,6 +58,10 @@ outline_signoff_step() {
   config=$outline_config signoff_step "$@"
 }
 
+margin_signoff_step() {
+  config=$margin_config signoff_step "$@"
+}
+
 # rtl/, model/ and tb/ hold the newest function, that of releases 1.3, 1.4 and
 # 2.0, and each earlier one is rebuilt from them by the patches of releases/
 step sources make sources-1.0 sources-1.1 sources-1.2
@@ -67,6 +72,12 @@ step outline-layout make place-2.0
 step outline-floorplan make check-floorplan-2.0
 step outline-equivalence make equiv-2.0 EQ_NETLIST=build/r20/pnr/6_stitch.v
 step outline-early outline_signoff_step --early build/r20/pnr/6_stitch.def --out "$out/outline_early"
+
+# release 2.0.1, release 2.0's layout with the SRAM held to the kit's corner
+# spread: its factors against the kit's tables, and its constraints on the
+# placed design
+step margin-factors make sram-margin-case
+step margin-early margin_signoff_step --early build/r20/pnr/6_stitch.def --out "$out/margin_early"
 
 # release 1.4, release 1.3's function at 1.125 GHz
 step grade-function grade_signoff_step --only lock,design,bench,mutants,coverage --out "$out/grade_function"
