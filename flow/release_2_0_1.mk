@@ -37,9 +37,12 @@ $(R201_PNR)/final.odb: $(R201_START_INPUTS) $(call content_stamp,flow/sram_eco.t
 $(R201_PNR)/final.gds: $(R201_PNR)/final.odb $(call content_stamp,scripts/def2gds.py) $(PNR_STAMPS)/gds.settings
 	$(call merge_gds,$(R201_PNR))
 
+# drawn at release 2.0's scale, so that the two pictures compare
 $(R201_PNR)/final.png: PNR_LOGS = $(R201_PNR)/logs
+$(R201_PNR)/final.png: PICTURE_WIDTH = 1000
+$(R201_PNR)/final.png: PICTURE_SCALE = $(R20_PICTURE_SCALE)
 $(R201_PNR)/final.png: $(R201_PNR)/final.odb $(call content_stamp,flow/picture.tcl)
-	$(R20_MAKE) PNR_DIR=$(R201_PNR) PICTURE_FILE_1_4=$@ picture-at-scale
+	$(call draw_picture,$(R201_PNR)/final.def,$@,final_picture)
 
 .PHONY: layout-2.0.1 views-2.0.1 views-check-2.0.1 checks-2.0.1 overflow-check-2.0.1 sram-margin-2.0.1 \
   sram-margin-selftest
@@ -54,8 +57,10 @@ views-2.0.1: $(R201_VIEWS)/stamp
 views-check-2.0.1: $(R201_VIEWS)/stamp
 	@$(call views_check,$(R201_VIEWS),$(R201_CHECKS)/views,$(R201_VIEWS)/readback.txt,$(R201_PNR))
 
-R201_CHECK_SETTINGS = $(R20_SETTINGS) PNR_DIR=$(R201_PNR) CHECKS_DIR=$(R201_CHECKS) VIEWS_DIR=$(R201_VIEWS) \
-  CHECK_SPEF=$(R201_PNR)/final.spef \
+# the checks read release 2.0.1's layout by name, while the stages' folder
+# stays release 2.0's, so that no stage rule of a sub-make reaches this one
+R201_CHECK_SETTINGS = $(R20_SETTINGS) PNR_FINAL=$(R201_PNR)/final CHECK_SPEF=$(R201_PNR)/final.spef \
+  CHECK_CHAINS=$(R201_PNR)/reports/scan_chains.rpt CHECKS_DIR=$(R201_CHECKS) \
   $(R20_CHECK_SETTINGS) $(R201_SRAM_FACTORS)
 
 checks-2.0.1: $(R201_PNR)/final.odb

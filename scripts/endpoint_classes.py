@@ -130,6 +130,7 @@ def load(prefix, check):
 
 lines = []
 worst_listing = []
+hold_listing = []
 for run_index, run in enumerate(args.runs):
     mode, corner, prefix = run.split(":", 2)
     for check in ("setup", "hold"):
@@ -161,13 +162,17 @@ for run_index, run in enumerate(args.runs):
                          f"{c['cell_ps']:>6.1f} {c['wire_ps']:>6.1f} {skew(c):>6} {c['vt']:<14} "
                          f"{c['small']:>3}  {worst['startpoint']} -> {worst['endpoint']}")
         lines.append("")
-        if run_index == 0 and check == "setup":
+        if (run_index == 0 and check == "setup") or (mode == "func" and corner == "FF" and check == "hold"):
+            listing = worst_listing if check == "setup" else hold_listing
             for path in sorted(paths, key=lambda p: p["slack"])[:args.worst]:
                 c = cause(path)
-                worst_listing.append(f"  {1e12 * path['slack']:7.1f} ps  {classify(path):<24} lv {c['levels']:>2} "
-                                     f"skew {skew(c):>6}  {path['startpoint']} -> {path['endpoint']}")
+                listing.append(f"  {1e12 * path['slack']:7.1f} ps  {classify(path):<24} lv {c['levels']:>2} "
+                               f"skew {skew(c):>6}  {path['startpoint']} -> {path['endpoint']}")
 
 lines.append(f"the {args.worst} worst setup endpoints of {args.runs[0].rsplit(':', 1)[0]}")
 lines.extend(worst_listing)
+if hold_listing:
+    lines.append(f"the {args.worst} worst hold endpoints of func:FF")
+    lines.extend(hold_listing)
 Path(args.output).write_text("\n".join(lines) + "\n")
 print("\n".join(lines))

@@ -28,7 +28,7 @@ def paths(file):
         check, kind, slack, start, end = fields
         found[(check, kind)] = (float(slack), start, end)
     for check in ("setup", "hold"):
-        for kind in ("SRAM read", "SRAM write", "design"):
+        for kind in ("SRAM read", "SRAM write"):
             if (check, kind) not in found:
                 sys.exit(f"{file}: no {check} figure for {kind}")
     return found
@@ -39,11 +39,11 @@ with open(args.record) as handle:
     for row in csv.DictReader(handle):
         recorded.setdefault(row["name"], {})[row["figure"]] = row["value"]
 
-lines = ["SRAM paths and whole design, worst slack in ps: setup at SS and hold at FF, modes func / shift",
-         "own: the release's factors; new: release 2.0.1's factors; sign-off: the timing check run with the new "
-         "factors", ""]
+lines = ["SRAM read and write paths, worst slack in ps: setup at SS and hold at FF, modes func / shift",
+         "own: the release's factors; new: release 2.0.1's factors; the whole design's figures are the sign-off's",
+         ""]
 header = f"{'release':<8} {'factors':<8} {'read setup':>15} {'write setup':>15} {'read hold':>15} " \
-         f"{'write hold':>15} {'design setup':>15} {'design hold':>15}"
+         f"{'write hold':>15}"
 misses = []
 for release in args.releases:
     folder = Path(args.dir) / release
@@ -57,7 +57,9 @@ for release in args.releases:
         sys.exit(f"no recorded setup and hold figures of release {release} in {args.record}")
     lines.append(f"release {release}: recorded setup {1e3 * float(record['setup_slack_ns']):.1f} ps, "
                  f"hold {1e3 * float(record['hold_slack_ns']):.1f} ps; under the new factors the sign-off reads "
-                 f"setup {1e3 * figures['setup_slack_ns']:.1f} ps, hold {1e3 * figures['hold_slack_ns']:.1f} ps")
+                 f"setup {1e3 * figures['setup_slack_func_SS_ns']:.1f} / {1e3 * figures['setup_slack_shift_SS_ns']:.1f} ps "
+                 f"at SS, hold {1e3 * figures['hold_slack_func_FF_ns']:.1f} / "
+                 f"{1e3 * figures['hold_slack_shift_FF_ns']:.1f} ps at FF (func / shift)")
     for item in report["checks"]["slack"]["items"]:
         if item["status"] != "pass" and item["name"].startswith("hold/"):
             lines.append(f"  {item['name']}: {item['text']}")
@@ -71,8 +73,6 @@ for release in args.releases:
             cells.setdefault("write setup", []).append(setup[("setup", "SRAM write")][0])
             cells.setdefault("read hold", []).append(hold[("hold", "SRAM read")][0])
             cells.setdefault("write hold", []).append(hold[("hold", "SRAM write")][0])
-            cells.setdefault("design setup", []).append(setup[("setup", "design")][0])
-            cells.setdefault("design hold", []).append(hold[("hold", "design")][0])
             if factors == "new" and mode == "func":
                 for check, table in (("setup", setup), ("hold", hold)):
                     for kind in ("SRAM read", "SRAM write"):
@@ -80,8 +80,7 @@ for release in args.releases:
                         if slack < 0:
                             misses.append(f"release {release}: {kind} {check} {slack:.1f} ps, {start} -> {end}")
         row = " ".join(f"{' / '.join(format(value, '.1f') for value in cells[name]):>15}"
-                       for name in ("read setup", "write setup", "read hold", "write hold", "design setup",
-                                    "design hold"))
+                       for name in ("read setup", "write setup", "read hold", "write hold"))
         lines.append(f"{release:<8} {factors:<8} {row}")
     lines.append("")
 
