@@ -12,11 +12,11 @@ r201_var = $(shell python3 -c "import tomllib; print(tomllib.load(open('$(R201_C
 R201_SRAM_FACTORS = SRAM_DELAY_LATE=$(call r201_var,sram_delay_late) SRAM_DELAY_EARLY=$(call r201_var,sram_delay_early) \
   SRAM_SETUP=$(call r201_var,sram_setup) SRAM_HOLD=$(call r201_var,sram_hold)
 
-# the endpoints under this hold slack at FF are mended, in ps; only paths into
-# the SRAMs are under it. The sign-off's extraction read one of them 5 ps
-# below the stage's own at a margin of 5 ps (run 127), so the margin is that of
-# the layout stages
-R201_HOLD_MARGIN = 10
+# the paths into the SRAMs are mended to this hold slack at FF, in ps. The
+# sign-off read the worst of them 5.4 ps below the stage's own timing at a
+# margin of 5 ps (run 127) and 6.9 ps below it at 10 ps (run 132), so the
+# margin leaves the sign-off about release 2.0's 8.5 ps
+R201_HOLD_MARGIN = 15
 R201_ECO_SETTINGS = $(R201_SRAM_FACTORS) SRAM_ECO_HOLD_MARGIN=$(R201_HOLD_MARGIN)
 
 # the routed database of release 2.0 and its extracted wires are the start
@@ -113,7 +113,7 @@ sram-margin-selftest: sram-margin-2.0.1
 	echo "the factor check refused the factors short of the kit's spread as it should"
 
 # the same on the extreme transitions and loads of release 2.0.1's pins (run
-# 130), typed into a case, for the landing checks, which build no routed layout
+# 134), typed into a case, for the landing checks, which build no routed layout
 SRAM_MARGIN_CASE = tests/cases/sram_pins_2_0_1.tsv
 .PHONY: sram-margin-case
 sram-margin-case:

@@ -10,20 +10,83 @@ file mkdir $reports
 
 # hold into the SRAMs
 # The constraints hold the SRAM's requirements to the kit's corner spread, so
-# paths into its inputs need more hold than the start layout gives them. Only
-# those endpoints fall under the margin, and every other cell keeps its place.
+# the paths into its data, address and enable pins need more hold than the
+# start layout gives them. The repair may only add buffers on those paths, on
+# the nets from each such pin back through its buffers to the first logic
+# cell. Every cell of the start is held, because delay cells swapped in for the
+# start's buffers drove their long wires over the slew limit (run 131).
 set srams [get_cells -filter "ref_name == fakeregfile_128x64" *]
-set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+set sram_inputs {}
+foreach pin [get_pins -of_objects $srams -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] ni {rclk wclk}} {
+    lappend sram_inputs $pin
+  }
+}
 report_checks -path_delay min -corner fast -to $sram_inputs -group_path_count 5 -endpoint_path_count 1 \
   -format end > $reports/sram_hold_start.rpt
-puts [format "start: hold %.1f ps, setup %.1f ps" [worst_slack -min] [worst_slack -max]]
+
+proc sram_hold_slack {} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -to $::sram_inputs -group_path_count 1 -endpoint_path_count 1] {
+    set slack [$path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {1e12 * $worst}]
+}
+puts [format "start: hold %.1f ps into the SRAMs, %.1f ps in all, setup %.1f ps" \
+  [sram_hold_slack] [worst_slack -min] [worst_slack -max]]
+
+set free_nets [dict create]
+set free_cells [dict create]
+foreach pin $sram_inputs {
+  set net [get_nets -quiet -of_objects $pin]
+  while {$net ne "" && ![dict exists $free_nets [get_full_name $net]]} {
+    dict set free_nets [get_full_name $net] 1
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+      break
+    }
+    dict set free_cells [get_full_name $cell] 1
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+}
+puts "[dict size $free_nets] nets and [dict size $free_cells] buffers on the paths into the SRAMs"
+
+set held_before [dict create]
+foreach inst [$block getInsts] {
+  dict set held_before inst:[$inst getName] [$inst isDoNotTouch]
+  $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  dict set held_before net:[$net getName] [$net isDoNotTouch]
+  if {![dict exists $free_nets [$net getName]] && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}
 
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# every cell of the start is locked where it stands, because the repair
+# otherwise shifts neighbours by a site or two to make room for its buffers
 remove_fillers
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if {$status in {PLACED FIRM}} {
+    dict set placed_before [$inst getName] $status
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(SRAM_ECO_HOLD_MARGIN) -skip_pin_swap
 
@@ -31,18 +94,19 @@ repair_timing -hold -hold_margin $::env(SRAM_ECO_HOLD_MARGIN) -skip_pin_swap
 # repaired after it, and the hold again after any buffer that this resized,
 # until neither finds more to do
 # The routed wires read up to 13% more slew at SS than the incremental global
-# route's estimate did (run 128), so the limits are repaired with a margin of 20%
+# route's estimate did (run 128), and the sign-off's extraction up to 7% more
+# than the stage's own (run 133), so the limits are repaired with a margin of 30%
 proc repair_limits_with_margin {} {
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 30 -cap_margin 30
   set_case_analysis 0 [get_ports scan_en]
 }
 
 for {set round 1} {$round <= 3} {incr round} {
   repair_limits_with_margin
   set limits [count_limit_violations]
-  set hold [worst_slack -min]
-  puts [format "round %d: %d limit violations, hold %.1f ps" $round $limits $hold]
+  set hold [sram_hold_slack]
+  puts [format "round %d: %d limit violations, hold %.1f ps into the SRAMs" $round $limits $hold]
   if {$limits == 0 && $hold >= $::env(SRAM_ECO_HOLD_MARGIN)} {
     break
   }
@@ -50,14 +114,22 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "limit violations after the repair: [count_limit_violations]"
 
-# only the new cells are placed; the rest are locked where they stand
+# the held nets and cells are released as they were
+foreach inst [$block getInsts] {
+  if {[dict exists $held_before inst:[$inst getName]]} {
+    $inst setDoNotTouch [dict get $held_before inst:[$inst getName]]
+  }
+}
+foreach net [$block getNets] {
+  if {[dict exists $held_before net:[$net getName]]} {
+    $net setDoNotTouch [dict get $held_before net:[$net getName]]
+  }
+}
+
+# only the new cells are placed
 set added {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
+  if {![dict exists $before [$inst getName]]} {
     lappend added $inst
   }
 }
@@ -65,8 +137,8 @@ puts "[llength $added] cells added"
 join_regions
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
+  if {[dict exists $placed_before [$inst getName]]} {
+    $inst setPlacementStatus [dict get $placed_before [$inst getName]]
   }
 }
 check_placement -verbose -report_file_name $reports/sram_eco_placement.rpt
@@ -150,7 +222,8 @@ if {$limits > 0} {
 }
 report_checks -path_delay min -corner fast -to $sram_inputs -group_path_count 5 -endpoint_path_count 1 \
   -format end > $reports/sram_hold_final.rpt
-puts [format "final: hold %.1f ps, setup %.1f ps" [worst_slack -min] [worst_slack -max]]
+puts [format "final: hold %.1f ps into the SRAMs, %.1f ps in all, setup %.1f ps" \
+  [sram_hold_slack] [worst_slack -min] [worst_slack -max]]
 report_design_area
 
 write_db $results/final.odb
