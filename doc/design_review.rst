@@ -29,6 +29,11 @@ was 237 ps at SS, well within 350 ps; and the static IR drop, scaled by the
 smaller area from release 1.3's 1.98%, comes to about 2.2%. The release's own
 layout measured 213 ps of insertion delay and 1.68% of IR drop (run record
 Release 2.0).
+Release 2.0.1's margin policy for the SRAM (specification, section SRAM
+timing margins) was read against the kit's Liberty and release 2.0's routed
+layout, with the SRAM's read paths at SS, the paths into its pins at FF for
+hold, the shift mode and the clock tree's SRAM leaves worked again under the
+new factors; it gave the cases T1 to T4, of which T2 and T3 are faults.
 Every fault that could be shown is listed below with its
 failing case, its severity, the fix that the specification now carries, and
 the testbench run or flow step that covers it. Testbench runs are named by
@@ -378,3 +383,23 @@ documents said. The fourth column gives the fix that the documents now carry.
      - Taps inside the keep-outs were taken out, which left cells in the rows at the gap's mouths 34 um from a tap against the tap distance of 25 um.
      - The keep-outs cut the rows instead of blocking them, so that the taps and endcaps stand at the new row ends.
      - the sign-off's placement and DRC checks, ``make check-floorplan-2.0``
+   * - T1
+     - none
+     - The SRAM's read paths at SS: under the kit's spread the access takes 349 ps against 240 ps, 109 ps more. Release 2.0's worst read path (SRAM data to the enable of the read register's clock gate) kept 231.1 ps of setup at SS (340.1 ps under the old factors), and its worst path into the SRAMs 206.4 ps with the setup requirement at 125 ps.
+     - None needed: the read register and its gate sit beside the SRAMs in the channel.
+     - sign-off setup at SS in both modes (run 126), class table of record Release 2.0.1
+   * - T2
+     - high
+     - The paths into the SRAMs' pins at FF for hold: with the hold requirement at 82.5 ps, 50 endpoints of release 2.0 missed, by up to 24.0 ps (``word_valid[5]`` to ``wdata_in[5]`` of pair 1, which had 8.5 ps under the old factors); they are 41 write-data pins, 5 write-address pins, 2 read-address pins and 2 read enables, on all four SRAMs (run 126).
+     - Release 2.0.1 adds hold buffers on the paths into the SRAMs of release 2.0's routed database by an ECO stage that keeps every cell of the start in its master and place, to 15 ps at FF on the stage's timing, with the slew limits repaired at a margin of 30%.
+     - sign-off hold at FF in both modes, ``make signoff`` of release 2.0.1
+   * - T3
+     - high
+     - The shift mode: its hold checks into the SRAMs are those of the mode ``func``, since hold does not follow the period, and the same endpoints missed by the same 24.0 ps.
+     - As T2; the ECO stage mends the paths once for both modes.
+     - sign-off hold at FF in the mode ``shift``
+   * - T4
+     - none
+     - The tree's SRAM leaves: the arrival and transition at the SRAMs' clock pins come from the kit's cells at every corner and are timed as such, and the view's 25 fF a clock pin loads the leaves; the factors scale what lies behind the pin (clock to data and the requirements) and leave the tree alone. The clock transition at the SRAMs is at most 33.2 ps at SS against the 60 ps limit of the clock paths.
+     - None needed.
+     - ``make checks-2.0.1`` (clock slew at SS, TT and FF), ``make sram-margin-2.0.1``

@@ -3,9 +3,10 @@ TIZNIT-NLC integration
 ======================
 
 ``tiznit_nlc`` is delivered to the chip as one flat ASAP7 hard macro, of
-87.264 by 122.040 um from release 2.0 (section `Release 2.0`_) and of 91.152
+87.264 by 122.040 um from release 2.0 (sections `Release 2.0`_ and
+`Release 2.0.1`_, a drop-in for it) and of 91.152
 by 127.710 um in releases 1.0 to 1.4, in two speed grades at the SS corner
-(0.63 V, 100 C): 1.0625 GHz (941.176 ps, releases 1.0 to 1.3 and 2.0) and
+(0.63 V, 100 C): 1.0625 GHz (941.176 ps, releases 1.0 to 1.3, 2.0 and 2.0.1) and
 1.125 GHz (888.889 ps, release 1.4, section `Release 1.4`_). It has one
 supply pair on M8 and M9, two clocks from one
 source, a core reset and an AXI reset, and ten scan chains. Its function is
@@ -123,6 +124,58 @@ Paths that touch the SRAMs rest on the SRAM's typical-only timing view, which
 the constraints derate twice as much as the cells (0.90 and 1.10), so their SS
 and FF figures are estimates. The kit has one set of RC rules for all
 corners, so the three SPEF files carry the same wires.
+
+Release 2.0.1
+=============
+
+Release 2.0.1 is release 2.0 with the SRAM's timing held to the kit's corner
+spread and hold buffers added on the paths into the SRAMs (run record
+Release 2.0.1). ``make signoff`` builds it (the default release) and its
+views in ``build/r201/views/``, signs it off with
+``signoff/tiznit_nlc_2_0_1.toml``, runs the own checks and reads the views
+back (``make views-check-2.0.1``). It is a drop-in for release 2.0.
+
+What changes for the chip:
+
+- LEF: none. The abstract is byte-identical to release 2.0's: the same
+  outline, pins, pin order, layers and obstructions.
+- GDS and netlist: 211 hold buffers (delay cells) in the delay line's channel
+  and the seams beside the SRAMs, on the paths into the SRAMs' data, address
+  and enable pins, and the wires of 461 nets routed again; every cell of
+  release 2.0 keeps its master and place, and M8 and M9 are unchanged.
+- Liberty views: new files, with the area 6,049.6 um2 against 6,036.3 um2
+  and every interface figure within 0.2 ps of release 2.0's at SS, TT and FF
+  (``build/r201/views/readback.txt`` against ``build/r20/views/readback.txt``):
+
+  ==================================== ============== ============= =============
+  Ports                                Figure at SS   Release 2.0   Release 2.0.1
+  ==================================== ============== ============= =============
+  west inputs (``raw_*``)              setup          31.2          31.1
+  west inputs                          hold           139.7         139.8
+  east inputs (``err_*``)              setup          5.3           5.5
+  east inputs                          hold           129.9         130.0
+  AXI inputs                           setup          414.8         414.8
+  AXI inputs                           hold           159.5         159.5
+  east outputs (``smp_*``)             clock to out   334.8 - 411.2 334.9 - 411.2
+  AXI outputs                          clock to out   385.9 - 616.7 385.9 - 616.7
+  ==================================== ============== ============= =============
+
+- Clocks, insertion delay and port budgets: as release 2.0 (213.5 ps for
+  ``clk`` and 223.7 ps for ``axi_clk`` at SS).
+- Power: the cells draw 19.622 mW at full load, 10.762 mW at half rate and
+  2.598 mW idle at TT (release 2.0: 19.499, 10.677 and 2.577 mW); the
+  sign-off's figure with the SRAMs' estimate is 50.46 mW.
+
+The margin behind the SRAM's figures: its view is typical only, and release
+2.0.1's constraints scale its delays by 1.60 late and 0.65 early and its
+50 ps setup and hold requirements by 2.50 and 1.65, at every corner, at or
+past the spread of the kit's own flops and buffers between the corners at the
+transitions and loads that the SRAMs' pins see (specification, section SRAM
+timing margins). Releases 1.0 to 2.0 took 1.10 and 0.90 on the delays and
+the requirements as the view gives them; under release 2.0.1's factors their
+paths into the SRAMs miss hold at FF by 11.9 to 24.0 ps (the release note's
+erratum). The SRAM's figures at SS and FF remain estimates, since no corner
+view of the SRAM exists.
 
 Release 2.0
 ===========

@@ -2,6 +2,102 @@
 Release note
 ============
 
+Release 2.0.1
+=============
+
+Release 2.0.1 is release 2.0 signed off with the SRAM's timing held to the
+kit's corner spread. Its RTL, registers, ID (``0x4E4C_1204``), synthesized
+netlist, floorplan, outline, pins, pin order and LEF are release 2.0's, so it
+is a drop-in for it; its layout is release 2.0's with 211 hold buffers on the
+paths into the SRAMs. Its layout was signed off in run 134 (run record
+Release 2.0.1).
+
+Sign-off
+--------
+
+``make signoff`` (run 134) gave SIGNOFF PASS against the limits of the 2.x
+releases in both modes at SS, TT and FF with setup +22.6 ps and hold
++10.1 ps, the SRAM's delays at 1.60 late and 0.65 early and its setup and
+hold requirements at 2.50 and 1.65 times its view's, and every own check
+passed, the check of those factors against the kit's tables among them. The
+cells draw 19.622 mW at full load at TT, under release 1.3's 19.866 mW, with
+half rate at 10.762 mW (54.8%) and idle at 2.598 mW (13.2%); the sign-off's
+power with the SRAMs' estimate is 50.46 mW against 50.72 mW.
+
+History
+-------
+
+- Releases 1.0 to 2.0 derated the SRAM's typical-only view by 1.10 late and
+  0.90 early on its delays and left its setup and hold requirements as the
+  view gives them, while the kit's flops and buffers move up to 1.555 times
+  from TT to SS and down to 0.691 times at FF, and the flops' setup grows up
+  to 2.45 times to SS and their hold up to 1.62 times to FF.
+- Release 2.0's layout under the new factors kept its setup but missed hold
+  at FF by up to 24.0 ps on 50 inputs of the SRAMs (run 126): the SRAMs'
+  clock pins arrive 18 to 30 ps after the delay line's registers, and the
+  hold requirement rose to 82.5 ps.
+- An ECO stage on release 2.0's routed database adds hold buffers on the
+  paths into the SRAMs alone and keeps every other cell in its master and
+  place (runs 127 to 134).
+
+Changes
+-------
+
+- The constraints take the SRAM's factors from each release's sign-off
+  configuration; releases 1.0 to 2.0 keep theirs.
+- ``flow/sram_eco.tcl``: the hold buffers, 15 ps of hold at FF on the
+  stage's own timing, the limits repaired at a margin of 30%, the SRAM pin
+  strips and the revision partners during the route.
+- ``scripts/sram_margin.py`` holds the factors to the kit's spread at the
+  SRAMs' pins; ``make sram-analysis`` times every released layout under
+  them.
+
+Views
+-----
+
+``make signoff`` builds the views of release 2.0.1 into
+``build/r201/views/`` and reads them back. The LEF is byte-identical to
+release 2.0's; the GDS, netlist, SPEF and Liberty views are new, with every
+interface figure within 0.2 ps of release 2.0's.
+
+Erratum for releases 1.0 to 2.0
+-------------------------------
+
+Timed with release 2.0.1's factors (run 135), every earlier release's paths
+into the SRAMs miss hold at FF, in both modes, while setup holds:
+
+============= ============================================ ========== ===========
+Release       Worst path                                   Hold, own  Hold, new
+============= ============================================ ========== ===========
+2.0           ``word_valid[5]`` to ``wdata_in[5]``         +8.5       -24.0 (50)
+1.4           ``read_address[2]`` to ``raddr_in[2]``       +17.5      -15.0 (79)
+1.3           ``word_s2[7]`` to ``wdata_in[15]``           +20.6      -11.9 (20)
+1.2.1         ``write_address[7]`` to ``wen_in``           +19.7      -12.8 (110)
+1.2           ``write_address[7]`` to ``wen_in``           +19.7      -12.8 (108)
+1.1           ``write_address[7]`` to ``wen_in``           +19.7      -12.8 (110)
+1.0           ``write_address[7]`` to ``wen_in``           +19.7      -12.8 (110)
+============= ============================================ ========== ===========
+
+Slack in ps at FF, mode ``func``, with the endpoints that miss in
+parentheses; all on pair 1's low SRAM. If the SRAM's hold requirement grows
+at FF as the kit's flops grow theirs, a fast part could write a word of the
+delay line with the next cycle's data, address or enable, or start a read
+from a changing address. The corrected samples do not pass through the
+SRAMs, but the update engine would then adapt the coefficients with wrong
+regressors. The releases' own verdicts stand under their own margin. A chip
+that uses one of them should check this against its own knowledge of the
+SRAM at FF; new chips take release 2.0.1.
+
+Known limitations
+-----------------
+
+- The factors scale the SRAM's delays and requirements, not its output
+  transition, which stays the typical one; its effect at SS was not measured.
+- Hold at SS is judged with the hold factor of FF; on release 2.0's layout
+  the paths into the SRAMs kept 45.8 ps at SS, more than the flops' larger
+  growth to SS would add.
+- The limitations of release 2.0 stand.
+
 Release 2.0
 ===========
 

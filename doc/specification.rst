@@ -455,6 +455,70 @@ the mean clock arrival at the block's registers, because the neighbours' clocks
 are matched to it. AXI inputs and outputs have half of the AXI period
 (941 ps) outside.
 
+SRAM timing margins
+-------------------
+
+The SRAM's timing view is typical only (0.7 V, 25 C): its read data appear
+218 ps after ``rclk`` and every input needs 50 ps of setup and hold, at any
+transition and load. The kit has no view of it at the other corners, so the
+constraints scale its figures by factors that hold at every corner, taken
+from the spread of the kit's own cells between the corners:
+
+- the late factor on its delays is at least the largest SS/TT ratio of the
+  delays of the kit's flops (clock to output) and buffers;
+- the early factor on its delays is at most the smallest FF/TT ratio of the
+  same delays;
+- the factor on its setup requirement makes it grow from TT to SS at least as
+  much as the setup requirements of the kit's flops grow, both as a ratio and
+  in picoseconds, and the factor on its hold requirement does the same from TT
+  to FF, where hold binds.
+
+The ratios are read from the kit's Liberty tables of DFFHQNx1, SDFHx1 and
+SDFHx2 (clock to QN, setup and hold of D) and of BUFx2 and BUFx4, in the
+three threshold voltages that the design uses, at every table entry from the
+smallest to the largest transition and load that the SRAMs' pins see in the
+routed layout at the three corners: in release 2.0.1 a clock transition of
+14.6 to 33.2 ps, a data transition of 35.7 to 225.3 ps and an output load of
+0.60 to 11.7 fF. Release 2.0's layout (data transitions of 28.7 to 362.8 ps)
+gives the same bounds.
+A requirement under 5 ps at TT is judged by its growth in picoseconds alone,
+since the ratio of two small numbers says nothing of a 50 ps requirement.
+``scripts/sram_margin.py`` reads the tables and holds the factors of a
+release to these rules. Each factor is the kit's bound rounded to the next
+0.05 in the pessimistic direction:
+
+================ ============ ================================================ ================= ======
+Figure           Kit's bound  Binding table entry                              SS / TT / FF, ps  Factor
+================ ============ ================================================ ================= ======
+delay, late      1.555        DFFHQNx1 (RVT), clock to QN rising, clock 10 ps, 223.9 / 144.0 /   1.60
+                              load 23.04 fF                                    99.6
+delay, early     0.691        SDFHx1 (RVT), clock to QN rising, clock 10 ps,   226.2 / 145.5 /   0.65
+                              load 23.04 fF                                    100.6
+setup            2.449        SDFHx2 (RVT), D falling, clock 10 ps, data 20 ps 13.7 / 5.6 / 5.1  2.50
+                 (+15.1 ps)
+hold             1.623        SDFHx1 (SLVT), D falling, clock 20 ps, data      6.9 / 5.0 / 8.2   1.65
+                 (+6.0 ps)    40 ps
+================ ============ ================================================ ================= ======
+
+The largest growths in picoseconds are 15.1 ps of setup from TT to SS
+(SDFHx1, RVT, rising, 21.0 to 36.1 ps) and 6.0 ps of hold from TT to FF
+(DFFHQNx1, RVT, rising, -7.4 to -1.4 ps), which the factors exceed by far
+(75 ps and 32.5 ps). With these factors the SRAM's read data appear 349 ps
+after ``rclk`` late and 142 ps early, and every input needs 125 ps of setup
+and 82.5 ps of hold, at every corner, so that the late figures are
+pessimistic at TT and FF and the early ones at SS and TT. The timer scales a
+setup requirement by the late check factor and a hold requirement by the
+early one (``set_timing_derate -cell_check``). The factors scale delays and
+requirements, not transitions: the SRAM's output transition stays its
+typical one (7 to 12 ps at the loads of the layout), so the first cell after
+it is timed with a faster input edge than a slow part gives it.
+
+The factors are set for each release through the modes' variables of its
+sign-off configuration (``SRAM_DELAY_LATE``, ``SRAM_DELAY_EARLY``,
+``SRAM_SETUP``, ``SRAM_HOLD``). Releases 1.0 to 2.0 keep their own:
+1.10 late and 0.90 early on the delays, twice the cells' derate, and the
+requirements as the view gives them. Release 2.0.1 takes the factors above.
+
 Sizes
 -----
 
@@ -879,3 +943,28 @@ buffers included, is at most release 1.3's 19.866 mW; the half-rate and idle
 windows stay within 60% and 15% of the full load; the cells' leakage at SS is
 at most release 1.2's 0.3205 mW; and the sign-off's power, with the SRAMs'
 stated 2 mW each, is at most release 1.3's 50.72 mW.
+
+Release 2.0.1
+=============
+
+Release 2.0.1 is release 2.0 with the SRAM's timing held to the kit's corner
+spread, as the section SRAM timing margins gives it: its delays at 1.60 late
+and 0.65 early, its setup requirement at 2.50 times and its hold requirement
+at 1.65 times the view's, at every corner. Its RTL, netlist, floorplan,
+outline, pins and pin order are release 2.0's, at the same clocks, so its LEF
+is release 2.0's and it is a drop-in for it.
+
+Under these factors the paths into the SRAMs' inputs need 32.5 ps more hold
+than release 2.0's layout gives some of them at FF. Release 2.0.1 is
+therefore release 2.0's routed database with hold buffers added by an ECO
+stage (``flow/sram_eco.tcl``). The stage may only add buffers, and only on
+the paths into the SRAMs' data, address and enable pins (the nets from each
+pin back through its buffers to the first logic cell); every cell of the
+start keeps its master and place. It mends those paths to 15 ps of hold
+slack at FF on the stage's own timing, since the sign-off read them up to
+7 ps lower, repairs the limits of slew and capacitance with a margin of 30%
+on the estimated wires, and stops if the routed wires break a limit. The new
+and changed nets are routed again with the SRAMs' pin columns blocked on M5 as
+in the route stage, and each revision bit's partner tie joins its net for
+that route and is opened after it, so that every bit can still be set by one
+V1. The scan chains, spare groups and revision ties are release 2.0's.

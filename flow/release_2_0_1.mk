@@ -112,8 +112,9 @@ sram-margin-selftest: sram-margin-2.0.1
 	$(call expect_failure,$(sram_margin) --factors $(SRAM_MARGIN_BAD) --output $(SRAM_MARGIN_DIR)/bad.txt,$(SRAM_MARGIN_DIR)/bad.log,"SRAM FACTORS FAIL: late setup hold early")
 	echo "the factor check refused the factors short of the kit's spread as it should"
 
-# the same on the extreme transitions and loads of release 2.0.1's pins (run
-# 134), typed into a case, for the landing checks, which build no routed layout
+# the same on the widest transitions and loads that the SRAMs' pins saw in
+# release 2.0's layout and the ECO trials (runs 126 to 134), typed into a case,
+# for the landing checks, which build no routed layout
 SRAM_MARGIN_CASE = tests/cases/sram_pins_2_0_1.tsv
 .PHONY: sram-margin-case
 sram-margin-case:

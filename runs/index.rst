@@ -134,6 +134,17 @@ stage at which they exist; a dash means not reached.
 123 119, corner strips by the halos              timing      +22.8    0         +8.5    0        0     4,936       13.2/54.8   Release 2.0
 124 release 2.0 (make signoff, record)           sign-off    +22.8    0         +8.5    0        0     4,936       13.2/54.8   Release 2.0
 125 clean clones, all seven releases             sign-off    +22.8    0         +8.5    0        0     4,936       13.2/54.8   Release 2.0
+126 2.0's layout under 2.0.1's SRAM factors      timing      +22.8    0         -24.0   \-       \-    4,936       \-          Release 2.0.1
+127 ECO, hold into the SRAMs to 5 ps             sign-off    +22.8    0         -0.3    \-       0     \-          \-          Release 2.0.1
+128 ECO to 10 ps, limits after each repair       sign-off    +22.3    0         +8.8    \-       0     \-          \-          Release 2.0.1
+129 limits at 20%, revision partners joined      sign-off    +22.3    0         +8.6    0        0     4,950       13.3/54.8   Release 2.0.1
+130 repair held to the SRAM paths                sign-off    +22.5    0         +7.0    0        0     4,945       \-          Release 2.0.1
+131 130 with the start's cells locked            electrical  \-       \-        \-      \-       0     \-          \-          Release 2.0.1
+132 131 with every start cell held               timing      +22.9    0         +3.2    \-       0     \-          \-          Release 2.0.1
+133 132 with hold to 15 ps                       timing      +22.7    0         +10.1   \-       0     \-          \-          Release 2.0.1
+134 release 2.0.1 (make signoff, record)         sign-off    +22.6    0         +10.1   0        0     4,949       13.2/54.8   Release 2.0.1
+135 analysis, seven released layouts             timing      \-       \-        \-      \-       \-    \-          \-          Release 2.0.1
+136 clean clones, all eight releases             sign-off    @S@      0         @H@     0        0     @A@         13.2/54.8   Release 2.0.1
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it
@@ -202,3 +213,13 @@ at the finish stage's router check. Run 121 is the whole sign-off run of run
 of release 2.0, whose layout is run 123's to the byte. Run 125 rebuilds every
 release from a fresh clone of release 2.0's release commit with an empty
 build folder and home folder.
+
+Runs 126 to 136 belong to release 2.0.1 (record Release 2.0.1). Run 126
+times release 2.0's final layout with release 2.0.1's SRAM factors; runs 127
+to 134 are the ECO stage on release 2.0's routed database, each followed by
+the sign-off's checks ("timing" and "electrical" name the checks that ran on
+it, "sign-off" the whole run); run 131 was stopped after the electrical
+check. Run 135 times the seven released layouts with release 2.0.1's factors,
+each with its own configuration, and run 136 rebuilds every release from a
+fresh clone of release 2.0.1's release commit with an empty build folder and
+home folder.
