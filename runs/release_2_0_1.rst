@@ -103,6 +103,63 @@ later. In the mode ``shift`` the hold checks are those of ``func`` (the same
 -24.0 ps before the ECO, +13.3 ps after it), and setup has over 4 ns
 in every class.
 
+The mode ``shift``, likewise. The project's timing sessions read the kit's
+clock gates with the conditions of their Liberty arcs, so in this mode, where
+the scan enable holds each gate's test enable at 1, the registers behind the
+gates are left untimed, which the sign-off times: the table covers only the
+paths that both time (17 of the 50 SRAM inputs that miss). The sign-off's own
+figures for the mode ``shift`` equal those of ``func``: hold at FF -24.0 ps
+with 50 endpoints missing on release 2.0's layout (run 126), and +10.1 ps on
+release 2.0.1's (run 134).
+
+======================= ========== ========== ========== ========== ========== ==========
+Class                   Setup SS,  Setup SS,  Setup SS,  Hold FF,   Hold FF,   Hold FF,
+                        2.0        2.0, new   2.0.1      2.0        2.0, new   2.0.1
+======================= ========== ========== ========== ========== ========== ==========
+update loop             > 100      > 100      > 100      +29.7      +29.7      +29.9
+correction lanes        > 100      > 100      > 100      +28.4      +28.4      +28.4
+delay line              > 100      > 100      > 100      +41.6      +41.6      +41.6
+SRAM read paths         +4399.0    +4290.0    +4290.0    +275.7     +221.2     +221.3
+SRAM write paths        +4340.0    +4265.0    +4182.0    +8.5       -24.0 (17) +13.3
+east inputs             > 100      > 100      > 100      +19.2      +19.2      +19.2
+east outputs            > 100      > 100      > 100      +54.2      +54.2      +54.2
+west inputs             > 100      > 100      > 100      +16.5      +16.5      +16.4
+AXI block and crossings > 100      > 100      > 100      +20.0      +20.0      +20.0
+error monitors          > 100      > 100      > 100      > 100      > 100      > 100
+scan and reset          > 100      > 100      > 100      +15.5      +15.5      +15.5
+======================= ========== ========== ========== ========== ========== ==========
+
+The worst path of every class of release 2.0.1, with its levels, cell and
+wire delay, the capture clock's arrival less the launch clock's and the mix
+of threshold voltages (``build/r201/checks/classes/classes.txt``; the path
+column is cut)::
+
+  setup func SS
+    class                     fail  near  worst ps  lv   cell   wire   skew Vt              xp  worst path
+    update loop                  0     0      47.5  20  709.3   11.1  -24.2 L6 R2 SL12      11  g_update[1].u_lane.increment_negative$_SDFF_PP0_/QN -> u_coefficient_bank.g_sub_adc[1].g_term[2].value[2]$_SDFFE_PP0P_/D
+    correction lanes             0     0      55.6  22  727.9    1.7  -23.1 L9 R4 SL9        9  g_correction[2].u_lane.reduced_carry[6]$_SDFF_PP0_/QN -> g_correction[2].u_lane.total[24]$_SDFF_PP0_/D
+    SRAM read paths              0     0     230.8   3  151.1    6.1 -132.7 R2 SL1           2  u_delay_line.u_ram_pair1_low.u_macro/rdata_out[2] -> u_delay_line.u_read_gate.u_icg/ENA
+    SRAM write paths             0     0     123.0   8  556.1   19.7  -20.6 L3 R3 SL2        3  u_reset_sync.second_stage$_DFF_P_/QN -> u_delay_line.u_ram_pair1_low.u_macro/wen_in
+    east inputs                  0     0      65.3   3  176.6    1.3   port R3               3  err_valid[4] -> error_sampled[4]$_DFF_P_/D
+    east outputs                 0     0      95.3   2   94.2    1.0   port L2               2  g_correction[3].u_lane.sample[3]$_SDFF_PP0_/QN -> smp_data[27]
+    AXI block and crossings      0     0      22.6  19  723.4    6.2  -34.8 L1 R17 SL1      14  u_axi_regs.threshold[2]$_SDFF_PP0_/QN -> g_update[2].u_lane.count[14]$_SDFFE_PP0P_/D
+    error monitors               0     0      57.9  20  694.5    5.8  -40.2 L10 R3 SL7      11  error_data[12]$_DFF_P_/QN -> g_monitor[2].u_monitor.result[24]$_SDFF_PP0_/D
+    scan and reset               0     0      90.6   3  214.3   19.1   port L2 SL1           2  u_axi_regs.window[3]$_SDFFE_PP1P_/QN -> scan_out[9]
+
+  hold func FF
+    class                     fail  near  worst ps  lv   cell   wire   skew Vt              xp  worst path
+    update loop                  0     0      24.0   1   13.6    0.3   20.1 R1               1  g_update[0].u_lane.grant_slot[1]$_SDFF_PP0_/QN -> g_update[0].u_lane.increment_slot[1]$_SDFF_PP0_/D
+    correction lanes             0     0      17.4   1   10.6    0.2   27.8 R1               1  g_correction[2].u_lane.reduced_sum[2]$_SDFF_PP0_/QN -> g_correction[2].u_lane.total[2]$_SDFF_PP0_/D
+    delay line                   0     0      41.6   1   12.0    0.2   17.2 R1               1  u_delay_line.fill[4]$_SDFFE_PP0P_/QN -> u_delay_line.fill[4]$_SDFFE_PP0P_/D
+    SRAM read paths              0     0     126.6   1   15.8    0.1   20.3 R1               0  u_delay_line.u_ram_pair0_high.u_macro/rdata_out[22] -> u_delay_line.read_s1[22]$_SDFF_PP0_/D
+    SRAM write paths             0     0      13.1   4   64.8   12.3   20.9 R2 SL2           1  u_delay_line.word_s2[48]$_SDFF_PP0_/QN -> u_delay_line.u_ram_pair0_low.u_macro/wdata_in[56]
+    east inputs                  0     0      18.2   2   45.7    0.5   port R2               2  err_data[23] -> error_data[23]$_DFF_P_/D
+    east outputs                 0     0      55.3   2   31.5    0.7   port L2               2  g_correction[7].u_lane.sample_valid$_SDFF_PP0_/QN -> smp_valid[7]
+    west inputs                  0     0      12.0   3   46.4    0.4   port R3               2  raw_s2[51] -> u_input_stage.g_position[7].s2_code[2]$_SDFF_PP0_/D
+    AXI block and crossings      0     0      10.1   3   34.4    0.8   port R3               3  s_axi_wdata[17] -> u_axi_regs.step_acquire[17]$_SDFFE_PP1P_/D
+    error monitors               0     0      21.4   1   10.0    0.1   29.4 L1               1  g_monitor[0].u_monitor.sum[24]$_SDFF_PP0_/QN -> g_monitor[0].u_monitor.result[25]$_SDFF_PP0_/D
+    scan and reset               0     0      11.2   0    0.0    0.1   23.2                  0  g_correction[6].u_lane.reduced_sum[21]$_SDFF_PP0_/QN -> g_correction[6].u_lane.partial_row2[20]$_SDFF_PP0_/SI
+
 Ten worst endpoints
 ===================
 
@@ -365,4 +422,7 @@ Not run
   to 30 ps of skew behind the misses, was not tried.
 - The analysis's SRAM figures come from the project's own timing sessions on
   the sign-off's parasitics; they equal the sign-off's where both report the
-  same path. Its whole-design figures are the sign-off's.
+  same path. Its whole-design figures are the sign-off's. In the mode
+  ``shift`` those sessions leave the registers behind clock gates untimed
+  (the gates' conditional arcs with the test enable at 1), so their shift
+  figures cover the ungated registers alone.
