@@ -144,7 +144,7 @@ stage at which they exist; a dash means not reached.
 133 132 with hold to 15 ps                       timing      +22.7    0         +10.1   \-       0     \-          \-          Release 2.0.1
 134 release 2.0.1 (make signoff, record)         sign-off    +22.6    0         +10.1   0        0     4,949       13.2/54.8   Release 2.0.1
 135 analysis, seven released layouts             timing      \-       \-        \-      \-       \-    \-          \-          Release 2.0.1
-136 clean clones, all eight releases             sign-off    @S@      0         @H@     0        0     @A@         13.2/54.8   Release 2.0.1
+136 clean clones, all eight releases             sign-off    +22.6    0         +10.1   0        0     4,949       13.2/54.8   Release 2.0.1
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it
@@ -221,5 +221,5 @@ the sign-off's checks ("timing" and "electrical" name the checks that ran on
 it, "sign-off" the whole run); run 131 was stopped after the electrical
 check. Run 135 times the seven released layouts with release 2.0.1's factors,
 each with its own configuration, and run 136 rebuilds every release from a
-fresh clone of release 2.0.1's release commit with an empty build folder and
-home folder.
+fresh clone of commit ``30cabe6``, release 2.0.1 with its documents, with
+an empty build folder and home folder.

@@ -402,6 +402,49 @@ Every release's SRAM paths miss hold at FF under the new factors, by 11.9 to
 least 211.0 ps at SS. The release note and the README carry the erratum; the
 releases' own verdicts stand.
 
+Clean rebuild
+=============
+
+Run 136 rebuilt every release from a fresh clone of commit ``30cabe6``
+beside the locked limits, with an empty build folder and home folder, one
+sign-off at a time on the pinned thread counts (eight in the layout stages,
+four in synthesis and the checks):
+
+======================================== ==========================================
+Run                                      Verdict
+======================================== ==========================================
+``make signoff`` (release 2.0.1)         SIGNOFF PASS, 30 passed; setup +22.6 ps,
+                                         hold +10.1 ps; every own check, SRAM
+                                         FACTORS PASS, the floorplan, overflow and
+                                         spare checks, the views' read-back and the
+                                         revision copy passed (1,598 s, release
+                                         2.0's layout included)
+``signoff run ... --release`` (2.0.1)    SIGNOFF PASS, 30 passed (687 s)
+release 2.0.1's self-tests               ``sram-margin-selftest``,
+                                         ``sram-margin-case``,
+                                         ``revision-selftest-2.0.1``,
+                                         ``spares-selftest-2.0`` and
+                                         ``overflow-check-selftest`` refuse their
+                                         bad inputs
+``make signoff RELEASE=2.0``             SIGNOFF PASS, 29 passed; own checks passed
+``make signoff RELEASE=1.4``             SIGNOFF PASS, 30 passed; own checks passed
+``make signoff RELEASE=1.3``             SIGNOFF PASS, 30 passed
+``make signoff RELEASE=1.2.1``           SIGNOFF OPEN on its listed setup goal
+                                         (+28.99 ps), 29 passed
+``make signoff RELEASE=1.2``             SIGNOFF PASS, 30 passed
+``make signoff RELEASE=1.1``             SIGNOFF PASS, 30 passed
+``make signoff RELEASE=1.0``             SIGNOFF PASS, 29 passed
+``make base-selftest-1.3``,              refuse their bad inputs
+``make check-floorplan-selftest``
+======================================== ==========================================
+
+Every final DEF is byte for byte that of the recorded layouts: release
+2.0.1 ``96fad8fa`` (run 134), 2.0 ``6d29e9d6``, 1.4 ``7a42edb3``, 1.3
+``cde0ddac``, 1.2.1 ``ae20b36d``, 1.2 ``d789839a``, 1.1 ``badc195b`` and
+1.0 ``a84dc910``, so the per-release SRAM factors leave every earlier
+release's layout, constraints and verdict as they were. Each own check's
+failure would have failed its ``make`` target, and no target failed.
+
 Pictures
 ========
 
