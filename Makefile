@@ -39,6 +39,7 @@ include flow/layout_release.mk
 -include flow/release_2_0.mk
 -include flow/revision.mk
 -include flow/release_2_0_1.mk
+-include flow/release_2_1.mk
 -include tests/tests.mk
 -include scripts/checks.mk
 -include eco/eco.mk
@@ -66,7 +67,8 @@ help:
 	@echo "  bench        every testbench run in the four-state simulator"
 	@echo "  signoff      the layouts to GDS, the whole sign-off run and the project's own checks of"
 	@echo "               release 2.0.1 (release 2.0 with the SRAM held to the kit's corner spread),"
-	@echo "               or RELEASE=2.0 (release 1.3's function in a smaller outline), 1.4 (the"
+	@echo "               or RELEASE=2.1 (the 1.125 GHz grade of release 2.0.1 in its outline),"
+	@echo "               2.0 (release 1.3's function in a smaller outline), 1.4 (the"
 	@echo "               1.125 GHz grade of release 1.3), 1.3, 1.2.1, 1.2, 1.1 or 1.0"
 	@echo "variables:"
 	@echo "  sources-1.0  sources of release 1.0 (and sources-1.1), from rtl/, model/, tb/ and sim/"
@@ -80,7 +82,7 @@ check-design:
 
 # synthesis
 $(SYN_DIR)/inputs.sha256: FORCE $(DESIGN_SOURCES) | check-design
-	$(call stamp,$(DESIGN) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPTS),$(SYNTH_VERSION) $(SYNTH_OPTIONS) $(SYNTH_EFFORT)$(if $(SYNTH_SMALL_CELLS), $(SYNTH_SMALL_CELLS))$(if $(CLK_PERIOD), CLK_PERIOD=$(CLK_PERIOD)))
+	$(call stamp,$(DESIGN) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPTS),$(SYNTH_VERSION) $(SYNTH_OPTIONS) $(SYNTH_EFFORT)$(if $(SYNTH_SMALL_CELLS), $(SYNTH_SMALL_CELLS))$(if $(CLK_PERIOD), CLK_PERIOD=$(CLK_PERIOD))$(if $(SRAM_DELAY_LATE), SRAM $(SRAM_DELAY_LATE) $(SRAM_DELAY_EARLY) $(SRAM_SETUP) $(SRAM_HOLD)))
 
 $(SYN_DIR)/$(TOP).v: $(SYN_DIR)/inputs.sha256
 	rm -rf $@ $(SYN_DIR)/stages $(SYN_DIR)/counts.txt
@@ -150,6 +152,21 @@ signoff: layout-2.0 views-2.0 layout-2.0.1 views-2.0.1
 	$(MAKE) $(SIGNOFF_THREADS) views-check-2.0.1 || status=1; \
 	$(MAKE) $(SIGNOFF_THREADS) revision-copy-2.0.1 || status=1; \
 	exit $$status
+else ifeq ($(RELEASE),2.1)
+# the frozen check holds the pins and outline to release 2.0.1's layout, and
+# the floorplan is release 2.0's
+signoff: layout-2.0 views-2.0 layout-2.0.1 layout-2.1 views-2.1
+	status=0; \
+	signoff run $(R21_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) checks-2.1 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) sram-margin-2.1 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) sram-ss-hold-2.1 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) check-floorplan-2.1 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) overflow-check-2.1 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) spares-2.1 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) views-check-2.1 || status=1; \
+	$(MAKE) $(SIGNOFF_THREADS) revision-copy-2.1 || status=1; \
+	exit $$status
 else ifeq ($(RELEASE),2.0)
 signoff: layout-2.0 views-2.0
 	status=0; \
@@ -210,5 +227,5 @@ signoff: mask-layout mask-views
 	exit $$status
 else
 signoff:
-	@echo "RELEASE must be 1.0, 1.1, 1.2, 1.2.1, 1.3, 1.4, 2.0 or 2.0.1"; exit 1
+	@echo "RELEASE must be 1.0, 1.1, 1.2, 1.2.1, 1.3, 1.4, 2.0, 2.0.1 or 2.1"; exit 1
 endif

@@ -68,6 +68,13 @@ $(eval $(call track_settings,spare_clock,SPARE_CLOCK_LEAF))
 $(PNR_DIR)/7_cts.odb: $(PNR_STAMPS)/spare_clock.settings $(call content_stamp,flow/spares.tcl)
 endif
 
+# each spare clock buffer within the groups' reach of its leaf, from release 2.1
+ifneq ($(SPARE_LEAF_REACH),)
+export SPARE_LEAF_REACH
+$(eval $(call track_settings,spare_leaf,SPARE_LEAF_REACH))
+$(PNR_DIR)/7_cts.odb: $(PNR_STAMPS)/spare_leaf.settings
+endif
+
 # spares of release 1.4's routed layout
 R14_SPARE_MODE = $(filter REVISION_TIES=% SPARE_CLOCK_LEAF=% REVISION_VIAS=%,$(R14_BASE_SETTINGS))
 

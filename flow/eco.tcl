@@ -154,6 +154,13 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   check_antennas -report_file $reports/eco_antenna.rpt
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+  # the timer keeps the parasitics that it has read until a SPEF is read
+  # again, so the next pass sees the new wires only through a written copy
+  if {[info exists ::env(ECO_SPEF_RELOAD)] && [string is true -strict $::env(ECO_SPEF_RELOAD)]} {
+    write_spef $results/9_eco_pass.spef
+    read_spef $results/9_eco_pass.spef
+  }
 }
 
 write_db $results/9_eco.odb

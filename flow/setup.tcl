@@ -57,6 +57,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists parasitics]} {
   if {$parasitics eq "placement"} {
     estimate_parasitics -placement
+  } elseif {[info exists ::env(SPEF_BY_CORNER)] && [string is true -strict $::env(SPEF_BY_CORNER)]} {
+    # read once, a SPEF reaches the first corner alone, and the fast corner
+    # is then timed on estimated wires
+    foreach corner $timing_corners {
+      read_spef -corner $corner $parasitics
+    }
   } else {
     read_spef $parasitics
   }

@@ -306,6 +306,10 @@ proc spare_clock_leaves {} {
 # every flop through its buffer tree
 set spare_traced [expr {[info exists ::env(SPARE_CLOCK_LEAF)] && $::env(SPARE_CLOCK_LEAF) eq "traced"}]
 
+# with the leaf reach, the clock buffer's input must also lie within the
+# groups' reach of the nearest other pin of its leaf
+set spare_leaf_reach [expr {[info exists ::env(SPARE_LEAF_REACH)] && [string is true -strict $::env(SPARE_LEAF_REACH)]}]
+
 proc spare_is_repeater {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
@@ -431,6 +435,63 @@ proc spare_nearest_leaf {iterm pins {full {}}} {
   return $best
 }
 
+proc spare_nearest_point {x y points} {
+  set best Inf
+  foreach point $points {
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+proc spare_reach_pairs {buffers leaves most} {
+  set reach [expr {$::spare_reach * $::spare_dbu}]
+  set points [dict create]
+  foreach net $leaves {
+    dict set points $net {}
+    foreach iterm [$net getITerms] {
+      if {![string match spare_*_flop [[$iterm getInst] getName]]} {
+        dict lappend points $net [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+  }
+  set placed [dict create]
+  set load [dict create]
+  set open $buffers
+  while {[llength $open] > 0} {
+    set best {}
+    set over {}
+    foreach inst $open {
+      lassign [[$inst findITerm A] getAvgXY] found x y
+      foreach net $leaves {
+        set distance [spare_nearest_point $x $y [dict get $points $net]]
+        set full [expr {[dict exists $load $net] && [dict get $load $net] >= $most}]
+        set pair [list $inst $net $distance]
+        if {!$full && ($best eq "" || $distance < [lindex $best 2])} {
+          set best $pair
+        }
+        if {$over eq "" || $distance < [lindex $over 2]} {
+          set over $pair
+        }
+      }
+    }
+    if {$best eq "" || ([lindex $best 2] > $reach && [lindex $over 2] <= $reach)} {
+      set best $over
+      puts [format "spare clock buffer %s on %s over its count, %.2f um from a pin of the leaf" \
+        [[lindex $best 0] getName] [[lindex $best 1] getName] [expr {double([lindex $best 2]) / $::spare_dbu}]]
+    }
+    lassign $best inst net distance
+    dict set placed $inst [list $net $distance]
+    dict incr load $net
+    lassign [[$inst findITerm A] getAvgXY] found x y
+    dict lappend points $net [list $x $y]
+    set open [lsearch -all -inline -not -exact $open $inst]
+  }
+  return $placed
+}
+
 # spare clock buffers on leaves
 # each group's clock buffer leaves its tie for the ungated leaf of clk with the
 # pin nearest to its input, so that a metal change can clock new flops from
@@ -452,8 +513,14 @@ proc spare_clock_connect {} {
   set pins [spare_leaf_pins $leaves]
 
   # the traced rule takes the pairs of buffer and leaf from the nearest on, so
-  # that a full leaf sends away the buffer that loses least
-  if {$::spare_traced} {
+  # that a full leaf sends away the buffer that loses least. With the leaf
+  # reach, the spare flops, which leave the tree after this, are no pins of
+  # their leaves, and each buffer joined counts as one for the next, so that a
+  # group reaches a leaf through a neighbour on it. A buffer then goes over a
+  # leaf's count only where no leaf with room lies within reach
+  if {$::spare_traced && $::spare_leaf_reach} {
+    set placed [spare_reach_pairs $buffers $leaves $most]
+  } elseif {$::spare_traced} {
     set pairs {}
     foreach inst $buffers {
       foreach net $leaves {
@@ -583,6 +650,10 @@ proc spare_check {file {clock_leaf 0}} {
         } else {
           set distance [lindex [spare_nearest_leaf $iterm [spare_leaf_pins [list $net] $iterm]] 1]
           dict set leaf_of $group [list [$net getName] [format %.2f [expr {double($distance) / $dbu}]]]
+          if {$::spare_leaf_reach && double($distance) / $dbu > $::spare_reach} {
+            lappend faults [format "pin A of %s is %.2f um from the nearest other pin of %s, over %s um" \
+              $name [expr {double($distance) / $dbu}] [$net getName] $::spare_reach]
+          }
         }
         continue
       }

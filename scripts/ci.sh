@@ -9,6 +9,7 @@ power_config=signoff/tiznit_nlc_1_3.toml
 grade_config=signoff/tiznit_nlc_1_4.toml
 outline_config=signoff/tiznit_nlc_2_0.toml
 margin_config=signoff/tiznit_nlc_2_0_1.toml
+speed_config=signoff/tiznit_nlc_2_1.toml
 out=build/ci
 cores=${CI_CORES:-8}
 mkdir -p "$out"
@@ -62,6 +63,10 @@ margin_signoff_step() {
   config=$margin_config signoff_step "$@"
 }
 
+speed_signoff_step() {
+  config=$speed_config signoff_step "$@"
+}
+
 # rtl/, model/ and tb/ hold the newest function, that of releases 1.3, 1.4 and
 # 2.0, and each earlier one is rebuilt from them by the patches of releases/
 step sources make sources-1.0 sources-1.1 sources-1.2
@@ -78,6 +83,15 @@ step outline-early outline_signoff_step --early build/r20/pnr/6_stitch.def --out
 # placed design
 step margin-factors make sram-margin-case
 step margin-early margin_signoff_step --early build/r20/pnr/6_stitch.def --out "$out/margin_early"
+
+# release 2.1, release 2.0's function at 1.125 GHz in its outline, with the
+# SRAM's factors in every stage. Its testbench, mutants and coverage are left
+# to make signoff: release 1.4's function step below runs the same design
+# description, testbench and period
+step speed-layout make place-2.1
+step speed-floorplan make check-floorplan-2.1
+step speed-equivalence make equiv-2.1 EQ_NETLIST=build/r21/pnr/6_stitch.v
+step speed-early speed_signoff_step --early build/r21/pnr/6_stitch.def --out "$out/speed_early"
 
 # release 1.4, release 1.3's function at 1.125 GHz
 step grade-function grade_signoff_step --only lock,design,bench,mutants,coverage --out "$out/grade_function"

@@ -173,7 +173,7 @@ def check_bound(rows, corner):
 
 setup_bound, setup_ratio, setup_growth, setup_judged = check_bound(check_rows["setup_rising"], "SS")
 hold_bound, hold_ratio, hold_growth, hold_judged = check_bound(check_rows["hold_rising"], "FF")
-ss_hold_bound, ss_hold_ratio, _, _ = check_bound(check_rows["hold_rising"], "SS")
+ss_hold_bound, ss_hold_ratio, ss_hold_growth, ss_hold_judged = check_bound(check_rows["hold_rising"], "SS")
 
 least = {"late": math.ceil(late[1] * 100) / 100, "early": math.floor(early[2] * 100) / 100,
          "setup": math.ceil(setup_bound * 100) / 100, "hold": math.ceil(hold_bound * 100) / 100}
@@ -199,7 +199,10 @@ lines = [
     f"hold FF/TT largest {hold_ratio[1]:.3f} at {hold_ratio[0]} ({corners(hold_ratio[2])}), "
     f"of {hold_judged} entries of {args.least_ps:g} ps or more at TT",
     f"hold growth FF-TT largest {hold_growth[1]:.1f} ps at {hold_growth[0]} ({corners(hold_growth[2])})",
-    f"hold SS/TT largest {ss_hold_ratio[1]:.3f} at {ss_hold_ratio[0]} (not binding: hold binds at FF)",
+    f"hold SS/TT largest {ss_hold_ratio[1]:.3f} at {ss_hold_ratio[0]} ({corners(ss_hold_ratio[2])}), "
+    f"of {ss_hold_judged} entries of {args.least_ps:g} ps or more at TT",
+    f"hold growth SS-TT largest {ss_hold_growth[1]:.1f} ps at {ss_hold_growth[0]} ({corners(ss_hold_growth[2])})",
+    f"least hold factor at SS {math.ceil(ss_hold_bound * 100) / 100:.2f}, against the hold factor at FF",
     f"least factors: delay late {least['late']:.2f}, delay early at most {least['early']:.2f}, "
     f"setup {least['setup']:.2f}, hold {least['hold']:.2f}",
 ]
