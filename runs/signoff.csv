@@ -143,3 +143,21 @@ tiznit_nlc-2.0.1,setup_slack_ns,0.022589
 tiznit_nlc-2.0.1,synth_cells,32757
 tiznit_nlc-2.0.1,timed_endpoints,23432
 tiznit_nlc-2.0.1,wire_length_um,237595
+tiznit_nlc-2.1,bench_sample_latency_cycles,6
+tiznit_nlc-2.1,bench_samples_per_cycle,8
+tiznit_nlc-2.1,bench_update_latency_cycles,4
+tiznit_nlc-2.1,bench_updates_per_cycle,4
+tiznit_nlc-2.1,cell_area_um2,4983.95
+tiznit_nlc-2.1,core_area_um2,9764.17
+tiznit_nlc-2.1,die_area_um2,10649.7
+tiznit_nlc-2.1,excepted_endpoints,4
+tiznit_nlc-2.1,exceptions,6
+tiznit_nlc-2.1,hold_slack_ns,0.00977
+tiznit_nlc-2.1,max_delays_ns,0.888889
+tiznit_nlc-2.1,period_ns,0.888889
+tiznit_nlc-2.1,power_mw,52.8467
+tiznit_nlc-2.1,sample_latency_spread,0
+tiznit_nlc-2.1,setup_slack_ns,0.020941
+tiznit_nlc-2.1,synth_cells,33595
+tiznit_nlc-2.1,timed_endpoints,23432
+tiznit_nlc-2.1,wire_length_um,233492
