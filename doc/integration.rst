@@ -3,11 +3,12 @@ TIZNIT-NLC integration
 ======================
 
 ``tiznit_nlc`` is delivered to the chip as one flat ASAP7 hard macro, of
-87.264 by 122.040 um from release 2.0 (sections `Release 2.0`_ and
-`Release 2.0.1`_, a drop-in for it) and of 91.152
+87.264 by 122.040 um from release 2.0 (sections `Release 2.0`_,
+`Release 2.0.1`_, a drop-in for it, and `Release 2.1`_) and of 91.152
 by 127.710 um in releases 1.0 to 1.4, in two speed grades at the SS corner
 (0.63 V, 100 C): 1.0625 GHz (941.176 ps, releases 1.0 to 1.3, 2.0 and 2.0.1) and
-1.125 GHz (888.889 ps, release 1.4, section `Release 1.4`_). It has one
+1.125 GHz (888.889 ps, releases 1.4 and 2.1, sections `Release 1.4`_ and
+`Release 2.1`_). It has one
 supply pair on M8 and M9, two clocks from one
 source, a core reset and an AXI reset, and ten scan chains. Its function is
 given in the specification, and its ports, registers and cycle timing in the
@@ -124,6 +125,60 @@ Paths that touch the SRAMs rest on the SRAM's typical-only timing view, which
 the constraints derate twice as much as the cells (0.90 and 1.10), so their SS
 and FF figures are estimates. The kit has one set of RC rules for all
 corners, so the three SPEF files carry the same wires.
+
+Release 2.1
+===========
+
+Release 2.1 is the 1.125 GHz grade of release 2.0.1 for chips with 72 GS/s
+lanes (run record Release 2.1). ``make signoff RELEASE=2.1`` builds it and
+its views in ``build/r21/views/``, signs it off with
+``signoff/tiznit_nlc_2_1.toml``, runs the own checks and reads the views back
+(``make views-check-2.1``).
+
+What a chip gets:
+
+- LEF: release 2.0's, byte for byte: the same outline, pins, pin order,
+  layers and obstructions, so a chip places either grade in the same site
+  and routes to the same pins.
+- Timing views: the grade's own Liberty at SS, TT and FF, for an 888.889 ps
+  ``clk`` and a 1,777.778 ps ``axi_clk``, with the port budgets at the
+  specification's shares of the shorter periods (west inputs 40%, east ports
+  65%, AXI4-Lite 50%). At SS, in ps from the clock pin:
+
+  ==================================== ============== ============= =============
+  Ports                                Figure at SS   Release 2.0.1 Release 2.1
+  ==================================== ============== ============= =============
+  west inputs (``raw_*``)              setup          31.1          55.0
+  west inputs                          hold           139.8         127.4
+  east inputs (``err_*``)              setup          5.5           -0.9
+  east inputs                          hold           130.0         124.0
+  AXI inputs                           setup          414.8         429.8
+  AXI inputs                           hold           159.5         142.4
+  east outputs (``smp_*``)             clock to out   334.9 - 411.2 333.3 - 391.8
+  AXI outputs                          clock to out   385.9 - 616.7 364.5 - 632.5
+  ==================================== ============== ============= =============
+
+- Clocks: insertion delay 210.3 ps for ``clk`` and 207.9 ps for ``axi_clk``
+  at SS (153.3 and 152.3 ps at TT, 121.3 and 120.0 ps at FF), the trees
+  matched within 2.5 ps. The chip matches the equalizer's clock to these
+  figures, 3.2 ps earlier than release 2.0.1's at SS.
+- Power: the cells draw 20.690 mW at full load, 11.333 mW at half rate and
+  2.696 mW idle at TT, and leak 0.135 mW at SS; with the SRAMs' stated
+  2 mW each the sign-off's figure is 52.85 mW, against release 1.4's
+  53.15 mW for the same grade.
+- The same function, registers and ID (``0x4E4C_1204``) as releases 1.3 to
+  2.0.1: software tells the grades apart by the chip's part number only,
+  since no register holds the grade. The sample latency (6 cycles) and the
+  update latency (4) are those of release 2.0, so the programmed decision
+  latency D is the same for either grade, counted in cycles of the chip's
+  clock.
+
+The SRAM's figures carry release 2.0.1's factors (1.60 and 0.65 on its
+delays, 2.50 and 1.65 on its setup and hold requirements, at every corner)
+and remain estimates. On release 2.1's layout its hold into the SRAMs also
+holds at SS under the kit's larger growth of hold from TT to SS (2.10
+times), and the SRAM's output transition scaled by the late factor costs its
+read paths 2.2 ps of 170.7 ps at SS.
 
 Release 2.0.1
 =============

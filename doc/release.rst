@@ -2,6 +2,88 @@
 Release note
 ============
 
+Release 2.1
+===========
+
+Release 2.1 is the 1.125 GHz speed grade in the outline of the 2.x releases,
+for new chips with 72 GS/s lanes. Its RTL, registers and ID
+(``0x4E4C_1204``) are release 2.0's, synthesized and laid out again for an
+888.889 ps core clock with AXI4-Lite at 562.5 MHz; its outline, pins, pin
+order and LEF are release 2.0's, and its SRAM margin is release 2.0.1's. It
+takes eight samples per cycle (9.0 GS/s) with a sample latency of 6 cycles
+and an update latency of 4, so a chip's programmed decision latency holds
+for either grade. Its layout was signed off in run 142 and recorded in run
+143 (run record Release 2.1).
+
+Sign-off
+--------
+
+``make signoff RELEASE=2.1`` gave SIGNOFF PASS against the limits of the 2.x
+releases at 888.889 ps and 1,777.778 ps in both modes at SS, TT and FF, with
+setup +20.9 ps and hold +9.8 ps under the 28 ps and 8 ps uncertainties and
+release 2.0.1's SRAM factors, and ``--release`` passed. Every own check
+passed, the SRAM factors' check and the SRAM's hold at SS under the kit's
+growth of hold to SS (2.10 times) among them. The cells draw 20.690 mW at
+full load at TT, under release 1.4's 20.985 mW, with half rate at 11.333 mW
+(54.8%) and idle at 2.696 mW (13.0%); they leak 0.135 mW at SS, and the
+sign-off's power with the SRAMs' estimate is 52.85 mW against 53.7 mW.
+
+History
+-------
+
+- The 1.125 GHz grade existed only as release 1.4, in the 1.x outline,
+  whose paths into the SRAMs miss hold at FF by 15.0 ps under release
+  2.0.1's factors (run 135).
+- Release 2.0.1's layout at 888.889 ps missed setup by 29.7 ps on a crossing
+  from the AXI block into an update lane's count, and by 4.8 ps in the
+  update loop, both in cells (19 and 20 levels), not wire (run 137).
+  Synthesis at the grade's period, as for release 1.4, took both to 13 and
+  11 levels: +81.3 and +49.1 ps (run 142).
+- The SRAM factors stand in the constraints of every stage, and the hold
+  repairs of the layout flow meet hold into the SRAMs; no ECO on a finished
+  database was needed.
+- The ECO stage of the flow judged each pass on the route stage's wires,
+  which hid a miss of 1.2 ps into one SRAM input (runs 140 and 141); it now
+  reads each pass's extraction back.
+
+Changes
+-------
+
+- ``flow/release_2_1.mk``: release 2.0's floorplan and settings with the
+  grade's synthesis, the SRAM factors in the stages, a third ECO pass and
+  the extraction read back between passes.
+- The spare clock buffers join their leaves through neighbours on them, and
+  the spare check refuses one that lies farther than the spare groups'
+  reach (19.1 um) from the nearest other pin of its leaf.
+- ``make sram-ss-hold-2.1`` holds the SRAM's hold at SS to the kit's growth
+  from TT to SS; ``make sram-read-slew-2.1`` and ``make hold-reading-2.1``
+  measure the SRAM's output transition and the flow's hold reading.
+
+Views
+-----
+
+``make signoff RELEASE=2.1`` builds the views into ``build/r21/views/`` and
+reads them back. The LEF is byte-identical to releases 2.0 and 2.0.1; the
+GDS, netlist, SPEF and Liberty views are the grade's own.
+
+Known limitations
+-----------------
+
+- The SRAM's figures rest on its typical-only view under the factors, and
+  are estimates. Its output transition is not scaled by the factors; on
+  release 2.1's layout the scaled transition costs the read paths 2.2 ps of
+  170.7 ps at SS.
+- The constraints take one hold factor, 1.65, at every corner; the SRAM's
+  hold at SS under the kit's growth to SS (2.10) is held by an own check,
+  not by the sign-off.
+- Two leaves of ``clk`` in the north-east carry 11 and 8 spare clock
+  buffers, past the count of six that the other leaves keep, since the east
+  strip's groups reach no other leaf that clocks no port register.
+- The sign-off reads hold up to 2.5 ps below the flow's own extraction; the
+  ECO stage's 5 ps margin covers it. On one database a further 1.5 ps on one
+  path was not explained.
+- The limitations of releases 2.0 and 2.0.1 stand.
+
 Release 2.0.1
 =============
 
@@ -86,7 +168,8 @@ from a changing address. The corrected samples do not pass through the
 SRAMs, but the update engine would then adapt the coefficients with wrong
 regressors. The releases' own verdicts stand under their own margin. A chip
 that uses one of them should check this against its own knowledge of the
-SRAM at FF; new chips take release 2.0.1.
+SRAM at FF; new chips take release 2.0.1, or release 2.1 for 72 GS/s
+lanes.
 
 Known limitations
 -----------------

@@ -315,7 +315,8 @@ arrives away from the mean that it counts from. Every path between the two
 clocks is timed as a synchronous path, whose tightest pair of edges is one ``clk``
 period apart in either direction. No path has a synchronizer. The periods and
 times in ps and ns of this section and of `Timing budget`_ are those of the
-1.0625 GHz grade; section `Release 1.4`_ gives those of the 1.125 GHz grade.
+1.0625 GHz grade; sections `Release 1.4`_ and `Release 2.1`_ give those of
+the 1.125 GHz grade.
 
 Core reset
 ----------
@@ -517,7 +518,17 @@ The factors are set for each release through the modes' variables of its
 sign-off configuration (``SRAM_DELAY_LATE``, ``SRAM_DELAY_EARLY``,
 ``SRAM_SETUP``, ``SRAM_HOLD``). Releases 1.0 to 2.0 keep their own:
 1.10 late and 0.90 early on the delays, twice the cells' derate, and the
-requirements as the view gives them. Release 2.0.1 takes the factors above.
+requirements as the view gives them. Releases 2.0.1 and 2.1 take the factors
+above.
+
+The flops' hold requirement also grows from TT to SS, by up to 2.098 times
+(SDFHx1, SLVT, D falling, clock 20 ps, data 320 ps, 8.3 to 17.5 ps) and
+20.4 ps (DFFHQNx1, RVT, 44.3 to 64.8 ps) at the transitions of release 2.1's
+layout, so the least hold factor at SS is 2.10, past the 1.65 of FF. The
+constraints take one hold factor at every corner, because the layout's
+stages time both corners in one session. From release 2.1 on, the SRAM's
+hold at SS is held to 2.10 times its view's requirement (105 ps) by an own
+check of the release (``make sram-ss-hold-2.1``).
 
 Sizes
 -----
@@ -968,3 +979,37 @@ and changed nets are routed again with the SRAMs' pin columns blocked on M5 as
 in the route stage, and each revision bit's partner tie joins its net for
 that route and is opened after it, so that every bit can still be set by one
 V1. The scan chains, spare groups and revision ties are release 2.0's.
+
+Release 2.1
+===========
+
+Release 2.1 is the 1.125 GHz speed grade for new chips, for a DSP whose lanes
+sample at 72 GS/s, in the outline of the 2.x releases. Its function,
+registers and ID (``0x4E4C_1204``) are release 2.0's, and so are its outline,
+pins, pin order and LEF, so that a chip places either grade in the same
+site. It is synthesized and laid out again for its own clock, with no change
+to the RTL, and takes release 2.0.1's SRAM factors (section SRAM timing
+margins) in the constraints of every stage of its layout. Release 2.0.1 stays
+the 1.0625 GHz grade of the 2.x outline.
+
+The clocks, port budgets, latencies and resets are those of section
+`Release 1.4`_: ``clk`` at 888.889 ps and ``axi_clk`` at 1777.778 ps, the west
+inputs at 40%, the east ports at 65% and AXI4-Lite at 50% of their clocks'
+periods, 9.0 GS/s with a sample latency of 6 cycles and an update latency of
+4. The uncertainties, the insertion-delay limit and the other targets are
+the specification's, with the die within the 2.x releases' 10,500 to
+10,950 um2 and the starting utilization at 54% within 2 points.
+
+The base layer is release 2.0's, with one more rule: each spare group's
+clock buffer, on an ungated leaf of ``clk`` that clocks no port register,
+lies within the spare groups' reach (19.1 um) of the nearest other pin of
+that leaf, so that a change never runs a long wire from the leaf. A buffer
+joins a leaf through a neighbour's buffer on it where no flop of the leaf
+is that near; a leaf then takes more than six buffers only where no other
+leaf with room lies within reach.
+
+The cells' power at TT in the full-load window is at most release 1.4's
+20.985 mW, whose figures the chips of this grade budget; the half-rate and
+idle windows stay within 60% and 15% of the new full load, the cells'
+leakage at SS is at most 0.3205 mW, and the sign-off's power at most
+53.7 mW, release 1.4's goal.

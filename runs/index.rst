@@ -145,6 +145,13 @@ stage at which they exist; a dash means not reached.
 134 release 2.0.1 (make signoff, record)         sign-off    +22.6    0         +10.1   0        0     4,949       13.2/54.8   Release 2.0.1
 135 analysis, seven released layouts             timing      \-       \-        \-      \-       \-    \-          \-          Release 2.0.1
 136 clean clones, all eight releases             sign-off    +22.6    0         +10.1   0        0     4,949       13.2/54.8   Release 2.0.1
+137 2.0.1 under the 1.125 GHz constraints        timing      -29.7    -85.9     +10.1   \-       \-    4,949       \-          Release 2.1
+138 flow's hold reading, releases 2.0 and 2.0.1  timing      \-       \-        \-      \-       \-    \-          \-          Release 2.1
+139 2.1: grade, SRAM factors in every stage      clock tree  \-       \-        \-      \-       \-    \-          \-          Release 2.1
+140 139, spares joined through neighbours        sign-off    +20.9    0         -1.2    0        0     4,983       13.0/54.8   Release 2.1
+141 140 with a third ECO pass                    timing      +20.9    0         -1.2    \-       0     4,983       \-          Release 2.1
+142 141, ECO reads its extraction back           sign-off    +20.9    0         +9.8    0        0     4,984       13.0/54.8   Release 2.1
+143 release 2.1 (signoff --record)               sign-off    +20.9    0         +9.8    0        0     4,984       13.0/54.8   Release 2.1
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it
@@ -223,3 +230,11 @@ check. Run 135 times the seven released layouts with release 2.0.1's factors,
 each with its own configuration, and run 136 rebuilds every release from a
 fresh clone of commit ``30cabe6``, release 2.0.1 with its documents, with
 an empty build folder and home folder.
+
+Runs 137 to 144 belong to release 2.1 (record Release 2.1). Run 137 times
+release 2.0.1's layout with release 2.1's constraints, run 138 reads the
+hold of releases 2.0 and 2.0.1 as the flow's stages read it, and runs 139
+to 142 are layouts of release 2.1, each followed by ``make signoff
+RELEASE=2.1`` (run 141 by its timing checks alone). Run 143 records
+release 2.1's sign-off on run 142's layout, and run 144 rebuilds every
+release from a fresh clone with an empty build folder and home folder.

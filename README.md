@@ -9,12 +9,14 @@ that the lane equalizer returns. It is one flat ASAP7 hard macro,
 two speed grades at SS (0.63 V, 100 C): 1.0625 GHz for 68 GS/s lanes and
 1.125 GHz for 72 GS/s lanes. Release 2.0, for new chips, puts the 1.0625 GHz
 grade in a smaller outline, and release 2.0.1, a drop-in for it, is signed off
-with the SRAM's timing held to the kit's corner spread.
+with the SRAM's timing held to the kit's corner spread. Release 2.1 is the
+1.125 GHz grade in the same outline with the same LEF and SRAM margin.
 
 ## Releases
 
 | Release | Grade and clock | State | Release commit | Run |
 |---|---|---|---|---|
+| 2.1 | 1.125 GHz (888.889 ps), AXI 562.5 MHz; release 2.0's outline, pins and LEF; SRAM held to the kit's corner spread | signed off | `3b9ff23` | 142, record 143, clean rebuild 144 |
 | 2.0.1 | 1.0625 GHz (941.176 ps), AXI 531.25 MHz; release 2.0's outline, pins and LEF; SRAM held to the kit's corner spread | signed off | `59a092c` | 134, clean rebuild 136 |
 | 2.0 | 1.0625 GHz (941.176 ps), AXI 531.25 MHz; outline 87.264 x 122.040 um | signed off | `84e3094` | 124, clean rebuild 125 |
 | 1.4 | 1.125 GHz (888.889 ps), AXI 562.5 MHz | signed off | `9050d6b` | 98, clean rebuild 101 |
@@ -27,6 +29,32 @@ with the SRAM's timing held to the kit's corner spread.
 The [release note](doc/release.rst) gives what each release holds, its
 sign-off and its known limitations; the [integration notes](doc/integration.rst)
 tell the chip's integrator how to use the views and what changed in them.
+
+## Release 2.1
+
+[Routed layout of release 2.1](doc/images/layout_2_1.png).
+
+Release 2.1 is the 1.125 GHz speed grade for new chips with 72 GS/s lanes:
+release 2.0's RTL, registers and ID (`0x4E4C_1204`) synthesized and laid out
+for an 888.889 ps core clock at SS, with AXI4-Lite at 562.5 MHz from the same
+source and scan shift at 200 MHz, in release 2.0's outline with its pins in
+the same order. Its LEF is byte-identical to releases 2.0 and 2.0.1, so a chip
+places either grade in the same site. The SRAM is held to the kit's corner
+spread with release 2.0.1's factors in the constraints of every stage, so the
+layout flow meets hold into the SRAMs without a late ECO. It takes eight
+samples per cycle (9.0 GS/s) with a fixed sample latency of 6 cycles and an
+update latency of 4, as release 2.0. `make signoff RELEASE=2.1` (run 142,
+recorded in run 143, record Release 2.1) gave SIGNOFF PASS in both modes at
+SS, TT and FF with setup +20.9 ps at SS and hold +9.8 ps at FF, and every own
+check passed. The cells draw 20.690 mW at full load at TT with the testbench
+run at the grade's period, under release 1.4's 20.985 mW, with half rate at
+54.8% and idle at 13.0% of it (2.299 pJ a sample, against 2.308 pJ for release
+2.0.1 and 2.332 pJ for release 1.4); they leak 0.135 mW at SS, and the
+sign-off's power with the SRAMs' estimate is 52.85 mW against 53.7 mW. On
+release 2.1's layout the SRAM's output transition scaled by the late factor
+costs its read paths 2.2 ps of 170.7 ps at SS, and its write paths keep
+100.9 ps of hold at SS under the kit's larger growth of hold to SS (2.10
+times), which `make signoff RELEASE=2.1` checks.
 
 ## Release 2.0.1
 
@@ -81,7 +109,7 @@ the update engine would adapt the coefficients with wrong regressors. The
 releases' own verdicts stand under their own margin; a chip that takes one
 of them should check the risk against its own view of the SRAM at FF, and
 new chips take release 2.0.1, whose views replace release 2.0's with the
-same LEF.
+same LEF, or release 2.1 for 72 GS/s lanes, with the same LEF again.
 
 ## Release 2.0
 
@@ -156,7 +184,7 @@ and [clock trees](doc/images/clock_tree_1_3.png) and release 1.2.1's
 [change](doc/images/change.png).
 
 From release 1.2 on, `rtl/`, `model/`, `tb/` and the documents hold the
-newest function, which releases 1.3, 1.4 and 2.0 share. `releases/1.2.patch`,
+newest function, which releases 1.3, 1.4, 2.0, 2.0.1 and 2.1 share. `releases/1.2.patch`,
 `releases/1.1.patch` and `releases/1.0.patch` rebuild the sources of the
 earlier releases on copies, and `make signoff RELEASE=1.4`, `1.3`, `1.2.1`,
 `1.2`, `1.1` and `1.0` build and sign them off, each on the thread counts that
@@ -167,7 +195,8 @@ built its recorded layout.
 Release 2.0.1 passes every check of the whole sign-off run and of its release
 run against the limits of the 2.x outline with the SRAM held to the kit's
 corner spread, and the project's own checks pass on it, the SRAM factors'
-check against the kit's tables among them. Release 2.0 passes every check
+check against the kit's tables among them. Release 2.1 passes the same at
+888.889 ps, with the SRAM's hold at SS under the kit's growth to SS as well. Release 2.0 passes every check
 under its own SRAM factors, its 54% starting utilization and a final layout
 free of global-route overflow among them. Releases 1.4 and 1.3, the two
 grades in the 1.x outline, and releases 1.2, 1.1 and 1.0 pass every check as
@@ -187,35 +216,37 @@ specification's 2 mW per macro, and are estimates.
 
 ## Targets
 
-| Target | Specification | Release 2.0.1 | Release 2.0 | Release 1.4 | Release 1.3 | Release 1.2.1 | Release 1.2 | Release 1.1 | Release 1.0 | Run |
-|---|---| --- |---|---|---|---|---|---|---|---|
-| Clock, SS | 941.176 ps (1.0625 GHz); release 1.4: 888.889 ps (1.125 GHz) | 941.176 ps: setup +22.6 ps at SS, hold +10.1 ps at FF, both modes, with the SRAM at the kit's corner spread | 941.176 ps: setup +22.8 ps at SS, hold +8.5 ps at FF, both modes | 888.889 ps (1.125 GHz), its grade: setup +25.1 ps at SS, hold +9.0 ps at FF, both modes | setup +42.9 ps at SS, hold +8.5 ps at FF, both modes | setup +28.99 ps at SS (goal +29.0 ps, open), hold +8.7 ps at FF, both modes | setup +30.2 ps at SS, hold +7.8 ps at FF, both modes | +29.0 ps, +7.6 ps | +24.2 ps, +7.6 ps | Sign-off of each release |
-| Throughput | 8 samples per cycle | 8 (8.5 GS/s) | 8 (8.5 GS/s) | 8 (9.0 GS/s) | 8 | 8 | 8 | 8 | 8 | testbench `workload` |
-| Raw code to corrected sample | fixed, at most 8 cycles | 6 | 6 | 6 | 6 | 6 | 6 in every run | 6 | 6 | testbench, all runs |
-| Error to updated coefficient in use | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | testbench `workload`, `acquire`, `single` |
-| Updates per cycle at full load | follows `UPDATE_LANES` | 4 | 4 | 4 | 4 | 4 | 4 at `UPDATE_LANES` = 4 | 4 | 4 | testbench `workload` |
-| Bit-exact against the model | acquire, track, freeze, half rate | 12 runs, RTL and both netlists, locked testbench | 12 runs, RTL and both netlists, locked testbench | 12 runs at 888.889 ps, RTL and both netlists, locked testbench | 12 runs, RTL and both netlists, locked testbench | 12 runs, as release 1.2 | 12 runs, every output bit in every cycle, RTL and both netlists | 12 runs | 12 runs | Sign-off (bench, gatesim) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | Sign-off |
-| RTL coverage | 90% of lines and branches | 100%, 99.3% | 100%, 99.3% | 100%, 99.3% | 100%, 99.3% | 100%, 99.3% | 100% of lines, 99.3% of branches | 100%, 99.3% | 100%, 99.3% | Sign-off |
-| Setup and hold uncertainty | 28 ps and 8 ps | same | same | same | same | same | in the constraints of both modes | same | same | `constraints/` |
-| Insertion delay | at most 350 ps, trees matched | clk 213.5 ps, axi_clk 223.7 ps mean at SS, within 10.1 ps | clk 213 ps, axi_clk 224 ps mean at SS, within 10.2 ps | clk 222 ps, axi_clk 226 ps mean at SS, within 4.1 ps | clk 195 ps, axi_clk 198 ps mean at SS, within 3.4 ps | clk 200 ps, axi_clk 213 ps mean at SS, means within 12.7 ps | clk 201 ps, axi_clk 211 ps mean at SS, means within 10.7 ps at every corner | clk 200, axi_clk 211 ps, within 10.9 ps | 200 and 211 ps, within 10.8 ps | project checks |
-| Clock slew | at most 60 ps on the clock paths | 52.8, 40.5, 37.1 ps | 52.8, 40.5, 37.1 ps | 51.9, 40.0, 36.0 ps | 53.9, 42.7, 37.9 ps | 54.9, 51.2, 51.5 ps | 55.0 ps at SS, 51.2 at TT, 51.5 at FF | 54.9, 51.2, 51.5 ps | 54.9, 51.1, 51.5 ps | project checks |
-| Clock-gated flops | at least 90% | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.9% (5,413 of 5,584) | 96.9% (5,408 of 5,579) | project checks |
-| SLVT share of cells | at most 32% | 3.7% (1,376 cells) | 3.6% (1,319 cells) | 4.8% (1,813 cells) | 3.5% (1,305 cells) | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 5.0% (1,804 cells) | project checks |
-| Idle power | at most 15% of full load | 13.2% (2.598 of 19.622 mW) | 13.2% (2.577 of 19.499 mW) | 13.3% (2.796 of 20.985 mW) | 13.2% (2.628 of 19.866 mW) | 11.8% | 11.8% (2.75 of 23.38 mW) | 11.6% | 11.6% (2.71 of 23.28 mW) | project checks |
-| Half-rate power | at most 60% of full load | 54.8% (10.762 mW) | 54.8% (10.677 mW) | 55.1% (11.556 mW) | 54.4% (10.808 mW) | 58.8% | 58.8% | 58.8% | 58.8% (13.68 of 23.28 mW) | project checks |
-| Cells' power at full load, TT | release 1.3: at most 90% of release 1.2's 23.337 mW, half rate and idle no higher; release 1.4: at most 21.03 mW; release 2.0: at most 19.866 mW | 19.622 mW against release 1.3's 19.866 mW; 10.762 and 2.598 mW | 19.499 mW against release 1.3's 19.866 mW; 10.677 and 2.577 mW | 20.985 mW against 21.03 mW (release 1.3 scaled by the clock); 11.556 and 2.796 mW | 19.866 mW (85.1%); 10.808 and 2.628 mW | \- | 23.337, 13.733 and 2.745 mW | \- | \- | project checks, Release 1.3 |
-| Sign-off power | release 1.3: at most 51.8 mW; release 1.4: at most 53.7 mW; release 2.0: at most 50.72 mW | 50.46 mW (goal 50.72 mW, met) | 50.35 mW (goal 50.72 mW, met) | 53.15 mW (goal 53.7 mW, met) | 50.72 mW (goal met) | \- | 54.05 mW | \- | \- | Sign-off |
-| Leakage at SS | release 1.3 and 1.4: cells no higher than release 1.2's 0.321 mW | 7.240 mW, of which the cells 0.114 mW and the SRAMs 7.126 mW (estimate) | 7.242 mW, of which the cells 0.116 mW and the SRAMs 7.126 mW (estimate) | 7.253 mW, of which the cells 0.127 mW and the SRAMs 7.126 mW (estimate, 1.782 mW a macro) | 7.241 mW, of which the cells 0.115 mW | 7.446 mW | 7.446 mW, of which the cells 0.321 mW | 7.446 mW | 7.445 mW | project checks |
-| Static IR drop | at most 3% per rail | 1.68% | 1.68% | 1.92% | 1.98% | 1.91% | 1.91% | 1.91% | 1.90% (13.3 mV) | Sign-off |
-| Placed cells | about 48,000 (estimate) | 37,135, 552 of them spare cells, 802 hold buffers | 36,924, 552 of them spare cells, 599 hold buffers | 37,738, 588 of them spare cells, 435 hold buffers | 36,940, 564 of them spare cells, 546 hold buffers | 36,663, 344 of them unused spare cells | 36,663 besides fill and taps, 357 of them unused spare cells | 36,663, 440 of them spare cells | 36,207, 798 of them hold buffers | Sign-off |
-| Starting utilization | 54% | release 2.0's floorplan, 54.3%; 62.9% routed | 54.3% at the floorplan, 61.4% placed, 62.1% routed | 49.8% in release 1.3's outline (open), 57.6% routed | 49.5% in release 1.2's outline (open), 57.4% routed | as release 1.0 | as release 1.0 | as release 1.0 | 53.9% at the floorplan, 62% routed | Read path and outline, Sign-off |
-| Outline | 1.4:1, long edges east and west | as release 2.0 (frozen), the same LEF | die 87.264 x 122.040 um (1.3985), 10,650 um2 | as release 1.3 (frozen) | as release 1.2 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | die 91.152 x 127.710 um (1.401) | Read path and outline |
-| Signal and grid layers | signals on M1 to M7, grid on M8 and M9 | held by the sign-off routing check | held by the sign-off routing check | held by the sign-off routing check | held by the sign-off routing check | held by the sign-off routing check, V4 to M9 frozen, six masks remade | held by the sign-off routing check, V7 to M9 frozen | same | same | Sign-off |
-| Router violations, DRC, LVS | none | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | same | same | Sign-off |
-| Global-route overflow | none | 0 tracks on the final layout (copy), held by the overflow check | 0 tracks on the final layout (copy), held by the overflow check | 0 tracks, on a copy | 0 tracks, on a copy | 8 tracks on 8 edges, on a copy | 6 tracks on 6 edges, on a copy | 7 on 7, on a copy | 7 edges one track over, 7 after repair (open) | Release 1.2, Global-route overflow, third attempt |
+| Target | Specification | Release 2.1 | Release 2.0.1 | Release 2.0 | Release 1.4 | Release 1.3 | Release 1.2.1 | Release 1.2 | Release 1.1 | Release 1.0 | Run |
+|---|---| --- | --- |---|---|---|---|---|---|---|---|
+| Clock, SS | 941.176 ps (1.0625 GHz); releases 1.4 and 2.1: 888.889 ps (1.125 GHz) | 888.889 ps (1.125 GHz), its grade: setup +20.9 ps at SS, hold +9.8 ps at FF, both modes, with the SRAM at the kit's corner spread | 941.176 ps: setup +22.6 ps at SS, hold +10.1 ps at FF, both modes, with the SRAM at the kit's corner spread | 941.176 ps: setup +22.8 ps at SS, hold +8.5 ps at FF, both modes | 888.889 ps (1.125 GHz), its grade: setup +25.1 ps at SS, hold +9.0 ps at FF, both modes | setup +42.9 ps at SS, hold +8.5 ps at FF, both modes | setup +28.99 ps at SS (goal +29.0 ps, open), hold +8.7 ps at FF, both modes | setup +30.2 ps at SS, hold +7.8 ps at FF, both modes | +29.0 ps, +7.6 ps | +24.2 ps, +7.6 ps | Sign-off of each release |
+| Throughput | 8 samples per cycle | 8 (9.0 GS/s) | 8 (8.5 GS/s) | 8 (8.5 GS/s) | 8 (9.0 GS/s) | 8 | 8 | 8 | 8 | 8 | testbench `workload` |
+| Raw code to corrected sample | fixed, at most 8 cycles | 6 | 6 | 6 | 6 | 6 | 6 | 6 in every run | 6 | 6 | testbench, all runs |
+| Error to updated coefficient in use | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | testbench `workload`, `acquire`, `single` |
+| Updates per cycle at full load | follows `UPDATE_LANES` | 4 | 4 | 4 | 4 | 4 | 4 | 4 at `UPDATE_LANES` = 4 | 4 | 4 | testbench `workload` |
+| Bit-exact against the model | acquire, track, freeze, half rate | 12 runs at 888.889 ps, RTL and both netlists, locked testbench | 12 runs, RTL and both netlists, locked testbench | 12 runs, RTL and both netlists, locked testbench | 12 runs at 888.889 ps, RTL and both netlists, locked testbench | 12 runs, RTL and both netlists, locked testbench | 12 runs, as release 1.2 | 12 runs, every output bit in every cycle, RTL and both netlists | 12 runs | 12 runs | Sign-off (bench, gatesim) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | Sign-off |
+| RTL coverage | 90% of lines and branches | 100%, 99.3% | 100%, 99.3% | 100%, 99.3% | 100%, 99.3% | 100%, 99.3% | 100%, 99.3% | 100% of lines, 99.3% of branches | 100%, 99.3% | 100%, 99.3% | Sign-off |
+| Setup and hold uncertainty | 28 ps and 8 ps | same | same | same | same | same | same | in the constraints of both modes | same | same | `constraints/` |
+| Insertion delay | at most 350 ps, trees matched | clk 210.3 ps, axi_clk 207.9 ps mean at SS, within 2.5 ps | clk 213.5 ps, axi_clk 223.7 ps mean at SS, within 10.1 ps | clk 213 ps, axi_clk 224 ps mean at SS, within 10.2 ps | clk 222 ps, axi_clk 226 ps mean at SS, within 4.1 ps | clk 195 ps, axi_clk 198 ps mean at SS, within 3.4 ps | clk 200 ps, axi_clk 213 ps mean at SS, means within 12.7 ps | clk 201 ps, axi_clk 211 ps mean at SS, means within 10.7 ps at every corner | clk 200, axi_clk 211 ps, within 10.9 ps | 200 and 211 ps, within 10.8 ps | project checks |
+| Clock slew | at most 60 ps on the clock paths | 53.2, 38.7, 34.6 ps | 52.8, 40.5, 37.1 ps | 52.8, 40.5, 37.1 ps | 51.9, 40.0, 36.0 ps | 53.9, 42.7, 37.9 ps | 54.9, 51.2, 51.5 ps | 55.0 ps at SS, 51.2 at TT, 51.5 at FF | 54.9, 51.2, 51.5 ps | 54.9, 51.1, 51.5 ps | project checks |
+| Clock-gated flops | at least 90% | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.7% (5,413 of 5,595) | 96.9% (5,413 of 5,584) | 96.9% (5,408 of 5,579) | project checks |
+| SLVT share of cells | at most 32% | 5.6% (2,128 cells) | 3.7% (1,376 cells) | 3.6% (1,319 cells) | 4.8% (1,813 cells) | 3.5% (1,305 cells) | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 4.9% (1,805 cells) | 5.0% (1,804 cells) | project checks |
+| Idle power | at most 15% of full load | 13.0% (2.696 of 20.690 mW) | 13.2% (2.598 of 19.622 mW) | 13.2% (2.577 of 19.499 mW) | 13.3% (2.796 of 20.985 mW) | 13.2% (2.628 of 19.866 mW) | 11.8% | 11.8% (2.75 of 23.38 mW) | 11.6% | 11.6% (2.71 of 23.28 mW) | project checks |
+| Half-rate power | at most 60% of full load | 54.8% (11.333 mW) | 54.8% (10.762 mW) | 54.8% (10.677 mW) | 55.1% (11.556 mW) | 54.4% (10.808 mW) | 58.8% | 58.8% | 58.8% | 58.8% (13.68 of 23.28 mW) | project checks |
+| Cells' power at full load, TT | release 1.3: at most 90% of release 1.2's 23.337 mW, half rate and idle no higher; release 1.4: at most 21.03 mW; release 2.0: at most 19.866 mW; release 2.1: at most 20.985 mW | 20.690 mW against release 1.4's 20.985 mW; 11.333 and 2.696 mW | 19.622 mW against release 1.3's 19.866 mW; 10.762 and 2.598 mW | 19.499 mW against release 1.3's 19.866 mW; 10.677 and 2.577 mW | 20.985 mW against 21.03 mW (release 1.3 scaled by the clock); 11.556 and 2.796 mW | 19.866 mW (85.1%); 10.808 and 2.628 mW | \- | 23.337, 13.733 and 2.745 mW | \- | \- | project checks, Release 1.3 |
+| Sign-off power | release 1.3: at most 51.8 mW; releases 1.4 and 2.1: at most 53.7 mW; release 2.0: at most 50.72 mW | 52.85 mW (goal 53.7 mW, met) | 50.46 mW (goal 50.72 mW, met) | 50.35 mW (goal 50.72 mW, met) | 53.15 mW (goal 53.7 mW, met) | 50.72 mW (goal met) | \- | 54.05 mW | \- | \- | Sign-off |
+| Leakage at SS | releases 1.3, 1.4 and 2.1: cells no higher than release 1.2's 0.321 mW | 7.261 mW, of which the cells 0.135 mW and the SRAMs 7.126 mW (estimate) | 7.240 mW, of which the cells 0.114 mW and the SRAMs 7.126 mW (estimate) | 7.242 mW, of which the cells 0.116 mW and the SRAMs 7.126 mW (estimate) | 7.253 mW, of which the cells 0.127 mW and the SRAMs 7.126 mW (estimate, 1.782 mW a macro) | 7.241 mW, of which the cells 0.115 mW | 7.446 mW | 7.446 mW, of which the cells 0.321 mW | 7.446 mW | 7.445 mW | project checks |
+| Static IR drop | at most 3% per rail | 1.75% | 1.68% | 1.68% | 1.92% | 1.98% | 1.91% | 1.91% | 1.91% | 1.90% (13.3 mV) | Sign-off |
+| Placed cells | about 48,000 (estimate) | 37,985, 576 of them spare cells, 942 hold buffers | 37,135, 552 of them spare cells, 802 hold buffers | 36,924, 552 of them spare cells, 599 hold buffers | 37,738, 588 of them spare cells, 435 hold buffers | 36,940, 564 of them spare cells, 546 hold buffers | 36,663, 344 of them unused spare cells | 36,663 besides fill and taps, 357 of them unused spare cells | 36,663, 440 of them spare cells | 36,207, 798 of them hold buffers | Sign-off |
+| Starting utilization | 54% | release 2.0's floorplan, 54.6% of its own netlist; 63.3% routed | release 2.0's floorplan, 54.3%; 62.9% routed | 54.3% at the floorplan, 61.4% placed, 62.1% routed | 49.8% in release 1.3's outline (open), 57.6% routed | 49.5% in release 1.2's outline (open), 57.4% routed | as release 1.0 | as release 1.0 | as release 1.0 | 53.9% at the floorplan, 62% routed | Read path and outline, Sign-off |
+| Outline | 1.4:1, long edges east and west | as release 2.0 (frozen), the same LEF | as release 2.0 (frozen), the same LEF | die 87.264 x 122.040 um (1.3985), 10,650 um2 | as release 1.3 (frozen) | as release 1.2 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | as release 1.0 (frozen) | die 91.152 x 127.710 um (1.401) | Read path and outline |
+| Signal and grid layers | signals on M1 to M7, grid on M8 and M9 | held by the sign-off routing check | held by the sign-off routing check | held by the sign-off routing check | held by the sign-off routing check | held by the sign-off routing check | held by the sign-off routing check, V4 to M9 frozen, six masks remade | held by the sign-off routing check, V7 to M9 frozen | same | same | Sign-off |
+| Router violations, DRC, LVS | none | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | 0, 0 outside the stock rules, LVS clean | same | same | Sign-off |
+| Global-route overflow | none | 0 tracks on the final layout (copy), held by the overflow check | 0 tracks on the final layout (copy), held by the overflow check | 0 tracks on the final layout (copy), held by the overflow check | 0 tracks, on a copy | 0 tracks, on a copy | 8 tracks on 8 edges, on a copy | 6 tracks on 6 edges, on a copy | 7 on 7, on a copy | 7 edges one track over, 7 after repair (open) | Release 1.2, Global-route overflow, third attempt |
 Runs and their records are in [runs/](runs/index.rst); each row of the table
-names the record that holds it. The figures of release 2.0.1 were measured on
+names the record that holds it. The figures of release 2.1 were measured on
+the layout of run 142 (record Release 2.1), its cells' power on that layout's
+parasitics at TT with the testbench's activity at 888.889 ps. The figures of release 2.0.1 were measured on
 the layout of run 134 (record Release 2.0.1), its cells' power on that
 layout's parasitics at TT with the testbench's activity. The figures of release 2.0 were measured on
 the layout of run 124 (record Release 2.0), its cells' power on that layout's
@@ -241,8 +272,13 @@ holds no kit.
 
 | Command | Does |
 |---|---|
-| `make ci` | the checks of every landing: for releases 2.0, 1.4 and 1.3 their testbench, mutants and coverage, layout through placement, floorplan check, equivalence of the placed netlist and early sign-off, and the testbench in the four-state simulator; for release 2.0.1 the SRAM factors' check on the typed case and its early sign-off; for release 1.2 its testbench, mutants, coverage and the equivalence of its synthesis; for release 1.0 the same steps as release 1.3; for release 1.1 its testbench, mutants, coverage, four-state runs and the equivalence of its synthesis |
+| `make ci` | the checks of every landing: for releases 2.0, 1.4 and 1.3 their testbench, mutants and coverage, layout through placement, floorplan check, equivalence of the placed netlist and early sign-off, and the testbench in the four-state simulator; for release 2.1 its layout through placement with the SRAM factors in the flow, floorplan check, equivalence and early sign-off, while its testbench, mutants and coverage are left to `make signoff` (release 1.4's step runs the same design description, testbench and period); for release 2.0.1 the SRAM factors' check on the typed case and its early sign-off; for release 1.2 its testbench, mutants, coverage and the equivalence of its synthesis; for release 1.0 the same steps as release 1.3; for release 1.1 its testbench, mutants, coverage, four-state runs and the equivalence of its synthesis |
 | `make signoff` | release 2.0.1: release 2.0's synthesis and layout to GDS, the ECO stage on it and release 2.0.1's hand-off views, the whole sign-off run, then the project's own checks, the SRAM factors' check, the floorplan check at 54%, the overflow check, the spare check, the read-back of the views and the revision copy (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff RELEASE=2.1` | release 2.1: releases 2.0 and 2.0.1 for its frozen check, release 2.1's synthesis and layout to GDS and its views, the whole sign-off run, then the own checks with its power and leakage bounds, the SRAM factors' check, hold into the SRAMs at SS under the kit's growth to SS, the floorplan check, the overflow check, the spare check, the read-back of the views and the revision copy |
+| `make layout-2.1`, `make views-2.1`, `make views-check-2.1`, `make checks-2.1`, `make spares-2.1`, `make revision-copy-2.1`, `make pictures-2.1` | release 2.1 into `build/r21/`: the stages of `flow/` with the settings of `flow/release_2_1.mk`, its views and their read-back, the own checks, the spare check, the revision copy and the committed pictures |
+| `make endpoint-classes-2.0.1-at-2.1`, `make endpoint-classes-2.1`, `make sram-margin-2.1`, `make sram-ss-hold-2.1`, `make sram-read-slew-2.1`, `make power-breakdown-2.1` | release 2.0.1's layout timed at 888.889 ps and its endpoints by class; after the sign-off run, release 2.1's endpoints by class, its SRAM factors against the kit, its SRAM hold at SS, its SRAM read paths with the first cells' transition scaled, and its power by unit and kind |
+| `make hold-reading-2.0`, `make hold-reading-2.1` | hold at FF of a routed database as the flow's stages read it and on the sign-off's extraction (`build/r21/hold_2_0/`, `build/r21/pnr/hold_reading/`) |
+| `make spares-selftest-2.1`, `make sram-ss-hold-selftest-2.1`, `make revision-selftest-2.1` | release 2.0's layout, whose spare clock buffers lie out of reach of their leaves, which the spare check must refuse; a hold factor at SS past the slack, which the SRAM hold check must refuse; and the revision copies that the comparison and the revision check must refuse |
 | `make signoff RELEASE=2.0`, `RELEASE=1.4`, `RELEASE=1.3`, `RELEASE=1.2.1`, `RELEASE=1.2`, `RELEASE=1.1`, `RELEASE=1.0` | the same for release 2.0, 1.4 (with release 1.3's layout for its frozen check), 1.3 (with release 1.2's layout for its frozen check), 1.2.1 (the synthesis and layout of release 1.0, the ECO of release 1.1 and the change of release 1.2.1), 1.2, 1.1 or 1.0 |
 | `make layout-2.0.1`, `make views-2.0.1`, `make views-check-2.0.1`, `make checks-2.0.1`, `make overflow-check-2.0.1`, `make spares-2.0.1`, `make revision-copy-2.0.1`, `make revision-selftest-2.0.1` | release 2.0.1 into `build/r201/`: the ECO stage (`flow/sram_eco.tcl`) on release 2.0's routed database with the settings of `flow/release_2_0_1.mk`, its views and their read-back, the own checks, the overflow check, the spare check, and the revision copy with its self-tests |
 | `make sram-margin-2.0.1`, `make sram-margin-selftest`, `make sram-margin-case` | after the sign-off run: the transitions and loads at the SRAMs' pins of release 2.0.1 at SS, TT and FF, the kit's spread over them and the check of the factors; factors a step short of the kit's spread, which the check must refuse, on the layout and on the typed case |
@@ -293,15 +329,15 @@ committed.
 | Folder | Holds |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes, release note |
-| `rtl/` | the design of releases 1.3, 1.4, 2.0 and 2.0.1, one module per file |
+| `rtl/` | the design of releases 1.3, 1.4, 2.0, 2.0.1 and 2.1, one module per file |
 | `model/` | the cycle-exact reference model |
 | `sim/` | the SRAM simulation model |
 | `tb/` | the self-checking testbench |
 | `constraints/` | timing constraints of the modes `func` and `shift` |
 | `flow/` | the layout flow, one stage per file |
 | `scripts/` | the project's own checks, the GDS merge, the pin table and the landing checks |
-| `signoff/` | the sign-off configurations of the eight releases, the specification's locked limits of the 1.x and 2.x outlines and the open items |
-| `releases/` | the patches and design descriptions that rebuild the sources of releases 1.2, 1.1 and 1.0, and the design descriptions of releases 1.3 and 1.4 |
+| `signoff/` | the sign-off configurations of the nine releases, the specification's locked limits of the 1.x and 2.x outlines and the open items |
+| `releases/` | the patches and design descriptions that rebuild the sources of releases 1.2, 1.1 and 1.0, and the design descriptions of release 1.3 and of the 1.125 GHz grade (releases 1.4 and 2.1) |
 | `eco/` | release 1.1: the ECO stages on release 1.0 with their settings |
 | `metal/` | releases 1.2 and 1.2.1: the mapping of the change onto spare cells and its stages, and the routing with every untouched wire held |
 | `tools/` | everything that is particular to the synthesis, layout, simulation and equivalence tools |
