@@ -76,7 +76,7 @@ Known limitations
 - The constraints take one hold factor, 1.65, at every corner; the SRAM's
   hold at SS under the kit's growth to SS (2.10) is held by an own check,
   not by the sign-off.
-- Two leaves of ``clk`` in the north-east carry 11 and 8 spare clock
+- Two leaves of ``clk`` beside the east strip carry 11 and 8 spare clock
   buffers, past the count of six that the other leaves keep, since the east
   strip's groups reach no other leaf that clocks no port register.
 - The sign-off reads hold up to 2.5 ps below the flow's own extraction; the

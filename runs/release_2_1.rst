@@ -79,6 +79,18 @@ The two failing classes and their causes:
      -1.7 ps  update loop              lv 15 skew  -48.8  g_update[0].u_lane.grant_s2[3] -> g_update[0].u_lane.term5[24]
 
 (The accumulators are ``u_coefficient_bank.g_sub_adc[k].g_term[j].value``.)
+The ten worst hold endpoints at FF::
+
+     10.1 ps  AXI block and crossings  lv  3 skew   port  s_axi_wdata[17] -> u_axi_regs.step_acquire[17]
+     11.2 ps  scan and reset           lv  0 skew   23.2  g_correction[6].u_lane.reduced_sum[21] -> g_correction[6].u_lane.partial_row2[20]/SI
+     12.0 ps  west inputs              lv  3 skew   port  raw_s2[51] -> u_input_stage.g_position[7].s2_code[2]
+     12.3 ps  scan and reset           lv  0 skew   16.7  u_axi_regs.invert_error -> u_axi_regs.step_acquire[9]/SI
+     12.4 ps  scan and reset           lv  0 skew   19.5  g_correction[5].u_lane.reduced_sum[4] -> g_correction[5].u_lane.total[3]/SI
+     12.8 ps  west inputs              lv  3 skew   port  raw_s2[54] -> u_input_stage.g_position[7].s2_code[5]
+     13.1 ps  scan and reset           lv  0 skew   21.7  g_correction[0].u_lane.r3_one[0] -> g_correction[1].u_lane.total[1]/SI
+     13.1 ps  SRAM write paths         lv  4 skew   20.9  u_delay_line.word_s2[48] -> u_delay_line.u_ram_pair0_low.u_macro/wdata_in[56]
+     13.2 ps  AXI block and crossings  lv  3 skew   port  s_axi_wdata[16] -> u_axi_regs.step_acquire[16]
+     13.3 ps  SRAM write paths         lv  4 skew   26.9  u_delay_line.word_valid[2] -> u_delay_line.u_ram_pair1_low.u_macro/wdata_in[2]
 
 Plan
 ====
@@ -176,7 +188,7 @@ each buffer that joins a leaf as a pin of that leaf for the next, so that a
 group reaches a leaf through a neighbour on it; a buffer goes past a leaf's
 count of six only where no leaf with room lies within reach. All 48 buffers
 then lie within 17.22 um of a pin of their leaves, on 12 leaves; the leaves
-of the north-east corner carry 11 and 8, whose slew the ECO stage's tree
+beside the east strip carry 11 and 8, whose slew the ECO stage's tree
 pass brings under 54 ps.
 
 The last ECO pass (runs 140 and 141). Run 140 failed two sign-off checks::
@@ -467,7 +479,7 @@ clocks no port register, traced through buffers and inverters, and within
 release 2.0's layout, whose buffers of groups ``east4_0`` and ``engine_10``
 lie 36.69 and 25.76 um from theirs (``make spares-selftest-2.1``). The
 buffers use 12 of the 13 such leaves; ``clknet_leaf_47_clk`` and
-``clknet_leaf_52_clk`` in the north-east carry 11 and 8, past the count of
+``clknet_leaf_52_clk`` beside the east strip carry 11 and 8, past the count of
 six, because the east strip's leaves all clock port registers and no other
 leaf lies within reach of the strip's groups. The sign-off's clocks check
 holds every port register within 24.6 ps of the mean arrival (limit 44.4 ps)
