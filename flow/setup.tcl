@@ -58,8 +58,7 @@ if {[info exists parasitics]} {
   if {$parasitics eq "placement"} {
     estimate_parasitics -placement
   } elseif {[info exists ::env(SPEF_BY_CORNER)] && [string is true -strict $::env(SPEF_BY_CORNER)]} {
-    # read once, a SPEF reaches the first corner alone, and the fast corner
-    # is then timed on estimated wires
+    # the hold reading compares this with the single read below
     foreach corner $timing_corners {
       read_spef -corner $corner $parasitics
     }

@@ -435,17 +435,6 @@ proc spare_nearest_leaf {iterm pins {full {}}} {
   return $best
 }
 
-proc spare_nearest_point {x y points} {
-  set best Inf
-  foreach point $points {
-    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-    if {$distance < $best} {
-      set best $distance
-    }
-  }
-  return $best
-}
-
 proc spare_reach_pairs {buffers leaves most} {
   set reach [expr {$::spare_reach * $::spare_dbu}]
   set points [dict create]
@@ -466,7 +455,7 @@ proc spare_reach_pairs {buffers leaves most} {
     foreach inst $open {
       lassign [[$inst findITerm A] getAvgXY] found x y
       foreach net $leaves {
-        set distance [spare_nearest_point $x $y [dict get $points $net]]
+        set distance [spare_nearest $x $y [dict get $points $net]]
         set full [expr {[dict exists $load $net] && [dict get $load $net] >= $most}]
         set pair [list $inst $net $distance]
         if {!$full && ($best eq "" || $distance < [lindex $best 2])} {
