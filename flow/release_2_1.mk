@@ -161,11 +161,15 @@ sram-ss-hold-2.1: $(R21_PNR)/final.odb
 	  $(call r21_ss_hold,shift,$$factor,$(R21_CHECKS)/sram_ss_hold)
 	@$(call ss_hold_verdict,$(R21_CHECKS)/sram_ss_hold)
 
-# a factor past the slack of the SRAMs' hold at SS must be refused
+# a factor past the slack of the SRAMs' hold at SS must be refused: the write
+# paths of run 142 have 205.9 ps from their data to the SRAM's hold edge at
+# SS, so 5.0 times the view's 50 ps misses where 4.0 still meets it
+R21_BAD_SS_HOLD = 5.0
 sram-ss-hold-selftest-2.1: $(R21_PNR)/final.odb
 	rm -rf $(R21_CHECKS)/bad_ss_hold
 	mkdir -p $(R21_CHECKS)/bad_ss_hold
-	$(call r21_ss_hold,func,4.0,$(R21_CHECKS)/bad_ss_hold) && $(call r21_ss_hold,shift,4.0,$(R21_CHECKS)/bad_ss_hold)
+	$(call r21_ss_hold,func,$(R21_BAD_SS_HOLD),$(R21_CHECKS)/bad_ss_hold) && \
+	  $(call r21_ss_hold,shift,$(R21_BAD_SS_HOLD),$(R21_CHECKS)/bad_ss_hold)
 	$(call expect_failure,$(call ss_hold_verdict,$(R21_CHECKS)/bad_ss_hold),$(R21_CHECKS)/bad_ss_hold/verdict.log,"FAIL SRAM hold at SS under the factor")
 	echo "the SS hold check refused the factor past the slack as it should"
 

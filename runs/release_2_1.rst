@@ -214,7 +214,8 @@ Release 2.0.1's record found the sign-off reading hold 5 to 7 ps below the
 ECO stage's own figure. Each layout below was read in one session a way
 (``make hold-reading-2.0``, ``make hold-reading-2.1``, ``scripts/hold_reading.tcl``:
 the database of the ECO stage, release 2.1's constraints or the release's
-own), hold at FF in ps on the worst endpoint:
+own), hold at FF in ps on the worst endpoint. Run 141's database was read
+from a copy with its own sign-off timing run, both removed after the run:
 
 ============================================ =========== ============= ======= =======
 Reading                                      Release 2.0 Release 2.0.1 Run 141 Run 142
@@ -579,8 +580,11 @@ times the SRAMs' paths at SS with the SRAM's hold requirement at 2.10 times
 its view's (105 ps) and fails where one is below zero. On release 2.1's layout
 the write paths keep 100.9 ps in the mode ``func`` and 118.8 ps in ``shift``
 (123.4 ps under 1.65), and the read paths, which the SRAM's requirement does
-not bind, 124.3 ps: SRAM SS HOLD PASS. A requirement of 4.0 times (200 ps)
-must fail, and does (``make sram-ss-hold-selftest-2.1``). The check runs in
+not bind, 124.3 ps: SRAM SS HOLD PASS. A requirement of 5.0 times (250 ps)
+must fail, and does at -44.1 ps (``make sram-ss-hold-selftest-2.1``). The
+self-test first took 4.0 times, which the write paths still met by 5.9 ps
+in the clean rebuild (run 144), so its bad input was not bad; it now takes
+5.0 times. The check runs in
 ``make signoff RELEASE=2.1``; the constraints keep one hold factor, since the
 stages time both corners in one session.
 
