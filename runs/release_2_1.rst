@@ -22,14 +22,16 @@ layout=build/r201/pnr/final`` into its own folder, then the class table on
 the parasitics that it extracted, each corner and mode in a session of its
 own)::
 
-    FAIL  slack        ...
+    fail setup/func/SS: -0.029698 ns (at least 0), u_axi_regs.threshold[2]$_SDFF_PP0_/QN to
+      g_update[2].u_lane.count[14]$_SDFFE_PP0P_/D; 12 of 11595 endpoints miss, by 0.08586 ns in all
     figures: period_ns=0.88889 setup_slack_ns=-0.029698 hold_slack_ns=0.010142
 
 Setup at SS in the mode ``func``, worst slack in ps by class (fail: below 0;
 near: 0 to 10 ps; the worst path's levels of logic after the launching flop,
 its cell and wire delay in ps, and capture less launch clock arrival in ps),
-beside release 1.4's own figures for the class at the same period (run 98,
-record Release 1.4, where the delay line and the SRAMs form one class):
+beside release 1.4's own figures for the class at the same period, with
+the levels of its worst path in parentheses (run 98, record Release 1.4,
+where the delay line and the SRAMs form one class):
 
 =========================== ==== ==== ======= ====== ====== ====== ====== ============
 Class                       Fail Near Worst   Levels Cells  Wires  Skew   Release 1.4
@@ -60,8 +62,8 @@ The two failing classes and their causes:
   into the count of update lane 2 (``u_axi_regs.threshold[2]`` to
   ``g_update[2].u_lane.count[14]``), 19 levels and 723 ps of cells against
   6 ps of wire, captured 35 ps before it launches behind the count's clock
-  gate. A crossing from ``axi_clk`` to ``clk`` is captured at the next
-  ``clk`` edge, so it lost the whole 52.3 ps of the shorter period.
+  gate. It was release 2.0's worst path at 941.176 ps (+22.8 ps) and lost
+  the 52.3 ps by which the period shrank.
 - Update loop: the increment sign of update lane 1 through the bank's
   operand select, the 32-bit add and the saturation into bit 2 of the term-2
   accumulator of sub-ADC 1, 20 levels and 709 ps of cells against 11 ps of
@@ -114,7 +116,7 @@ RTL stays release 2.0's.
      - Expected
      - Cost
    * - AXI block and crossings
-     - synthesis at 888.889 ps (release 1.4: 19 to 12 levels on this class)
+     - synthesis at 888.889 ps (release 1.4: 17 to 12 levels on this class)
      - +60 to +100 ps
      - about 3% more cells, 0.1 to 0.3 mW in all
    * - update loop
@@ -139,10 +141,11 @@ RTL stays release 2.0's.
      - about 200 delay cells, 0.1 mW (release 2.0.1's ECO: 211 cells,
        0.12 mW)
    * - spare clock buffers
-     - each within the spare groups' reach (19.1 um) of its leaf's nearest
-       other pin, measured without the spare flops that leave the tree
+     - the spare check also holds each within the spare groups' reach
+       (19.1 um) of its leaf's nearest other pin, which release 2.0's layout
+       misses twice (36.69 and 25.76 um)
      - \-
-     - a few more buffers on the leaves near the east strip
+     - \-
 
 Release 2.0's floorplan and settings carry over unchanged: the tiled regions
 with 1.08 um seams, the SRAM rows 6.48 um apart with the 6.912 um channel,
