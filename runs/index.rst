@@ -152,6 +152,7 @@ stage at which they exist; a dash means not reached.
 141 140 with a third ECO pass                    timing      +20.9    0         -1.2    \-       0     4,983       \-          Release 2.1
 142 141, ECO reads its extraction back           sign-off    +20.9    0         +9.8    0        0     4,984       13.0/54.8   Release 2.1
 143 release 2.1 (signoff --record)               sign-off    +20.9    0         +9.8    0        0     4,984       13.0/54.8   Release 2.1
+144 clean clones, all nine releases              sign-off    +20.9    0         +9.8    0        0     4,984       13.0/54.8   Release 2.1
 === ============================================ =========== ======== ========= ======= ======== ===== =========== =========== ====================================
 
 Areas are the placed design area (cells and SRAMs) as the layout reports it

@@ -637,3 +637,47 @@ grade's layout fills the same regions a little more densely. Its
 `clock trees <../doc/images/clock_tree_2_1.png>`_ and
 `spare groups <../doc/images/spares_2_1.png>`_ are drawn apart
 (``make pictures-2.1``).
+
+Clean rebuild
+=============
+
+Run 144 rebuilt every release from a fresh clone of commit ``3db8f9d``
+(release 2.1 with the refactor of the spare distance, which repeats run
+142's layout byte for byte) with an empty build folder and home folder:
+
+=============================== ========= ================================ ========
+Step                            Time, s   Verdict                          DEF MD5
+=============================== ========= ================================ ========
+``make signoff`` (2.0.1)        1,256     SIGNOFF PASS, 30 passed          96fad8fa
+``make signoff RELEASE=2.1``    1,361     SIGNOFF PASS, 30 passed          a7ef393a
+``signoff run ... --release``   517       SIGNOFF PASS, 30 passed          \-
+``RELEASE=2.0``                 874       SIGNOFF PASS, 29 passed          6d29e9d6
+``RELEASE=1.4``                 1,210     SIGNOFF PASS, 30 passed          7a42edb3
+``RELEASE=1.3``                 1,131     SIGNOFF PASS, 30 passed          cde0ddac
+``RELEASE=1.2.1``               1,524     SIGNOFF OPEN, its listed goal    ae20b36d
+``RELEASE=1.2``                 1,151     SIGNOFF PASS, 30 passed          d789839a
+``RELEASE=1.1``                 1,083     SIGNOFF PASS, 30 passed          badc195b
+``RELEASE=1.0``                 1,018     SIGNOFF PASS, 29 passed          a84dc910
+=============================== ========= ================================ ========
+
+Every own check of releases 2.0.1 and 2.1 passed, and every final DEF is
+byte-identical to its record. The self-tests refused their bad inputs, but
+for one: ``make sram-ss-hold-selftest-2.1`` took 4.0 times the SRAM's hold
+requirement at SS, which the layout still met by 5.9 ps, so the test failed
+for its input, not for the check. It now takes 5.0 times and the check
+refuses it at -44.1 ps (commit ``ae45650``, run on run 142's layout, not in a
+fresh clone). The other self-tests (spares and revision copy of release 2.1,
+the SRAM factors on the layout and the typed case, the spares of release
+2.0, the overflow check, the chain balance and the floorplan check) passed.
+
+CI
+==
+
+``.ci/run`` on a fresh clone of commit ``db1f4d4`` with an empty home
+folder passed its 34 steps in 1,556 s, while the clean rebuild ran beside it
+on the same machine, so alone it takes less; the limit is 30 minutes. For
+release 2.1 it runs the layout through placement with the SRAM factors in
+the flow (37 s), the floorplan check (6 s), the equivalence of the placed
+netlist (14 s) and the early sign-off (59 s). It leaves release 2.1's
+testbench, mutants and coverage to ``make signoff``: release 1.4's function
+step runs the same design description, testbench and period (175 s).

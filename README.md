@@ -45,8 +45,9 @@ layout flow meets hold into the SRAMs without a late ECO. It takes eight
 samples per cycle (9.0 GS/s) with a fixed sample latency of 6 cycles and an
 update latency of 4, as release 2.0. `make signoff RELEASE=2.1` (run 142,
 recorded in run 143, record Release 2.1) gave SIGNOFF PASS in both modes at
-SS, TT and FF with setup +20.9 ps at SS and hold +9.8 ps at FF, and every own
-check passed. The cells draw 20.690 mW at full load at TT with the testbench
+SS, TT and FF with setup +20.9 ps at SS and hold +9.8 ps at FF, `--release`
+passed, and every own check passed; a fresh clone with an empty build folder
+repeats it with the same DEF (run 144). The cells draw 20.690 mW at full load at TT with the testbench
 run at the grade's period, under release 1.4's 20.985 mW, with half rate at
 54.8% and idle at 13.0% of it (2.299 pJ a sample, against 2.308 pJ for release
 2.0.1 and 2.332 pJ for release 1.4); they leak 0.135 mW at SS, and the
