@@ -39,11 +39,12 @@ South  ``scan_in``        10    in   scan chain inputs                         m
 South  ``scan_out``       10    out  scan chain outputs                        mode ``shift``
 ====== ================== ===== ==== ========================================= ==================================
 
-The delays in ps are those of the 1.0625 GHz grade (releases 1.0 to 1.3).
-Release 1.4, the 1.125 GHz grade, keeps the same ports and shares:
+The delays in ps are those of the 1.0625 GHz grade (releases 1.0 to 1.3, 2.0
+and 2.0.1). Releases 1.4 and 2.1, the 1.125 GHz grade, keep the same ports and
+shares:
 ``clk`` is 888.889 ps, the west inputs take 355.6 ps, the east inputs and
 outputs 577.8 ps and AXI4-Lite 888.9 ps, and ``rst_n`` is bounded by
-888.9 ps (specification, section Release 1.4).
+888.9 ps (specification, sections Release 1.4 and Release 2.1).
 
 ``err_data`` carries the decision minus the equalizer's input, and with
 ``invert_error`` at 0 a positive error says that the corrected sample was below
@@ -56,9 +57,10 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
 stitched: ``scan_in`` is unused and ``scan_out`` is 0. In function mode the
 value of ``scan_out`` is not defined, because in the layout each bit shows the
 last flop of its chain. The layout stitches them
-after placement, through the flops behind one clock gate at a time. Chain ``c`` runs from ``scan_in[c]`` to
-``scan_out[c]`` and holds the flops of one clock only: chain 9 holds those of
-``axi_clk``, and chains 0 to 8 share those of ``clk`` to within one flop. Each
+after placement, through the flops behind one clock gate at a time. Chain ``c``
+runs from ``scan_in[c]`` to ``scan_out[c]``. The ten chains hold 559 or 560
+flops each. Chain 9 ends on the 176 flops of ``axi_clk``, which it enters from
+a ``clk`` flop, so both clocks run in shift. Each
 flop passes on the inverse of its scan input, because the scan flops have only
 an inverting output. ``scan_in`` and
 ``scan_out`` are timed on ``clk`` in both modes, with half of its period
@@ -103,14 +105,15 @@ Address                   Name         Access Clock        Reset
 ========================= ============ ====== ============ ===========================================
 
 ``k`` is the sub-ADC (0 to 7) and ``j`` the term (0 to 5). The addresses
-``0x118 + 0x20*k`` and ``0x11C + 0x20*k`` are unmapped.
+``0x118 + 0x20*k`` and ``0x11C + 0x20*k`` are unmapped. Updates can land
+between two reads of ACC. To read a sub-ADC's six terms from one instant, set
+the mode to freeze first.
 
 ======== ========= ==================================================================
 Register Bits      Field
 ======== ========= ==================================================================
 ID       [7:0]     ``UPDATE_LANES``
-ID       [11:8]    minor release number, 2
-ID       [15:12]   major release number, 1
+ID       [15:8]    revision of the function, ``0x12`` (1.2)
 ID       [31:16]   ``0x4E4C``
 CONTROL  [1:0]     mode: 0 freeze, 1 acquire, 2 track; 3 is stored and acts as freeze
 CONTROL  [6:4]     ``track_div``, 0 to 7
@@ -142,16 +145,17 @@ by field: the block is recognized by ID bits [31:16] alone, and a test of a
 whole word, such as ``ID == 0x4E4C_0004`` or a wait for ``STATUS[7:0] == 2``,
 fails on release 1.2 and must be changed.
 
-Release 1.3 has release 1.2's function and reads the same ID, ``0x4E4C_1204``,
-so software cannot tell the two apart by ID or by any other register.
+Releases 1.3 to 2.1 have release 1.2's function and read the same ID,
+``0x4E4C_1204``, so software cannot tell them apart by ID or by any other
+register.
 
-STATUS reads the core's flags directly, so it answers in every state. The
-value returned with ``rvalid`` at edge ``a1`` is that of cycle ``a1``: bit 0
-tells whether the core is in reset at edge ``a1``, bit 1 whether an error
-sampled at edge ``a1`` would be usable, bit 2 whether an update limited an
-accumulator at a ``clk`` edge up to ``a1 - 1`` (counted in ``clk`` edges) since
-the flag was last cleared, and bits [15:8] give the toggles of all posts up to
-edge ``a1 - 1``. If the core is in reset at edge ``a1``, STATUS reads
+STATUS reads the core's flags directly, so it answers in every state. The value
+returned with ``rvalid`` at edge ``a1`` is that of cycle ``a1``: bit 0 tells
+whether the core is in reset at edge ``a1``, bit 1 whether an error sampled at
+edge ``a1`` would be usable, bit 2 whether an update written at a ``clk`` edge
+up to ``a1 - 2`` (counted in ``clk`` edges) was limited by ``sat32`` since the
+flag was last cleared, and bits [15:8] give the toggles of all posts up to edge
+``a1 - 1``. If the core is in reset at edge ``a1``, STATUS reads
 ``0x0000_0001``.
 
 ``saturated`` is a core flag. It is set at the ``clk`` edge after an update
@@ -194,8 +198,8 @@ Read: as for a write, with ``arvalid`` and ``arready``. ``rvalid`` rises at
 ``a0`` into a holding register, with its value from before that edge.
 
 If the slave is idle and both a write (``awvalid`` and ``wvalid``) and a read
-(``arvalid``) are waiting, the write is taken first. ``rdata`` keeps its value
-between responses and is 0 with every SLVERR. ``bresp`` and ``rresp`` keep
+(``arvalid``) are waiting, the write is taken first. ``rdata`` changes only with
+a read response, and is 0 with a read's SLVERR. ``bresp`` and ``rresp`` keep
 their values between responses. An AXI reset sets all three to 0.
 
 .. list-table::
@@ -217,7 +221,7 @@ their values between responses. An AXI reset sets all three to 0.
    * - write of ACC, core running
      - OKAY
      - written at the ``clk`` edge after ``a0``
-   * - write of MONITOR
+   * - write of MONITOR, core running
      - OKAY
      - none
    * - any access to ACC or MONITOR with the core in reset at ``a0`` or at the ``clk`` edge after it
@@ -314,3 +318,6 @@ Resets
 After ``rst_n`` rises, the core leaves reset at the second or third ``clk``
 edge. After ``axi_rst_n`` rises, the AXI domain runs from the first edge at
 which it is sampled high.
+
+At power-up both resets are held low, each for at least its minimum length,
+and they may be released in either order.

@@ -169,13 +169,13 @@ Update lane ``u`` (``0 <= u < UPDATE_LANES``) serves the sub-ADCs with
 of sub-ADCs on one lane (2 at the chosen size of four lanes).
 
 Each sub-ADC has an eligibility count ``m[i]`` of its candidates since its last
-grant, cleared by a core reset. Its threshold is ``T = S`` in acquire and
-``T = S << track_div`` in track. At a candidate the sub-ADC requests its lane if
-``m[i] >= T - 1``; otherwise ``m[i]`` counts up by one. A requesting sub-ADC that
-is not granted keeps ``m[i]``; a granted one restarts at 0. In freeze nothing
-counts. Thus a sub-ADC is updated at most once for every ``T`` of its own
-candidates, whatever the valid pattern, and a divider can never lock to a
-periodic pattern of valids.
+grant at which it did not request, cleared by a core reset. Its threshold is
+``T = S`` in acquire and ``T = S << track_div`` in track. At a candidate the
+sub-ADC requests its lane if ``m[i] >= T - 1``; otherwise ``m[i]`` counts up by
+one. A requesting sub-ADC that is not granted keeps ``m[i]``; a granted one
+restarts at 0. In freeze nothing counts. Thus a sub-ADC is updated at most once
+for every ``T`` of its own candidates, whatever the valid pattern, and a
+divider can never lock to a periodic pattern of valids.
 
 Each lane grants one request per cycle, in least-recently-granted order: among
 the requesting sub-ADCs of the lane, the one whose last grant lies furthest
@@ -184,9 +184,9 @@ sub-ADC that keeps requesting is granted after at most ``S - 1`` grants to
 others.
 
 At full load (all positions valid, every error non-zero, acquire) each
-sub-ADC is granted once every ``S`` cycles and the block makes
-``UPDATE_LANES`` updates per cycle (four at the chosen size). At half rate it makes half as many, so the
-power of the update path follows the load.
+sub-ADC is granted once every ``S`` cycles and the block makes ``8 / S``
+updates per cycle (four at the chosen size). At half rate it makes half as
+many, so the power of the update path follows the load.
 
 Update timing
 -------------
@@ -334,11 +334,12 @@ transfer. The core leaves reset two or three edges after ``rst_n`` rises.
 
 A core reset alone clears the correction lanes (``smp_valid`` and ``smp_data``
 fall to 0), sets the accumulators to their nominal values, clears the delay
-line's fill, the monitors, the eligibility counts and the grant order, and
-abandons any core access in flight. Samples and errors sampled at an edge in
-reset, or in flight at such an edge, are dropped. AXI accesses to core
-resources complete with SLVERR and no effect while the core is in reset. The
-AXI registers keep their values.
+line's fill, the monitors, the eligibility counts and the grant order.
+Samples and errors sampled at an edge in reset, or in flight at such an edge,
+are dropped. An AXI access to a core resource answers SLVERR and has no
+effect if the core is in reset at ``a0`` or at the ``clk`` edge after it.
+Otherwise the core serves it, even if the reset begins before the response.
+The AXI registers keep their values.
 
 AXI reset
 ---------
