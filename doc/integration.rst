@@ -2275,8 +2275,9 @@ Resets
      - The core is in reset at each ``clk`` edge two edges after one at which
        ``rst_n`` was sampled low, and leaves reset at the second or third edge
        after ``rst_n`` rises. In reset ``smp_valid`` and ``smp_data`` are 0,
-       samples and errors are dropped, accesses to ACC and MONITOR answer
-       SLVERR with ``rdata`` 0, and STATUS reads ``0x0000_0001``. The AXI
+       samples and errors are dropped, accesses to ACC and MONITOR with the
+       core in reset at ``a0`` or at the ``clk`` edge after it answer SLVERR,
+       reads with ``rdata`` 0, and STATUS reads ``0x0000_0001``. The AXI
        registers keep their values and the AXI port keeps answering.
      - asynchronous at the pin, into a two-flop synchronizer on ``clk``
    * - ``axi_rst_n``

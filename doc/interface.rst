@@ -87,8 +87,8 @@ Addresses are byte addresses. Bits [1:0] of ``awaddr`` and ``araddr`` are
 ignored. Every register is 32 bits, and unlisted bits read 0. A write honours
 ``wstrb`` byte by byte, then a field that holds more than its largest value is
 stored as that largest value. Registers on ``axi_clk`` are accessible in every
-state of the core. Core resources, on ``clk``, answer SLVERR while the core is
-in reset.
+state of the core. An access to a core resource, on ``clk``, answers SLVERR if
+the core is in reset at ``a0`` or at the ``clk`` edge after it.
 
 ========================= ============ ====== ============ ===========================================
 Address                   Name         Access Clock        Reset
@@ -276,10 +276,12 @@ Each case below names its outcome, or states that the order is free.
      - ``rvalid`` falls or does not rise, and the flag stays cleared: the limits that it held are lost.
    * - Change of the mode to freeze, or AXI reset, while updates are in flight
      - The updates granted before take effect, and a limited one sets the flag up to the third ``clk`` edge after ``a0`` or the reset edge.
-   * - Access to a core resource during a core reset
+   * - Access to a core resource with the core in reset at ``a0``
      - SLVERR, no effect.
    * - Core reset asserted (core in reset at the ``clk`` edge after ``a0``) during a core access
      - The core does not act, the response is SLVERR.
+   * - Core reset that begins after the ``clk`` edge after ``a0`` of a core access
+     - The core serves it, the response is OKAY, and a read returns the value from before that edge.
    * - Core reset released while a core access waits
      - The access is served only if the core is out of reset at ``a0`` and at the ``clk`` edge after it.
    * - AXI reset during an access, at ``a0``

@@ -379,9 +379,9 @@ and is read by the AXI side at ``a1``, so both paths to and from it are timed
 over one ``clk`` period.
 
 The AXI slave and its registers are in the AXI domain, so the AXI port is
-never in reset while the core alone is. During a core reset the slave answers
-an access to a core resource with SLVERR, and nothing reaches the core,
-because the AXI end of the toggle is held cleared.
+never in reset while the core alone is. If the core is in reset at ``a0`` or at
+the ``clk`` edge after it, the slave answers an access to a core resource with
+SLVERR, and nothing reaches the core.
 
 Physical plan
 =============
